@@ -1,0 +1,552 @@
+brotula specification
+=====================
+
+brotula places the memories of a block at the floorplan stage. It reads the
+floorplanned OpenROAD database, the hierarchical netlist, Liberty and the SDC
+of each timing mode, and writes a Tcl script that the flow sources in place of
+the stock macro placer, together with the same plan as data and a report.
+
+The engine is a Python package. OpenROAD runs as a subprocess for database
+access and one trial placement, and OpenSTA (``sta``) for timing, so the
+engine never holds a database. Everything the engine needs from the database
+passes through one file, ``snapshot.json``.
+
+Commands
+--------
+
+========================================  ==============================================================
+command                                   result
+========================================  ==============================================================
+``brotula plan``                          places and mirrors every movable macro, sizes the channels,
+                                          and writes ``plan.tcl``, ``plan.json``, ``report.md`` and
+                                          ``report.json``
+``brotula plan --previous DIR``           the same after a netlist drop, starting from the plan in DIR
+                                          and moving as few macros as it can
+``brotula check``                         judges a placed or routed database in a fresh OpenROAD
+                                          process on the macro rules that signoff does not judge
+``brotula extract``                       writes ``snapshot.json`` from a database and a PDN script
+========================================  ==============================================================
+
+The package runs as ``python3 -m brotula`` or through the ``brotula`` entry
+point.
+
+Options of ``brotula plan``:
+
+======================  =========================================================================
+option                  meaning
+======================  =========================================================================
+``--odb FILE``          floorplan database (read only)
+``--snapshot FILE``     a ``snapshot.json`` in place of ``--odb``; refinement is then skipped
+``--netlist FILE``      hierarchical structural Verilog (Yosys, hierarchy kept)
+``--top NAME``          top module (default: the block name of the snapshot)
+``--liberty FILE``      Liberty of the slow corner, repeated; ``.lib`` or ``.lib.gz``
+``--mode NAME=SDC``     a timing mode and its SDC, repeated; at least one
+``--slacks FILE``       pin slacks as JSON in place of running OpenSTA (format below)
+``--pdn FILE``          the flow's PDN script, run on a scratch copy of the database
+``--settings FILE``     settings (TOML); every key has a default
+``--out DIR``           output folder; its earlier outputs are deleted first
+``--previous DIR``      an earlier output folder (incremental run)
+``--seed N``            overrides the settings' seed
+======================  =========================================================================
+
+The tools are found as ``openroad`` and ``sta`` on the path, or through the
+environment variables ``BROTULA_OPENROAD`` and ``BROTULA_STA``.
+
+Exit codes
+~~~~~~~~~~
+
+==  ===================================================================================
+0   every output written
+1   ``brotula check`` only: the check ran and found a violation
+2   an error: one line ``brotula: error: <message>`` on stderr, no output left in the
+    output folder, the database untouched
+==  ===================================================================================
+
+An unexpected exception is an error too (exit 2, with the exception's text).
+A missing tool, a tool that crashes or times out, and a tool log with an
+``[ERROR`` line are errors.
+
+Errors that ``brotula plan`` reports include:
+
+- a macro whose master allows no mirror (LEF ``SYMMETRY`` without X or Y)
+- a macro master with no Liberty cell
+- a clock of an SDC that matches no port or pin
+- a port that is neither placed nor inside a pin region
+- macros and cells that do not fit the core (area or shape, see `Area and
+  shape check`_)
+- a netlist that does not match the database (see `Netlist and database`_)
+- a previous plan made for another block
+- a plan that fails the hard legality check
+- a runtime over ``runtime_limit_s``
+
+Inputs
+------
+
+Settings
+~~~~~~~~
+
+All lengths in micrometres. The settings are copied into ``plan.json``.
+
+===========================  =========  ==============================================================
+key                          default    meaning
+===========================  =========  ==============================================================
+``seed``                     1          seed of restart 0; restart k uses seed + k
+``restarts``                 8          independent annealing runs
+``processes``                8          worker processes for the restarts
+``moves``                    20000      annealing moves per restart
+``refine_moves``             5000       moves of the refinement round
+``refine``                   true       run the refinement round when a database is given
+``halo_um``                  2.0        halo on every side of every macro
+``track_use``                0.5        target share of channel tracks used by signals
+``min_region_um``            2.0        shortest row segment that placement can use
+``walk_stages``              2          register stages walked beyond the first registers
+``walk_max_fanout``          32         nets with more sinks are not walked through
+``min_cluster_cells``        100        smaller modules merge into their parent
+``max_cluster_share``        0.25       a cluster larger than this share of cells is split by the walk
+``timing_weight``            4.0        weight of criticality on a connection
+``criticality_margin``       0.2        slack, as a share of the period, at which criticality is zero
+``cell_growth``              0.15       expected cell area growth from floorplan to route
+``placement_density``        0.60       the flow's placement density
+``away_share``               0.10       away-from-logic allowance, as a share of the core half-perimeter
+``runtime_limit_s``          900        wall time after which the run is an error
+``weights.wirelength``       1.0        cost weights, see `Cost`_
+``weights.outline``          10.0
+``weights.periphery``        0.5
+``weights.overlap``          20.0
+``weights.notch``            2.0
+``weights.channel``          1.0
+``weights.clock_spread``     0.2
+===========================  =========  ==============================================================
+
+Pin slacks
+~~~~~~~~~~
+
+``--slacks`` takes the file that the timing step would write::
+
+    {"schema": "brotula-slacks", "version": 1,
+     "modes": {"func": {"period_ps": {"clk": 800},
+                        "pins": {"dcache/way0_data0/rd_out[3]": -60.0, ...}},
+               "debug": {...}}}
+
+Pin names are hierarchical instance paths of the netlist with ``/`` before
+the pin name. Slack is in ps. A pin missing from a mode is unconstrained in
+that mode (infinite slack).
+
+snapshot.json
+~~~~~~~~~~~~~
+
+Written by ``brotula/tcl/extract.tcl`` inside OpenROAD, read only by the
+engine. Every length is an integer in database units. Rectangles are
+``[x0, y0, x1, y1]``. Master geometry is in the master's own R0 frame.
+
+==================  ==================================================================================
+key                 contents
+==================  ==================================================================================
+``schema``          ``"brotula-snapshot"``
+``version``         1; the engine refuses any other version
+``generator``       ``{"tool": "openroad", "version": ..., "database": path, "sha256": ...}``
+``block``           block name
+``dbu``             database units per micrometre
+``grid``            manufacturing grid in database units
+``die``, ``core``   rectangles
+``site``            ``{"name", "width", "height"}``
+``rows``            ``[{"name", "origin": [x, y], "orient", "sites", "site_width"}]``
+``layers``          routing layers bottom up: ``{"name", "direction": "H"|"V", "pitch", "width",
+                    "spacing", "routable": bool}``; ``routable`` is true between the flow's minimum and
+                    maximum routing layers
+``tracks``          ``{"layer", "axis": "x"|"y", "origin", "step", "count"}``; axis x means track lines
+                    at fixed x (vertical lines)
+``straps``          power stripes of the PDN script (rings and rails left out):
+                    ``{"layer", "net", "direction": "H"|"V", "rect"}``
+``masters``         macro masters by name: ``{"width", "height", "symmetry": ["X", "Y", "R90"],
+                    "pins": [{"name", "direction", "use", "layer", "rects"}], "obs": [{"layer", "rect"}]}``
+``macros``          ``{"name", "master", "status": "NONE"|"PLACED"|"FIRM"|"FIXED"|"LOCKED",
+                    "location": [x, y] or null, "orient", "dont_touch": bool, "pins": {pin: net}}``
+``instances``       standard-cell instances: ``{"name", "master", "dont_touch": bool, "fixed": bool,
+                    "box": rect or null}``
+``blockages``       placement blockages: ``{"rect", "soft": bool, "max_density": percent}``;
+                    hard ones are obstacles
+``obstructions``    routing obstructions: ``{"layer", "rect"}``
+``ports``           ``{"name", "direction", "net", "placed": bool, "rects": [{"layer", "rect"}],
+                    "region": rect or null}``
+``routing``         ``{"min_layer", "max_layer"}``
+==================  ==================================================================================
+
+A macro is movable unless its status is FIXED or LOCKED or it is dont-touch.
+Instances with the CLASS of a tap, endcap, tie or filler are listed too.
+
+Netlist and database
+~~~~~~~~~~~~~~~~~~~~
+
+The netlist reader takes the structural Verilog that Yosys writes with
+hierarchy kept: modules, wires, buses, assigns, constants, named and ordered
+connections, and escaped identifiers. Leaf cells are Liberty cells or macro
+masters. It builds the module tree and a flat leaf graph in which every leaf
+has its hierarchical path (``dcache/way0_mux/_1043_``).
+
+The floorplan step edits the netlist, so the database never matches the
+netlist instance for instance. Leaves are matched by full path. These
+differences are allowed:
+
+- database instances that are tie cells or buffers, or taps, endcaps and
+  fillers, with no netlist twin (added by the floorplan step)
+- netlist instances that are buffers or tie cells with no database twin
+  (removed by the floorplan step)
+- a matched instance whose master differs but has the same Liberty function
+  (resized)
+
+Anything else is an error naming up to ten instances: a macro present on one
+side only, or with another master, a port present on one side only, and any
+other unmatched leaf. Each leaf's module is taken from its path, so the
+database decides which module a cell belongs to.
+
+Outputs
+-------
+
+``brotula plan`` writes four files into the output folder, and nothing else.
+
+plan.tcl
+~~~~~~~~
+
+A plain sequence of OpenROAD commands that replays on the same floorplan
+database in a fresh session. In order:
+
+1. Comment lines: generator, version, seed, and the SHA-256 of each input.
+2. The embedded copy: ``set brotula_block``, ``set brotula_core`` (database
+   units) and ``set brotula_macros`` (a list of ``{instance master}``).
+3. The self-check: it compares the block name, the core box and the list of
+   macro instances and masters of the loaded design with the copy and stops
+   with ``error`` on any difference, naming the macros added, removed or
+   changed. The flow's macro step then fails, so the stock placer never
+   completes a stale plan.
+4. One ``place_macro -macro_name NAME -location {X Y} -orientation ORIENT
+   -exact`` for each movable macro (micrometres, lower-left corner of the
+   placed bounding box, orientation R0, MX, MY or R180), followed by
+   ``setPlacementStatus FIXED``.
+5. Halos: one hard placement blockage for each side of each macro, of depth
+   ``halo_um``, clipped to the core, created with ``odb::dbBlockage_create``.
+6. Channels: one partial placement blockage for each channel with rows,
+   ``setMaxDensity`` set to its density (percent), and a hard blockage for
+   each channel closed below the row cut.
+7. Guides: ``set_macro_guidance_region -macro_name NAME -region {x0 y0 x1 y1}``
+   with the macro's own bounding box, so that the same intent can be handed to
+   the stock placer.
+8. The closing check: every macro placed and FIXED, else ``error``.
+
+plan.json
+~~~~~~~~~
+
+==================  ===============================================================================
+key                 contents
+==================  ===============================================================================
+``schema``          ``"brotula-plan"``, ``version`` 1
+``generator``       name and version
+``inputs``          ``{name: sha256}`` of database (or snapshot), netlist, Liberty, SDCs, PDN, settings
+``block``, ``dbu``  as in the snapshot
+``seed``            the seed used
+``settings``        every setting in force
+``macros``          ``{"name", "master", "group", "location", "orient", "bbox", "halo", "pin_edge":
+                    "L"|"R"|"B"|"T", "movable", "moved": bool}``, database units
+``groups``          ``{"name", "parent", "master", "macros", "arrangement": "column"|"row"}``
+``clusters``        ``{"name", "module", "cells", "area", "flattened": bool, "centroid"}``
+``dataflow``        ``{"macro_group", "cluster", "bits", "weight", "criticality": {mode: value},
+                    "mode"}``
+``channels``        ``{"name", "rect", "axis": "V"|"H", "sides": [a, b], "demand", "tracks_per_um",
+                    "width", "rows": bool, "density", "straps": {"VDD": n, "VSS": n}}``
+``blockages``       every blockage plan.tcl creates: ``{"kind": "halo"|"channel"|"closed", "rect",
+                    "max_density"}``
+``rounds``          ``{"round", "tns": {mode: ps}, "kept": bool}``; round 0 is the first plan
+``area``            the area budget (see `Area and shape check`_)
+==================  ===============================================================================
+
+The file is written with sorted keys and two-space indentation, so the same
+inputs and seed give the same bytes.
+
+Report
+~~~~~~
+
+``report.md`` and ``report.json`` hold the same content. The macro table has
+one row for each macro:
+
+=============  ======================================================================
+column         contents
+=============  ======================================================================
+macro          instance path
+master         master name
+location       lower-left corner, micrometres
+orient         R0, MX, MY or R180
+logic          centroid of the logic it connects to, weighted by connection weight
+distance       Manhattan distance from the macro centre to that centroid, micrometres
+mode           mode that set the macro's heaviest connection
+reason         reason code, for every macro further than the allowance
+note           one sentence that explains the reason
+=============  ======================================================================
+
+The allowance is ``away_share`` times the core half-perimeter plus half the
+macro's own half-perimeter. Reason codes:
+
+==================  ====================================================================
+code                meaning
+==================  ====================================================================
+``GROUP``           kept with the other macros of its group, whose logic lies elsewhere
+``PERIPHERY``       pushed to the core edge to keep the centre free for standard cells
+``OBSTACLE``        a fixed macro, blockage or I/O keep-out occupies the space nearer
+``SPLIT_LOGIC``     its logic lies in two or more distant places; it sits between them
+``AREA``            no free space nearer that fits it with its halo and channels
+``PREVIOUS``        kept at its place in the previous plan (incremental run)
+``FIXED``           not movable (FIXED, LOCKED or dont-touch)
+==================  ====================================================================
+
+The dataflow table (cluster, macro group, bits, criticality in each mode), the
+channel table and the area budget follow.
+
+Method
+------
+
+Dataflow
+~~~~~~~~
+
+From each macro pin bit the walk follows the netlist through combinational
+cells to the first registers (stage 0), and on through at most
+``walk_stages`` further register stages. A cell reached at stage k gets a
+credit of 1/2^k from that pin bit (RTL-MP slides, section "Autoclustering
+Engine"). Clock nets, nets with more than ``walk_max_fanout`` sinks and
+constant nets are never walked through, so stall, enable and reset trees do
+not tie every array to the whole pipeline. Input pins walk backwards, output
+pins forwards.
+
+Bits crossing each module boundary are counted directly from the nets.
+
+Clusters
+~~~~~~~~
+
+Standard-cell clusters come from the module tree: a module instance with at
+least ``min_cluster_cells`` leaf cells is a cluster, and smaller ones merge
+into their parent. A cluster holding more than ``max_cluster_share`` of all
+cells is split by the walk: each cell goes to the macro group that credits
+it most, and cells that no walk reaches stay in the remainder. Such clusters
+are marked ``flattened`` in the report. Every cell belongs to exactly one
+cluster.
+
+Macros of one master under one parent module form a macro group. I/O ports
+are grouped by bus name and core edge.
+
+Timing weights
+~~~~~~~~~~~~~~
+
+OpenSTA times the netlist in each mode with ideal clocks and no wires. The
+connection between macro pin bit p and cluster c gets, in each mode, the
+slack ``s = max(slack(p), slack(r))`` where r is the worst first register of
+c reached from p (its D pin for an output pin, its clock-to-Q pin for an input
+pin). The connection keeps the worse of its modes. Criticality is
+``crit = max(0, 1 - s / (criticality_margin * period))`` with the period of
+the clock that times the register, capped at 2. The weight of a connection is
+``credit * (1 + timing_weight * crit)``, summed over the bits of a macro
+group. A pin that reaches a way mux at -60 ps in the functional mode and the
+debug unit at +300 ps in the debug mode therefore weighs fully towards the
+way mux and lightly towards the debug unit. The report keeps the mode that set
+each connection.
+
+Area and shape check
+~~~~~~~~~~~~~~~~~~~~
+
+Before annealing:
+
+- every movable macro with its halos fits the core, less obstacles, in some
+  allowed orientation
+- the sum of macro areas with halos, minimum channels, I/O keep-outs, and the
+  cell area times ``(1 + cell_growth) / placement_density`` is no larger than
+  the free core area
+
+Otherwise the run is an error giving both sides of the failed sum.
+
+Cluster floorplan
+~~~~~~~~~~~~~~~~~
+
+Simulated annealing over a sequence pair of macro groups and soft
+standard-cell clusters (RTL-MP slides, section "Macro Placement Engine").
+A macro group is a hard block whose shape is its tiling; a soft cluster has
+the area of its cells over the placement density and an aspect ratio between
+1/3 and 3. Moves swap two blocks in one or both sequences, change a group's
+tiling or a cluster's aspect, and move a block in one sequence. Restart k uses
+seed + k, runs ``moves`` moves, and the best cost over restarts wins, ties
+going to the lower k.
+
+Cost
+^^^^
+
+Each term is normalised by its value on the initial packing:
+
+- ``wirelength``: weighted Manhattan distance between each macro group and
+  the clusters and I/O groups it connects to, and between connected clusters
+- ``outline``: area outside the core
+- ``periphery``: distance of each macro group from the nearest core edge
+- ``overlap``: area overlapping fixed macros, hard blockages and I/O
+  keep-outs
+- ``notch``: gaps between blocks, or between a block and the core edge,
+  narrower than ``2 * halo_um + min_region_um`` and wider than zero
+- ``channel``: channel demand over capacity, summed over the gaps that face
+  macro pins
+- ``clock_spread``: for each clock, the half-perimeter of the bounding box of
+  the macros' clock pins, since a wide spread costs hold buffers
+
+Arrangement and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside each group the macros are tiled in columns or in rows, as the
+annealer chose. Each macro is mirrored so that its pin edge faces the channel
+or open area that leads to its logic, never a core edge and never the back of
+a neighbour. Only R0, MX, MY and R180 are used, and only those the master's
+symmetry allows.
+
+Channels
+~~~~~~~~
+
+A channel lies between two facing edges, macro and macro or macro and core
+edge. Its width is
+
+.. code-block:: text
+
+    W = 2h + grid( D / sum_l( u (1 - s_l) / p_l ) )
+
+where D is the largest number of signal wires that cross any section of the
+channel, ``p_l`` is the track pitch of each routable layer whose preferred
+direction runs along the channel, ``s_l`` is the share of that layer covered
+by straps and their spacing over the channel, u is ``track_use``, h is
+``halo_um`` and ``grid()`` rounds up to the placement grid. D counts the pins
+on the facing edges whose logic lies beyond the channel's ends, split between
+the two ends, and the through nets that the cluster floorplan routes along
+it. Pitches, directions and straps come from the snapshot, never from a kit
+table.
+
+Worked example on ASAP7 with M2 to M7 routable. The vertical layers M3, M5
+and M7 give 1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks per um. The core grid
+puts a VDD and VSS pair of 0.12 um M5 straps every 5.4 um, which takes
+(2 x 0.12 + 2 x 0.072) / 5.4 = 7% of M5, about 1.5 tracks per um. With
+u = 0.5 about 31 wires fit in each um. Two facing fakeram7_256x32 arrays have
+150 signal pins, so a channel that carries all of them to one end needs
+150 / 31 = 4.8 um plus the halos, and half that when they leave at both
+ends.
+
+Power straps. Rows in a channel are powered only through the straps of the
+lowest stripe layer that falls inside it. A channel whose rows run across
+that layer's stripes is therefore placed so that its row span (the channel
+less a halo on each side) holds at least one whole VDD and one whole VSS
+stripe, widening by up to one strap pitch, or it is closed below the row cut
+(width exactly 2h) so that it has no rows.
+
+Smallest usable region. A row span narrower than ``min_region_um`` cannot
+take cells. Such a gap is closed to 2h when the channel's routing demand fits
+in 2h, and widened to ``2h + min_region_um`` otherwise.
+
+Partial blockage. A channel is not emptied. Its placement blockage has a
+maximum density of ``1 - D / C``, where C is the channel's full track
+capacity across its section, clamped to [0.2, 0.9], and the rest counts as
+placement area in the area budget.
+
+Legalization
+~~~~~~~~~~~~
+
+Each orientation of each master gets its own origin grid. On each axis, the
+step is the track pitch of the layer that holds most of the master's signal
+pins with tracks across that axis, and the offset is the one that puts the
+most pin centres of that layer on its tracks. An axis with no such pins uses
+the manufacturing grid. Macros are not held to rows. Locations snap to the
+nearest grid point that keeps the planned gaps.
+
+A hard check follows: every macro inside the core and on its grid, no overlap
+between macros, halos, fixed objects, hard blockages and I/O keep-outs, and no
+gap narrower than the smallest usable region that was not closed. A plan that
+fails it is an error.
+
+Refinement
+~~~~~~~~~~
+
+With a database, plan.tcl is applied to a scratch copy, OpenROAD's global
+placer places the cells without timing or routability passes, parasitics are
+estimated from placement, and OpenSTA times every mode. Weights are computed
+again from those slacks, the annealer runs ``refine_moves`` moves at a low
+temperature from the current plan, and the result is legalized and trial
+placed again. The refined plan is kept only if no mode's estimated TNS is
+worse than in round 0. A smaller sum of TNS over the modes never decides.
+With baseline TNS of -50 ns (functional) and -8 ns (debug), a round at -38 and
+-6 followed by one at -33 and -10 keeps the first.
+
+Incremental run
+~~~~~~~~~~~~~~~
+
+Macros are matched to the previous plan by instance path and master. Matched
+macros keep their places and orientations. New macros go into free space
+near their logic first. Only when that fails are neighbours released,
+nearest in dataflow first, until the new macros fit. The report names every
+moved macro with code ``AREA`` and its reason, and every unmoved macro away
+from its logic with code ``PREVIOUS``.
+
+Determinism
+~~~~~~~~~~~
+
+Work is fixed by counts (restarts, moves, rounds), never by time, so the same
+inputs and seed give a byte-identical plan.json and plan.tcl under any load
+and any number of processes. ``runtime_limit_s`` only turns an overrun into an
+error.
+
+brotula check
+-------------
+
+``brotula check --odb FILE [--congestion FILE] [--settings FILE] --out DIR``
+reads a placed or routed database in a fresh OpenROAD process and writes
+``check.json`` and ``check.md``. It exits 0 when every rule holds, 1 when one
+fails, and 2 when it cannot run.
+
+==================  ==============================================================================
+rule                fails when
+==================  ==============================================================================
+``mirror``          a macro has a quarter-turn orientation (R90, R270, MXR90, MYR90)
+``pin_facing``      a macro's pin edge faces a core edge or another macro's back closer than
+                    ``2 * halo_um``
+``halo``            a standard cell other than a tap or endcap overlaps a macro's halo
+``stranded``        a row region bounded by macros, blockages and the core edge has an
+                    occupancy below half the core's average
+``channel_overflow``  a global-route gcell inside a channel between facing macro edges has
+                    overflow on any layer (from the router's congestion report)
+==================  ==============================================================================
+
+Channels are found from the database alone, as the gaps between facing macro
+edges and between macros and the core edge. The congestion report is the
+file that ``global_route -congestion_report_file`` writes. A missing report,
+when asked for, is an error.
+
+Python interface
+----------------
+
+The package is laid out by step. The functions below are the stable
+interface that unit tests may call directly. Lengths are database units.
+
+=========================  ========================================================================
+module                     interface
+=========================  ========================================================================
+``brotula.errors``         ``PlanError(message)``, the only exception that ``brotula plan`` turns
+                           into exit 2 with its message
+``brotula.settings``       ``load_settings(path or None) -> Settings``; attributes named as the keys,
+                           ``weights`` a dict
+``brotula.snapshot``       ``load_snapshot(path) -> dict``, validated against version 1
+``brotula.liberty``        ``read_liberty(paths) -> Library``; ``Library.cells[name]`` has ``area``,
+                           ``sequential``, ``buffer``, ``inverter``, ``tie``, ``function`` and
+                           ``pins[name]`` with ``direction`` and ``clock``
+``brotula.netlist``        ``read_verilog(path, top) -> Netlist``; ``match_database(netlist,
+                           snapshot, library) -> dict`` of leaf path to module path
+``brotula.dataflow``       ``build_dataflow(netlist, library, snapshot, settings, slacks) -> dict``
+                           with ``groups``, ``clusters``, ``io_groups`` and ``links``
+``brotula.timing``         ``run_sta(...) -> dict`` in the ``--slacks`` format
+``brotula.precheck``       ``check_fit(snapshot, dataflow, settings) -> dict`` (the area budget),
+                           raising ``PlanError``
+``brotula.channels``       ``tracks_per_um(layers, straps, axis, span, dbu) -> float``;
+                           ``channel_width(demand, capacity_per_dbu, halo, grid) -> int``;
+                           ``holds_straps(span, straps, layer, nets) -> bool``;
+                           ``blockage_density(demand, capacity) -> float``
+``brotula.legalize``       ``origin_grid(master, orient, snapshot) -> {"x": (offset, step),
+                           "y": (offset, step)}``; ``check_legal(plan, snapshot, settings)``,
+                           raising ``PlanError``
+``brotula.refine``         ``keep_refined(round0_tns, refined_tns) -> bool``, TNS per mode in ps
+``brotula.cli``            ``main(argv) -> int``
+=========================  ========================================================================
