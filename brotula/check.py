@@ -1,0 +1,395 @@
+import json
+import re
+import tempfile
+from pathlib import Path
+
+from brotula.errors import PlanError
+from brotula.extract import TCL, plain_name, run_tool, scratch_copy, script_path, sha256_file
+
+SCHEMA = "brotula-check"
+VERSION = 1
+RULES = ("mirror", "pin_facing", "halo", "stranded", "channel_overflow")
+QUARTER_TURNS = ("R90", "R270", "MXR90", "MYR90")
+OUTWARD = {"L": (-1, 0), "R": (1, 0), "B": (0, -1), "T": (0, 1)}
+OPPOSITE = {"L": "R", "R": "L", "B": "T", "T": "B"}
+EDGE_NAMES = {"L": "left", "R": "right", "B": "bottom", "T": "top"}
+LISTED = 50
+
+
+# GEOMETRY
+
+def overlap_area(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0 and height > 0 else 0
+
+
+def bloat(rect, amount):
+    return [rect[0] - amount, rect[1] - amount, rect[2] + amount, rect[3] + amount]
+
+
+def um(value, dbu):
+    return f"{value / dbu:.3f}"
+
+
+def physical_only(cell):
+    return cell["type"] in ("CORE_WELLTAP", "CORE_SPACER") or cell["type"].startswith("ENDCAP")
+
+
+def pin_edge(macro):
+    # Each signal pin counts for the edge nearest its centre, and the edge with most pins wins.
+    x0, y0, x1, y1 = macro["box"]
+    counts = {"L": 0, "R": 0, "B": 0, "T": 0}
+    for pin in macro["pins"]:
+        cx, cy = (pin[0] + pin[2]) / 2, (pin[1] + pin[3]) / 2
+        distances = {"L": cx - x0, "R": x1 - cx, "B": cy - y0, "T": y1 - cy}
+        counts[min("LRBT", key=lambda edge: distances[edge])] += 1
+    best = max("LRBT", key=lambda edge: counts[edge])
+    return best if counts[best] > 0 else None
+
+
+def _span(box, edge):
+    return (box[1], box[3]) if edge in "LR" else (box[0], box[2])
+
+
+def _edge_position(box, edge):
+    return {"L": box[0], "R": box[2], "B": box[1], "T": box[3]}[edge]
+
+
+def _gap_rect(box, edge, far, low, high):
+    position = _edge_position(box, edge)
+    if edge in "LR":
+        return [min(position, far), low, max(position, far), high]
+    return [low, min(position, far), high, max(position, far)]
+
+
+def find_channels(macros, core):
+    # A channel is the gap in front of a macro edge, up to the facing edge of another macro or up to
+    # the core edge, where that gap is no wider than the stretch of edge the two share and holds no
+    # other macro. Each gap between two macros is kept once.
+    channels = []
+    seen = set()
+    for macro in macros:
+        box = macro["box"]
+        for edge in "LRBT":
+            low, high = _span(box, edge)
+            position = _edge_position(box, edge)
+            step = sum(OUTWARD[edge])
+            facing = []
+            for other in macros:
+                if other is macro:
+                    continue
+                other_low, other_high = _span(other["box"], edge)
+                shared_low, shared_high = max(low, other_low), min(high, other_high)
+                other_position = _edge_position(other["box"], OPPOSITE[edge])
+                distance = (other_position - position) * step
+                if shared_high > shared_low and distance > 0:
+                    facing.append((distance, other["name"], shared_low, shared_high))
+            for distance, name, shared_low, shared_high in sorted(facing):
+                if distance > shared_high - shared_low:
+                    continue
+                rect = _gap_rect(box, edge, position + step * distance, shared_low, shared_high)
+                if any(overlap_area(rect, other["box"]) for other in macros):
+                    continue
+                key = tuple(rect)
+                if key not in seen:
+                    seen.add(key)
+                    channels.append({"name": f"{macro['name']}:{edge}|{name}:{OPPOSITE[edge]}", "rect": rect,
+                                     "sides": [macro["name"], name]})
+            core_position = _edge_position(core, edge)
+            distance = (core_position - position) * step
+            if 0 < distance <= high - low:
+                rect = _gap_rect(box, edge, core_position, low, high)
+                if not any(overlap_area(rect, other["box"]) for other in macros) and tuple(rect) not in seen:
+                    seen.add(tuple(rect))
+                    channels.append({"name": f"{macro['name']}:{edge}|core", "rect": rect,
+                                     "sides": [macro["name"], "core"]})
+    return sorted(channels, key=lambda channel: channel["name"])
+
+
+def _subtract(intervals, low, high):
+    result = []
+    for start, end in intervals:
+        if high <= start or low >= end:
+            result.append((start, end))
+            continue
+        if start < low:
+            result.append((start, low))
+        if high < end:
+            result.append((high, end))
+    return result
+
+
+def free_row_area(rows, obstacles, region=None):
+    # Row area inside the region that no macro or hard blockage covers.
+    total = 0
+    for row in rows:
+        box = row
+        if region is not None:
+            box = [max(row[0], region[0]), max(row[1], region[1]), min(row[2], region[2]), min(row[3], region[3])]
+            if box[0] >= box[2] or box[1] >= box[3]:
+                continue
+        intervals = [(box[0], box[2])]
+        for obstacle in obstacles:
+            if obstacle[1] < box[3] and obstacle[3] > box[1]:
+                intervals = _subtract(intervals, obstacle[0], obstacle[2])
+        total += sum(end - start for start, end in intervals) * (box[3] - box[1])
+    return total
+
+
+# RULES
+
+def rule_mirror(data, halo):
+    violations = []
+    for macro in data["macros"]:
+        if macro["orient"] in QUARTER_TURNS:
+            violations.append({"macro": macro["name"], "orient": macro["orient"],
+                               "message": f"{macro['name']} is placed {macro['orient']}, a quarter turn"})
+    return {"checked": len(data["macros"]), "violations": violations}
+
+
+def rule_pin_facing(data, halo):
+    dbu, core, limit = data["dbu"], data["core"], 2 * halo
+    edges = {macro["name"]: pin_edge(macro) for macro in data["macros"]}
+    violations, notes = [], []
+    for macro in data["macros"]:
+        edge = edges[macro["name"]]
+        if edge is None:
+            notes.append(f"{macro['name']} has no signal pins and was not judged")
+            continue
+        box = macro["box"]
+        position = _edge_position(box, edge)
+        step = sum(OUTWARD[edge])
+        gap = (_edge_position(core, edge) - position) * step
+        if gap < limit:
+            violations.append({"macro": macro["name"], "edge": edge, "facing": "core", "gap_um": gap / dbu,
+                               "message": f"{macro['name']} has its pins on its {EDGE_NAMES[edge]} edge, "
+                                          f"{um(gap, dbu)} um from the core edge"})
+        low, high = _span(box, edge)
+        for other in data["macros"]:
+            if other is macro:
+                continue
+            other_low, other_high = _span(other["box"], edge)
+            facing_edge = OPPOSITE[edge]
+            gap = (_edge_position(other["box"], facing_edge) - position) * step
+            if min(high, other_high) > max(low, other_low) and 0 <= gap < limit \
+                    and edges[other["name"]] != facing_edge:
+                violations.append({"macro": macro["name"], "edge": edge, "facing": other["name"],
+                                   "gap_um": gap / dbu,
+                                   "message": f"{macro['name']} has its pins on its {EDGE_NAMES[edge]} edge, "
+                                              f"{um(gap, dbu)} um from the {EDGE_NAMES[facing_edge]} edge of "
+                                              f"{other['name']}, which has no pins"})
+    return {"checked": len(data["macros"]) - len(notes), "violations": violations, "notes": notes}
+
+
+def rule_halo(data, halo):
+    halos = [(macro["name"], bloat(macro["box"], halo)) for macro in data["macros"]]
+    violations, checked = [], 0
+    for cell in data["cells"]:
+        if cell["box"] is None or physical_only(cell):
+            continue
+        checked += 1
+        for name, ring in halos:
+            if overlap_area(cell["box"], ring):
+                violations.append({"cell": cell["name"], "macro": name,
+                                   "message": f"{cell['name']} lies in the halo of {name}"})
+    return {"checked": checked, "violations": violations}
+
+
+def rule_stranded(data, channels):
+    dbu = data["dbu"]
+    obstacles = [macro["box"] for macro in data["macros"]]
+    obstacles += [blockage["rect"] for blockage in data["blockages"]
+                  if not blockage["soft"] and blockage["max_density"] == 0]
+    logic = [cell["box"] for cell in data["cells"] if cell["box"] is not None and not physical_only(cell)]
+    free = free_row_area(data["rows"], obstacles)
+    if free <= 0:
+        raise PlanError("the database has no free row area, so occupancy cannot be judged")
+    average = sum((box[2] - box[0]) * (box[3] - box[1]) for box in logic) / free
+    violations, regions, notes = [], [], []
+    for channel in channels:
+        area = free_row_area(data["rows"], obstacles, channel["rect"])
+        if area <= 0:
+            notes.append(f"{channel['name']} holds no free rows")
+            continue
+        used = sum(overlap_area(box, channel["rect"]) for box in logic)
+        occupancy = used / area
+        regions.append({"channel": channel["name"], "occupancy": round(occupancy, 4),
+                        "row_area_um2": round(area / dbu / dbu, 3)})
+        if occupancy < average / 2:
+            violations.append({"channel": channel["name"], "occupancy": round(occupancy, 4),
+                               "message": f"{channel['name']} is {100 * occupancy:.1f}% occupied over "
+                                          f"{area / dbu / dbu:.1f} um2 of rows, against a core average of "
+                                          f"{100 * average:.1f}%"})
+    return {"checked": len(regions), "violations": violations, "notes": notes,
+            "average": round(average, 4), "regions": regions}
+
+
+# CONGESTION REPORT
+
+BBOX = re.compile(r"^\s*bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\) - \(\s*(-?[\d.]+),\s*(-?[\d.]+)\) on Layer (\S+)\s*$")
+
+
+def read_congestion(path, dbu):
+    # The global router writes one four-line entry for each congested gcell, in micrometres.
+    markers, current = [], None
+    try:
+        lines = Path(path).read_text(encoding="utf-8").splitlines()
+    except OSError as error:
+        raise PlanError(f"cannot read the congestion report {path} ({error})") from None
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        kind = re.match(r"^violation type: (.+?)\s*$", line)
+        bbox = BBOX.match(line)
+        if kind:
+            if current is not None:
+                raise PlanError(f"{path} line {number}: entry {current['kind']!r} has no bbox")
+            current = {"kind": kind.group(1), "overflow": None, "line": number}
+        elif current is not None and re.match(r"^\s+srcs:", line):
+            continue
+        elif current is not None and re.match(r"^\s+comment:", line):
+            found = re.search(r"overflow:(-?\d+)", line)
+            current["overflow"] = int(found.group(1)) if found else None
+        elif current is not None and bbox:
+            x0, y0, x1, y1 = (round(float(value) * dbu) for value in bbox.group(1, 2, 3, 4))
+            current.update(rect=[x0, y0, x1, y1], layer=bbox.group(5))
+            markers.append(current)
+            current = None
+        else:
+            raise PlanError(f"{path} line {number} cannot be read: {line.strip()!r}")
+    if current is not None:
+        raise PlanError(f"{path}: the last entry has no bbox")
+    return markers
+
+
+def rule_channel_overflow(markers, channels, dbu):
+    violations = []
+    for marker in markers:
+        cx = (marker["rect"][0] + marker["rect"][2]) / 2
+        cy = (marker["rect"][1] + marker["rect"][3]) / 2
+        for channel in channels:
+            x0, y0, x1, y1 = channel["rect"]
+            if x0 <= cx <= x1 and y0 <= cy <= y1:
+                left, bottom, right, top = (um(value, dbu) for value in marker["rect"])
+                violations.append({"channel": channel["name"], "gcell": marker["rect"], "kind": marker["kind"],
+                                   "overflow": marker["overflow"], "line": marker["line"],
+                                   "message": f"{marker['kind']} (overflow {marker['overflow']}) at "
+                                              f"({left}, {bottom}) - ({right}, {top}) in {channel['name']}"})
+    return {"checked": len(markers), "violations": violations}
+
+
+# DATABASE
+
+def read_database(odb, workdir=None, timeout=600):
+    if workdir is not None:
+        workdir = Path(workdir).resolve()
+        workdir.mkdir(parents=True, exist_ok=True)
+    with tempfile.TemporaryDirectory(prefix="brotula-check-", dir=workdir) as scratch:
+        copy = scratch_copy(odb, scratch)
+        raw = Path(scratch) / "check.json"
+        log = Path(workdir or scratch) / "check-openroad.log"
+        run_tool("openroad", script_path("check.tcl"), log, env={"BROTULA_TCL": TCL, "BROTULA_ODB": copy,
+                                                                 "BROTULA_OUT": raw},
+                 timeout=timeout, cwd=scratch)
+        try:
+            data = json.loads(raw.read_text(encoding="utf-8"))
+        except (OSError, ValueError) as error:
+            raise PlanError(f"the check step wrote no readable data ({error})") from None
+    for macro in data["macros"]:
+        macro["name"] = plain_name(macro["name"])
+        if macro["box"] is None:
+            raise PlanError(f"macro {macro['name']} is not placed, so the database cannot be judged")
+    for cell in data["cells"]:
+        cell["name"] = plain_name(cell["name"])
+    data["macros"].sort(key=lambda macro: macro["name"])
+    data["cells"].sort(key=lambda cell: cell["name"])
+    return data
+
+
+def judge(data, halo_um, markers=None):
+    halo = round(halo_um * data["dbu"])
+    channels = find_channels(data["macros"], data["core"])
+    results = {
+        "mirror": rule_mirror(data, halo),
+        "pin_facing": rule_pin_facing(data, halo),
+        "halo": rule_halo(data, halo),
+        "stranded": rule_stranded(data, channels),
+    }
+    if markers is None:
+        results["channel_overflow"] = {"checked": 0, "violations": [], "judged": False,
+                                       "notes": ["not judged: no congestion report was given"]}
+    else:
+        results["channel_overflow"] = rule_channel_overflow(markers, channels, data["dbu"])
+    for result in results.values():
+        result.setdefault("judged", True)
+        result.setdefault("notes", [])
+        result["status"] = "not judged" if not result["judged"] else "fail" if result["violations"] else "pass"
+    return results, channels
+
+
+# REPORTS
+
+def write_reports(document, out):
+    out = Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    with open(out / "check.json", "w", encoding="utf-8", newline="\n") as stream:
+        stream.write(json.dumps(document, sort_keys=True, indent=2, allow_nan=False) + "\n")
+    verdict = "every rule holds" if document["passed"] else "at least one rule fails"
+    lines = [
+        f"# brotula check of {document['block']}",
+        "",
+        f"The database {document['database']['path']} was read in a fresh OpenROAD process with a halo of "
+        f"{document['settings']['halo_um']:g} um, and {verdict}.",
+        "",
+        "| rule | status | judged | violations |",
+        "|---|---|---|---|",
+    ]
+    for name in RULES:
+        rule = document["rules"][name]
+        lines.append(f"| {name} | {rule['status']} | {rule['checked']} | {len(rule['violations'])} |")
+    for name in RULES:
+        rule = document["rules"][name]
+        if not rule["violations"] and not rule["notes"]:
+            continue
+        lines += ["", f"## {name}", ""]
+        for note in rule["notes"]:
+            lines.append(f"- {note}")
+        for violation in rule["violations"][:LISTED]:
+            lines.append(f"- {violation['message']}")
+        if len(rule["violations"]) > LISTED:
+            lines.append(f"- and {len(rule['violations']) - LISTED} more, listed in check.json")
+    with open(out / "check.md", "w", encoding="utf-8", newline="\n") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def run_check(odb, congestion=None, settings=None, out=None, workdir=None, timeout=600):
+    from brotula.settings import load_settings
+
+    if not Path(odb).is_file():
+        raise PlanError(f"the database {odb} does not exist")
+    if congestion is not None and not Path(congestion).is_file():
+        raise PlanError(f"the congestion report {congestion} does not exist")
+    halo_um = load_settings(settings).halo_um
+    digest = sha256_file(odb)
+    data = read_database(odb, workdir=workdir, timeout=timeout)
+    markers = read_congestion(congestion, data["dbu"]) if congestion is not None else None
+    results, channels = judge(data, halo_um, markers)
+    if sha256_file(odb) != digest:
+        raise PlanError(f"the database {odb} changed while it was read")
+    passed = not any(result["status"] == "fail" for result in results.values())
+    document = {
+        "schema": SCHEMA,
+        "version": VERSION,
+        "block": data["block"],
+        "database": {"path": str(odb), "sha256": digest},
+        "congestion": None if congestion is None else {"path": str(congestion),
+                                                       "sha256": sha256_file(congestion)},
+        "settings": {"halo_um": halo_um},
+        "channels": channels,
+        "rules": results,
+        "passed": passed,
+    }
+    if out is not None:
+        write_reports(document, out)
+    return passed

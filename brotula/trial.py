@@ -1,0 +1,85 @@
+import tempfile
+from pathlib import Path
+
+from brotula.errors import PlanError
+from brotula.extract import TCL, run_tool, scratch_copy, script_path, sha256_file, start_tool
+from brotula.timing import finish_timer, mode_entry, read_slack_file, slacks_document, write_json, write_lines
+
+
+def _check_files(label, paths):
+    for path in paths:
+        if path is None or not Path(path).is_file():
+            raise PlanError(f"the trial placement needs the {label}, and {path} does not exist")
+
+
+def run_trial(odb, plan_tcl, liberty, modes, rc_tcl=None, netlist=None, top=None, pins=None, density=0.60,
+              workdir=None, timeout=1800, threads=1, out_json=None):
+    # The netlist and top are not read: the trial times the database, whose names are the netlist's.
+    if not modes:
+        raise PlanError("the trial placement needs at least one mode")
+    if not 0 < density <= 1:
+        raise PlanError(f"the placement density {density} is not between 0 and 1")
+    _check_files("floorplan database", [odb])
+    _check_files("plan script", [plan_tcl])
+    _check_files("flow's RC script (rc_tcl, the flow's SET_RC_TCL)", [rc_tcl])
+    _check_files("Liberty file", liberty or [None])
+    _check_files("SDC", modes.values())
+    digest = sha256_file(odb)
+
+    with tempfile.TemporaryDirectory(prefix="brotula-trial-") as scratch:
+        folder = Path(workdir).resolve() if workdir else Path(scratch)
+        folder.mkdir(parents=True, exist_ok=True)
+
+        # PLACEMENT
+        copy = scratch_copy(odb, scratch)
+        placed = Path(scratch) / "trial_placed.odb"
+        env = {"BROTULA_ODB": copy, "BROTULA_PLAN": Path(plan_tcl).resolve(), "BROTULA_DENSITY": density,
+               "BROTULA_PLACED": placed}
+        run_tool("openroad", script_path("trial.tcl"), folder / "trial.log", env=env, timeout=timeout,
+                 threads=threads, cwd=scratch)
+        if not placed.is_file():
+            raise PlanError(f"the trial placement wrote no database (log {folder / 'trial.log'})")
+
+        # TIMING OF EACH MODE
+        liberty_list = folder / "liberty.txt"
+        write_lines(liberty_list, [str(Path(path).resolve()) for path in liberty])
+        pin_list = ""
+        if pins is not None:
+            pin_list = folder / "pins.txt"
+            write_lines(pin_list, sorted(set(pins)))
+        running = {}
+        try:
+            for mode, sdc in sorted(modes.items()):
+                env = {
+                    "BROTULA_TCL": TCL,
+                    "BROTULA_LIBERTY": liberty_list,
+                    "BROTULA_PLACED": placed,
+                    "BROTULA_RC": Path(rc_tcl).resolve(),
+                    "BROTULA_SDC": Path(sdc).resolve(),
+                    "BROTULA_PINS": pin_list,
+                    "BROTULA_OUT": folder / f"trial-slacks-{mode}.txt",
+                }
+                running[mode] = start_tool("openroad", script_path("trial_sta.tcl"),
+                                           folder / f"trial-sta-{mode}.log", env=env, threads=threads,
+                                           cwd=scratch)
+            for process in running.values():
+                finish_timer(process, timeout)
+        finally:
+            for process in running.values():
+                if process.poll() is None:
+                    process.kill()
+                    process.wait()
+                process.brotula_stream.close()
+
+        entries, tns = {}, {}
+        for mode in running:
+            periods, values, total = read_slack_file(folder / f"trial-slacks-{mode}.txt")
+            entries[mode] = mode_entry(periods, values)
+            tns[mode] = round(total, 3)
+
+    if sha256_file(odb) != digest:
+        raise PlanError(f"the database {odb} changed during the trial placement")
+    slacks = slacks_document(entries)
+    if out_json:
+        write_json(out_json, {"tns": dict(sorted(tns.items())), "slacks": slacks})
+    return {"tns": dict(sorted(tns.items())), "slacks": slacks}

@@ -1,0 +1,170 @@
+OpenROAD and OpenSTA notes
+==========================
+
+brotula's Tcl layer runs OpenROAD 26Q2 and OpenSTA 3.1.0 as subprocesses and
+never holds a database itself. These notes keep the tool behaviour that the
+layer depends on. Each item was seen on this machine with the mini block
+(tests/cases/mini), and most of them are pinned by a test in
+tests/unit/test_extract_tool.py or tests/unit/test_check_tool.py.
+
+How the layer runs the tools
+----------------------------
+
+Every step starts a fresh process with ``-no_init -no_splash -exit`` and one
+script from brotula/tcl. Inputs arrive in ``BROTULA_*`` environment
+variables, and lists (Liberty files, pins) in files with one entry a line, so
+that no path or name is ever parsed as Tcl. A step fails when the tool exits
+non-zero, runs past its time limit, or prints a line that starts with
+``[ERROR``, ``Error:`` or ``Error N:``. OpenROAD always reads a copy of the
+database, and the caller's file is hashed before and after.
+
+=================  ==============  ===============================================
+script             tool            work
+=================  ==============  ===============================================
+extract.tcl        openroad        snapshot data, then pdngen on the copy
+sta.tcl            sta             one mode on the Verilog netlist
+trial.tcl          openroad        plan.tcl, port check, global placement
+trial_sta.tcl      openroad        one mode on the placed copy
+check.tcl          openroad        geometry for ``brotula check``
+slacks.tcl         both            SDC reading and the slack file
+json.tcl           openroad        JSON writing
+=================  ==============  ===============================================
+
+Database
+--------
+
+- ``dbBlock getMinRoutingLayer`` and ``getMaxRoutingLayer`` hold the range
+  that the flow's ``set_routing_layers`` set (2 and 7 on ASAP7), so the
+  extract step needs no layer options for a flow database.
+- ``dbTrackGrid getGridPatternX i`` returns ``{origin count step}``. The ASAP7
+  track script calls ``make_tracks M2`` seven times, which leaves seven equal
+  x patterns and seven y patterns on M2. We write each distinct pattern once.
+- Placement statuses are NONE, UNPLACED, SUGGESTED, PLACED, LOCKED, FIRM and
+  COVER. DEF's FIXED is FIRM here, and ``setPlacementStatus FIXED`` stops with
+  ``ValueError Unknown placement status``. An instance that is FIRM refuses a
+  new orientation (ODB-0360) until its status is lowered.
+- ``dbInst getLocation`` is the lower-left corner of the placed bounding box.
+- Hierarchical names escape brackets and slashes inside one level
+  (``bank\[0\].u/r\[0\]``, ``u.v/a\/b``). OpenSTA prints the same names bare
+  (``bank[0].u/r[0]``, ``u.v/a/b``). ``findInst`` needs the escaped form,
+  while ``sta::find_pin`` takes either. The snapshot and the slack files use
+  the bare form, and plan.tcl escapes the brackets again. A slash inside a
+  level cannot be told from a hierarchy separator once bare.
+- ``dbBTerm getConstraintRegion`` returns a ``std::optional<Rect>`` for which
+  this build has no SWIG conversion, in Tcl or in Python. extract.tcl reads the
+  rectangle and the engaged flag through pointers of the same address retyped
+  as ``Rect`` and ``Point``, and stops if the handle or the flag looks wrong.
+  ``setConstraintRegion`` is kept by ``write_db``.
+- Special wires carry a shape type (STRIPE, FOLLOWPIN, RING, DRCFILL).
+  ``dbSBox getDirection`` returned 0 for every pdngen stripe, so the direction
+  is taken from the longer side.
+
+Power grid
+----------
+
+``pdngen`` stops with PDN-0235 when any macro is unplaced, which every macro
+is in a floorplan database. The extract step therefore deletes the unplaced
+macros from its copy before it sources the PDN script. On the mini block the
+ASAP7 core grid gives 9 VDD and 9 VSS stripes on M5 (0.12 um wide, 5.4 um
+pitch) and the same on M6, and the M1 and M2 rails come out as FOLLOWPIN.
+
+Macro placement
+---------------
+
+- ``place_macro -macro_name NAME -location {X Y} -orientation ORIENT -exact``
+  puts the lower-left corner of the placed bounding box at X Y (micrometres)
+  and leaves the macro LOCKED. Without ``-exact`` it moves the macro to its
+  own grid. An overlap with a placed macro stops it (MPL-0041).
+- ``set_macro_guidance_region`` only records the region in the macro placer
+  of the running session. Nothing of it reaches the database.
+- The flow's macro step sources ``MACRO_PLACEMENT_TCL`` through ``log_cmd``,
+  which evaluates it one level up, and then calls ``rtl_macro_placer``. With
+  every macro FIRM the placer logs MPL-0062 for each, then MPL-0017 ("No
+  unfixed macros") and MPL-0013, and leaves them in place. An ``error`` in the
+  sourced script fails the step before the placer runs.
+
+Blockages and the placers
+-------------------------
+
+``odb::dbBlockage_create BLOCK x0 y0 x1 y1`` makes a hard blockage with a
+maximum density of 0. The global placer fills a blockage to one minus its
+maximum density with dummy cells, soft or not. The detailed placer ignores
+the density and keeps cells out of every blockage that is not soft. We
+measured this on the mini block with a 2 um by 11.2 um blockage in the
+channel between two arrays, and counted the cell area inside the 6 um channel:
+
+===============  =====  ===================  ========================
+max density (%)  soft   after global (um2)   after detailed (um2)
+===============  =====  ===================  ========================
+0                no     0.55                 0
+0                yes    0.55                 0.70
+50               no     5.08                 0
+50               yes    5.08                 4.90
+80               no     7.98                 0
+80               yes    7.98                 8.15
+===============  =====  ===================  ========================
+
+A partial channel blockage must therefore be soft as well, or the channel
+ends up empty. ``brotula check`` caught exactly this case as two stranded
+channels at 0% occupancy.
+
+Global placement prints GPL-0001 ("Initialize GPL Main Data Structures") at
+every start. It says nothing about a port without a place, so the trial checks
+the ports itself before it places.
+
+Global routing
+--------------
+
+``global_route -congestion_report_file F -allow_congestion`` writes F only
+when some gcell overflows, and leaves any older file in place. Without
+``-allow_congestion`` the router stops on congestion. The report has four
+lines for each congested gcell, in micrometres, and the layer is ``-`` because
+the capacities are summed over layers::
+
+    violation type: Horizontal congestion
+    	srcs: net:addr[5] net:wdata[14] net:wdata[2] net:wdata[5]
+    	comment: capacity:3 usage:4 overflow:1
+    	bbox = (27.9300, 0.5700) - (28.5000, 1.1400) on Layer -
+
+With a layer adjustment of 0.95 on M2 to M7 the mini block gave 577 such
+entries, 62 of them in its two channels. At 0.3 the router found no
+congestion and wrote nothing.
+
+OpenSTA
+-------
+
+- The first Liberty file read sets the time unit of every command, SDC
+  included. The fakeram7 views are in ns and the ASAP7 cells in ps, so an SDC
+  period of 900 means 900 ps after the cell libraries and 900 ns after a
+  memory view. We keep the flow's order and switch reports to ps with
+  ``set_cmd_units -time ps`` once the SDC is read, which leaves the
+  constraints unchanged.
+- ``get_property PIN slack_max`` gives the worst setup slack through a pin in
+  the reporting unit, and a port takes the same property.
+  ``sta::total_negative_slack_cmd max`` returns seconds.
+- ``all_registers -data_pins`` and ``-output_pins`` include the fakeram
+  arrays, which have setup checks and a clock-to-output arc.
+- ``create_clock ... [get_ports nope]`` only warns (Warning 366) and creates a
+  virtual clock. While an SDC is read the layer wraps ``create_clock`` and
+  ``create_generated_clock`` and stops on an empty source list. A bare name
+  that matches nothing is already an error (Error 132).
+- ``estimate_parasitics -placement`` needs wire RC. The ASAP7 technology LEF
+  has none, so the trial sources the flow's RC script.
+
+Run times
+---------
+
+Measured on the mini block (740 instances, four fakeram7_64x21) with at most
+two threads:
+
+=================================================  ========
+step                                               seconds
+=================================================  ========
+flow from RTL to 2_1_floorplan.odb                 16.5
+``extract`` with the ASAP7 PDN script              0.5
+``run_sta``, two modes in parallel                 2.8
+``run_trial``, placement and two modes             3.6
+``run_check`` without a congestion report          0.4
+=================================================  ========
+
+The extract step has not been timed on a block of core size.
