@@ -1,4 +1,3 @@
-import hashlib
 import json
 import os
 import re
@@ -8,6 +7,7 @@ import tempfile
 from pathlib import Path
 
 from brotula.errors import PlanError
+from brotula.files import sha256_file
 
 TCL = Path(__file__).resolve().parent / "tcl"
 SCHEMA = "brotula-snapshot"
@@ -76,14 +76,6 @@ def finish_tool(process, timeout):
 
 def run_tool(name, script, log, env=None, timeout=600, threads=1, cwd=None):
     return finish_tool(start_tool(name, script, log, env=env, threads=threads, cwd=cwd), timeout)
-
-
-def sha256_file(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def scratch_copy(source, folder):

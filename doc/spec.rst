@@ -40,14 +40,28 @@ option                  meaning
 ``--netlist FILE``      hierarchical structural Verilog (Yosys, hierarchy kept)
 ``--top NAME``          top module (default: the block name of the snapshot)
 ``--liberty FILE``      Liberty of the slow corner, repeated; ``.lib`` or ``.lib.gz``
-``--mode NAME=SDC``     a timing mode and its SDC, repeated; at least one
+``--mode NAME=SDC``     a timing mode and its SDC, repeated; at least one unless ``--slacks`` is given
 ``--slacks FILE``       pin slacks as JSON in place of running OpenSTA (format below)
-``--pdn FILE``          the flow's PDN script, run on a scratch copy of the database
+``--pdn FILE``          the flow's PDN script, run on a scratch copy of the database; needed with
+                        ``--odb``
+``--rc FILE``           the flow's RC script (``SET_RC_TCL``), read by the trial placement; needed
+                        for refinement
+``--min-layer NAME``    lowest routing layer (default: the range stored in the database)
+``--max-layer NAME``    highest routing layer (default: the range stored in the database)
 ``--settings FILE``     settings (TOML); every key has a default
 ``--out DIR``           output folder; its earlier outputs are deleted first
-``--previous DIR``      an earlier output folder (incremental run)
+``--previous DIR``      an earlier output folder other than ``--out`` (incremental run)
 ``--seed N``            overrides the settings' seed
 ======================  =========================================================================
+
+With ``--slacks`` no slack is taken from OpenSTA before the first floorplan.
+The SDCs of any ``--mode`` options are still read by OpenSTA, so that a bad
+one is an error, and their mode names must be those of the slacks file. The
+refinement round times every mode on its trial placements, so with ``--odb``
+it needs a ``--mode`` for each mode of the slacks file, or ``refine = false``.
+
+``brotula extract --odb FILE --pdn FILE [--min-layer NAME] [--max-layer NAME]
+--out DIR`` writes ``DIR/snapshot.json`` and the log ``DIR/extract.log``.
 
 The tools are found as ``openroad`` and ``sta`` on the path, or through the
 environment variables ``BROTULA_OPENROAD`` and ``BROTULA_STA``.
@@ -130,7 +144,17 @@ Pin slacks
 
 Pin names are hierarchical instance paths of the netlist with ``/`` before
 the pin name. Slack is in ps. A pin missing from a mode is unconstrained in
-that mode (infinite slack).
+that mode (infinite slack). A name may keep the database's escapes
+(``u_lsu/q\[3\]$_DFF_P_/D``), and a name without ``/`` is a port. The
+pins that the engine reads are the signal pins of the macros, the data and
+output pins of registers, and the ports.
+
+The timing step writes the worst setup slack of each pin with ideal clocks
+and no wire parasitics. Without a pin list it writes every data and output
+pin of every register and memory and every port other than a clock source.
+OpenSTA reads the SDC in the time unit of the first Liberty file, as the flow
+does, so the Liberty files are given in the flow's order. Slacks and periods
+are then reported in ps whatever that unit is.
 
 snapshot.json
 ~~~~~~~~~~~~~
@@ -160,7 +184,7 @@ key                 contents
                     ``{"layer", "net", "direction": "H"|"V", "rect"}``
 ``masters``         macro masters by name: ``{"width", "height", "symmetry": ["X", "Y", "R90"],
                     "pins": [{"name", "direction", "use", "layer", "rects"}], "obs": [{"layer", "rect"}]}``
-``macros``          ``{"name", "master", "status": "NONE"|"PLACED"|"FIRM"|"FIXED"|"LOCKED",
+``macros``          ``{"name", "master", "status": "NONE"|"PLACED"|"FIXED"|"LOCKED",
                     "location": [x, y] or null, "orient", "dont_touch": bool, "pins": {pin: net}}``
 ``instances``       standard-cell instances: ``{"name", "master", "dont_touch": bool, "fixed": bool,
                     "box": rect or null}``
@@ -175,14 +199,30 @@ key                 contents
 A macro is movable unless its status is FIXED or LOCKED or it is dont-touch.
 Instances with the CLASS of a tap, endcap, tie or filler are listed too.
 
+Statuses are given by their DEF names. The database calls DEF's FIXED
+``FIRM``, and the snapshot writes it (and ``COVER``) as ``FIXED``; an
+instance is ``fixed`` when its status is FIXED or LOCKED. Names of
+instances, nets and ports are written without the database's backslash
+escapes, as OpenSTA prints them (``bank0/addr_q[0]$_DFF_P_``). A master pin
+gives the layer that holds most of its shapes (the lower one on a tie) and
+only its shapes on that layer. The straps are the stripes of every power and
+ground net that the PDN script builds on a scratch copy of the database,
+from which the unplaced macros are first removed because pdngen stops on
+them. Without ``--min-layer`` and ``--max-layer`` the routing range is the
+one that the flow's ``set_routing_layers`` stored in the database. Note that
+the detailed placer treats every blockage that is not soft as hard, whatever
+its ``max_density``.
+
 Netlist and database
 ~~~~~~~~~~~~~~~~~~~~
 
 The netlist reader takes the structural Verilog that Yosys writes with
 hierarchy kept: modules, wires, buses, assigns, constants, named and ordered
 connections, and escaped identifiers. Leaf cells are Liberty cells or macro
-masters. It builds the module tree and a flat leaf graph in which every leaf
-has its hierarchical path (``dcache/way0_mux/_1043_``).
+masters. Ordered connections are accepted on module instances only, because
+Liberty gives no pin order for a leaf cell. The reader builds the module tree
+and a flat leaf graph in which every leaf has its hierarchical path
+(``dcache/way0_mux/_1043_``).
 
 The floorplan step edits the netlist, so the database never matches the
 netlist instance for instance. Leaves are matched by full path. These
@@ -192,13 +232,23 @@ differences are allowed:
   fillers, with no netlist twin (added by the floorplan step)
 - netlist instances that are buffers or tie cells with no database twin
   (removed by the floorplan step)
+- netlist instances whose outputs reach no output port and no macro, with no
+  database twin (dead logic, removed by the floorplan step)
 - a matched instance whose master differs but has the same Liberty function
   (resized)
+
+A master with no Liberty cell, or with no signal pins in it, counts as a
+tap, endcap or filler. A database name matches a netlist path once its
+escapes are dropped, so ``lane\[0\].u_stage/q\[6\]$_SDFFE_PP0P_`` is the
+leaf ``q[6]$_SDFFE_PP0P_`` of the module instance ``lane[0].u_stage``. A
+database name that still has no twin is matched again with dots and slashes
+taken alike, for databases that write the hierarchy with dots.
 
 Anything else is an error naming up to ten instances: a macro present on one
 side only, or with another master, a port present on one side only, and any
 other unmatched leaf. Each leaf's module is taken from its path, so the
-database decides which module a cell belongs to.
+database decides which module a cell belongs to. A database instance with no
+twin belongs to the longest prefix of its path that is a module instance.
 
 Outputs
 -------
@@ -214,6 +264,8 @@ database in a fresh session. In order:
 1. Comment lines: generator, version, seed, and the SHA-256 of each input.
 2. The embedded copy: ``set brotula_block``, ``set brotula_core`` (database
    units) and ``set brotula_macros`` (a list of ``{instance master}``).
+   Every variable of the script is named ``brotula_*``, so that it works in
+   whatever scope the flow sources it and overwrites none of the flow's.
 3. The self-check: it compares the block name, the core box and the list of
    macro instances and masters of the loaded design with the copy and stops
    with ``error`` on any difference, naming the macros added, removed or
@@ -222,16 +274,23 @@ database in a fresh session. In order:
 4. One ``place_macro -macro_name NAME -location {X Y} -orientation ORIENT
    -exact`` for each movable macro (micrometres, lower-left corner of the
    placed bounding box, orientation R0, MX, MY or R180), followed by
-   ``setPlacementStatus FIXED``.
+   ``setPlacementStatus FIRM``, the database's name for DEF's FIXED.
+   ``place_macro`` leaves the macro LOCKED. A dont-touch macro that is
+   placed but not FIXED or LOCKED only gets the status. Instance names are
+   written with the brackets escaped, as ``findInst`` needs them.
 5. Halos: one hard placement blockage for each side of each macro, of depth
    ``halo_um``, clipped to the core, created with ``odb::dbBlockage_create``.
 6. Channels: one partial placement blockage for each channel with rows,
-   ``setMaxDensity`` set to its density (percent), and a hard blockage for
-   each channel closed below the row cut.
+   made soft with ``setSoft`` and given ``setMaxDensity`` of its plan.json
+   ``max_density`` (a share between 0 and 1) times 100, and a hard blockage
+   for each channel closed below the row cut. The global placer honours the
+   density of either kind, but the detailed placer empties every blockage
+   that is not soft.
 7. Guides: ``set_macro_guidance_region -macro_name NAME -region {x0 y0 x1 y1}``
    with the macro's own bounding box, so that the same intent can be handed to
    the stock placer.
-8. The closing check: every macro placed and FIXED, else ``error``.
+8. The closing check: every macro FIXED (``FIRM``) or LOCKED, else
+   ``error``.
 
 plan.json
 ~~~~~~~~~
@@ -247,16 +306,21 @@ key                 contents
 ``settings``        every setting in force
 ``macros``          ``{"name", "master", "group", "location", "orient", "bbox", "halo", "pin_edge":
                     "L"|"R"|"B"|"T", "movable", "moved": bool}``, database units
-``groups``          ``{"name", "parent", "master", "macros", "arrangement": "column"|"row"}``
+``groups``          ``{"name", "parent", "master", "macros", "arrangement": "column"|"row", "units",
+                    "depth", "faces"}``: columns when the pin edge is left or right, else rows;
+                    ``units`` columns (or rows) of up to ``depth`` macros, and the pin edge of each
 ``clusters``        ``{"name", "module", "cells", "area", "flattened": bool, "centroid"}``
 ``dataflow``        ``{"macro_group", "cluster", "bits", "weight", "criticality": {mode: value},
                     "mode"}``
 ``channels``        ``{"name", "rect", "axis": "V"|"H", "sides": [a, b], "demand", "tracks_per_um",
-                    "width", "rows": bool, "density", "straps": {"VDD": n, "VSS": n}}``
+                    "width", "rows": bool, "density", "straps": {"VDD": n, "VSS": n}}``; ``straps``
+                    counts the whole stripes in the row span, by supply net
 ``blockages``       every blockage plan.tcl creates: ``{"kind": "halo"|"channel"|"closed", "rect",
-                    "max_density"}``
+                    "max_density"}``; ``max_density`` is a share between 0 and 1 for a channel, 0
+                    for the hard kinds
 ``rounds``          ``{"round", "tns": {mode: ps}, "kept": bool}``; round 0 is the first plan
-``area``            the area budget (see `Area and shape check`_)
+``area``            the area budget (see `Area and shape check`_), with ``closed_um2`` and
+                    ``channel_rows_um2`` of the finished plan
 ==================  ===============================================================================
 
 The file is written with sorted keys and two-space indentation, so the same
@@ -297,6 +361,17 @@ code                meaning
 ``FIXED``           not movable (FIXED, LOCKED or dont-touch)
 ==================  ====================================================================
 
+The code is that of the first test that holds, in this order: ``FIXED`` for a
+macro that is not movable, ``AREA`` for a macro moved in an incremental run,
+``PREVIOUS`` for an unmoved matched macro of an incremental run,
+``SPLIT_LOGIC`` when two clusters that each carry at least a fifth of the
+group's weight lie more than twice the allowance apart, ``GROUP`` when another
+macro of its group is nearer the logic, ``OBSTACLE`` when the macro with its
+halos, centred on the logic, would overlap a fixed macro, a hard blockage or a
+port's pins or region, ``PERIPHERY`` when the macro lies within one halo plus
+``min_region_um`` of a core edge, and ``AREA`` otherwise. A macro moved in an
+incremental run gets its code even when it is within the allowance.
+
 The dataflow table (cluster, macro group, bits, criticality in each mode), the
 channel table and the area budget follow.
 
@@ -313,7 +388,14 @@ credit of 1/2^k from that pin bit (RTL-MP slides, section "Autoclustering
 Engine"). Clock nets, nets with more than ``walk_max_fanout`` sinks and
 constant nets are never walked through, so stall, enable and reset trees do
 not tie every array to the whole pipeline. Input pins walk backwards, output
-pins forwards.
+pins forwards. The pin's own net is followed whatever its fanout, so an
+address bus shared by many arrays still connects each of them to its driver.
+
+A register is a cell with a Liberty ``ff``, ``latch``, ``statetable`` or
+``memory`` group. A clock net is a net on a clock pin, or one that reaches a
+clock pin through combinational cells (the clock mux and its select). A
+constant net has a constant or a tie cell as its driver. A macro reached by
+the walk ends it there.
 
 Bits crossing each module boundary are counted directly from the nets.
 
@@ -322,14 +404,22 @@ Clusters
 
 Standard-cell clusters come from the module tree: a module instance with at
 least ``min_cluster_cells`` leaf cells is a cluster, and smaller ones merge
-into their parent. A cluster holding more than ``max_cluster_share`` of all
-cells is split by the walk: each cell goes to the macro group that credits
-it most, and cells that no walk reaches stay in the remainder. Such clusters
-are marked ``flattened`` in the report. Every cell belongs to exactly one
-cluster.
+into their parent. The cells left in the top module form a cluster too. A
+cluster holding more than ``max_cluster_share`` of all cells is split by the
+walk: each cell goes to the macro group that credits it most, and cells that
+no walk reaches, or that two groups credit equally, stay in the remainder.
+Such clusters are marked ``flattened`` in the report. Every cell belongs to
+exactly one cluster. A cluster is named by its module instance path (the top
+by the top module's name), and a piece of a split cluster by that name, ``@``
+and the macro group.
 
-Macros of one master under one parent module form a macro group. I/O ports
-are grouped by bus name and core edge.
+Macros of one master under one parent module form a macro group, named by the
+parent and the master (``dcache/fakeram7_256x32``). In flattened logic the
+parent also takes the dotted prefix of the macro's own name, less
+generate-block indices, so ``u_dcache.tag0`` under the top has the parent
+``u_dcache``. A macro that is not movable forms a group of its own, named by
+the instance. I/O ports are grouped by bus name and by the die edge nearest
+to their pins or pin region (``rdata:B``).
 
 Timing weights
 ~~~~~~~~~~~~~~
@@ -347,18 +437,39 @@ debug unit at +300 ps in the debug mode therefore weighs fully towards the
 way mux and lightly towards the debug unit. The report keeps the mode that set
 each connection.
 
+Only the cells of c at the lowest stage reached from p count. A combinational
+cell there stands for the worst first register behind it, so a way mux takes
+the slack of the load registers that it feeds. A cell reached at a later
+stage takes the slack of the first register it was reached through. The
+clock of r is the clock of the mode whose port reaches r's clock pin; when
+none or several do, the shortest period of the mode is used. The mode of a
+connection is its most critical mode, or when no mode is critical the mode
+with the smallest slack.
+
 Area and shape check
 ~~~~~~~~~~~~~~~~~~~~
 
 Before annealing:
 
+- every movable macro allows a mirror (symmetry X or Y)
 - every movable macro with its halos fits the core, less obstacles, in some
   allowed orientation
+- macros too wide to sit two side by side in the core, with two halos
+  between them, fit stacked one above the other, and the same holds with the
+  axes swapped (so four 60 x 40 um macros are refused in a 100 um core)
 - the sum of macro areas with halos, minimum channels, I/O keep-outs, and the
   cell area times ``(1 + cell_growth) / placement_density`` is no larger than
   the free core area
 
-Otherwise the run is an error giving both sides of the failed sum.
+Otherwise the run is an error giving both sides of the failed sum. Obstacles
+are the fixed macros with their halos and the hard blockages. The minimum
+channel of a macro is half a channel along its pin edge for half its pins,
+counted at the routing share of its partial blockage. An I/O keep-out lies in
+front of each run of placed pins or pin region on a core edge, as deep as a
+channel for its pins and reaching that depth past its ends. The budget keys
+are ``unit`` (``um2``), ``core``, ``obstacles``, ``free``, ``macros``,
+``halos``, ``channels``, ``io_keepouts``, ``cells``, ``cells_grown``,
+``required`` and ``slack``.
 
 Cluster floorplan
 ~~~~~~~~~~~~~~~~~
@@ -375,7 +486,10 @@ going to the lower k.
 Cost
 ^^^^
 
-Each term is normalised by its value on the initial packing:
+Each term is normalised by its value on the initial packing, which all
+restarts share (the start plan, or else the random packing of restart 0), so
+that their costs compare. A term that is zero there is normalised by the core
+area or the core half-perimeter, in its own unit. Blocks include their halos.
 
 - ``wirelength``: weighted Manhattan distance between each macro group and
   the clusters and I/O groups it connects to, and between connected clusters
@@ -383,8 +497,10 @@ Each term is normalised by its value on the initial packing:
 - ``periphery``: distance of each macro group from the nearest core edge
 - ``overlap``: area overlapping fixed macros, hard blockages and I/O
   keep-outs
-- ``notch``: gaps between blocks, or between a block and the core edge,
-  narrower than ``2 * halo_um + min_region_um`` and wider than zero
+- ``notch``: gaps between macro groups and obstacles, or between a group and
+  the core edge, narrower than ``min_region_um`` and wider than zero (with
+  the halos, narrower than ``2 * halo_um + min_region_um`` and wider than
+  ``2 * halo_um``)
 - ``channel``: channel demand over capacity, summed over the gaps that face
   macro pins
 - ``clock_spread``: for each clock, the half-perimeter of the bounding box of
@@ -412,7 +528,8 @@ edge. Its width is
 where D is the largest number of signal wires that cross any section of the
 channel, ``p_l`` is the track pitch of each routable layer whose preferred
 direction runs along the channel, ``s_l`` is the share of that layer covered
-by straps and their spacing over the channel, u is ``track_use``, h is
+by straps and their spacing over the channel (each strap takes its width plus,
+on each side, the layer's spacing and half its wire width), u is ``track_use``, h is
 ``halo_um`` and ``grid()`` rounds up to the placement grid. D counts the pins
 on the facing edges whose logic lies beyond the channel's ends, split between
 the two ends, and the through nets that the cluster floorplan routes along
@@ -433,7 +550,11 @@ lowest stripe layer that falls inside it. A channel whose rows run across
 that layer's stripes is therefore placed so that its row span (the channel
 less a halo on each side) holds at least one whole VDD and one whole VSS
 stripe, widening by up to one strap pitch, or it is closed below the row cut
-(width exactly 2h) so that it has no rows.
+(width exactly 2h) so that it has no rows. It is closed when its demand fits
+in 2h, since wires may run over the halos, and widened otherwise.
+
+A gap wider than its fitted width plus one strap pitch, 2h and
+``min_region_um`` is open area, not a channel, and gets no blockage.
 
 Smallest usable region. A row span narrower than ``min_region_um`` cannot
 take cells. Such a gap is closed to 2h when the channel's routing demand fits
@@ -449,15 +570,24 @@ Legalization
 
 Each orientation of each master gets its own origin grid. On each axis, the
 step is the track pitch of the layer that holds most of the master's signal
-pins with tracks across that axis, and the offset is the one that puts the
-most pin centres of that layer on its tracks. An axis with no such pins uses
+pins among the layers whose preferred direction crosses that axis (vertical
+layers for x), and the offset is the one that puts the most pin centres of
+that layer on its tracks. Where the layer has several track sets on the axis,
+the step is the period of the whole pattern. An axis with no such pins uses
 the manufacturing grid. Macros are not held to rows. Locations snap to the
 nearest grid point that keeps the planned gaps.
 
+Every row segment left free of macros, halos and hard blockages is then
+scanned. A segment narrower than ``min_region_um``, or one that holds no
+whole stripe of each supply net where the lowest stripe layer runs across the
+rows, cannot take cells, and is closed with a hard blockage (kind
+``closed``).
+
 A hard check follows: every macro inside the core and on its grid, no overlap
 between macros, halos, fixed objects, hard blockages and I/O keep-outs, and no
-gap narrower than the smallest usable region that was not closed. A plan that
-fails it is an error.
+such row segment that was not closed. Halos may abut. A macro body must stay
+clear of hard blockages and keep-outs, which its halo may overlap. A plan
+that fails it is an error.
 
 Refinement
 ~~~~~~~~~~
@@ -471,6 +601,17 @@ placed again. The refined plan is kept only if no mode's estimated TNS is
 worse than in round 0. A smaller sum of TNS over the modes never decides.
 With baseline TNS of -50 ns (functional) and -8 ns (debug), a round at -38 and
 -6 followed by one at -33 and -10 keeps the first.
+
+The trial sources plan.tcl on a scratch copy of the floorplan database and
+stops with an error if a signal port is not placed, because OpenROAD's global
+placer says nothing about such a port (its GPL-0001 is only its opening
+banner). ``global_placement -density`` then runs at ``placement_density``,
+without ``-skip_io`` since every port is placed, and without
+``-timing_driven`` or ``-routability_driven``. Each mode is timed in its own
+OpenROAD process on the placed copy, with the Liberty files, the flow's RC
+script (``--rc``), the mode's SDC with ideal clocks and
+``estimate_parasitics -placement``. It gives the mode's TNS and the pin
+slacks in the ``--slacks`` format.
 
 Incremental run
 ~~~~~~~~~~~~~~~
@@ -488,7 +629,9 @@ Determinism
 Work is fixed by counts (restarts, moves, rounds), never by time, so the same
 inputs and seed give a byte-identical plan.json and plan.tcl under any load
 and any number of processes. ``runtime_limit_s`` only turns an overrun into an
-error.
+error. Note that ``processes`` and ``runtime_limit_s`` are settings, so a
+change to either changes the settings copy and hash in plan.json and plan.tcl
+but no placement, channel or blockage.
 
 brotula check
 -------------
@@ -498,23 +641,39 @@ reads a placed or routed database in a fresh OpenROAD process and writes
 ``check.json`` and ``check.md``. It exits 0 when every rule holds, 1 when one
 fails, and 2 when it cannot run.
 
-==================  ==============================================================================
-rule                fails when
-==================  ==============================================================================
-``mirror``          a macro has a quarter-turn orientation (R90, R270, MXR90, MYR90)
-``pin_facing``      a macro's pin edge faces a core edge or another macro's back closer than
-                    ``2 * halo_um``
-``halo``            a standard cell other than a tap or endcap overlaps a macro's halo
-``stranded``        a row region bounded by macros, blockages and the core edge has an
-                    occupancy below half the core's average
-``channel_overflow``  a global-route gcell inside a channel between facing macro edges has
-                    overflow on any layer (from the router's congestion report)
-==================  ==============================================================================
+====================  ============================================================================
+rule                  fails when
+====================  ============================================================================
+``mirror``            a macro has a quarter-turn orientation (R90, R270, MXR90, MYR90)
+``pin_facing``        a macro's pin edge lies closer than ``2 * halo_um`` to the core edge it
+                      faces, or to the facing edge of another macro when that edge has no pins
+``halo``              a standard cell other than a tap, endcap or filler overlaps a macro's halo
+``stranded``          the free rows of a channel hold less cell area than half the core's
+                      average occupancy
+``channel_overflow``  a congested gcell of the global router's report has its centre in a
+                      channel
+====================  ============================================================================
 
-Channels are found from the database alone, as the gaps between facing macro
-edges and between macros and the core edge. The congestion report is the
-file that ``global_route -congestion_report_file`` writes. A missing report,
-when asked for, is an error.
+A macro's pin edge is the edge nearest to most of its placed signal pins.
+Taps, endcaps and fillers are the masters of LEF CLASS CORE WELLTAP, ENDCAP
+and CORE SPACER (decaps included), and they never count as cells.
+
+Channels are found from the database alone. A channel is the gap in front of
+a macro edge, up to the facing edge of another macro or up to the core edge,
+where the gap is no wider than the length of edge that the two sides share
+and no other macro lies in it. The free rows are the rows less the macros and
+the hard blockages (not soft, with no maximum density), and occupancy is the
+area of cells on them over their area. A channel with no free rows, such as
+one closed below the row cut, is listed and not judged.
+
+The congestion report is the file that ``global_route
+-congestion_report_file`` writes: four lines for each congested gcell
+(violation type, sources, a comment with the overflow, and the gcell's box
+in micrometres). The router writes it only when it finds congestion, so the
+flow creates it empty before global routing, and an empty report means no
+overflow. A missing report, when asked for, is an error, and so is a line of
+it that cannot be read. Without ``--congestion`` the rule is written down as
+not judged and does not fail.
 
 Python interface
 ----------------
@@ -531,22 +690,91 @@ module                     interface
                            ``weights`` a dict
 ``brotula.snapshot``       ``load_snapshot(path) -> dict``, validated against version 1
 ``brotula.liberty``        ``read_liberty(paths) -> Library``; ``Library.cells[name]`` has ``area``,
-                           ``sequential``, ``buffer``, ``inverter``, ``tie``, ``function`` and
-                           ``pins[name]`` with ``direction`` and ``clock``
+                           ``sequential``, ``latch``, ``memory``, ``buffer``, ``inverter``, ``tie``
+                           (``"0"``, ``"1"`` or None), ``function`` and ``pins[name]`` with
+                           ``direction``, ``clock`` and ``function``; a bus is listed with its bits
+                           (``rd_out`` and ``rd_out[3]``); ``Library.same_function(a, b) -> bool``
 ``brotula.netlist``        ``read_verilog(path, top) -> Netlist``; ``match_database(netlist,
-                           snapshot, library) -> dict`` of leaf path to module path
+                           snapshot, library) -> dict`` of database instance name (macros
+                           included) to module path, ``""`` for the top
 ``brotula.dataflow``       ``build_dataflow(netlist, library, snapshot, settings, slacks) -> dict``
-                           with ``groups``, ``clusters``, ``io_groups`` and ``links``
-``brotula.timing``         ``run_sta(...) -> dict`` in the ``--slacks`` format
+                           with ``groups``, ``clusters``, ``io_groups``, ``links``, ``modules`` and
+                           ``modes`` (see `Dataflow data`_); ``settings`` may be None, a
+                           ``Settings`` or a dict, and ``slacks`` None or the ``--slacks`` format
+``brotula.extract``        ``extract(odb, pdn, out, min_layer=None, max_layer=None, workdir=None,
+                           timeout=600) -> dict``, the snapshot, also written to ``out``
+``brotula.timing``         ``run_sta(netlist, top, liberty, modes, pins=None, out_json=None,
+                           workdir=None, timeout=900) -> dict`` in the ``--slacks`` format;
+                           ``modes`` maps a mode to its SDC
+``brotula.trial``          ``run_trial(odb, plan_tcl, liberty, modes, rc_tcl, netlist=None,
+                           top=None, pins=None, density=0.60, workdir=None, timeout=1800,
+                           threads=1, out_json=None) -> {"tns": {mode: ps}, "slacks": dict}``
+``brotula.plan_tcl``       ``render_plan_tcl(plan, snapshot, inputs) -> str``, with ``plan`` laid
+                           out as plan.json and ``inputs`` the ``{name: sha256}`` of the header
+``brotula.check``          ``run_check(odb, congestion=None, settings=None, out=None,
+                           workdir=None, timeout=600) -> bool``, true when no rule fails
 ``brotula.precheck``       ``check_fit(snapshot, dataflow, settings) -> dict`` (the area budget),
-                           raising ``PlanError``
-``brotula.channels``       ``tracks_per_um(layers, straps, axis, span, dbu) -> float``;
-                           ``channel_width(demand, capacity_per_dbu, halo, grid) -> int``;
+                           raising ``PlanError``; ``io_keepouts(snapshot, settings) -> list``
+``brotula.floorplan``      ``floorplan(snapshot, dataflow, settings, start=None) -> dict``: the plan
+                           (``macros``, ``groups``, ``clusters``, ``channels``, ``blockages``,
+                           ``area``) in plan.json's layouts; ``start`` is an earlier plan, and
+                           the macros it names in ``held`` stay where it puts them unless the
+                           new macros cannot be legalized without releasing them
+``brotula.channels``       ``tracks_per_um(layers, straps, axis, span, dbu) -> float``, less the
+                           straps and without ``track_use``;
+                           ``channel_width(demand, capacity_per_dbu, halo, grid) -> int``, where
+                           the capacity is in wires per database unit with ``track_use`` applied;
                            ``holds_straps(span, straps, layer, nets) -> bool``;
-                           ``blockage_density(demand, capacity) -> float``
+                           ``blockage_density(demand, capacity) -> float``. A ``span`` is the
+                           cross-section ``(low, high)``: x for a vertical channel or vertical
+                           straps, y otherwise
 ``brotula.legalize``       ``origin_grid(master, orient, snapshot) -> {"x": (offset, step),
                            "y": (offset, step)}``; ``check_legal(plan, snapshot, settings)``,
                            raising ``PlanError``
 ``brotula.refine``         ``keep_refined(round0_tns, refined_tns) -> bool``, TNS per mode in ps
 ``brotula.cli``            ``main(argv) -> int``
 =========================  ========================================================================
+
+Dataflow data
+~~~~~~~~~~~~~
+
+``build_dataflow`` returns plain dicts and lists, sorted by name, so the same
+inputs give the same data. Names are unique across groups, clusters and I/O
+groups.
+
+==============  ==========================================================================================
+key             entries
+==============  ==========================================================================================
+``groups``      ``{"name", "parent", "master", "macros": [instance], "fixed": bool, "clock_pins":
+                [master pin], "arrangement": None}``; ``arrangement`` is left to the floorplan
+``clusters``    ``{"name", "module", "group", "cells", "area", "flattened": bool, "centroid": None,
+                "instances": [database name]}``; ``group`` is the macro group of a piece of a split
+                cluster, else None; ``area`` is in square micrometres
+``io_groups``   ``{"name", "bus", "edge": "L"|"R"|"B"|"T", "ports": [port], "bits", "center": [x, y]}``
+``links``       ``{"kind", "macro_group", "cluster", "io_group", "peer", "bits", "weight",
+                "criticality": {mode: crit}, "mode", "pins": {macro: {pin: weight}}}``
+``modules``     by module instance path: ``{"module", "parent", "cluster", "leaves", "inputs",
+                "outputs", "inouts"}``, where the last three count the bits crossing the boundary
+``modes``       the modes of the slacks, sorted
+==============  ==========================================================================================
+
+A link joins exactly two ends. Its ``kind`` says which keys hold them, and
+the other end keys are None:
+
+=====================  ================================  ==========================================
+kind                   ends                              weight
+=====================  ================================  ==========================================
+``macro-cluster``      ``macro_group``, ``cluster``      timing weights, see `Timing weights`_
+``macro-io``           ``macro_group``, ``io_group``     the same, with the port as the endpoint
+``macro-macro``        ``macro_group``, ``peer``         the same, from output pins to another
+                                                         group's macros
+``cluster-cluster``    ``cluster``, ``peer``             one for each walkable net between them
+``cluster-io``         ``cluster``, ``io_group``         one for each port bit that reaches the
+                                                         cluster at stage 0
+=====================  ================================  ==========================================
+
+``bits`` counts the pin bits (or nets, or port bits) behind a link, each once.
+``pins`` gives, for every macro of the group, the weight that each of its pins
+adds to the link, so that the arrangement can turn the pin edge towards the
+heaviest link. Without slacks, ``criticality`` is empty and ``mode`` None.
+The rows of plan.json's ``dataflow`` are the ``macro-cluster`` links.

@@ -1,0 +1,5 @@
+import sys
+
+from brotula.cli import main
+
+sys.exit(main())

@@ -1,0 +1,622 @@
+import math
+import multiprocessing
+import random
+
+import numpy as np
+
+from brotula.channels import capacity_per_dbu, channel_width, routing_width
+from brotula.errors import PlanError
+from brotula.geometry import (
+    OPPOSITE, allowed_orients, ceil_to, centre, expand, intersection, is_movable, lowest_stripe_layer, macro_box,
+    master_of, pin_edge, power_nets, to_dbu,
+)
+from brotula.legalize import fixed_macro_boxes, hard_blockages
+from brotula.precheck import connected_edge_pins, io_keepouts
+
+TERMS = ("wirelength", "outline", "periphery", "overlap", "notch", "channel", "clock_spread")
+ASPECTS = (1 / 3, 0.4, 0.5, 2 / 3, 0.8, 1.0, 1.25, 1.5, 2.0, 2.5, 3.0)  # height over width
+PROBE_MOVES = 200
+START_ACCEPT = 0.8
+COOLING_SPAN = 1e-4
+LOW_TEMPERATURE = 0.01
+FAR = -(1 << 60)
+
+
+# GROUP TILINGS
+
+def _closed_or_channel(demand, capacity, halo, grid, min_region, straps_across):
+    # Where the strap rule applies, a channel whose wires fit over the halos is closed, since its rows
+    # would need widening to reach a stripe pair.
+    fits = demand <= capacity * 2 * halo
+    width = channel_width(demand, capacity, halo, grid)
+    if fits and (straps_across or width - 2 * halo < min_region):
+        return 2 * halo
+    if width - 2 * halo < min_region:
+        return 2 * halo + ceil_to(min_region, grid)
+    return width
+
+
+def group_tilings(count, master, edge, pins, orients, halo, grid, min_region, capacity, straps_across=()):
+    """Alternative tilings of count macros of one master, with rectangles that include the halos.
+
+    Units (columns for an L or R pin edge, rows for B or T) face the channel on their pin side. Adjacent
+    units either face each other across a channel or stand back to back, so no pin edge faces a back.
+    """
+    vertical = edge in ("L", "R")
+    across, along = (master["width"], master["height"]) if vertical else (master["height"], master["width"])
+    low, high = ("L", "R") if vertical else ("B", "T")
+    flip = ("MY" if vertical else "MX") in orients
+    starts = [low, high] if flip else [edge]
+    axis_capacity = capacity["V" if vertical else "H"]
+
+    found = []
+    seen = set()
+    for units in range(1, count + 1):
+        depth = -(-count // units)
+        units = -(-count // depth)
+        if (units, depth) in seen:
+            continue
+        seen.add((units, depth))
+        if units > 1 and not flip:
+            continue
+        sizes = [min(depth, count - index * depth) for index in range(units)]
+        for start in starts:
+            faces = [start if index % 2 == 0 else OPPOSITE[start] for index in range(units)]
+            gaps = []
+            for index in range(units - 1):
+                if faces[index] == high and faces[index + 1] == low:
+                    demand = (sizes[index] + sizes[index + 1]) * pins / 2
+                    gaps.append(_closed_or_channel(demand, axis_capacity, halo, grid, min_region,
+                                                   ("V" if vertical else "H") in straps_across))
+                else:
+                    gaps.append(2 * halo)
+            span = units * across + sum(gaps) + 2 * halo
+            length = depth * along + (depth - 1) * 2 * halo + 2 * halo
+            outer = []
+            if faces[0] == low:
+                outer.append((low, sizes[0] * pins, sizes[0] * along + (sizes[0] - 1) * 2 * halo))
+            if faces[-1] == high:
+                outer.append((high, sizes[-1] * pins, sizes[-1] * along + (sizes[-1] - 1) * 2 * halo))
+            found.append({
+                "width": span if vertical else length,
+                "height": length if vertical else span,
+                "units": units, "depth": depth, "sizes": sizes, "faces": faces, "gaps": gaps,
+                "vertical": vertical, "outer": outer,
+            })
+    return found
+
+
+# PROBLEM
+
+class Problem:
+    """Blocks, terminals and links of one annealing run, in database units."""
+
+
+def _group_entries(snapshot, dataflow, held):
+    movable = {macro["name"]: macro for macro in snapshot.get("macros", []) if is_movable(macro)}
+    entries = []
+    placed = set()
+    for group in sorted(dataflow.get("groups", []), key=lambda item: item["name"]):
+        members = sorted(name for name in group.get("macros", []) if name in movable)
+        by_master = {}
+        for name in members:
+            by_master.setdefault(movable[name]["master"], []).append(name)
+        for master in sorted(by_master):
+            name = group["name"] if len(by_master) == 1 else f"{group['name']}:{master}"
+            entries.append({"name": name, "source": group["name"], "master": master,
+                            "macros": by_master[master], "parent": group.get("parent"),
+                            "clock_pins": list(group.get("clock_pins") or [])})
+            placed.update(by_master[master])
+    for name in sorted(set(movable) - placed):
+        entries.append({"name": name, "source": name, "master": movable[name]["master"], "macros": [name],
+                        "parent": None, "clock_pins": []})
+    for entry in entries:
+        entry["held"] = [name for name in entry["macros"] if name in held]
+        entry["free"] = [name for name in entry["macros"] if name not in held]
+    return entries
+
+
+def _io_positions(snapshot, dataflow):
+    ports = {port["name"]: port for port in snapshot.get("ports", [])}
+    positions = {}
+    for group in sorted(dataflow.get("io_groups", []), key=lambda item: item["name"]):
+        points = []
+        for name in group.get("ports", []):
+            port = ports.get(name)
+            if port is None:
+                raise PlanError(f"I/O group {group['name']} names port {name}, which the snapshot does not have")
+            rects = [shape["rect"] for shape in port.get("rects") or []]
+            if rects:
+                points += [centre(rect) for rect in rects]
+            elif port.get("region"):
+                points.append(centre(port["region"]))
+        if "center" in group and group["center"] is not None:
+            positions[group["name"]] = tuple(group["center"])
+        elif points:
+            positions[group["name"]] = (sum(point[0] for point in points) / len(points),
+                                        sum(point[1] for point in points) / len(points))
+    return positions
+
+
+def link_ends(link):
+    return [link[key] for key in ("macro_group", "cluster", "io_group", "peer") if link.get(key) is not None]
+
+
+def build_problem(snapshot, dataflow, settings, held=None):
+    """held maps a held macro's name to its plan entry; held macros are obstacles here."""
+    held = held or {}
+    problem = Problem()
+    core = list(snapshot["core"])
+    halo = to_dbu(settings.halo_um, snapshot)
+    grid = snapshot.get("grid") or 1
+    dbu = snapshot["dbu"]
+    problem.core, problem.halo, problem.grid = core, halo, grid
+    problem.min_region = to_dbu(settings.min_region_um, snapshot)
+    problem.outline = expand(core, halo)
+    problem.weights = {term: float(settings.weights.get(term, 0.0)) for term in TERMS}
+    problem.capacity = {}
+    for axis, span in (("V", (core[0], core[2])), ("H", (core[1], core[3]))):
+        problem.capacity[axis] = capacity_per_dbu(snapshot["layers"], snapshot.get("straps", []), axis, span, dbu,
+                                                  settings.track_use)
+        if problem.capacity[axis] <= 0:
+            raise PlanError(f"no routable layer runs in direction {axis}, so no channel can be sized")
+    supply = set(power_nets(snapshot))
+    macros = {macro["name"]: macro for macro in snapshot.get("macros", [])}
+    lowest = lowest_stripe_layer(snapshot)
+    problem.straps_across = ("V",) if lowest is not None and lowest[1] == "V" and supply else ()
+
+    # fixed and held macros, hard blockages
+    obstacles = [intersection(expand(box, halo), problem.outline) for _, box in fixed_macro_boxes(snapshot)]
+    for name in sorted(held):
+        entry = held[name]
+        master = master_of(snapshot, macros[name])
+        x, y = entry["location"]
+        obstacles.append(expand([x, y, x + master["width"], y + master["height"]], halo))
+    obstacles += [intersection(rect, core) for rect in hard_blockages(snapshot)]
+    problem.obstacles = [rect for rect in obstacles if rect]
+    problem.keepouts = [item["rect"] for item in io_keepouts(snapshot, settings)]
+
+    # groups, soft clusters and obstacles
+    groups = _group_entries(snapshot, dataflow, set(held))
+    blocks = []
+    node_of = {}
+    for entry in groups:
+        if not entry["free"]:
+            continue
+        master = master_of(snapshot, macros[entry["free"][0]])
+        edge = pin_edge(master)
+        pins = max(connected_edge_pins(macros[name], master, supply)[edge] for name in entry["free"])
+        tilings = group_tilings(len(entry["free"]), master, edge, pins, allowed_orients(master), halo, grid,
+                                problem.min_region, problem.capacity, problem.straps_across)
+        entry.update({"edge": edge, "pins": pins, "tilings": tilings})
+        node_of[entry["name"]] = len(blocks)
+        blocks.append({"kind": "group", "name": entry["name"], "shapes": [(t["width"], t["height"]) for t in tilings],
+                       "count": len(entry["free"]), "entry": entry})
+    problem.group_count = len(blocks)
+
+    density = settings.placement_density
+    for cluster in sorted(dataflow.get("clusters", []), key=lambda item: item["name"]):
+        cell_area = float(cluster.get("area", 0.0)) * dbu * dbu / density
+        if cell_area <= 0:
+            continue
+        shapes = []
+        for aspect in ASPECTS:
+            width = max(grid, ceil_to(int(math.sqrt(cell_area / aspect)), grid))
+            shapes.append((width, max(grid, ceil_to(int(math.ceil(cell_area / width)), grid))))
+        node_of[cluster["name"]] = len(blocks)
+        blocks.append({"kind": "cluster", "name": cluster["name"], "shapes": shapes, "count": 0})
+    problem.movable_count = len(blocks)
+
+    for index, rect in enumerate(problem.obstacles):
+        blocks.append({"kind": "obstacle", "name": f"obstacle{index}",
+                       "shapes": [(rect[2] - rect[0], rect[3] - rect[1])], "count": 0, "rect": rect})
+    problem.blocks = blocks
+    problem.groups = groups
+
+    # I/O groups and fixed groups
+    terminals = []
+    for name, point in sorted(_io_positions(snapshot, dataflow).items()):
+        node_of[name] = len(blocks) + len(terminals)
+        terminals.append(point)
+    for group in sorted(dataflow.get("groups", []), key=lambda item: item["name"]):
+        if group["name"] in node_of:
+            continue
+        boxes = []
+        for name in group.get("macros", []):
+            macro = macros.get(name)
+            if macro is None:
+                continue
+            if name in held:
+                x, y = held[name]["location"]
+                master = master_of(snapshot, macro)
+                boxes.append([x, y, x + master["width"], y + master["height"]])
+            elif not is_movable(macro) and macro.get("location") is not None:
+                boxes.append(macro_box(macro, master_of(snapshot, macro)))
+        if boxes:
+            node_of[group["name"]] = len(blocks) + len(terminals)
+            terminals.append(centre([min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                     max(b[2] for b in boxes), max(b[3] for b in boxes)]))
+    problem.terminals = terminals
+    problem.node_of = node_of
+
+    # links, shared by the parts of a split group
+    aliases = {}
+    for entry in groups:
+        if entry["name"] in node_of:
+            aliases.setdefault(entry["source"], []).append(node_of[entry["name"]])
+    for name, node in sorted(node_of.items()):
+        if name not in aliases:
+            aliases[name] = [node]
+
+    links = {}
+
+    def add(first, second, weight, bits):
+        if weight <= 0 or first not in aliases or second not in aliases:
+            return
+        parts = len(aliases[first]) * len(aliases[second])
+        for a in aliases[first]:
+            for b in aliases[second]:
+                if a != b:
+                    entry = links.setdefault((min(a, b), max(a, b)), [0.0, 0.0])
+                    entry[0] += weight / parts
+                    entry[1] += bits / parts
+
+    for link in sorted(dataflow.get("links", []), key=link_ends):
+        ends = link_ends(link)
+        if len(ends) != 2:
+            raise PlanError(f"a dataflow link names {len(ends)} ends ({', '.join(ends) or 'none'}), not two")
+        add(ends[0], ends[1], float(link.get("weight", 0.0)), float(link.get("bits", 0)))
+    problem.links = [(key, value[0]) for key, value in sorted(links.items())]
+    problem.link_bits = [(key, value[1]) for key, value in sorted(links.items())]
+
+    # nets on the macro clock pins
+    clocks = {}
+    for entry in groups:
+        names = entry["free"] if entry["name"] in node_of and entry["free"] else entry["macros"]
+        node = node_of.get(entry["name"]) if entry["free"] else node_of.get(entry["source"])
+        if node is None:
+            continue
+        master = master_of(snapshot, macros[entry["macros"][0]])
+        pins = set(entry["clock_pins"]) | {pin["name"] for pin in master.get("pins", [])
+                                            if (pin.get("use") or "").upper() == "CLOCK"}
+        for name in names:
+            for pin in sorted(pins):
+                net = (macros[name].get("pins") or {}).get(pin)
+                if net:
+                    clocks.setdefault(net, set()).add(node)
+    problem.clocks = [sorted(nodes) for _, nodes in sorted(clocks.items()) if len(nodes) > 1]
+    _arrays(problem)
+    return problem
+
+
+def _arrays(problem):
+    problem.link_a = np.array([key[0] for key, _ in problem.links], dtype=np.int64)
+    problem.link_b = np.array([key[1] for key, _ in problem.links], dtype=np.int64)
+    problem.link_w = np.array([weight for _, weight in problem.links], dtype=np.float64)
+    problem.terminal_x = np.array([point[0] for point in problem.terminals], dtype=np.float64)
+    problem.terminal_y = np.array([point[1] for point in problem.terminals], dtype=np.float64)
+    hard = problem.obstacles + problem.keepouts
+    problem.hard = np.array(hard, dtype=np.float64).reshape(-1, 4)
+    problem.solid = np.array(problem.obstacles, dtype=np.float64).reshape(-1, 4)
+    problem.counts = np.array([block["count"] for block in problem.blocks[:problem.group_count]], dtype=np.float64)
+    problem.lower_x = [problem.outline[0]] * problem.movable_count + [b["rect"][0] for b in problem.blocks[problem.movable_count:]]
+    problem.lower_y = [problem.outline[1]] * problem.movable_count + [b["rect"][1] for b in problem.blocks[problem.movable_count:]]
+
+
+# PACKING
+
+def pack(first, second, widths, heights, lower_x, lower_y):
+    count = len(first)
+    position = [0] * count
+    for index, block in enumerate(second):
+        position[block] = index + 1
+    xs = _sweep(first, position, lower_x, widths, count)
+    ys = _sweep(reversed(first), position, lower_y, heights, count)
+    return xs, ys
+
+
+def _sweep(order, position, lower, sizes, count):
+    # Longest path through a Fenwick tree of prefix maxima, so each packing costs n log n.
+    coordinates = [0] * count
+    tree = [FAR] * (count + 1)
+    for block in order:
+        index = position[block] - 1
+        best = lower[block]
+        while index > 0:
+            if tree[index] > best:
+                best = tree[index]
+            index -= index & -index
+        coordinates[block] = best
+        value = best + sizes[block]
+        index = position[block]
+        while index <= count:
+            if tree[index] < value:
+                tree[index] = value
+            index += index & -index
+    return coordinates
+
+
+def stretch(positions, sizes, low, high, count):
+    # Slack left by a short packing is spread so that the last block meets the far edge. Order, and so
+    # every separation, is kept.
+    reach = max(positions[index] + sizes[index] for index in range(count))
+    if reach >= high:
+        return positions
+    slack = high - reach
+    result = list(positions)
+    for index in range(count):
+        room = reach - low - sizes[index]
+        if room > 0:
+            result[index] = positions[index] + (slack * (positions[index] - low)) // room
+    return result
+
+
+# COST
+
+class State:
+    __slots__ = ("first", "second", "shape")
+
+    def __init__(self, first, second, shape):
+        self.first, self.second, self.shape = first, second, shape
+
+    def copy(self):
+        return State(list(self.first), list(self.second), list(self.shape))
+
+
+def layout(problem, state):
+    widths = [block["shapes"][choice][0] for block, choice in zip(problem.blocks, state.shape)]
+    heights = [block["shapes"][choice][1] for block, choice in zip(problem.blocks, state.shape)]
+    xs, ys = pack(state.first, state.second, widths, heights, problem.lower_x, problem.lower_y)
+    count = problem.movable_count
+    xs = stretch(xs, widths, problem.outline[0], problem.outline[2], count)
+    ys = stretch(ys, heights, problem.outline[1], problem.outline[3], count)
+    return xs, ys, widths, heights
+
+
+def _pair_overlap(x0, y0, x1, y1, rects):
+    if not len(rects) or not len(x0):
+        return np.zeros((len(x0), 0))
+    ox = np.minimum(x1[:, None], rects[None, :, 2]) - np.maximum(x0[:, None], rects[None, :, 0])
+    oy = np.minimum(y1[:, None], rects[None, :, 3]) - np.maximum(y0[:, None], rects[None, :, 1])
+    return np.clip(ox, 0, None) * np.clip(oy, 0, None)
+
+
+def terms(problem, state):
+    xs, ys, widths, heights = layout(problem, state)
+    count = problem.movable_count
+    groups = problem.group_count
+    x0 = np.array(xs[:count], dtype=np.float64)
+    y0 = np.array(ys[:count], dtype=np.float64)
+    x1 = x0 + np.array(widths[:count], dtype=np.float64)
+    y1 = y0 + np.array(heights[:count], dtype=np.float64)
+    outline = problem.outline
+    core = problem.core
+    values = {}
+
+    # wirelength
+    if len(problem.link_w):
+        cx = np.concatenate(((x0 + x1) / 2, np.zeros(len(problem.blocks) - count), problem.terminal_x))
+        cy = np.concatenate(((y0 + y1) / 2, np.zeros(len(problem.blocks) - count), problem.terminal_y))
+        values["wirelength"] = float(np.dot(problem.link_w, np.abs(cx[problem.link_a] - cx[problem.link_b])
+                                            + np.abs(cy[problem.link_a] - cy[problem.link_b])))
+    else:
+        values["wirelength"] = 0.0
+
+    # outline
+    inside_x = np.clip(np.minimum(x1, outline[2]) - np.maximum(x0, outline[0]), 0, None)
+    inside_y = np.clip(np.minimum(y1, outline[3]) - np.maximum(y0, outline[1]), 0, None)
+    values["outline"] = float(np.sum((x1 - x0) * (y1 - y0) - inside_x * inside_y))
+
+    gx0, gy0, gx1, gy1 = x0[:groups], y0[:groups], x1[:groups], y1[:groups]
+
+    # periphery
+    distance = np.minimum(np.minimum(gx0 - outline[0], outline[2] - gx1), np.minimum(gy0 - outline[1], outline[3] - gy1))
+    values["periphery"] = float(np.dot(np.clip(distance, 0, None), problem.counts))
+
+    # overlap
+    values["overlap"] = float(np.sum(_pair_overlap(gx0, gy0, gx1, gy1, problem.hard))
+                              + np.sum(_pair_overlap(x0[groups:], y0[groups:], x1[groups:], y1[groups:], problem.solid)))
+
+    # notch and channel, against other groups, obstacles and the core edge
+    others = np.concatenate((np.stack((gx0, gy0, gx1, gy1), axis=1), problem.solid)) if groups else problem.solid
+    notch = 0.0
+    channel = 0.0
+    if groups:
+        ox = np.minimum(gx1[:, None], others[None, :, 2]) - np.maximum(gx0[:, None], others[None, :, 0])
+        oy = np.minimum(gy1[:, None], others[None, :, 3]) - np.maximum(gy0[:, None], others[None, :, 1])
+        gap_x = np.maximum(others[None, :, 0] - gx1[:, None], gx0[:, None] - others[None, :, 2])
+        gap_y = np.maximum(others[None, :, 1] - gy1[:, None], gy0[:, None] - others[None, :, 3])
+        small = problem.min_region
+        notch += float(np.sum(np.where((oy > 0) & (gap_x > 0) & (gap_x < small), gap_x * oy, 0.0)))
+        notch += float(np.sum(np.where((ox > 0) & (gap_y > 0) & (gap_y < small), gap_y * ox, 0.0)))
+        for edge_gap, length in ((gx0 - core[0], gy1 - gy0), (core[2] - gx1, gy1 - gy0),
+                                 (gy0 - core[1], gx1 - gx0), (core[3] - gy1, gx1 - gx0)):
+            notch += float(np.sum(np.where((edge_gap > 0) & (edge_gap < small), edge_gap * length, 0.0)))
+
+        for index in range(groups):
+            block = problem.blocks[index]
+            tiling = block["entry"]["tilings"][state.shape[index]]
+            for side, pins, length in tiling["outer"]:
+                axis = "V" if side in ("L", "R") else "H"
+                need = routing_width(pins / 2, problem.capacity[axis], problem.grid)
+                if side == "L":
+                    mask = (oy[index] > 0) & (others[:, 2] <= gx0[index])
+                    gap = gx0[index] - max([core[0]] + list(others[mask, 2]))
+                elif side == "R":
+                    mask = (oy[index] > 0) & (others[:, 0] >= gx1[index])
+                    gap = min([core[2]] + list(others[mask, 0])) - gx1[index]
+                elif side == "B":
+                    mask = (ox[index] > 0) & (others[:, 3] <= gy0[index])
+                    gap = gy0[index] - max([core[1]] + list(others[mask, 3]))
+                else:
+                    mask = (ox[index] > 0) & (others[:, 1] >= gy1[index])
+                    gap = min([core[3]] + list(others[mask, 1])) - gy1[index]
+                if need > gap:
+                    channel += (need - gap) * length
+    values["notch"] = notch
+    values["channel"] = float(channel)
+
+    # clock spread
+    spread = 0.0
+    if problem.clocks:
+        cx = np.concatenate(((x0 + x1) / 2, np.zeros(len(problem.blocks) - count), problem.terminal_x))
+        cy = np.concatenate(((y0 + y1) / 2, np.zeros(len(problem.blocks) - count), problem.terminal_y))
+        for nodes in problem.clocks:
+            spread += float(np.ptp(cx[nodes]) + np.ptp(cy[nodes]))
+    values["clock_spread"] = spread
+    return values, (xs, ys, widths, heights)
+
+
+def normalisers(problem, values):
+    core = problem.core
+    core_area = float((core[2] - core[0]) * (core[3] - core[1]))
+    half = float((core[2] - core[0]) + (core[3] - core[1]))
+    fallback = {
+        "wirelength": half * max(1.0, float(np.sum(problem.link_w))),
+        "outline": core_area, "periphery": half * max(1.0, float(np.sum(problem.counts))),
+        "overlap": core_area, "notch": core_area, "channel": core_area,
+        "clock_spread": half * max(1, len(problem.clocks)),
+    }
+    return {term: values[term] if values[term] > 0 else fallback[term] for term in TERMS}
+
+
+def total(problem, values, scale):
+    return sum(problem.weights[term] * values[term] / scale[term] for term in TERMS)
+
+
+# MOVES
+
+def random_state(problem, rng):
+    count = len(problem.blocks)
+    first = list(range(count))
+    second = list(range(count))
+    rng.shuffle(first)
+    rng.shuffle(second)
+    shape = [rng.randrange(len(block["shapes"])) for block in problem.blocks]
+    return State(first, second, shape)
+
+
+def start_state(problem, positions):
+    """Sequence pair of a given placement: positions maps a block name to (x, y, width, height)."""
+    count = len(problem.blocks)
+    shape = []
+    centres = []
+    fallback = centre(problem.core)
+    for index, block in enumerate(problem.blocks):
+        if block["kind"] == "obstacle":
+            rect = block["rect"]
+            shape.append(0)
+            centres.append(centre(rect))
+            continue
+        known = positions.get(block["name"])
+        if known is None:
+            shape.append(0 if block["kind"] == "group" else len(ASPECTS) // 2)
+            centres.append(fallback)
+            continue
+        x, y, width, height = known
+        choice = min(range(len(block["shapes"])),
+                     key=lambda item: (abs(block["shapes"][item][0] - width) + abs(block["shapes"][item][1] - height), item))
+        shape.append(choice)
+        centres.append((x + width / 2, y + height / 2))
+    first = sorted(range(count), key=lambda index: (centres[index][0] - centres[index][1], centres[index][0], index))
+    second = sorted(range(count), key=lambda index: (centres[index][0] + centres[index][1], centres[index][0], index))
+    return State(first, second, shape)
+
+
+def propose(problem, state, rng):
+    new = state.copy()
+    count = len(new.first)
+    kind = rng.randrange(5)
+    if kind == 3:
+        flexible = [index for index, block in enumerate(problem.blocks) if len(block["shapes"]) > 1]
+        if flexible:
+            block = flexible[rng.randrange(len(flexible))]
+            new.shape[block] = rng.randrange(len(problem.blocks[block]["shapes"]))
+            return new
+        kind = 0
+    if count < 2:
+        return new
+    if kind in (0, 1, 2):
+        a, b = rng.sample(range(count), 2)
+        if kind in (0, 2):
+            i, j = new.first.index(a), new.first.index(b)
+            new.first[i], new.first[j] = new.first[j], new.first[i]
+        if kind in (1, 2):
+            i, j = new.second.index(a), new.second.index(b)
+            new.second[i], new.second[j] = new.second[j], new.second[i]
+    else:
+        sequence = new.first if rng.randrange(2) == 0 else new.second
+        block = sequence.pop(rng.randrange(count))
+        sequence.insert(rng.randrange(count), block)
+    return new
+
+
+# ANNEALING
+
+def run_restart(problem, seed, moves, scale, start=None, low_temperature=False):
+    rng = random.Random(seed)
+    state = start.copy() if start is not None else random_state(problem, rng)
+    cost = total(problem, terms(problem, state)[0], scale)
+
+    # temperature from the average uphill step of a fixed number of probes
+    uphill = []
+    for _ in range(min(PROBE_MOVES, max(1, moves // 10))):
+        trial = propose(problem, state, rng)
+        delta = total(problem, terms(problem, trial)[0], scale) - cost
+        if delta > 0:
+            uphill.append(delta)
+    average = sum(uphill) / len(uphill) if uphill else 1e-3
+    temperature = average / -math.log(START_ACCEPT)
+    if low_temperature:
+        temperature *= LOW_TEMPERATURE
+    cooling = COOLING_SPAN ** (1.0 / max(1, moves))
+
+    best, best_cost = state, cost
+    for _ in range(moves):
+        trial = propose(problem, state, rng)
+        trial_cost = total(problem, terms(problem, trial)[0], scale)
+        delta = trial_cost - cost
+        if delta <= 0 or rng.random() < math.exp(-delta / temperature):
+            state, cost = trial, trial_cost
+            if cost < best_cost:
+                best, best_cost = state, cost
+        temperature *= cooling
+    return best_cost, best.first, best.second, best.shape
+
+
+_WORKER_PROBLEM = None
+
+
+def _worker(job):
+    return run_restart(_WORKER_PROBLEM, *job)
+
+
+def _init_worker(problem):
+    global _WORKER_PROBLEM
+    _WORKER_PROBLEM = problem
+
+
+def anneal(problem, seed, restarts, processes, moves, start=None):
+    """Best state over restarts k = 0 .. restarts - 1, restart k seeded with seed + k, ties to the lower k.
+
+    Every restart shares the normalisers of one initial packing (the start state, or the random state of
+    restart 0), so their costs compare.
+    """
+    if not problem.blocks:
+        return State([], [], []), {}
+    reference = start if start is not None else random_state(problem, random.Random(seed))
+    scale = normalisers(problem, terms(problem, reference)[0])
+    low = start is not None
+    jobs = [(seed + k, moves, scale, start, low) for k in range(restarts)]
+    processes = max(1, min(processes, restarts))
+    if processes == 1:
+        results = [run_restart(problem, *job) for job in jobs]
+    else:
+        context = multiprocessing.get_context("fork")
+        with context.Pool(processes, initializer=_init_worker, initargs=(problem,)) as pool:
+            results = pool.map(_worker, jobs, chunksize=1)
+    chosen = min(range(restarts), key=lambda k: (results[k][0], k))
+    cost, first, second, shape = results[chosen]
+    state = State(list(first), list(second), list(shape))
+    values, _ = terms(problem, state)
+    return state, {"cost": cost, "restart": chosen, "terms": values, "scale": scale}

@@ -1,0 +1,449 @@
+from brotula import anneal, arrange, precheck
+from brotula.channels import (
+    Stripes, blockage_density, end_split, find_channels, fit_channel, strap_span, through_bits, tracks_per_um,
+)
+from brotula.errors import PlanError
+from brotula.geometry import (
+    area, expand, intersection, is_movable, lowest_stripe_layer, master_of, overlap_area, pin_edge, place_edge,
+    power_nets,
+)
+from brotula.legalize import (
+    Item, Solver, fixed_relation, relation, check_legal, fixed_macro_boxes, free_segments, hard_blockages,
+    merge_segments, origin_grid, PowerRule, row_bands, unusable_segments,
+)
+
+
+def floorplan(snapshot, dataflow, settings, start=None):
+    """Place and mirror every movable macro, size the channels and legalize. Returns the plan dict.
+
+    From the dataflow it reads groups ("name", "parent", "macros", "clock_pins"), clusters ("name",
+    "area" in um2), io_groups ("name", "ports", "center") and links, whose ends are the non-null ones of
+    "macro_group", "cluster", "io_group" and "peer", with "weight" and "bits".
+
+    start is an earlier plan dict. The annealer then runs refine_moves at a low temperature from the
+    earlier places, and every macro named in start["held"] stays where start puts it unless the other
+    macros cannot be legalized without releasing it.
+    """
+    _check_inputs(snapshot, dataflow)
+    budget = precheck.check_fit(snapshot, dataflow, settings)
+
+    held = {}
+    previous = {}
+    if start:
+        previous = {entry["name"]: entry for entry in start.get("macros", []) if entry.get("location") is not None}
+        masters = {macro["name"]: macro["master"] for macro in snapshot.get("macros", []) if is_movable(macro)}
+        for name in sorted(start.get("held", [])):
+            entry = previous.get(name)
+            if entry is not None and masters.get(name) == entry.get("master"):
+                held[name] = entry
+
+    release_order = _release_order(dataflow, held)
+    while True:
+        try:
+            plan = _attempt(snapshot, dataflow, settings, start, held, previous)
+            break
+        except PlanError:
+            if not release_order:
+                raise
+            for name in release_order.pop(0):
+                held.pop(name, None)
+
+    plan["area"] = dict(budget, **plan.pop("area_used"))
+    if start:
+        for macro in plan["macros"]:
+            before = previous.get(macro["name"])
+            macro["moved"] = bool(before) and (list(before["location"]) != macro["location"]
+                                               or before.get("orient") != macro["orient"])
+    return plan
+
+
+# INPUTS
+
+def _check_inputs(snapshot, dataflow):
+    for key in ("core", "dbu", "layers", "masters", "macros"):
+        if key not in snapshot:
+            raise PlanError(f"the snapshot has no {key}")
+    for key in ("groups", "clusters", "links"):
+        if key not in dataflow:
+            raise PlanError(f"the dataflow has no {key}")
+    names = {}
+    for kind in ("groups", "clusters", "io_groups"):
+        for entry in dataflow.get(kind, []):
+            if entry["name"] in names:
+                raise PlanError(f"dataflow name {entry['name']} is used by {names[entry['name']]} and {kind}")
+            names[entry["name"]] = kind
+    for macro in snapshot["macros"]:
+        master_of(snapshot, macro)
+        if not is_movable(macro) and macro.get("location") is None:
+            raise PlanError(f"macro {macro['name']} is not movable but has no location")
+
+
+def _release_order(dataflow, held):
+    # Held groups go in order of the link weight they share with the clusters of new macros.
+    if not held:
+        return []
+    weights = {}
+    for link in dataflow.get("links", []):
+        if link.get("macro_group") is not None and link.get("cluster") is not None:
+            weights.setdefault(link["macro_group"], {})[link["cluster"]] = float(link.get("weight", 0.0))
+    new_clusters = {}
+    for group in dataflow.get("groups", []):
+        if any(name not in held for name in group.get("macros", [])):
+            for cluster, weight in weights.get(group["name"], {}).items():
+                new_clusters[cluster] = new_clusters.get(cluster, 0.0) + weight
+    ranked = []
+    for group in sorted(dataflow.get("groups", []), key=lambda item: item["name"]):
+        members = sorted(name for name in group.get("macros", []) if name in held)
+        if not members:
+            continue
+        shared = sum(min(weight, new_clusters.get(cluster, 0.0)) for cluster, weight in weights.get(group["name"], {}).items())
+        ranked.append((-shared, group["name"], members))
+    grouped = {name for _, _, members in ranked for name in members}
+    ranked += [(0.0, name, [name]) for name in sorted(set(held) - grouped)]
+    return [members for _, _, members in sorted(ranked)]
+
+
+# ONE ATTEMPT
+
+def _start_positions(problem, start, snapshot):
+    positions = {}
+    macros = {macro["name"]: macro for macro in snapshot["macros"]}
+    placed = {entry["name"]: entry for entry in start.get("macros", []) if entry.get("location") is not None}
+    for block in problem.blocks[:problem.group_count]:
+        boxes = []
+        for name in block["entry"]["free"]:
+            entry = placed.get(name)
+            if entry is not None:
+                master = master_of(snapshot, macros[name])
+                x, y = entry["location"]
+                boxes.append([x, y, x + master["width"], y + master["height"]])
+        if boxes:
+            box = expand([min(b[0] for b in boxes), min(b[1] for b in boxes),
+                          max(b[2] for b in boxes), max(b[3] for b in boxes)], problem.halo)
+            positions[block["name"]] = (box[0], box[1], box[2] - box[0], box[3] - box[1])
+    points = {cluster["name"]: cluster["centroid"] for cluster in start.get("clusters", [])
+              if cluster.get("centroid") is not None}
+
+    # Clusters without an earlier place start at the centre of what they link to.
+    known = {problem.node_of[name]: (x + width / 2, y + height / 2) for name, (x, y, width, height) in positions.items()}
+    known.update({len(problem.blocks) + index: point for index, point in enumerate(problem.terminals)})
+    sums = {}
+    for (a, b), weight in problem.links:
+        for node, other in ((a, b), (b, a)):
+            if other in known:
+                entry = sums.setdefault(node, [0.0, 0.0, 0.0])
+                entry[0] += weight * known[other][0]
+                entry[1] += weight * known[other][1]
+                entry[2] += weight
+
+    for index in range(problem.group_count, problem.movable_count):
+        name = problem.blocks[index]["name"]
+        point = points.get(name)
+        if point is None and sums.get(index, [0, 0, 0])[2] > 0:
+            entry = sums[index]
+            point = (entry[0] / entry[2], entry[1] / entry[2])
+        if point is None:
+            continue
+        width, height = problem.blocks[index]["shapes"][len(anneal.ASPECTS) // 2]
+        positions[name] = (point[0] - width / 2, point[1] - height / 2, width, height)
+    return positions
+
+
+def _attempt(snapshot, dataflow, settings, start, held, previous):
+    problem = anneal.build_problem(snapshot, dataflow, settings, held=held)
+    seed_state = None
+    moves = settings.moves
+    if start:
+        seed_state = anneal.start_state(problem, _start_positions(problem, start, snapshot))
+        moves = settings.refine_moves
+    state, result = anneal.anneal(problem, settings.seed, settings.restarts, settings.processes, moves, seed_state)
+    placed = anneal.layout(problem, state) if problem.blocks else ([], [], [], [])
+    targets, groups = arrange.arrange(problem, state, placed, snapshot, previous) if problem.group_count else ([], [])
+
+    engine = Engine(snapshot, settings, problem, state, placed, targets, held)
+    plan = engine.run()
+    plan["groups"] = sorted(groups, key=lambda item: item["name"])
+    plan["clusters"] = _clusters(problem, placed, dataflow)
+    plan["anneal"] = {"cost": round(result.get("cost", 0.0), 9), "restart": result.get("restart", 0),
+                      "terms": {key: round(value, 3) for key, value in sorted(result.get("terms", {}).items())}}
+    check_legal(plan, snapshot, settings, keepouts=engine.keepouts)
+    return plan
+
+
+def _clusters(problem, placed, dataflow):
+    xs, ys, widths, heights = placed
+    found = []
+    for cluster in sorted(dataflow.get("clusters", []), key=lambda item: item["name"]):
+        entry = {key: cluster.get(key) for key in ("name", "module", "cells", "area", "flattened")}
+        index = problem.node_of.get(cluster["name"])
+        if index is not None and index < problem.movable_count:
+            entry["centroid"] = [int(xs[index] + widths[index] // 2), int(ys[index] + heights[index] // 2)]
+        else:
+            entry["centroid"] = None
+        found.append(entry)
+    return found
+
+
+class Engine:
+    """Legal macro places, channels and blockages from the arranged targets."""
+
+    def __init__(self, snapshot, settings, problem, state, placed, targets, held):
+        self.snapshot = snapshot
+        self.settings = settings
+        self.problem = problem
+        self.state = state
+        self.targets = targets
+        self.held = held
+        self.core = list(snapshot["core"])
+        self.dbu = snapshot["dbu"]
+        self.halo = problem.halo
+        self.grid = problem.grid
+        self.min_region = problem.min_region
+        self.macros = {macro["name"]: macro for macro in snapshot["macros"]}
+        self.supply = set(power_nets(snapshot))
+        self.keepouts = precheck.io_keepouts(snapshot, settings)
+        lowest = lowest_stripe_layer(snapshot)
+        self.stripes = None
+        if lowest is not None and lowest[1] == "V" and self.supply:
+            self.stripes = Stripes(snapshot["straps"], lowest[0], sorted(self.supply))
+        points = arrange.node_points(problem, placed)
+        self.logic = arrange.logic_centroids(problem, points)
+        self.nets = [(points[a], points[b], bits) for (a, b), bits in problem.link_bits if bits > 0]
+        self.capacity = problem.capacity
+        self.fits = {}
+
+    # pins and demand
+
+    def placed_pins(self, name, orient):
+        macro = self.macros[name]
+        master = master_of(self.snapshot, macro)
+        counts = precheck.connected_edge_pins(macro, master, self.supply)
+        placed = {"L": 0, "R": 0, "B": 0, "T": 0}
+        for edge, count in counts.items():
+            placed[place_edge(edge, orient)] += count
+        return placed
+
+    def demand(self, channel, boxes, orients, logic):
+        axis = channel["axis"]
+        along = 1 if axis == "V" else 0
+        low, high = channel["span"]
+        to_low = to_high = 0.0
+        for index, name in enumerate(channel["sides"]):
+            if name == "core" or not channel["faces"][index]:
+                continue
+            side = {"V": ("R", "L"), "H": ("T", "B")}[axis][index]
+            pins = self.placed_pins(name, orients[name])[side]
+            point = logic.get(name)
+            split = end_split(pins, None if point is None else point[along], low, high)
+            to_low += split[0]
+            to_high += split[1]
+        rects = [boxes[name][0] for name in channel["sides"] if name != "core"]
+        cross = 0 if axis == "V" else 1
+        shadow = (min(rect[cross] for rect in rects), max(rect[cross + 2] for rect in rects))
+        return max(to_low, to_high) + through_bits(self.nets, axis, low, high, shadow)
+
+    def fit(self, low_name, high_name, axis, low_edge):
+        key = (low_name, high_name, axis, low_edge)
+        if key in self.fits:
+            return self.fits[key]
+        channel = self.planned.get((low_name, high_name, axis))
+        if channel is None:
+            self.fits[key] = None
+            return None
+        if low_name == "core":
+            low_edge = self.core[0] if axis == "V" else self.core[1]
+        stripes = self.stripes if axis == "V" and low_edge is not None else None
+        result = fit_channel(low_edge or 0, channel["demand"], self.capacity[axis], self.halo, self.grid,
+                             self.min_region, stripes=stripes, along=channel["span"],
+                             low_halo=0 if low_name == "core" else None)
+        self.fits[key] = result["width"]
+        return result["width"]
+
+    def is_channel(self, channel, demand):
+        # A gap much wider than its channel needs is open area, where cells sit freely.
+        axis = channel["axis"]
+        gap = channel["gap"]
+        stripes = self.stripes if axis == "V" else None
+        fitted = fit_channel(gap[0], demand, self.capacity[axis], self.halo, self.grid, self.min_region,
+                             stripes=stripes, along=channel["span"],
+                             low_halo=0 if channel["sides"][0] == "core" else None)["width"]
+        slack = (stripes.pitch or 0) if stripes is not None else 0
+        return gap[1] - gap[0] <= fitted + slack + 2 * self.halo + self.min_region
+
+    # placement
+
+    def run(self):
+        orients = {target["name"]: target["orient"] for target in self.targets}
+        items = []
+        for target in self.targets:
+            master = master_of(self.snapshot, self.macros[target["name"]])
+            item = Item()
+            item.name = target["name"]
+            item.width, item.height = master["width"], master["height"]
+            item.target = tuple(target["location"])
+            item.position = item.target
+            item.grid = origin_grid(master, target["orient"], self.snapshot)
+            item.edge = target["pin_edge"]
+            item.block, item.unit, item.slot, item.vertical = (target["block"], target["unit"], target["slot"],
+                                                               target["vertical"])
+            items.append(item)
+        by_name = {item.name: item for item in items}
+        logic = {target["name"]: self.logic.get(target["block"]) for target in self.targets}
+
+        # channels planned on the targets
+        boxes = {item.name: ([item.target[0], item.target[1], item.target[0] + item.width,
+                              item.target[1] + item.height], item.edge) for item in items}
+        self.planned = {}
+        for channel in find_channels(boxes, self.core, self.halo):
+            channel["demand"] = self.demand(channel, boxes, orients, logic)
+            if self.is_channel(channel, channel["demand"]):
+                self.planned[(channel["sides"][0], channel["sides"][1], channel["axis"])] = channel
+
+        # relations and obstacles
+        where = {}
+        for index in range(self.problem.group_count):
+            where[index] = (self.state.first.index(index), self.state.second.index(index))
+        relations = {}
+        names = sorted(by_name)
+        for i, first in enumerate(names):
+            for second in names[i + 1:]:
+                relations[(first, second)] = relation(by_name[first], by_name[second], where)
+        fixed = [(expand(box, self.halo), self.halo) for _, box in fixed_macro_boxes(self.snapshot)]
+        for name, entry in sorted(self.held.items()):
+            master = master_of(self.snapshot, self.macros[name])
+            x, y = entry["location"]
+            fixed.append((expand([x, y, x + master["width"], y + master["height"]], self.halo), self.halo))
+        fixed += [(rect, 0) for rect in hard_blockages(self.snapshot)]
+        fixed += [(keepout["rect"], 0) for keepout in self.keepouts]
+        fixed_relations = {}
+        for item in items:
+            for rect, clear in fixed:
+                fixed_relations[(item.name, tuple(rect))] = fixed_relation(item, rect, clear)
+
+        solver = Solver(items, fixed, self.core, self.halo, self.min_region, self.fit)
+        if items:
+            solver.solve(relations, fixed_relations)
+
+        macros = []
+        for target in self.targets:
+            item = by_name[target["name"]]
+            x, y = item.position
+            macros.append({"name": item.name, "master": target["master"], "group": target["group"],
+                           "location": [int(x), int(y)], "orient": target["orient"],
+                           "bbox": [int(x), int(y), int(x + item.width), int(y + item.height)],
+                           "halo": self.halo, "pin_edge": target["pin_edge"], "movable": True, "moved": False})
+        for name, entry in sorted(self.held.items()):
+            master = master_of(self.snapshot, self.macros[name])
+            x, y = entry["location"]
+            macros.append({"name": name, "master": self.macros[name]["master"], "group": entry.get("group"),
+                           "location": [x, y], "orient": entry["orient"],
+                           "bbox": [x, y, x + master["width"], y + master["height"]], "halo": self.halo,
+                           "pin_edge": place_edge(pin_edge(master), entry["orient"]), "movable": True, "moved": False})
+        for name, box in fixed_macro_boxes(self.snapshot):
+            macro = self.macros[name]
+            master = master_of(self.snapshot, macro)
+            orient = macro.get("orient") or "R0"
+            macros.append({"name": name, "master": macro["master"], "group": None, "location": list(macro["location"]),
+                           "orient": orient, "bbox": list(box), "halo": self.halo,
+                           "pin_edge": place_edge(pin_edge(master), orient) if orient in ("R0", "MX", "MY", "R180")
+                           else None, "movable": False, "moved": False})
+        macros.sort(key=lambda item: item["name"])
+        return self.finish(macros, orients, logic)
+
+    def finish(self, macros, orients, logic):
+        halo = self.halo
+        core = self.core
+        orients = dict(orients)
+        orients.update({macro["name"]: macro["orient"] for macro in macros})
+
+        # halo blockages
+        blockages = []
+        for macro in macros:
+            x0, y0, x1, y1 = macro["bbox"]
+            for rect in ([x0 - halo, y0 - halo, x0, y1 + halo], [x1, y0 - halo, x1 + halo, y1 + halo],
+                         [x0, y0 - halo, x1, y0], [x0, y1, x1, y1 + halo]):
+                clipped = intersection(rect, core)
+                if clipped:
+                    blockages.append({"kind": "halo", "rect": clipped, "max_density": 0})
+
+        blocked = [expand(macro["bbox"], halo) for macro in macros] + hard_blockages(self.snapshot)
+        blocked = [clipped for clipped in (intersection(rect, core) for rect in blocked) if clipped]
+        bands = row_bands(self.snapshot)
+        power = PowerRule(self.snapshot)
+
+        # channels on the final places
+        boxes = {macro["name"]: (macro["bbox"], macro["pin_edge"]) for macro in macros}
+        channels = []
+        closed = []
+        for channel in find_channels(boxes, core, halo):
+            demand = self.demand(channel, boxes, orients, logic)
+            if not self.is_channel(channel, demand):
+                continue
+            axis = channel["axis"]
+            gap = channel["gap"]
+            width = gap[1] - gap[0]
+            tracks = tracks_per_um(self.snapshot["layers"], self.snapshot.get("straps", []), axis, gap, self.dbu)
+            capacity = tracks * width / self.dbu
+            low_halo = 0 if channel["sides"][0] == "core" else halo
+            high_halo = 0 if channel["sides"][1] == "core" else halo
+            span = (gap[0] + low_halo, gap[1] - high_halo)
+            row_rect = ([span[0], channel["span"][0], span[1], channel["span"][1]] if axis == "V"
+                        else [channel["span"][0], span[0], channel["span"][1], span[1]])
+
+            # rows stay only where most of the row span can take powered cells
+            rows = False
+            if span[1] > span[0]:
+                inside = free_segments(bands, blocked + [[core[0], row_rect[1], row_rect[0], row_rect[3]],
+                                                         [row_rect[2], row_rect[1], core[2], row_rect[3]]])
+                inside = [segment for segment in inside if row_rect[1] <= segment[2] and segment[3] <= row_rect[3]]
+                good = sum(segment[1] - segment[0] for segment in inside) - sum(
+                    segment[1] - segment[0] for segment, _ in unusable_segments(inside, self.min_region, power))
+                rows = good * 2 > sum(segment[1] - segment[0] for segment in inside) > 0
+            density = round(blockage_density(demand, capacity), 4)
+            counts = {}
+            for net in sorted(self.supply):
+                counts[net] = 0
+                if self.stripes is not None and axis == "V":
+                    counts[net] = sum(1 for strap in self.stripes.along(*channel["span"])
+                                      if strap["net"] == net and span[0] <= strap_span(strap)[0]
+                                      and strap_span(strap)[1] <= span[1])
+            channels.append({"name": f"channel{len(channels)}", "rect": channel["rect"], "axis": axis,
+                             "sides": list(channel["sides"]), "demand": round(demand, 3),
+                             "tracks_per_um": round(tracks, 3), "width": width, "rows": rows,
+                             "density": density, "straps": counts})
+            if rows:
+                blockages.append({"kind": "channel", "rect": row_rect, "max_density": density})
+            else:
+                closed.append(channel["rect"])
+                blockages.append({"kind": "closed", "rect": channel["rect"], "max_density": 0})
+
+        # Row segments that cells cannot use, outside every closed channel, close as channels of their own.
+        extra = merge_segments([segment for segment, _ in unusable_segments(
+            free_segments(bands, blocked + closed), self.min_region, power)])
+        for rect in extra:
+            channels.append({"name": f"channel{len(channels)}", "rect": rect, "axis": "V",
+                             "sides": [self._neighbour(rect[0], rect, boxes, True),
+                                       self._neighbour(rect[2], rect, boxes, False)],
+                             "demand": 0.0, "tracks_per_um": round(tracks_per_um(
+                                 self.snapshot["layers"], self.snapshot.get("straps", []), "V",
+                                 (rect[0], rect[2]), self.dbu), 3),
+                             "width": rect[2] - rect[0], "rows": False, "density": 0.9,
+                             "straps": {net: 0 for net in sorted(self.supply)}})
+            blockages.append({"kind": "closed", "rect": rect, "max_density": 0})
+
+        square = self.dbu ** 2
+        used = {
+            "closed_um2": round(sum(area(b["rect"]) for b in blockages if b["kind"] == "closed") / square, 3),
+            "channel_rows_um2": round(sum(area(b["rect"]) for b in blockages if b["kind"] == "channel") / square, 3),
+        }
+        return {"macros": macros, "channels": channels, "blockages": blockages, "area_used": used}
+
+    def _neighbour(self, edge, rect, boxes, low_side):
+        if edge == (self.core[0] if low_side else self.core[2]):
+            return "core"
+        for name in sorted(boxes):
+            box = expand(boxes[name][0], self.halo)
+            touching = box[2] == edge if low_side else box[0] == edge
+            if touching and box[1] < rect[3] and rect[1] < box[3]:
+                return name
+        return "blockage"

@@ -1,0 +1,184 @@
+import math
+
+from brotula.errors import PlanError
+
+MIRRORS = ("R0", "MX", "MY", "R180")
+QUARTER_TURNS = ("R90", "R270", "MXR90", "MYR90")
+EDGES = ("L", "R", "B", "T")
+OPPOSITE = {"L": "R", "R": "L", "B": "T", "T": "B"}
+POWER_USES = ("POWER", "GROUND")
+
+
+# RECTANGLES
+
+def area(rect):
+    return max(0, rect[2] - rect[0]) * max(0, rect[3] - rect[1])
+
+
+def centre(rect):
+    return ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def intersection(a, b):
+    box = [max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3])]
+    if box[0] >= box[2] or box[1] >= box[3]:
+        return None
+    return box
+
+
+def overlap_area(a, b):
+    box = intersection(a, b)
+    return area(box) if box else 0
+
+
+def expand(rect, margin):
+    return [rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin]
+
+
+# GRID ARITHMETIC
+
+def snap_up(value, offset, step):
+    return offset + -((offset - value) // step) * step
+
+
+def snap_down(value, offset, step):
+    return offset + ((value - offset) // step) * step
+
+
+def ceil_to(value, step):
+    return -(-value // step) * step
+
+
+def to_dbu(length_um, snapshot):
+    # Settings lengths round up to the manufacturing grid, so a halo is never smaller than asked.
+    grid = snapshot.get("grid") or 1
+    return ceil_to(math.ceil(round(length_um * snapshot["dbu"], 6)), grid)
+
+
+# ORIENTATIONS
+
+def allowed_orients(master):
+    symmetry = set(master.get("symmetry") or [])
+    found = ["R0"]
+    if "X" in symmetry:
+        found.append("MX")
+    if "Y" in symmetry:
+        found.append("MY")
+    if "X" in symmetry and "Y" in symmetry:
+        found.append("R180")
+    return found
+
+
+def flips(orient):
+    # (mirror of x, mirror of y) in the placed frame
+    return {"R0": (False, False), "MX": (False, True), "MY": (True, False), "R180": (True, True)}[orient]
+
+
+def place_point(x, y, master, orient):
+    flip_x, flip_y = flips(orient)
+    return (master["width"] - x if flip_x else x, master["height"] - y if flip_y else y)
+
+
+def place_edge(edge, orient):
+    flip_x, flip_y = flips(orient)
+    if edge in ("L", "R") and flip_x:
+        return OPPOSITE[edge]
+    if edge in ("B", "T") and flip_y:
+        return OPPOSITE[edge]
+    return edge
+
+
+# MASTER PINS
+
+def signal_pins(master):
+    return [pin for pin in master.get("pins", []) if (pin.get("use") or "SIGNAL").upper() not in POWER_USES]
+
+
+def pin_centre(pin):
+    rects = [shape for shape in pin.get("rects", [])]
+    if not rects:
+        return None
+    biggest = max(rects, key=lambda rect: (area(rect), list(rect)))
+    return centre(biggest)
+
+
+def nearest_edge(point, master):
+    x, y = point
+    distances = (("L", x), ("R", master["width"] - x), ("B", y), ("T", master["height"] - y))
+    return min(distances, key=lambda item: (item[1], EDGES.index(item[0])))[0]
+
+
+def edge_pin_counts(master):
+    counts = {edge: 0 for edge in EDGES}
+    for pin in signal_pins(master):
+        point = pin_centre(pin)
+        if point is not None:
+            counts[nearest_edge(point, master)] += 1
+    return counts
+
+
+def pin_edge(master):
+    counts = edge_pin_counts(master)
+    return max(EDGES, key=lambda edge: (counts[edge], -EDGES.index(edge)))
+
+
+# SNAPSHOT FACTS
+
+def is_movable(macro):
+    return macro.get("status") not in ("FIXED", "LOCKED") and not macro.get("dont_touch", False)
+
+
+def macro_box(macro, master):
+    if macro.get("location") is None:
+        return None
+    orient = macro.get("orient") or "R0"
+    x, y = macro["location"]
+    if orient in QUARTER_TURNS:
+        return [x, y, x + master["height"], y + master["width"]]
+    return [x, y, x + master["width"], y + master["height"]]
+
+
+def power_nets(snapshot):
+    return sorted({strap["net"] for strap in snapshot.get("straps", [])})
+
+
+def lowest_stripe_layer(snapshot):
+    order = {layer["name"]: index for index, layer in enumerate(snapshot.get("layers", []))}
+    used = sorted({strap["layer"] for strap in snapshot.get("straps", [])},
+                  key=lambda name: (order.get(name, len(order)), name))
+    if not used:
+        return None
+    direction = next(strap["direction"] for strap in snapshot["straps"] if strap["layer"] == used[0])
+    return used[0], direction
+
+
+def master_of(snapshot, macro):
+    try:
+        return snapshot["masters"][macro["master"]]
+    except KeyError:
+        raise PlanError(f"macro {macro['name']} uses master {macro['master']}, which the snapshot does not describe")\
+            from None
+
+
+def union_area(rects):
+    rects = [rect for rect in rects if rect[2] > rect[0] and rect[3] > rect[1]]
+    if not rects:
+        return 0
+    xs = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    total = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and right <= rect[2])
+        covered, reach = 0, None
+        for low, high in spans:
+            if reach is None or low > reach:
+                covered += high - low
+                reach = high
+            elif high > reach:
+                covered += high - reach
+                reach = high
+        total += covered * (right - left)
+    return total

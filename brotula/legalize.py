@@ -1,0 +1,545 @@
+import math
+
+from brotula.errors import PlanError
+from brotula.geometry import (
+    MIRRORS, allowed_orients, expand, intersection, is_movable, lowest_stripe_layer, macro_box, master_of,
+    overlaps, place_point, power_nets, signal_pins, snap_down, snap_up, to_dbu,
+)
+from brotula.channels import holds_straps
+
+PREFERRED = {"x": "V", "y": "H"}
+
+
+# ORIGIN GRIDS
+
+def _track_sets(snapshot, layer, axis):
+    return [track for track in snapshot.get("tracks", []) if track["layer"] == layer and track["axis"] == axis
+            and track["step"] > 0]
+
+
+def pin_positions(master, orient, layer, axis):
+    # doubled coordinates, so a centre on a half unit is kept exact
+    positions = []
+    for pin in signal_pins(master):
+        rects = [rect for rect in pin.get("rects", [])]
+        if pin.get("layer") != layer or not rects:
+            continue
+        rect = max(rects, key=lambda item: ((item[2] - item[0]) * (item[3] - item[1]), list(item)))
+        x, y = place_point(rect[0] + rect[2], rect[1] + rect[3], {"width": 2 * master["width"],
+                                                                   "height": 2 * master["height"]}, orient)
+        positions.append(x if axis == "x" else y)
+    return positions
+
+
+def _grid_layer(master, snapshot, axis):
+    directions = {layer["name"]: layer["direction"] for layer in snapshot.get("layers", [])}
+    order = {layer["name"]: index for index, layer in enumerate(snapshot.get("layers", []))}
+    counts = {}
+    for pin in signal_pins(master):
+        layer = pin.get("layer")
+        if layer and directions.get(layer) == PREFERRED[axis] and _track_sets(snapshot, layer, axis):
+            counts[layer] = counts.get(layer, 0) + 1
+    if not counts:
+        return None
+    return max(sorted(counts), key=lambda name: (counts[name], -order.get(name, 0)))
+
+
+def _on_track(position2, sets):
+    # position2 is a doubled coordinate of a pin centre
+    if position2 % 2:
+        return False
+    position = position2 // 2
+    return any((position - track["origin"]) % track["step"] == 0 for track in sets)
+
+
+def _axis_grid(master, orient, snapshot, axis):
+    grid = snapshot.get("grid") or 1
+    layer = _grid_layer(master, snapshot, axis)
+    if layer is None:
+        return (0, grid), None
+    sets = _track_sets(snapshot, layer, axis)
+    # A layer with several track sets repeats with the period of the whole pattern.
+    step = 1
+    for track in sets:
+        step = step * track["step"] // math.gcd(step, track["step"])
+    step = step * grid // math.gcd(step, grid)
+
+    positions = [value for value in pin_positions(master, orient, layer, axis) if value % 2 == 0]
+    candidates = set()
+    for value in positions:
+        for track in sets:
+            candidates.add((track["origin"] - value // 2) % step)
+    best, best_count = 0, -1
+    for residue in sorted(candidates):
+        if residue % grid:
+            continue
+        count = sum(1 for value in positions if _on_track(value + 2 * residue, sets))
+        if count > best_count:
+            best, best_count = residue, count
+    if best_count < 0:
+        return (0, grid), layer
+    return (best, step), layer
+
+
+def origin_grid(master, orient, snapshot):
+    """Allowed lower-left corners of a macro of this master and orientation, as (offset, step) on each axis."""
+    return {axis: _axis_grid(master, orient, snapshot, axis)[0] for axis in ("x", "y")}
+
+
+def on_grid(location, grid):
+    return all((location[index] - grid[axis][0]) % grid[axis][1] == 0 for index, axis in enumerate(("x", "y")))
+
+
+def pins_on_track(master, orient, location, snapshot):
+    """(pins on track, pins counted) for the signal pins on the layers that set the origin grid."""
+    on = total = 0
+    for index, axis in enumerate(("x", "y")):
+        layer = _grid_layer(master, snapshot, axis)
+        if layer is None:
+            continue
+        sets = _track_sets(snapshot, layer, axis)
+        for value in pin_positions(master, orient, layer, axis):
+            total += 1
+            on += _on_track(value + 2 * location[index], sets)
+    return on, total
+
+
+# ROW SCAN
+
+def row_bands(snapshot):
+    rows = snapshot.get("rows") or []
+    site = snapshot.get("site") or {}
+    if rows and site.get("height"):
+        bands = []
+        for row in rows:
+            x, y = row["origin"]
+            span = row["sites"] * (row.get("site_width") or site.get("width"))
+            bands.append((x, x + span, y, y + site["height"]))
+        return sorted(bands, key=lambda band: (band[2], band[0]))
+    core = snapshot["core"]
+    step = site.get("height") or 0
+    if step <= 0:
+        raise PlanError("the snapshot has neither rows nor a site height, so no row can be scanned")
+    return [(core[0], core[2], y, y + step) for y in range(core[1], core[3] - step + 1, step)]
+
+
+def free_segments(bands, blocked):
+    """Row segments that no blocked rectangle touches, as (x0, x1, y0, y1)."""
+    found = []
+    for x0, x1, y0, y1 in bands:
+        cuts = sorted((max(rect[0], x0), min(rect[2], x1)) for rect in blocked
+                      if rect[1] < y1 and y0 < rect[3] and rect[0] < x1 and x0 < rect[2])
+        reach = x0
+        for low, high in cuts:
+            if low > reach:
+                found.append((reach, low, y0, y1))
+            reach = max(reach, high)
+        if reach < x1:
+            found.append((reach, x1, y0, y1))
+    return found
+
+
+class PowerRule:
+    """Row segments must hold a whole stripe of each supply net when the lowest stripe layer crosses the rows."""
+
+    def __init__(self, snapshot):
+        self.active = False
+        lowest = lowest_stripe_layer(snapshot)
+        if lowest is None or lowest[1] != "V":
+            return
+        self.layer = lowest[0]
+        self.nets = power_nets(snapshot)
+        self.straps = [strap for strap in snapshot["straps"] if strap["layer"] == self.layer]
+        self.active = bool(self.nets)
+
+    def powered(self, segment):
+        if not self.active:
+            return True
+        x0, x1, y0, y1 = segment
+        crossing = [strap for strap in self.straps if strap["rect"][1] <= y0 and y1 <= strap["rect"][3]]
+        return holds_straps((x0, x1), crossing, self.layer, self.nets)
+
+
+def unusable_segments(segments, min_region, power):
+    bad = []
+    for segment in segments:
+        length = segment[1] - segment[0]
+        if length < min_region:
+            bad.append((segment, "narrower than the smallest usable region"))
+        elif not power.powered(segment):
+            bad.append((segment, "holds no whole stripe of each supply net"))
+    return bad
+
+
+def merge_segments(segments):
+    """Stacks of row segments with the same x span become rectangles."""
+    merged = []
+    for x0, x1, y0, y1 in sorted(segments, key=lambda item: (item[0], item[1], item[2])):
+        if merged and merged[-1][0] == x0 and merged[-1][2] == x1 and merged[-1][3] == y0:
+            merged[-1][3] = y1
+        else:
+            merged.append([x0, y0, x1, y1])
+    return sorted(merged)
+
+
+# OBSTACLES
+
+def hard_blockages(snapshot):
+    return [list(blockage["rect"]) for blockage in snapshot.get("blockages", []) if not blockage.get("soft", False)]
+
+
+def fixed_macro_boxes(snapshot):
+    boxes = []
+    for macro in snapshot.get("macros", []):
+        if is_movable(macro):
+            continue
+        box = macro_box(macro, master_of(snapshot, macro))
+        if box is not None:
+            boxes.append((macro["name"], box))
+    return sorted(boxes)
+
+
+# HARD CHECK
+
+def _um(value, snapshot):
+    return f"{value / snapshot['dbu']:g}"
+
+
+def _box_text(box, snapshot):
+    return "(" + " ".join(_um(value, snapshot) for value in box) + ")"
+
+
+def check_legal(plan, snapshot, settings, keepouts=None):
+    """Raise PlanError naming every violation of the hard legality check."""
+    from brotula.precheck import io_keepouts
+
+    halo = to_dbu(settings.halo_um, snapshot)
+    min_region = to_dbu(settings.min_region_um, snapshot)
+    core = snapshot["core"]
+    problems = []
+    snapshot_macros = {macro["name"]: macro for macro in snapshot.get("macros", [])}
+    if keepouts is None:
+        keepouts = io_keepouts(snapshot, settings)
+
+    placed = []
+    for macro in sorted(plan.get("macros", []), key=lambda item: item["name"]):
+        if not macro.get("movable", True):
+            continue
+        name = macro["name"]
+        source = snapshot_macros.get(name)
+        if source is None:
+            problems.append(f"{name} is not a macro of the snapshot")
+            continue
+        if not is_movable(source):
+            problems.append(f"{name} is not movable but the plan places it")
+        master = master_of(snapshot, source)
+        orient = macro["orient"]
+        if orient not in MIRRORS:
+            problems.append(f"{name} has orientation {orient}, and only R0, MX, MY and R180 are allowed")
+            continue
+        if orient not in allowed_orients(master):
+            problems.append(f"{name} has orientation {orient}, which the symmetry of {source['master']} does not allow")
+        x, y = macro["location"]
+        box = [x, y, x + master["width"], y + master["height"]]
+        if list(macro.get("bbox", box)) != box:
+            problems.append(f"{name} has a bounding box that does not match its location and master")
+        if not (core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]):
+            problems.append(f"{name} at {_box_text(box, snapshot)} is not inside the core")
+        grid = origin_grid(master, orient, snapshot)
+        if not on_grid((x, y), grid):
+            problems.append(f"{name} at ({_um(x, snapshot)}, {_um(y, snapshot)}) {orient} is off its origin grid "
+                            f"(x {grid['x'][0]} + k {grid['x'][1]}, y {grid['y'][0]} + k {grid['y'][1]} database units)")
+        placed.append((name, box))
+
+    # overlaps
+    for index, (name, box) in enumerate(placed):
+        for other, other_box in placed[index + 1:]:
+            if overlaps(expand(box, halo), expand(other_box, halo)):
+                problems.append(f"{name} and {other} overlap with their halos")
+        for fixed, fixed_box in fixed_macro_boxes(snapshot):
+            if overlaps(expand(box, halo), expand(fixed_box, halo)):
+                problems.append(f"{name} overlaps fixed macro {fixed} with their halos")
+        for rect in hard_blockages(snapshot):
+            if overlaps(box, rect):
+                problems.append(f"{name} overlaps the hard blockage {_box_text(rect, snapshot)}")
+        for keepout in keepouts:
+            if overlaps(box, keepout["rect"]):
+                problems.append(f"{name} overlaps the I/O keep-out of {keepout['name']} {_box_text(keepout['rect'], snapshot)}")
+
+    # unusable regions
+    blocked = [expand(box, halo) for _, box in placed]
+    blocked += [expand(box, halo) for _, box in fixed_macro_boxes(snapshot)]
+    blocked += hard_blockages(snapshot)
+    blocked += [list(blockage["rect"]) for blockage in plan.get("blockages", []) if blockage["kind"] != "channel"]
+    blocked = [clipped for clipped in (intersection(rect, core) for rect in blocked) if clipped]
+    segments = free_segments(row_bands(snapshot), blocked)
+    by_reason = {}
+    for segment, reason in unusable_segments(segments, min_region, PowerRule(snapshot)):
+        by_reason.setdefault(reason, []).append(segment)
+    for reason in sorted(by_reason):
+        for rect in merge_segments(by_reason[reason]):
+            problems.append(f"the rows in {_box_text(rect, snapshot)} are left open but {reason}")
+
+    if problems:
+        shown = problems[:20]
+        more = f" (and {len(problems) - 20} more)" if len(problems) > 20 else ""
+        raise PlanError("the plan fails the legality check: " + "; ".join(shown) + more)
+
+
+# POSITIONS
+
+class Item:
+    __slots__ = ("name", "width", "height", "target", "grid", "edge", "block", "unit", "slot", "vertical", "position")
+
+
+def relation(first, second, where):
+    # (axis, first is on the low side) between two movable macros
+    if first.block == second.block:
+        same_unit = first.unit == second.unit
+        if first.vertical:
+            return ("y", first.slot < second.slot) if same_unit else ("x", first.unit < second.unit)
+        return ("x", first.slot < second.slot) if same_unit else ("y", first.unit < second.unit)
+    a1, a2 = where[first.block]
+    b1, b2 = where[second.block]
+    if a1 < b1 and a2 < b2:
+        return "x", True
+    if a1 > b1 and a2 > b2:
+        return "x", False
+    return ("y", True) if a1 > b1 else ("y", False)
+
+
+def fixed_relation(item, rect, gap):
+    x0, y0 = item.target
+    x1, y1 = x0 + item.width, y0 + item.height
+    options = (("x", True, x1 + gap - rect[0]), ("x", False, rect[2] + gap - x0),
+               ("y", True, y1 + gap - rect[1]), ("y", False, rect[3] + gap - y0))
+    best = min(options, key=lambda option: option[2])
+    return best[0], best[1]
+
+
+class Solver:
+    """Moves macros as little as possible from their targets to meet every gap, grid and core rule."""
+
+    def __init__(self, items, fixed, core, halo, min_region, fit):
+        self.items = items
+        self.fixed = fixed              # (rect, gap) kept clear of every macro body
+        self.core = core
+        self.halo = halo
+        self.min_region = min_region
+        self.fit = fit                  # fit(low_name, high_name, axis, low_edge) -> gap, or None for 2h
+        self.active = {"x": set(), "y": set()}
+
+    def _size(self, item, axis):
+        return item.width if axis == "x" else item.height
+
+    def _index(self, axis):
+        return 0 if axis == "x" else 1
+
+    def _band_overlap(self, first, second, axis, margin):
+        other = 1 - self._index(axis)
+        size_a = first.height if axis == "x" else first.width
+        size_b = second.height if axis == "x" else second.width
+        low = max(first.position[other], second.position[other])
+        high = min(first.position[other] + size_a, second.position[other] + size_b)
+        return high + margin > low
+
+    def _rect_overlap(self, item, rect, axis, margin):
+        other = 1 - self._index(axis)
+        size = item.height if axis == "x" else item.width
+        low, high = (rect[1], rect[3]) if axis == "x" else (rect[0], rect[2])
+        return min(item.position[other] + size, high) + margin > max(item.position[other], low)
+
+    def _edge_gap(self, item, axis, low_side):
+        channel_axis = "V" if axis == "x" else "H"
+        edge = ("L" if low_side else "R") if axis == "x" else ("B" if low_side else "T")
+        if item.edge != edge:
+            return 0
+        found = self.fit("core" if low_side else item.name, item.name if low_side else "core", channel_axis, None)
+        return found or 0
+
+    def solve_axis(self, axis, fixed_relations, rounds=8):
+        index = self._index(axis)
+        channel_axis = "V" if axis == "x" else "H"
+        items = self.items
+        by_name = {item.name: item for item in items}
+
+        # The macros of one unit of a group move together across the unit.
+        def node_key(item):
+            across = "x" if item.vertical else "y"
+            return ("unit", item.block, item.unit) if axis == across else ("macro", item.name)
+
+        members = {}
+        for item in sorted(items, key=lambda entry: entry.name):
+            members.setdefault(node_key(item), []).append(item)
+        node_of = {item.name: node_key(item) for item in items}
+        incoming = {key: [] for key in members}
+        outgoing = {key: [] for key in members}
+        for a, b in sorted(self.active[axis]):
+            if node_of[a] == node_of[b]:
+                continue
+            incoming[node_of[b]].append((a, b))
+            outgoing[node_of[a]].append((a, b))
+        order = self._topological(members, incoming, index)
+        low_core, high_core = self.core[index], self.core[index + 2]
+        targets = {key: min(item.target[index] for item in group) for key, group in members.items()}
+
+        def gap(a, b, low_edge):
+            found = self.fit(a, b, channel_axis, low_edge)
+            return 2 * self.halo if found is None else found
+
+        position = upper = None
+        for _ in range(rounds):
+            # forward pass, lowest positions
+            position = {}
+            for key in order:
+                group = members[key]
+                offset, step = group[0].grid[axis]
+                lower = low_core
+                for item in group:
+                    lower = max(lower, low_core + self._edge_gap(item, axis, True))
+                    for rect, clear in self.fixed:
+                        relation = fixed_relations.get((item.name, tuple(rect)))
+                        if relation == (axis, False) and self._rect_overlap(item, rect, axis, clear):
+                            lower = max(lower, rect[index + 2] + clear)
+                binding = {}
+                tight = False
+                for a, b in incoming[key]:
+                    low_edge = position[node_of[a]] + self._size(by_name[a], axis)
+                    need = low_edge + gap(a, b, low_edge)
+                    binding[a] = (low_edge, need)
+                    lower = max(lower, need)
+                    tight = tight or by_name[a].block == by_name[b].block or \
+                        self.fit(a, b, channel_axis, low_edge) is not None
+                # Group neighbours and channel partners sit at their planned gap, not at the looser target.
+                if tight:
+                    value = snap_up(lower, offset, step)
+                else:
+                    value = snap_up(max(targets[key], lower), offset, step)
+                    value = self._avoid_notch(value, lower, binding, low_core, offset, step, targets[key])
+                position[key] = value
+
+            # backward pass, highest positions
+            upper = {}
+            for key in reversed(order):
+                group = members[key]
+                offset, step = group[0].grid[axis]
+                limit = None
+                for item in group:
+                    size = self._size(item, axis)
+                    bound = high_core - self._edge_gap(item, axis, False) - size
+                    for rect, clear in self.fixed:
+                        relation = fixed_relations.get((item.name, tuple(rect)))
+                        if relation == (axis, True) and self._rect_overlap(item, rect, axis, clear):
+                            bound = min(bound, rect[index] - clear - size)
+                    limit = bound if limit is None else min(limit, bound)
+                for a, b in outgoing[key]:
+                    size = self._size(by_name[a], axis)
+                    low_edge = position[key] + size
+                    limit = min(limit, upper[node_of[b]] - gap(a, b, low_edge) - size)
+                upper[key] = snap_down(limit, offset, step)
+
+            late = [key for key in order if position[key] > upper[key]]
+            if not late:
+                break
+            for key in order:
+                targets[key] = min(targets[key], upper[key])
+        for item in items:
+            position_list = list(item.position)
+            position_list[index] = position[node_of[item.name]]
+            item.position = tuple(position_list)
+
+    def _avoid_notch(self, value, lower, binding, low_core, offset, step, target):
+        # A gap too narrow for cells is closed by abutting, or opened to a usable width, whichever is nearer.
+        region = self.min_region
+        options = []
+        for pred, (low_edge, need) in sorted(binding.items()):
+            space = value - low_edge
+            if 2 * self.halo < space < 2 * self.halo + region and space > need - low_edge:
+                options = [snap_up(max(lower, low_edge + 2 * self.halo), offset, step),
+                           snap_up(max(lower, low_edge + 2 * self.halo + region), offset, step)]
+                break
+        if not binding:
+            space = value - low_core
+            if self.halo < space < self.halo + region:
+                options = [snap_up(max(lower, low_core), offset, step),
+                           snap_up(max(lower, low_core + self.halo + region), offset, step)]
+        if not options:
+            return value
+        return min(options, key=lambda option: (abs(option - target), option))
+
+    @staticmethod
+    def _topological(members, incoming, index):
+        waiting = {key: len({a for a, _ in incoming[key]}) for key in members}
+        preds = {key: set() for key in members}
+        succs = {key: set() for key in members}
+        node = {item.name: key for key, group in members.items() for item in group}
+        for key, pairs in incoming.items():
+            for a, _ in pairs:
+                preds[key].add(node[a])
+                succs[node[a]].add(key)
+        waiting = {key: len(preds[key]) for key in members}
+        rank = {key: (min(item.target[index] for item in group), key) for key, group in members.items()}
+        ready = sorted((key for key, count in waiting.items() if count == 0), key=lambda key: rank[key])
+        order = []
+        while ready:
+            key = ready.pop(0)
+            order.append(key)
+            for succ in sorted(succs[key]):
+                waiting[succ] -= 1
+                if waiting[succ] == 0:
+                    ready.append(succ)
+                    ready.sort(key=lambda item: rank[item])
+        if len(order) != len(members):
+            raise PlanError("the macro relations of the floorplan form a cycle, so the macros cannot be legalized")
+        return order
+
+    def solve(self, relations, fixed_relations, rounds=4):
+        for item in self.items:
+            item.position = tuple(item.target)
+        names = sorted(item.name for item in self.items)
+        by_name = {item.name: item for item in self.items}
+        margin = 2 * self.halo
+        for _ in range(rounds):
+            changed = False
+            for axis in ("x", "y"):
+                for i, first in enumerate(names):
+                    for second in names[i + 1:]:
+                        relation_axis, low = relations[(first, second)]
+                        if relation_axis != axis:
+                            continue
+                        a, b = (first, second) if low else (second, first)
+                        if (a, b) not in self.active[axis] and \
+                                self._band_overlap(by_name[a], by_name[b], axis, margin):
+                            self.active[axis].add((a, b))
+                            changed = True
+                self.solve_axis(axis, fixed_relations)
+            clash = self._clashes(relations)
+            for axis, pair in clash:
+                self.active[axis].add(pair)
+            if not clash and not changed and not self._on_fixed():
+                return
+
+    def _on_fixed(self):
+        for item in self.items:
+            box = [item.position[0], item.position[1], item.position[0] + item.width, item.position[1] + item.height]
+            if any(overlaps(expand(box, clear), rect) for rect, clear in self.fixed):
+                return True
+        return False
+
+    def _clashes(self, relations):
+        names = sorted(item.name for item in self.items)
+        by_name = {item.name: item for item in self.items}
+        found = []
+        for i, first in enumerate(names):
+            a = by_name[first]
+            box_a = expand([a.position[0], a.position[1], a.position[0] + a.width, a.position[1] + a.height], self.halo)
+            for second in names[i + 1:]:
+                b = by_name[second]
+                box_b = expand([b.position[0], b.position[1], b.position[0] + b.width, b.position[1] + b.height],
+                               self.halo)
+                if overlaps(box_a, box_b):
+                    axis, low = relations[(first, second)]
+                    pair = (first, second) if low else (second, first)
+                    if pair not in self.active[axis]:
+                        found.append((axis, pair))
+        return found

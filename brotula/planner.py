@@ -1,0 +1,359 @@
+import dataclasses
+import json
+import math
+import os
+import shutil
+import signal
+import threading
+import time
+from pathlib import Path
+
+from brotula import incremental
+from brotula.errors import PlanError
+from brotula.files import read_versioned, sha256_file
+from brotula.refine import keep_refined
+from brotula.settings import load_settings
+from brotula.writers import (
+    SCRATCH, json_text, plan_document, publish, remove_outputs, report_content, report_markdown, write_text,
+)
+
+
+@dataclasses.dataclass
+class PlanOptions:
+    out: str
+    netlist: str
+    liberty: list
+    odb: str = None
+    snapshot: str = None
+    top: str = None
+    modes: dict = dataclasses.field(default_factory=dict)
+    slacks: str = None
+    pdn: str = None
+    rc: str = None
+    min_layer: str = None
+    max_layer: str = None
+    settings: str = None
+    previous: str = None
+    seed: int = None
+
+
+# RUNTIME LIMIT
+
+class RuntimeLimit:
+    # An overrun stops the run with an error and never yields a plan made with less work. The alarm
+    # works only on the main thread, so the checks between steps cover other callers.
+
+    def __init__(self, seconds, started):
+        self.seconds = seconds
+        self.started = started
+        self.armed = False
+
+    def check(self):
+        if time.monotonic() - self.started > self.seconds:
+            self._expired()
+
+    def _expired(self, *_):
+        raise PlanError(f"the run took longer than runtime_limit_s ({self.seconds:g} s)")
+
+    def __enter__(self):
+        self.check()
+        if threading.current_thread() is threading.main_thread() and hasattr(signal, "setitimer"):
+            self.handler = signal.signal(signal.SIGALRM, self._expired)
+            signal.setitimer(signal.ITIMER_REAL, max(self.seconds - (time.monotonic() - self.started), 0.001))
+            self.armed = True
+        return self
+
+    def __exit__(self, *_):
+        if self.armed:
+            signal.setitimer(signal.ITIMER_REAL, 0)
+            signal.signal(signal.SIGALRM, self.handler)
+            self.armed = False
+        return False
+
+
+# CHILD PROCESSES
+
+def _parents():
+    table = {}
+    for entry in Path("/proc").glob("[0-9]*/stat"):
+        try:
+            fields = entry.read_text().rsplit(")", 1)[1].split()
+        except (OSError, IndexError):
+            continue
+        table[int(entry.parent.name)] = int(fields[1])
+    return table
+
+
+def child_processes():
+    me = os.getpid()
+    return {pid for pid, parent in _parents().items() if parent == me}
+
+
+def end_child_processes(keep=()):
+    # A step cut short by the runtime limit can leave its tool running on a scratch folder that is
+    # about to be deleted, so every process started since the run began is ended with its children.
+    table = _parents()
+    me = os.getpid()
+    ended = {pid for pid, parent in table.items() if parent == me and pid not in keep}
+    direct = set(ended)
+    grown = True
+    while grown:
+        more = {pid for pid, parent in table.items() if parent in ended and pid not in ended}
+        ended |= more
+        grown = bool(more)
+    for pid in sorted(ended):
+        try:
+            os.kill(pid, signal.SIGKILL)
+        except OSError:
+            pass
+    for pid in direct:
+        try:
+            os.waitpid(pid, 0)
+        except OSError:
+            pass
+
+
+# INPUTS
+
+def _input_file(option, path, joiner=" "):
+    if path is None:
+        return None
+    path = Path(path)
+    if not path.exists():
+        raise PlanError(f"{option}{joiner}{path}: no such file")
+    if not path.is_file():
+        raise PlanError(f"{option}{joiner}{path}: not a file")
+    return path
+
+
+def check_options(options):
+    if (options.odb is None) == (options.snapshot is None):
+        raise PlanError("give exactly one of --odb and --snapshot")
+    _input_file("--odb", options.odb)
+    _input_file("--snapshot", options.snapshot)
+    _input_file("--netlist", options.netlist)
+    if not options.liberty:
+        raise PlanError("give at least one --liberty")
+    for path in options.liberty:
+        _input_file("--liberty", path)
+    if not options.modes and options.slacks is None:
+        raise PlanError("give at least one --mode NAME=SDC, or --slacks")
+    for mode, sdc in options.modes.items():
+        _input_file(f"--mode {mode}", sdc, joiner="=")
+    _input_file("--slacks", options.slacks)
+    _input_file("--settings", options.settings)
+    if options.odb is not None and options.pdn is None:
+        raise PlanError("--odb needs the flow's PDN script (--pdn)")
+    _input_file("--pdn", options.pdn)
+    _input_file("--rc", options.rc)
+    if options.snapshot is not None:
+        for option, value in (("--pdn", options.pdn), ("--min-layer", options.min_layer),
+                              ("--max-layer", options.max_layer)):
+            if value is not None:
+                raise PlanError(f"{option} is read by the extract step, which --snapshot replaces")
+    if options.previous is not None:
+        if not Path(options.previous).is_dir():
+            raise PlanError(f"--previous {options.previous}: no such folder")
+        if Path(options.out).resolve() == Path(options.previous).resolve():
+            raise PlanError("--previous must name another folder than --out, whose earlier outputs are deleted")
+
+
+def hash_inputs(options):
+    inputs = {}
+    if options.odb:
+        inputs["database"] = sha256_file(options.odb)
+    if options.snapshot:
+        inputs["snapshot"] = sha256_file(options.snapshot)
+    inputs["netlist"] = sha256_file(options.netlist)
+    for path in options.liberty:
+        name = f"liberty:{Path(path).name}"
+        key, count = name, 1
+        while key in inputs:
+            count += 1
+            key = f"{name}#{count}"
+        inputs[key] = sha256_file(path)
+    for mode, sdc in sorted(options.modes.items()):
+        inputs[f"sdc:{mode}"] = sha256_file(sdc)
+    for key, path in (("slacks", options.slacks), ("pdn", options.pdn), ("rc", options.rc),
+                      ("settings", options.settings)):
+        if path:
+            inputs[key] = sha256_file(path)
+    if options.previous:
+        inputs["previous"] = sha256_file(Path(options.previous) / "plan.json")
+    return inputs
+
+
+def load_slacks(path, modes):
+    slacks = read_versioned(path, "brotula-slacks", "slacks")
+    table = slacks.get("modes")
+    if not isinstance(table, dict) or not table:
+        raise PlanError(f"{path} names no mode")
+    for mode, entry in table.items():
+        if not isinstance(entry, dict) or not isinstance(entry.get("period_ps"), dict) \
+                or not isinstance(entry.get("pins"), dict):
+            raise PlanError(f"{path}: mode {mode} needs period_ps and pins tables")
+        for clock, period in entry["period_ps"].items():
+            if isinstance(period, bool) or not isinstance(period, (int, float)) or not period > 0:
+                raise PlanError(f"{path}: mode {mode} gives clock {clock} the period {period!r}")
+        for pin, slack in entry["pins"].items():
+            if isinstance(slack, bool) or not isinstance(slack, (int, float)) or math.isnan(slack):
+                raise PlanError(f"{path}: mode {mode} gives pin {pin} the slack {slack!r}")
+    if modes and set(modes) != set(table):
+        raise PlanError("--mode names {} but {} times {}".format(
+            ", ".join(sorted(modes)), path, ", ".join(sorted(table))))
+    return slacks
+
+
+# STEPS
+
+def read_snapshot(options, scratch):
+    from brotula.snapshot import load_snapshot
+    if options.snapshot:
+        return load_snapshot(options.snapshot)
+    from brotula.extract import extract
+    path = scratch / "snapshot.json"
+    extract(options.odb, options.pdn, path, min_layer=options.min_layer, max_layer=options.max_layer,
+            workdir=scratch)
+    return load_snapshot(path)
+
+
+def time_modes(options, netlist_top, scratch, pins=None):
+    from brotula.timing import run_sta
+    return run_sta(netlist=options.netlist, top=netlist_top, liberty=list(options.liberty),
+                   modes=dict(sorted(options.modes.items())), pins=pins, workdir=scratch / "sta")
+
+
+def trial_round(options, document, snapshot, inputs, netlist_top, density, folder):
+    from brotula.plan_tcl import render_plan_tcl
+    from brotula.trial import run_trial
+
+    folder.mkdir(parents=True, exist_ok=True)
+    script = folder / "plan.tcl"
+    write_text(script, render_plan_tcl(document, snapshot, inputs))
+    return run_trial(odb=options.odb, plan_tcl=script, liberty=list(options.liberty),
+                     modes=dict(sorted(options.modes.items())), rc_tcl=options.rc, netlist=options.netlist,
+                     top=netlist_top, density=density, workdir=folder)
+
+
+def floorplan_round(snapshot, dataflow, settings, start):
+    from brotula.floorplan import floorplan
+    from brotula.legalize import check_legal
+
+    plan = floorplan(snapshot, dataflow, settings, start=start)
+    check_legal(plan, snapshot, settings)
+    return plan
+
+
+def run_plan(options, started=None):
+    started = time.monotonic() if started is None else started
+    check_options(options)
+    settings = load_settings(options.settings)
+    if options.seed is not None:
+        if options.seed < 0:
+            raise PlanError(f"--seed must be at least 0, not {options.seed}")
+        settings = dataclasses.replace(settings, seed=options.seed)
+    slacks = load_slacks(options.slacks, options.modes) if options.slacks else None
+    refine = settings.refine and options.odb is not None
+    if refine and not options.modes:
+        raise PlanError("the refinement round times every mode, so it needs --mode NAME=SDC "
+                        "(or refine = false in the settings)")
+    if refine and options.rc is None:
+        raise PlanError("the refinement round estimates parasitics, so it needs the flow's RC script (--rc) "
+                        "(or refine = false in the settings)")
+
+    previous = incremental.load_previous(options.previous) if options.previous else None
+    inputs = hash_inputs(options)
+
+    out = Path(options.out)
+    if out.exists() and not out.is_dir():
+        raise PlanError(f"--out {out} is not a folder")
+    out.mkdir(parents=True, exist_ok=True)
+    remove_outputs(out)
+    before = child_processes()
+    try:
+        document = _plan(options, settings, slacks, refine, previous, inputs, out, started)
+    except BaseException:
+        end_child_processes(keep=before)
+        remove_outputs(out)
+        raise
+    return document
+
+
+def _plan(options, settings, slacks, refine, previous, inputs, out, started):
+    scratch = out / SCRATCH
+    scratch.mkdir()
+    with RuntimeLimit(settings.runtime_limit_s, started) as limit:
+        from brotula.dataflow import build_dataflow
+        from brotula.liberty import read_liberty
+        from brotula.netlist import match_database, read_verilog
+
+        snapshot = read_snapshot(options, scratch)
+        limit.check()
+        match = incremental.match_previous(previous, snapshot) if previous else None
+        top = options.top or snapshot["block"]
+
+        library = read_liberty(list(options.liberty))
+        netlist = read_verilog(options.netlist, top)
+        match_database(netlist, snapshot, library)
+        limit.check()
+
+        if slacks is None:
+            slacks = time_modes(options, top, scratch)
+        elif options.modes:
+            # The SDCs given beside --slacks are still read, so that a bad one is an error here and
+            # not first in the refinement round or in the flow.
+            time_modes(options, top, scratch, pins=[])
+        limit.check()
+        dataflow = build_dataflow(netlist, library, snapshot, settings, slacks)
+
+        start = incremental.held_start(match) if match else None
+        plan = floorplan_round(snapshot, dataflow, settings, start)
+        limit.check()
+
+        rounds = [{"round": 0, "tns": {}, "kept": True}]
+        if refine:
+            document = plan_document(plan, snapshot, dataflow, settings, inputs, rounds)
+            first = trial_round(options, document, snapshot, inputs, top, settings.placement_density,
+                                scratch / "round0")
+            limit.check()
+
+            refined_dataflow = build_dataflow(netlist, library, snapshot, settings, first["slacks"])
+            start = incremental.held_start(match, plan) if match else plan
+            refined = floorplan_round(snapshot, refined_dataflow, settings, start)
+            document = plan_document(refined, snapshot, refined_dataflow, settings, inputs, rounds)
+            second = trial_round(options, document, snapshot, inputs, top, settings.placement_density,
+                                 scratch / "round1")
+            limit.check()
+
+            keep = keep_refined(first["tns"], second["tns"])
+            rounds = [{"round": 0, "tns": dict(sorted(first["tns"].items())), "kept": not keep},
+                      {"round": 1, "tns": dict(sorted(second["tns"].items())), "kept": keep}]
+            if keep:
+                plan, dataflow = refined, refined_dataflow
+
+        moved = incremental.moved_macros(plan, match) if match else set()
+        document = plan_document(plan, snapshot, dataflow, settings, inputs, rounds, moved)
+        write_outputs(document, snapshot, inputs, scratch, match)
+
+        if options.odb and sha256_file(options.odb) != inputs["database"]:
+            raise PlanError(f"the database {options.odb} changed during the run")
+        limit.check()
+        publish(scratch, out)
+    shutil.rmtree(scratch)
+    return document
+
+
+def write_outputs(document, snapshot, inputs, folder, match=None):
+    from brotula.plan_tcl import render_plan_tcl
+
+    content = report_content(document, snapshot, match.matched if match else None)
+    if match:
+        content["incremental"] = {
+            "new": match.new,
+            "removed": match.removed,
+            "moved": sorted(macro["name"] for macro in document["macros"] if macro["moved"]),
+        }
+    write_text(folder / "plan.json", json_text(document))
+    write_text(folder / "plan.tcl", render_plan_tcl(document, snapshot, inputs))
+    write_text(folder / "report.json", json_text(content))
+    write_text(folder / "report.md", report_markdown(content))

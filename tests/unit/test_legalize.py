@@ -1,0 +1,215 @@
+import os
+import re
+from pathlib import Path
+
+import pytest
+
+from brotula.errors import PlanError
+from brotula.geometry import snap_up
+from brotula.lef import read_lef_masters
+from brotula.legalize import (
+    pin_positions, check_legal, free_segments, on_grid, origin_grid, pins_on_track, unusable_segments, PowerRule,
+)
+
+import engine_cases as cases
+
+ORIENTS = ("R0", "MX", "MY", "R180")
+
+
+def _installed(variable, *parts):
+    # A missing kit file fails the test: the check cannot run without it.
+    root = os.environ.get(variable)
+    assert root, f"{variable} is not set, so the installed kit files cannot be found"
+    path = Path(root, *parts)
+    assert path.is_file(), f"{path} is not installed"
+    return path
+
+
+# IHP SG13G2
+
+def _ihp_stack(dbu):
+    platform = Path(_installed("FLOW_HOME", "platforms", "ihp-sg13g2", "make_tracks.tcl")).parent
+    tracks = []
+    for line in (platform / "make_tracks.tcl").read_text().splitlines():
+        words = line.split()
+        if not words or words[0] != "make_tracks":
+            continue
+        options = dict(zip(words[2::2], words[3::2]))
+        for axis in ("x", "y"):
+            tracks.append({"layer": words[1], "axis": axis, "origin": round(float(options[f"-{axis}_offset"]) * dbu),
+                           "step": round(float(options[f"-{axis}_pitch"]) * dbu), "count": 10000})
+    assert tracks, "make_tracks.tcl gave no track"
+
+    technology = (platform / "lef" / "sg13g2_tech.lef").read_text()
+    layers = []
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", technology, re.S | re.M):
+        if not re.search(r"TYPE\s+ROUTING", body):
+            continue
+        direction = re.search(r"DIRECTION\s+(\w+)", body).group(1)
+        pitch = float(re.search(r"PITCH\s+([\d.]+)", body).group(1))
+        layers.append({"name": name, "direction": "V" if direction == "VERTICAL" else "H",
+                       "pitch": round(pitch * dbu), "width": 0, "spacing": 0, "routable": True})
+    grid = round(float(re.search(r"MANUFACTURINGGRID\s+([\d.]+)", technology).group(1)) * dbu)
+    return tracks, layers, grid
+
+
+def _ihp_snapshot(master_name, master):
+    dbu = 1000
+    tracks, layers, grid = _ihp_stack(dbu)
+    core = [10080, 10080, 10080 + 2000000, 10080 + 1000000]
+    return {
+        "dbu": dbu, "grid": grid, "core": core, "die": [0, 0, core[2] + 10080, core[3] + 10080],
+        "site": {"name": "CoreSite", "width": 480, "height": 3780}, "rows": [],
+        "layers": layers, "tracks": tracks, "straps": [], "masters": {master_name: master},
+        "macros": [{"name": "sram", "master": master_name, "status": "NONE", "location": None, "orient": "R0",
+                    "dont_touch": False, "pins": {}}],
+        "blockages": [], "ports": [],
+    }
+
+
+def test_ihp_sram_is_legalized_in_all_four_orientations():
+    path = _installed("PDK_ROOT", "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef")
+    name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+    master = read_lef_masters(path, 1000)[name]
+    snapshot = _ihp_snapshot(name, master)
+    settings = cases.settings()
+
+    residues = {value // 2 % 420 for value in pin_positions(master, "R0", "Metal2", "x")}
+    print(f"{name}: {len(residues)} offsets of Metal2 pin centres modulo the 0.42 um tracks")
+
+    for orient in ORIENTS:
+        grid = origin_grid(master, orient, snapshot)
+        assert grid["x"][1] == 420, "the Metal2 pins set the x grid with the 0.42 um Metal2 track pitch"
+        assert grid["y"] == (0, snapshot["grid"])
+
+        location = (snap_up(snapshot["core"][0] + 123456, *grid["x"]), snap_up(snapshot["core"][1] + 7777, *grid["y"]))
+        on, counted = pins_on_track(master, orient, location, snapshot)
+        best = max(pins_on_track(master, orient, (location[0] + shift, location[1]), snapshot)[0]
+                   for shift in range(0, 420, snapshot["grid"]))
+        print(f"{orient}: origin grid x {grid['x']}, y {grid['y']}, {on} of {counted} pins on track "
+              f"({100 * on / counted:.1f}%)")
+        assert on == best
+        assert on > 0
+
+        plan = {"macros": [{"name": "sram", "master": name, "location": list(location), "orient": orient,
+                            "bbox": [location[0], location[1], location[0] + master["width"],
+                                     location[1] + master["height"]], "movable": True}], "blockages": []}
+        check_legal(plan, snapshot, settings, keepouts=[])
+
+        # one grid unit off the track grid is refused
+        plan["macros"][0]["location"][0] += snapshot["grid"]
+        plan["macros"][0]["bbox"][0] += snapshot["grid"]
+        plan["macros"][0]["bbox"][2] += snapshot["grid"]
+        with pytest.raises(PlanError, match="off its origin grid"):
+            check_legal(plan, snapshot, settings, keepouts=[])
+
+
+# ASAP7
+
+def test_fakeram7_64x21_cannot_be_on_rows_and_on_track_in_both_mx_and_r0():
+    path = _installed("FLOW_HOME", "platforms", "asap7", "lef", "fakeram7_64x21.lef")
+    master = read_lef_masters(path, 1000)["fakeram7_64x21"]
+    assert master["height"] == 11200
+    snapshot = cases.snapshot((60.0, 60.0), [], masters={"fakeram7_64x21": master})
+    row_height = snapshot["site"]["height"]
+    core_y = snapshot["core"][1]
+
+    grids = {orient: origin_grid(master, orient, snapshot) for orient in ("R0", "MX")}
+    for orient, grid in grids.items():
+        offset, step = grid["y"]
+        assert step == 48  # M4 holds the pins, with its 0.048 um horizontal tracks
+        location = (snapshot["core"][0], snap_up(core_y + 5000, offset, step))
+        on, counted = pins_on_track(master, orient, location, snapshot)
+        assert on == counted == 51
+
+    # rows start at core_y + k * 0.27 um, and the track pattern repeats every 0.048 um
+    row_residues = {(core_y + k * row_height) % 48 for k in range(48)}
+    on_rows = {orient: (grid["y"][0] % 48) in row_residues for orient, grid in grids.items()}
+    print(f"row origins modulo 0.048 um: {sorted(row_residues)}; y grid offsets {[(o, g['y']) for o, g in grids.items()]}")
+    assert on_rows == {"R0": True, "MX": False}
+
+
+# HARD CHECK
+
+def _plan_of(snapshot, places):
+    macros = []
+    for name, (x, y, orient) in places.items():
+        master = snapshot["masters"][next(m["master"] for m in snapshot["macros"] if m["name"] == name)]
+        macros.append({"name": name, "master": "ram256x32", "location": [x, y], "orient": orient,
+                       "bbox": [x, y, x + master["width"], y + master["height"]], "movable": True})
+    return {"macros": macros, "blockages": []}
+
+
+def _legal_y(snapshot, orient, y):
+    grid = origin_grid(snapshot["masters"]["ram256x32"], orient, snapshot)
+    return snap_up(y, *grid["y"])
+
+
+def test_check_legal_accepts_abutting_halos_and_refuses_each_fault():
+    snapshot = cases.snapshot((100.0, 100.0), [("a", "ram256x32"), ("b", "ram256x32")])
+    settings = cases.settings()
+    core = snapshot["core"]
+    y = _legal_y(snapshot, "R0", core[1])
+    y_mx = _legal_y(snapshot, "MX", core[1])
+
+    # back to back at exactly two halos, flush with the core edge
+    check_legal(_plan_of(snapshot, {"a": (core[0], y, "MY"), "b": (core[0] + 8360 + 4000, y, "R0")}),
+                snapshot, settings, keepouts=[])
+
+    faults = {
+        "overlap with their halos": {"a": (core[0], y, "MY"), "b": (core[0] + 8360 + 3999, y, "R0")},
+        "not inside the core": {"a": (core[0] - 1, y, "MY"), "b": (core[0] + 20000, y, "R0")},
+        "only R0, MX, MY and R180": {"a": (core[0], y, "R90"), "b": (core[0] + 20000, y, "R0")},
+        "off its origin grid": {"a": (core[0], y + 1, "MY"), "b": (core[0] + 8360 + 4000, y, "R0")},
+        "narrower than the smallest usable region": {"a": (core[0], y_mx, "MX"), "b": (core[0] + 8360 + 5000, y, "R0")},
+    }
+    for message, places in faults.items():
+        with pytest.raises(PlanError, match=message):
+            check_legal(_plan_of(snapshot, places), snapshot, settings, keepouts=[])
+
+
+def test_check_legal_refuses_rows_that_hold_no_strap_pair():
+    snapshot = cases.snapshot((100.0, 100.0), [("a", "ram256x32"), ("b", "ram256x32")])
+    settings = cases.settings()
+    core = snapshot["core"]
+    y = _legal_y(snapshot, "R0", core[1])
+    # a 3 um row span starting just past a strap pair holds no whole VDD and VSS stripe
+    start = core[0] + 3 * cases.STRAP_PITCH + 300 + 312 + 100
+    places = {"a": (start - 2000 - 8360, y, "MY"), "b": (start + 3000 + 2000, y, "R0")}
+    with pytest.raises(PlanError, match="no whole stripe"):
+        check_legal(_plan_of(snapshot, places), snapshot, settings, keepouts=[])
+
+    # the same gap closed by a hard blockage is legal
+    plan = _plan_of(snapshot, places)
+    plan["blockages"] = [{"kind": "closed", "rect": [start, core[1], start + 3000, core[3]], "max_density": 0}]
+    check_legal(plan, snapshot, settings, keepouts=[])
+
+
+def test_check_legal_refuses_fixed_macros_blockages_and_keepouts():
+    snapshot = cases.snapshot((100.0, 100.0), [("a", "ram256x32")], fixed=[("f", "ram256x32", (40000, 40000))],
+                              blockages=[[70000, 2160, 80000, 20000]])
+    settings = cases.settings()
+    y = _legal_y(snapshot, "R0", 40000)
+    with pytest.raises(PlanError, match="fixed macro f"):
+        check_legal(_plan_of(snapshot, {"a": (40000 + 8360 + 3000, y, "R0")}), snapshot, settings, keepouts=[])
+    y = _legal_y(snapshot, "R0", 10000)
+    with pytest.raises(PlanError, match="hard blockage"):
+        check_legal(_plan_of(snapshot, {"a": (65000, y, "R0")}), snapshot, settings, keepouts=[])
+    keepout = {"name": "L edge pins x", "rect": [2160, 60000, 6000, 80000]}
+    y = _legal_y(snapshot, "R0", 50000)
+    with pytest.raises(PlanError, match="I/O keep-out"):
+        check_legal(_plan_of(snapshot, {"a": (2160, y, "MY")}), snapshot, settings, keepouts=[keepout])
+
+
+# ROW SCAN
+
+def test_row_scan_finds_short_and_unpowered_segments():
+    snapshot = cases.snapshot((30.0, 10.0), [])
+    bands = [(2160, 32160, 2160, 2430)]
+    blocked = [[5000, 0, 10000, 5000], [11000, 0, 20000, 5000]]
+    segments = free_segments(bands, blocked)
+    assert segments == [(2160, 5000, 2160, 2430), (10000, 11000, 2160, 2430), (20000, 32160, 2160, 2430)]
+    bad = unusable_segments(segments, 2000, PowerRule(snapshot))
+    reasons = {segment[:2]: reason for segment, reason in bad}
+    assert reasons[(10000, 11000)].startswith("narrower")
+    assert (20000, 32160) not in reasons
