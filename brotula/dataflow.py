@@ -81,6 +81,7 @@ class _Graph:
         walkable = self.walkable
         self.forward = [[n for n, _ in pins if walkable[n]] for pins in self.outputs]
         self.backward = [[n for n, _ in pins if walkable[n]] for pins in self.inputs]
+        self.cones = ({}, {})
 
     def _clock_nets(self):
         # Clock nets are traced back from every clock pin through combinational
@@ -124,6 +125,44 @@ class _Graph:
             elif self.kind[driver[0]] == COMBINATIONAL:
                 queue.extend(source for source, _ in self.inputs[driver[0]])
         return ports
+
+
+def _cone(self, register, forward):
+    # One register stage beyond a register: the combinational cells up to the next registers, macros
+    # and ports, in walk order. Every pin bit whose walk passes the register reuses it, which keeps the
+    # later stages of thousands of walks from visiting the same logic again.
+    cache = self.cones[forward]
+    found = cache.get(register)
+    if found is not None:
+        return found
+    following = self.forward if forward else self.backward
+    seen = {register}
+    found = []
+    queue = list(reversed(following[register]))
+    while queue:
+        net = queue.pop()
+        if forward:
+            targets = self.sinks[net]
+        else:
+            target = self.driver[net]
+            if target is None:
+                continue
+            targets = (target,)
+        for leaf, pin in targets:
+            if leaf is None:
+                found.append((None, pin))
+                continue
+            if leaf in seen:
+                continue
+            seen.add(leaf)
+            found.append((leaf, pin))
+            if self.kind[leaf] == COMBINATIONAL:
+                queue.extend(reversed(following[leaf]))
+    cache[register] = found
+    return found
+
+
+_Graph.cone = _cone
 
 
 # WALK
@@ -232,7 +271,19 @@ def _walk(graph, start_net, forward, stages, endpoint_slack, modes):
             sources = sorted(sources, key=lambda r: (min(slack_of.get(r[0], [INFINITE])), r[0]))
         for leaf, _ in sources:
             before = len(order)
-            expand([(net, leaf) for net in following[leaf]], stage, None)
+            for cell, pin in graph.cone(leaf, forward):
+                if cell is None:
+                    ports.setdefault(pin, stage)
+                    continue
+                if cell in stage_of:
+                    continue
+                stage_of[cell] = stage
+                order.append(cell)
+                cell_kind = kind[cell]
+                if cell_kind == REGISTER:
+                    registers.append((cell, pin))
+                elif cell_kind == MACRO:
+                    macros[(cell, pin)] = stage
             if count:
                 inherited = slack_of.get(leaf) or [INFINITE] * count
                 origin = end_of.get(leaf, leaf)
