@@ -1,0 +1,97 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+VARIANT ?= base
+HALO ?= 1.5
+PLAN ?= 0
+SMALL_HALO ?= 1
+FLOW := $(MAKE) --no-print-directory -f flow/Makefile
+
+.PHONY: core-synth core-floorplan core-full core-small-ci core-small-route core-gp-hash core-hold-check \
+  core-signoff core-signoff-early smoke lint
+
+# FULL-SIZE CORE
+core-synth:
+	$(FLOW) DESIGN=core synth
+
+core-floorplan:
+	$(FLOW) DESIGN=core floorplan
+
+core-full:
+	$(FLOW) DESIGN=core VARIANT=$(VARIANT) HALO=$(HALO) FROM=$(FROM) full
+
+# REDUCED CORE
+ifeq ($(PLAN),1)
+core-small-ci:
+	$(FLOW) DESIGN=core_small VARIANT=brotula ci
+else
+core-small-ci:
+	$(FLOW) DESIGN=core_small VARIANT=base HALO=$(SMALL_HALO) ci
+endif
+
+core-small-route:
+	$(FLOW) DESIGN=core_small VARIANT=base HALO=$(SMALL_HALO) full
+
+# CHECKS
+GP_DESIGN ?= core_small
+core-gp-hash:
+	$(FLOW) DESIGN=$(GP_DESIGN) VARIANT=base HALO=$(SMALL_HALO) RUN=gp-seed1 OR_SEED=1 gp
+	$(FLOW) DESIGN=$(GP_DESIGN) VARIANT=base HALO=$(SMALL_HALO) RUN=gp-seed2 OR_SEED=2 gp
+	flow/same_hash.sh build/$(GP_DESIGN)/gp-seed1/results/3_3_place_gp.odb build/$(GP_DESIGN)/gp-seed2/results/3_3_place_gp.odb
+
+# RTL
+smoke:
+	$(MAKE) -C tests/cases/core smoke
+
+lint:
+	$(MAKE) -C tests/cases/core lint
+
+# UNIT TESTS
+.PHONY: test
+test: mini
+	python3 -m pytest -q tests/unit
+
+HOLD_DESIGN ?= core_small
+HOLD_RUN ?= build/$(HOLD_DESIGN)/base-h$(SMALL_HALO)
+core-hold-check:
+	flow/debug_hold_check.sh $(HOLD_RUN) $(HOLD_DESIGN)
+
+# CONTINUOUS INTEGRATION
+FLOW_HOME ?= /opt/orfs/flow
+MINI_WORK := $(CURDIR)/build/mini
+MINI_ODB := $(MINI_WORK)/results/asap7/mini/base/2_1_floorplan.odb
+
+.PHONY: mini ci faults constraints-check
+mini:
+	mkdir -p $(MINI_WORK)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/tests/cases/mini/config.mk \
+	  WORK_HOME=$(MINI_WORK) NUM_CORES=4 $(MINI_ODB) > $(MINI_WORK)/make.log 2>&1 || { tail -n 30 $(MINI_WORK)/make.log; exit 1; }
+
+# The reduced core's constraints in every mode, held to the specification's
+# limits, and the flow's own SDC, which signoff does not read.
+SMALL_PLACED := build/core_small/brotula/results/3_place.odb
+constraints-check:
+	signoff run signoff/core.toml --early $(SMALL_PLACED) -D design=core_small -D variant=brotula
+	python3 tools/check_flow_sdc.py --odb $(SMALL_PLACED) --sdc tests/cases/core/constraints/core.sdc \
+	  --limits signoff/core.limits.toml --liberty $$($(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/core_small/config.mk print-SLOW_LIB_FILES | tail -n 1 | sed 's/^[A-Z_]*: *//')
+
+faults:
+	python3 tools/mutate.py run
+
+ci: test
+	$(MAKE) lint
+	$(MAKE) -C tests/cases/core smoke CONFIG=small
+	$(MAKE) core-small-ci PLAN=1
+	$(MAKE) constraints-check
+	$(MAKE) faults
+
+# SIGNOFF
+SIGNOFF_DESIGN ?= core_small
+SIGNOFF_RUN ?= base-h$(SMALL_HALO)
+core-signoff-early:
+	signoff run signoff/core.toml -j 8 -D design=$(SIGNOFF_DESIGN) -D variant=$(SIGNOFF_RUN) \
+	  --early build/$(SIGNOFF_DESIGN)/$(SIGNOFF_RUN)/results/3_place.odb
+
+core-signoff:
+	signoff run signoff/core.toml -j 8 -D design=$(SIGNOFF_DESIGN) -D variant=$(SIGNOFF_RUN)

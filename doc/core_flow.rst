@@ -1,0 +1,385 @@
+Core flow notes
+===============
+
+The core goes through ORFS on ASAP7 as one flat block with 31 fakeram arrays
+(8 in the reduced configuration), two clocks and the array clock mux. Every
+variant of the flow shares one synthesis and one floorplan database,
+``2_1_floorplan.odb``, and differs only in how the arrays are placed. These
+notes give the constraints, the floorplan and the flow settings, and how the
+baseline that brotula is judged against is chosen.
+
+Clocks
+------
+
+=======  =======  =======  ============  =======================================
+clock    port     period   uncertainty   reaches
+=======  =======  =======  ============  =======================================
+clk      clk      1400 ps  25 ps setup,  pipeline, caches, refill, arrays in the
+                           10 ps hold    functional mode
+dbg_clk  dbg_clk  620 ps   25 ps setup,  debug unit, arrays in the debug mode
+                           10 ps hold
+=======  =======  =======  ============  =======================================
+
+The periods are set by the calibration in `Baseline`_, which is not finished.
+Times are in ps and
+capacitances in fF, the units of the ASAP7 libraries. Every SDC derates cells
+and nets by 5% early and late. The fakeram views have a single table that
+serves both corners, so the arrays' cell delays are derated by 10%.
+
+The constraints are in ``tests/cases/core/constraints``:
+
+=====================  ==========================================================
+file                   use
+=====================  ==========================================================
+``core_common.sdc``    clocks, derates, drivers and loads, port budgets, resets,
+                       crossings; sourced by the three files below
+``core_func.sdc``      functional mode: ``debug_mode`` held at 0
+``core_debug.sdc``     debug mode: ``debug_mode`` held at 1
+``core.sdc``           the flow's SDC: both clocks through the mux
+=====================  ==========================================================
+
+signoff and brotula time the two mode SDCs. The flow times ``core.sdc``.
+
+Array clock mux
+~~~~~~~~~~~~~~~
+
+The arrays run on ``array_clk`` from ``u_clock_mux/u_mux``, which passes clk
+when ``debug_mode`` is 0 and dbg_clk when it is 1. A flow SDC that held
+``debug_mode`` at 0 would never time a path from a dbg_clk register to an
+array, so debug writes could miss hold with nothing in the flow to see or
+repair it. The flow SDC therefore leaves ``debug_mode`` free and lets both
+clocks reach the arrays:
+
+- Before the tree, clk and dbg_clk pass the mux as they are and are kept
+  apart as asynchronous clocks. The tree builder stops on two clocks at one
+  pin (CTS-0114), so the mux output carries no generated clock yet.
+- Once the tree is built, ``cts_post.tcl`` reads the SDC again with
+  ``clock_tree_built`` set. The asynchronous grouping is lifted, and two
+  generated clocks are created on the mux output: ``clk_array`` from clk and
+  ``dbg_array`` from dbg_clk. They are physically exclusive, and paths between
+  an array clock and the other port clock are false.
+- With ``debug_mode`` at 1 every array input comes from the debug unit, so no
+  path runs from one array to another on dbg_clk. The flow SDC cuts those
+  paths, which only the functional logic could form. ``make core-hold-check``
+  shows with the debug-mode SDC that no such path exists there.
+
+The lifting of the grouping matters. When the second reading left it in
+place, the timer timed the two array clocks against each other and repair
+after the tree started from a WNS of -1,478 ps on the full core.
+
+Repair after the tree therefore fixes hold from the debug unit into the arrays
+as well as from the pipeline. The check in `Checks`_ shows the difference.
+
+Interfaces
+----------
+
+Port budgets count from the mean clock arrival at the registers
+(``at_mean_arrival`` from signoff's ``sdc.tcl``), so they follow the tree. They
+are given as shares of the period of the port's clock.
+
+====================  =========  =============================================  ===========  ===========
+group                 clock      ports                                          input delay  output delay
+====================  =========  =============================================  ===========  ===========
+memory bus, status    clk        ``mem_req_*``, ``mem_resp_*``, ``halted``      5% to 40%    0 to 40%
+debug port            dbg_clk    ``dbg_req_*``, ``dbg_resp_*``                  5% to 40%    0 to 40%
+====================  =========  =============================================  ===========  ===========
+
+The first figure of each range is the ``-min`` delay and the second the
+``-max``. Every input, clocks included, is driven by a BUFx4_ASAP7_75t_R, and
+every output drives 4 fF.
+
+``rst_n`` and ``dbg_rst_n`` are asynchronous. Each is bounded by one period of
+its own clock with ``set_max_delay -ignore_clock_latency`` and has no hold
+check. ``debug_mode`` is a strap that changes only with both clocks stopped.
+The mode SDCs hold it by case analysis, and the flow SDC cuts it with a false
+path.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every path between clk and dbg_clk is bounded by the capturing clock's period
+with ``set_max_delay -ignore_clock_latency``, and has no hold check. That
+covers each crossing of the specification's table:
+
+=========================  ================  =========  =========================================
+crossing                   from, to          bound      why the bound is enough
+=========================  ================  =========  =========================================
+halt request               dbg_clk, clk      1400 ps    level into ``u_halt_sync``
+halted                     clk, dbg_clk      620 ps     level into ``u_halted_sync``
+array outputs, functional  clk, dbg_clk      620 ps     the debug unit captures no array data
+                                                        in this mode
+array outputs, debug       dbg_clk, clk      1400 ps    the functional domain captures nothing
+                                                        in this mode
+=========================  ================  =========  =========================================
+
+The array inputs need no entry, because case analysis leaves each array with
+only its own mode's inputs. No false path stands between the two clocks in a
+mode SDC, since signoff counts a crossing cut that way as unbounded.
+
+Floorplan
+---------
+
+The floorplan is the same for every variant and is written once, as
+``build/core/floorplan/results/2_1_floorplan.odb``. Its settings and hooks are
+in ``tests/cases/core/floorplan``.
+
+Sizes
+~~~~~
+
+The core is square, sized by ``CORE_UTILIZATION`` of 65, which counts the
+arrays as well as the cells, with a margin of 2 um to the die. The reduced
+core is sized at 60% instead, because its eight arrays and their halos leave
+the stock macro placer no solution at 65%.
+
+==========================  ==================  ==================
+figure                      full                reduced
+==========================  ==================  ==================
+cells after synthesis       49,962              20,961
+instances at floorplan      49,688              20,106
+standard-cell area          5,575 um2           2,314 um2
+array area                  8,807 um2           1,752 um2
+core                        148.5 x 148.2 um    82.2 x 82.1 um
+die                         152.6 um square     86.3 um square
+utilization                 65.2%               60.2%
+==========================  ==================  ==================
+
+Cell counts include the arrays and the clock mux cells. The cells take 42% of
+the core left free by the arrays. The flow's placement density is 0.60, so the
+stock macro placer has to fit the arrays and their halos into the core together
+with the cells at that density. At full size that leaves room for halos of
+1.5 um at most. We ran it on the shared floorplan at halos of 10, 5, 2.5, 2,
+1.5 and 1 um: at 10 and 5 um the cells no longer fit (MPL-0065), at 2.5 and
+2 um its annealing finds no solution (MPL-0040), and at 1.5 and 1 um it
+places all 31 arrays.
+
+Pins
+~~~~
+
+Every port is placed in the floorplan step, so the trial placement in
+``brotula plan`` and the first global placement see the pins where the flow
+puts them. The floorplan stops if a port is neither placed nor in a region.
+The bus and debug ports are constrained to regions and placed by
+``place_pins``. The global placement step places them again inside the same
+regions.
+
+=============================  ======  ==================================================
+ports                          edge    place
+=============================  ======  ==================================================
+``mem_req_*``, ``mem_resp_*``  bottom  from 4 um right of the refill array, 40% of the
+                                       die width long
+``dbg_req_*``, ``dbg_resp_*``  right   30% to 70% of the die height
+clk, rst_n, debug_mode,        left    2 um apart on M4, centred at 60% of the die height
+halted, dbg_rst_n, dbg_clk
+=============================  ======  ==================================================
+
+Fixed array and blockage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The refill buffer array (``u_refill/u_buffer``) is FIXED in the bottom-left
+  corner of the core, mirrored (MY) so that its pin edge faces the bus pins
+  that start 4 um to its right. It moves every bus word in both directions,
+  and its place is part of the block's interface with the level above, so no
+  macro placer may move it.
+- A hard placement blockage covers the top-left 12% by 12% of the core. It
+  keeps room for the spare cells of later metal-only changes, so it stays free
+  in every variant. Its lower edge is on a row boundary, and it starts one tap
+  width in from the core edge, because tapcell puts row-end taps there
+  whatever the blockage. Where a macro ends rows under it, the row-end taps
+  that tapcell puts inside are removed after tapcell, since no cell can be
+  placed in those rows.
+- ``u_clock_mux/u_mux`` and ``u_clock_mux/u_select_inv`` are dont-touch from
+  the start of the floorplan step, ahead of its timing repair. They take
+  ``debug_mode`` from a buffer of their own (``u_clock_mux_select``) on a
+  dont-touch net. Without it, port buffering and repair of the strap's
+  high-fanout net stop on the dont-touch pins (RSZ-3006).
+
+Flow settings
+-------------
+
+``flow/core/config.mk`` holds the design and synthesis settings and includes
+the floorplan's ``floorplan.mk`` and ``flow/core/backend.mk``. Everything in
+``backend.mk`` and the hooks it names applies after the shared floorplan and is
+the same for every variant. ``flow/core_small/config.mk`` changes only the
+top-level parameters and the utilization.
+
+=================  ===============================  =================================================
+stage              setting                          reason
+=================  ===============================  =================================================
+synthesis          ``SYNTH_HIERARCHICAL = 1``,      keeps every module, way mux and tag compare
+                   ``SYNTH_MINIMUM_KEEP_SIZE = 0``  included, for brotula's dataflow walk
+synthesis          ``SYNTH_HDL_FRONTEND = slang``   the RTL uses packages and SystemVerilog types
+synthesis          empty ``ADDER_MAP_FILE``,        at this size the stock adder map and ABC's
+                   ``SYNTH_ARGS = -noabc``,         area mapping set the clock; these map for delay
+                   ``ASAP7_USE_VT = LVT RVT SLVT``
+synthesis          ``CORNER = WC``                  the platform maps at the fast corner otherwise
+all                ``DONT_USE_CELLS`` with          DFFHQx4 has no scan twin; the list goes on
+                   ``DFFHQx4*`` added               make's command line, since the platform
+                                                    overwrites it
+all                ``CORNERS = slow fast``, with    the stock flow repairs one corner; the fakeram
+                   the fakeram views in both        views serve both
+all                clock wires on M5                the platform's clock wire is about 51 ohm/um
+                   (``parasitics.tcl``)             against 19 on M5
+floorplan          ``CORE_UTILIZATION = 65``        see `Sizes`_
+macro placement    ``MACRO_PLACE_HALO``             given by each base run; 1.5 um by default
+power grid         stock M1-M2-M5-M6 grid,          the grid strategy brotula's channel sizing
+                   ``check_power_grid``             assumes; the check finds floating rows
+                   ``-floorplanning`` on VDD, VSS
+placement          ``PLACE_DENSITY = 0.60``         the platform's value, also brotula's setting
+taps               taps that overlap the spare      tapcell ends rows there where a macro cuts
+                   cell blockage removed            them, and detailed placement rejects such taps
+                   (``tapcell_post.tcl``)
+clock tree         dont-touch lifted on the mux     the tree builder must reconnect the clock
+                   cells, then set again            inputs (ODB-0370)
+clock tree         ``SKIP_CTS_REPAIR_TIMING = 1``   repair runs in ``cts_post.tcl``, after the
+                                                    SDC is read again with the tree's latencies
+clock tree         array clock taps                 see below
+repair             ``HOLD_SLACK_MARGIN = 20``       room at the fakeram inputs, which need 50 ps
+                                                    of hold at every corner
+reports            ``SKIP_REPORT_METRICS = 1``      saves half a minute a stage
+final report       ``read_spef -corner`` for each   one SPEF read for both corners leaves
+                   corner (``final_post.tcl``)      fast-corner hold a few ps off
+=================  ===============================  =================================================
+
+No strap above M6 is used, so M8 and M9 need no ``set_layer_rc``.
+
+Array clock taps
+~~~~~~~~~~~~~~~~
+
+The tree builder puts the arrays on a tree of their own, below the mux, and
+feeds each mux input from a separate branch at the root of clk or dbg_clk.
+That tree does not line up with the registers' tree. After the tree is built,
+``cts_post.tcl`` measures, with each clock selected in turn, the mean clock
+arrival at the registers and at the arrays, and moves the mux input for that
+clock to the net of the register tree whose arrival makes up the difference.
+The branch left without a load is removed. The before and after figures are in
+``reports/4_array_taps.rpt``. Mean clock arrivals at the slow corner, with
+clk at 1400 ps, were:
+
+==============  =========  ==================  ==================
+run             clock      before: registers,  after: registers,
+                           arrays              arrays
+==============  =========  ==================  ==================
+full, h1.5      clk        389, 447 ps         358, 387 ps
+full, h1.5      dbg_clk    387, 452 ps         352, 388 ps
+reduced, h1     clk        278, 281 ps         278, 281 ps (kept)
+reduced, h1     dbg_clk    281, 283 ps         256, 259 ps
+==============  =========  ==================  ==================
+
+The registers gain too, because the branch that fed the mux input loaded the
+root of their tree. On the full core the taps went to the first net below the
+port, and the arrays still come about 30 ps after the registers.
+
+The arrays' own clock pins stay on the tree below the mux. Taking them off the
+tree before the tree is built, as one would for arrays on a port clock, would
+leave the mux output with nothing to build a tree for.
+
+Variants
+--------
+
+==========  ==============================  ========================================================
+variant     folder                          macro placement
+==========  ==============================  ========================================================
+base        ``build/core/base-h<HALO>``     stock ``rtl_macro_placer`` at ``MACRO_PLACE_HALO`` =
+                                            HALO, no guides
+replay      ``build/core/replay``           the chosen base run's ``2_2_floorplan_macro.tcl``
+                                            through ``MACRO_PLACEMENT_TCL``
+brotula     ``build/core/brotula``          ``build/core/brotula/plan/plan.tcl`` through
+                                            ``MACRO_PLACEMENT_TCL``
+==========  ==============================  ========================================================
+
+The replay takes exactly the path that a brotula plan takes: placements sourced
+ahead of the stock placer, which then finds every array fixed.
+
+Synthesis is in ``build/core/synth`` and the shared floorplan in
+``build/core/floorplan``. Each variant's folder holds its ``results``,
+``logs``, ``reports`` and ``objects``, with every stage's database kept.
+``flow/Makefile`` runs each stage through ``flow/stage.sh``, which redoes a
+stage only when the hash of its inputs' contents, its settings and its ORFS
+command line changes. Dates play no part, and ``NUM_CORES`` is left out of the
+hash. A second run of the same stage waits on a lock and then finds the stamp
+current.
+
+The brotula plan is made by ``flow/brotula_plan.sh`` from the shared
+floorplan, the hierarchical netlist ``1_2_yosys.v``, the two mode SDCs, the
+slow-corner Liberty, the stock PDN script and ``flow/core/brotula.toml``. It
+stops with an error if the ``brotula`` package cannot be imported.
+
+==============================================  ==========================================================
+target                                          does
+==============================================  ==========================================================
+``make core-synth``, ``make core-floorplan``     the shared stages of the full core
+``make core-full VARIANT=base HALO=1.5``         one full-size variant to the final report and GDS;
+                                                ``VARIANT=replay FROM=base-h1.5`` and
+                                                ``VARIANT=brotula`` likewise
+``make core-small-ci`` (``PLAN=1``)             the reduced core through synthesis, floorplan, the stock
+                                                placer (or ``brotula plan``), tapcell, PDN with its check
+                                                and placement, then a global route of the placed
+                                                database and ``brotula check``
+``make core-small-route``                       the reduced core to the final report
+``make core-gp-hash``                           global placement of the reduced core with OR_SEED 1 and
+                                                2, and a comparison of the two ``3_3_place_gp.odb``
+``make core-hold-check``                        the debug hold check below
+``make smoke``, ``make lint``                   the testbench and the linter of ``tests/cases/core``
+==============================================  ==========================================================
+
+Baseline
+--------
+
+The baseline is the best of the stock runs by slow-corner setup TNS in the
+functional mode, after routing and extraction. Its candidates are the base runs
+at the two halos that fit, 1.5 and 1 um, and a replay of the better of them.
+
+The clock periods are then calibrated so that the baseline's slow-corner WNS
+is negative and between 5 and 10% of the period, for clk in the functional
+mode and for the endpoints on dbg_clk in the debug mode. If a run's critical
+delay is D = T - WNS, the next period is D / 1.075, which aims at the middle of
+the window, and we repeat until both clocks are inside it. The periods so far came from
+the full netlist and the reduced core:
+
+- clk: the full netlist's worst path at the floorplan step, with ideal clocks
+  and no wires, was 1254 ps (WNS -454 ps at 800 ps), and the reduced core lost
+  another 25 ps up to the tree, which gave 1200 ps. The first full run at
+  1200 ps then started repair after the tree at a WNS of -369 ps, with 2,637
+  failing endpoints, led by the fetch address into the ITLB. With about 100 ps
+  recovered by repair, D is about 1500 ps and the period is now 1400 ps.
+- dbg_clk: the full core's worst dbg_clk endpoint after placement, in the
+  debug mode, was the debug unit's response register at -49 ps on 620 ps
+  (7.9%), through the 31-way read select. 620 ps is kept.
+
+When both clocks are inside the window, the RTL, constraints, floorplan and
+flow settings, the periods and brotula's seed are frozen, with a manifest of
+their hashes, before brotula is tuned. ``signoff/core.limits.toml`` carries
+the frozen periods as the specification's limits.
+
+Checks
+------
+
+- The CI flow runs ``check_power_grid`` on VDD and VSS after the grid is
+  built. Cells are not placed then, so it runs with ``-floorplanning`` and
+  judges taps, arrays and straps.
+- ``make core-hold-check`` runs ``flow/debug_hold_check.sh`` on the reduced
+  core's database after the tree. It times fast-corner hold from the dbg_clk
+  registers to the array inputs and passes when such paths are found, and it
+  looks for any path from one array to another. The expected results are:
+
+  =================  ====================  =====================================
+  case               SDC                   expected
+  =================  ====================  =====================================
+  flow               ``core.sdc``          hold paths found
+  flow_functional    ``core.sdc``,         none found: the check fails
+                     debug_mode held at 0
+  debug_mode         ``core_debug.sdc``    hold paths found
+  debug_array_paths  ``core_debug.sdc``    no array-to-array path
+  flow_array_paths   ``core.sdc``,         array-to-array paths: the check fails
+                     debug_mode held at 0
+  =================  ====================  =====================================
+
+  The two failing cases are the bad inputs on which each part of the check is
+  seen to fail. The script exits non-zero when any case differs from its
+  expected result, and writes ``reports/debug_hold_check.txt``.
+- ``make core-gp-hash`` compares the global placements of two OR_SEED values,
+  which only detailed routing reads.
+- ``signoff/core.toml`` judges a routed run in both modes at the slow, typical
+  and fast corners, with the variant's folder in ``[vars]``. Setup slack is an
+  open item in ``signoff/pending`` until calibration, since the calibration
+  makes it negative on purpose.

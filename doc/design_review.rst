@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan. Each finding below is a case on which the plan gave
+a wrong or illegal result. The table keeps the fix and the test or run that
+covers it. A row is open until that test or run exists and passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - A 5 um pin channel between two facing fakeram7_256x32 keeps rows 5 um wide after the
+       2 um row cut. On the M5 grid with a VDD/VSS pair every 5.4 um those rows miss a whole
+       strap pair for about 13% of positions, so their taps and hold buffers float.
+     - high
+     - Each channel's row span holds a whole VDD and VSS stripe, widening by up to one strap
+       pitch, or the channel is closed below the row cut.
+     - ``tests/unit/test_channels.py`` and ``tests/unit/spec`` strap sweep; CI runs
+       ``check_power_grid`` on VDD and VSS after PDN on the reduced core
+     - open
+   * - 2
+     - Soft channel blockages are treated as fully blocked by the global placer. A 210 um2
+       channel receives only hold buffers and its rows stay empty, which strands a region and
+       costs a third of the cell area at full size.
+     - high
+     - Channel blockages are partial, with a maximum density of one minus the routing share,
+       and count as placement area. Stranding is judged from the placed database alone.
+     - ``brotula check`` rule ``stranded`` after placement on both variants
+     - open
+   * - 3
+     - The floorplan step splits ties, removes buffers and resizes cells, so the database does
+       not match the netlist. A minimum keep size of 1000 merges way muxes and tag compares
+       into their cache module.
+     - medium
+     - Leaf modules come from database instance paths, the match allows floorplan ties,
+       buffers and resizes, and synthesis keeps hierarchy with no minimum size.
+     - ``tests/unit/test_netlist.py`` tie split three ways and buffer removed; the reduced
+       core's dataflow table lists way-mux and tag-compare modules
+     - open
+   * - 4
+     - ORFS places pins only at 3_2, so the trial placement puts clocks, resets and the debug
+       select at (0,0) and the debug-mode estimate describes a placement the flow never makes.
+     - medium
+     - The shared floorplan places every port. A port neither placed nor in a pin region is an
+       error.
+     - ``tests/unit/spec`` unplaced port exits 2; the trial log is checked for GPL-0001
+     - open
+   * - 5
+     - The only seed reaches detailed routing alone, so two seeds give the same placement, and a
+       halo chosen once may weaken the baseline.
+     - medium
+     - The baseline is the best of the stock placer at each halo that fits and of that placement
+       replayed through MACRO_PLACEMENT_TCL. Noise comes from an unedited rerun.
+     - baseline candidate, replay and rerun records in ``runs/``
+     - open
+   * - 6
+     - The 1024x64 SRAM of IHP SG13G2 has 350 Metal2 pins on 84 offsets modulo the 0.42 um
+       tracks, and fakeram7_64x21 at 11.2 um tall cannot be on rows and on track in both MX and R0.
+     - high
+     - One origin grid for each orientation of each master, the manufacturing grid shifted to
+       put the most pins on track, and no row alignment for macros.
+     - ``tests/unit/test_legalize.py`` and ``tests/unit/spec`` on the installed 1024x64 LEF in
+       four orientations
+     - open
+   * - 7
+     - With a baseline of -50 ns and -8 ns, a first round at -38 and -6 meets both bars and a
+       second at -33 and -10 has the better sum but fails the debug bar.
+     - high
+     - A refined plan is kept only if no mode gets worse.
+     - ``tests/unit/test_refine.py`` and ``tests/unit/spec`` with these figures
+     - open
+   * - 8
+     - ORFS sources MACRO_PLACEMENT_TCL and then runs the stock placer, so an old plan on a
+       netlist with new arrays places the old ones and lets the stock placer place the rest.
+     - high
+     - plan.tcl compares block, core and macro list with its embedded copy and stops on a
+       difference, then checks every macro is FIXED. ``brotula plan`` deletes old outputs first.
+     - stale plan.tcl test on the mini block; a planted bad SDC leaves no plan.tcl
+     - open
+   * - 9
+     - A fakeram7_2048x39 is 166.6 um tall against a 156 um core, and four 60 x 40 um macros do
+       not fit a 100 um square core though their area does. Annealing costs are soft.
+     - high
+     - A shape check before annealing and a hard legality check after legalization, both
+       errors.
+     - ``tests/unit/test_precheck.py`` and ``tests/unit/spec``, both cases exit 2
+     - open
+   * - 10
+     - A flattened netlist credits every array to one module.
+     - medium
+     - Clusters come from the dataflow walk where a module is too large, module names are hints,
+       and the report marks clusters from flattened logic.
+     - ``tests/unit/test_dataflow.py`` and ``tests/unit/spec`` flattened against hierarchical
+     - open
+   * - 11
+     - 29 arrays and 5,200 um2 of cells at 65% give a 135 um core. With emptied channels, halos
+       and keep-outs the cells sit at 80% before growth, against a placement density of 0.60.
+     - high
+     - Channels sized by their largest cross-section, partial blockages counted as placement
+       area, and an area budget with growth and density in the pre-check.
+     - ``tests/unit/spec`` 29-macro case exits 2; free area, density and hold buffers compared
+       between variants on the core
+     - open
+   * - 12
+     - Two trials and two annealings do not fit 10 minutes beside a flow run, and a time limit
+       that cuts a round makes the plan depend on load.
+     - medium
+     - Work fixed by counts, the limit only an error, the budget stated for 8 cores.
+     - determinism tests in ``tests/unit``; ``brotula plan`` timed alone and beside a flow run
+     - open
+   * - 13
+     - signoff's slack check fails both variants on setup, so it cannot show hold. In the debug
+       mode the clk-only paths dominate WNS, and the added way may move the drop's baseline out
+       of the calibration window.
+     - medium
+     - Hold is read from signoff's hold items, setup slack is a listed open item, the debug mode
+       is judged on dbg_clk's endpoints too, and the drop's baseline is measured again.
+     - per-clock TNS on signoff's parasitics; the drop's baseline run
+     - open
+   * - 14
+     - The two planned baseline seeds are identical up to routing, brotula's free seed can be
+       picked for luck, and a fully fixed plan skips the stock placer's cell seeding.
+     - medium
+     - The replayed stock placement joins the baseline candidates, brotula's seed is frozen
+       before tuning, and two other seeds are run at a release.
+     - ``make core-gp-hash`` compares 3_3_place_gp.odb for two OR_SEED values; three-seed table
+       in ``runs/``
+     - open
+   * - 15
+     - Two 20 GB runs leave no room for a third, calibration takes two rounds of runs, and the
+       second release from a clean checkout needs about 9 lane-hours.
+     - medium
+     - A run table for each release, NUM_CORES of 7 for each of two lanes, calibration in
+       earlier sessions, each block's release run in its own session.
+     - wall time and peak memory of each stage in the first baseline's record in ``runs/``
+     - open
+
+The first review also found that the plan's worked channel example counted VDD
+and VSS among the pins and used the strap pitch of a grid the core does not
+use. The example in the specification uses the core's own grid.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 16
+     - With a flow SDC that selects the functional mode by case analysis, a dbg_clk register
+       driving an array input in the debug mode is neither repaired nor reported. If the array
+       clock arrives 60 ps after the register's clock and the data takes 30 ps, hold fails.
+     - high
+     - CTS and repair see an SDC in which both clocks pass the mux as exclusive clocks, and
+       fast-corner hold is judged in both modes.
+     - directed hold report on a dbg_clk-to-array path in the debug mode
+     - open
+   * - 17
+     - One criticality per macro pin: read pins at -60 ps to the way mux in the functional mode
+       and +300 ps to the debug unit in the debug mode weigh the debug unit as heavily as the
+       way mux, on every array.
+     - high
+     - Criticality is kept for each connection between a macro pin bit and a cluster, from the
+       worse of its modes.
+     - ``tests/unit/test_dataflow.py`` with exactly these slacks
+     - open
+   * - 18
+     - A tag output reaches the stall logic, which enables every pipeline register, so the walk
+       merges most of the core into one cluster and pulls every logic centroid to the middle.
+     - high
+     - The walk stops at clock, constant and high-fanout nets, and clusters come from module
+       boundaries, with cells no walk reaches kept in their module.
+     - ``tests/unit/test_dataflow.py`` stall-net case
+     - open

@@ -1,0 +1,22 @@
+# MACRO PLACEMENT
+# The stock placer fits the core at 65% only with halos of 1.5 um or less
+# (MPL-0065 at 5 and 10, no annealing solution at 2 and 2.5).
+export MACRO_PLACE_HALO ?= 1.5 1.5
+
+# TAPS AND POWER GRID
+export POST_TAPCELL_TCL = $(CORE_FLOW)/tapcell_post.tcl
+export POST_PDN_TCL = $(CORE_FLOW)/pdn_check.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(CORE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(CORE_FLOW)/cts_post.tcl
+export SDC_FILE_FLOW = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 20
+export SKIP_REPORT_METRICS = 1
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(CORE_FLOW)/final_post.tcl

@@ -1,0 +1,134 @@
+proc mean_clock_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc is_array_pin {pin} {
+  string match fakeram7_* [get_property [get_cells -of_objects $pin] ref_name]
+}
+
+proc is_tree_buffer {inst} {
+  expr {[string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]]}
+}
+
+# Every net of the clock's tree below its port, with the arrival at its driver.
+proc clock_tree_nets {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set arrival 0.0
+    } else {
+      set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
+    }
+    lappend found [list $net $arrival]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# ARRAY CLOCK TAPS
+# The arrays hang on the tree that the builder makes below the mux output. The
+# mux input that serves each clock is moved to the net of that clock's
+# register tree whose arrival best matches, so that the arrays' mean latency
+# equals the registers' own.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mux [[ord::get_db_block] findInst u_clock_mux/u_mux]
+set taps [open $::env(REPORTS_DIR)/4_array_taps.rpt w]
+foreach {input port select} {A1 clk 0 B1 dbg_clk 1} {
+  set_case_analysis $select [get_ports debug_mode]
+  set array_pins {}
+  set register_pins {}
+  foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
+    if {[is_array_pin $pin]} { lappend array_pins $pin } else { lappend register_pins $pin }
+  }
+  set registers [mean_clock_arrival $register_pins]
+  set arrays [mean_clock_arrival $array_pins]
+  set tap_pin [get_pins u_clock_mux/u_mux/$input]
+  set target [expr {[get_property $tap_pin arrival_max_rise] + $registers - $arrays}]
+
+  set best {}
+  set best_error 1e30
+  foreach entry [clock_tree_nets $port] {
+    lassign $entry net arrival
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  set iterm [$mux findITerm $input]
+  set old [$iterm getNet]
+  if {$best ne $old} {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  puts $taps "$port: registers [format %.1f $registers] ps, arrays [format %.1f $arrays] ps, tap [$old getName] -> [$best getName], target arrival [format %.1f $target] ps"
+  unset_case_analysis [get_ports debug_mode]
+}
+
+# Buffers left without a load by a moved tap.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_tree_buffer $inst]} { continue }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)} {
+        set net [$output getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        set removed 1
+        break
+      }
+    }
+  }
+}
+
+estimate_parasitics -placement
+foreach {port select} {clk 0 dbg_clk 1} {
+  set_case_analysis $select [get_ports debug_mode]
+  set array_pins {}
+  set register_pins {}
+  foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
+    if {[is_array_pin $pin]} { lappend array_pins $pin } else { lappend register_pins $pin }
+  }
+  puts $taps "$port after: registers [format %.1f [mean_clock_arrival $register_pins]] ps, arrays [format %.1f [mean_clock_arrival $array_pins]] ps"
+  unset_case_analysis [get_ports debug_mode]
+}
+close $taps
+
+# CLOCK MUX
+set_dont_touch [get_cells {u_clock_mux/u_mux u_clock_mux/u_select_inv}]
+
+# FLOW SDC WITH THE TREE
+set ::clock_tree_built 1
+source $::env(SDC_FILE_FLOW)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns

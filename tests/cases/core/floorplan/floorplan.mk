@@ -1,0 +1,7 @@
+export CORE_UTILIZATION = 65
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN = 2
+
+export PRE_FLOORPLAN_TCL = $(CORE_FLOORPLAN)/dont_touch.tcl
+export POST_FLOORPLAN_TCL = $(CORE_FLOORPLAN)/objects.tcl
+export IO_CONSTRAINTS = $(CORE_FLOORPLAN)/pins.tcl

@@ -60,15 +60,45 @@ a byte-identical `plan.json` and `plan.tcl`.
 
 ## Tests
 
+The test command, which CI runs through `.ci/run`, is
+
 ```
-make test
+make ci
 ```
 
-runs `python3 -m pytest -q tests/unit`. The tests build small synthetic inputs
-of their own. The tests that replay `plan.tcl` need `openroad` on the path and
-the ASAP7 platform of OpenROAD-flow-scripts under `FLOW_HOME`. They are
-skipped, with the reason printed, when `openroad` is missing, and they fail
-when `FLOW_HOME` is not set.
+It runs, in order:
+
+- `make test`: the unit tests (`python3 -m pytest -q tests/unit`), after the
+  small ASAP7 block in `tests/cases/mini` has been taken to its floorplan,
+  because the replay and check tests read that database
+- `make lint` and the core's smoke test on its reduced configuration
+- `make core-small-ci PLAN=1`: the reduced core through synthesis, floorplan,
+  `brotula plan`, the macro step, tapcell, PDN with `check_power_grid` on VDD
+  and VSS, placement, global route and `brotula check`
+- `make constraints-check`: signoff's early run on the reduced core's
+  constraints in both modes, and `tools/check_flow_sdc.py` on the flow's SDC
+- `make faults`: the planted faults of `tests/faults/table.tsv`, each of which
+  must make its check fail
+
+The tests that replay `plan.tcl` need `openroad` on the path and the ASAP7
+platform of OpenROAD-flow-scripts under `FLOW_HOME`. They are skipped, with
+the reason printed, when `openroad` is missing, and they fail when
+`FLOW_HOME` is not set.
+
+## Test blocks and full-size runs
+
+The CPU core in `tests/cases/core` is described in `doc/core.rst`, and its
+flow in `doc/core_flow.rst`. Full-size runs are outside CI:
+
+```
+make core-full VARIANT=base HALO=1.5     # stock macro placer
+make core-full VARIANT=replay FROM=base-h1.5
+make core-full VARIANT=brotula
+```
+
+Each stage's database is kept under `build/core/<run>/results`, and a stage is
+run again only when the content of its inputs changes. `build/` is best a
+link to a folder outside the checkout.
 
 ## Status
 
