@@ -4,11 +4,11 @@ import random
 
 import numpy as np
 
-from brotula.channels import capacity_per_dbu, channel_width, routing_width
+from brotula.channels import Stripes, capacity_per_dbu, channel_width, end_split, routing_width
 from brotula.errors import PlanError
 from brotula.geometry import (
-    OPPOSITE, allowed_orients, ceil_to, centre, expand, intersection, is_movable, lowest_stripe_layer, macro_box,
-    master_of, pin_edge, power_nets, to_dbu,
+    MIRRORS, OPPOSITE, allowed_orients, ceil_to, centre, expand, intersection, is_movable, lowest_stripe_layer,
+    macro_box, master_of, pin_edge, place_edge, power_nets, to_dbu,
 )
 from brotula.legalize import fixed_macro_boxes, hard_blockages
 from brotula.precheck import connected_edge_pins, io_keepouts
@@ -138,6 +138,11 @@ def _io_positions(snapshot, dataflow):
     return positions
 
 
+def _faces(macro, master, orient, supply):
+    edge = pin_edge(master)
+    return {place_edge(edge, orient): connected_edge_pins(macro, master, supply)[edge]}
+
+
 def link_ends(link):
     return [link[key] for key in ("macro_group", "cluster", "io_group", "peer") if link.get(key) is not None]
 
@@ -165,15 +170,28 @@ def build_problem(snapshot, dataflow, settings, held=None):
     lowest = lowest_stripe_layer(snapshot)
     problem.straps_across = ("V",) if lowest is not None and lowest[1] == "V" and supply else ()
 
-    # fixed and held macros, hard blockages
-    obstacles = [intersection(expand(box, halo), problem.outline) for _, box in fixed_macro_boxes(snapshot)]
+    # A pin edge this far beyond its channel faces open area rather than a channel. Toward the core
+    # edge it must also face the middle of the core, so that the pins face the interior.
+    pitch = Stripes(snapshot["straps"], lowest[0], sorted(supply)).pitch if problem.straps_across else None
+    problem.open_margin = {"V": 3 * halo + problem.min_region + (pitch or 0), "H": 3 * halo + problem.min_region}
+    problem.interior = {"V": (core[2] - core[0]) // 2, "H": (core[3] - core[1]) // 2}
+
+    # fixed and held macros with their pin edges, hard blockages
+    obstacles = []
+    for name, box in fixed_macro_boxes(snapshot):
+        macro = macros[name]
+        orient = macro.get("orient") or "R0"
+        faces = _faces(macro, master_of(snapshot, macro), orient, supply) if orient in MIRRORS else {}
+        obstacles.append((intersection(expand(box, halo), problem.outline), faces))
     for name in sorted(held):
         entry = held[name]
         master = master_of(snapshot, macros[name])
         x, y = entry["location"]
-        obstacles.append(expand([x, y, x + master["width"], y + master["height"]], halo))
-    obstacles += [intersection(rect, core) for rect in hard_blockages(snapshot)]
-    problem.obstacles = [rect for rect in obstacles if rect]
+        faces = _faces(macros[name], master, entry.get("orient") or "R0", supply)
+        obstacles.append((expand([x, y, x + master["width"], y + master["height"]], halo), faces))
+    obstacles += [(intersection(rect, core), {}) for rect in hard_blockages(snapshot)]
+    problem.obstacles = [rect for rect, _ in obstacles if rect]
+    problem.obstacle_faces = [faces for rect, faces in obstacles if rect]
     problem.keepouts = [item["rect"] for item in io_keepouts(snapshot, settings)]
 
     # groups, soft clusters and obstacles
@@ -209,8 +227,10 @@ def build_problem(snapshot, dataflow, settings, held=None):
 
     for index, rect in enumerate(problem.obstacles):
         blocks.append({"kind": "obstacle", "name": f"obstacle{index}",
-                       "shapes": [(rect[2] - rect[0], rect[3] - rect[1])], "count": 0, "rect": rect})
+                       "shapes": [(rect[2] - rect[0], rect[3] - rect[1])], "count": 0, "rect": rect,
+                       "faces": problem.obstacle_faces[index]})
     problem.blocks = blocks
+    problem.compact = False
     problem.groups = groups
 
     # I/O groups and fixed groups
@@ -299,8 +319,34 @@ def _arrays(problem):
     problem.hard = np.array(hard, dtype=np.float64).reshape(-1, 4)
     problem.solid = np.array(problem.obstacles, dtype=np.float64).reshape(-1, 4)
     problem.counts = np.array([block["count"] for block in problem.blocks[:problem.group_count]], dtype=np.float64)
+    problem.group_links = []
+    for index in range(problem.group_count):
+        nodes = np.concatenate((problem.link_b[problem.link_a == index], problem.link_a[problem.link_b == index]))
+        values = np.concatenate((problem.link_w[problem.link_a == index], problem.link_w[problem.link_b == index]))
+        problem.group_links.append((nodes, values) if len(nodes) and np.sum(values) > 0 else None)
     problem.lower_x = [problem.outline[0]] * problem.movable_count + [b["rect"][0] for b in problem.blocks[problem.movable_count:]]
     problem.lower_y = [problem.outline[1]] * problem.movable_count + [b["rect"][1] for b in problem.blocks[problem.movable_count:]]
+    problem.upper_x = np.array([problem.outline[2]] * problem.movable_count
+                               + [b["rect"][2] for b in problem.blocks[problem.movable_count:]], dtype=np.float64)
+    problem.upper_y = np.array([problem.outline[3]] * problem.movable_count
+                               + [b["rect"][3] for b in problem.blocks[problem.movable_count:]], dtype=np.float64)
+
+    # obstacle places, and the pins on the L, R, B and T edges of every shape of every block
+    problem.fixed_x = np.array([np.nan] * problem.movable_count + [b["rect"][0] for b in problem.blocks[problem.movable_count:]],
+                               dtype=np.float64)
+    problem.fixed_y = np.array([np.nan] * problem.movable_count + [b["rect"][1] for b in problem.blocks[problem.movable_count:]],
+                               dtype=np.float64)
+    problem.face_pins = []
+    for block in problem.blocks:
+        if block["kind"] == "group":
+            table = []
+            for tiling in block["entry"]["tilings"]:
+                pins = {side: count for side, count, _ in tiling["outer"]}
+                table.append(tuple(float(pins.get(side, 0)) for side in ("L", "R", "B", "T")))
+        else:
+            faces = block.get("faces") or {}
+            table = [tuple(float(faces.get(side, 0)) for side in ("L", "R", "B", "T"))] * len(block["shapes"])
+        problem.face_pins.append(table)
 
 
 # PACKING
@@ -363,9 +409,83 @@ class State:
         return State(list(self.first), list(self.second), list(self.shape))
 
 
+def _channel_gaps(problem, demand, axis):
+    # Room between two block rectangles (halos included) for the pins that face each other across it.
+    # Wires that fit over the two halos need none, as the channel is then closed.
+    capacity = problem.capacity[axis]
+    grid = problem.grid
+    routing = np.ceil(np.ceil(np.round(demand / capacity, 6)) / grid) * grid
+    routing = np.maximum(routing, ceil_to(problem.min_region, grid))
+    return np.where(demand <= capacity * 2 * problem.halo, 0.0, routing)
+
+
+def _two_sided(order, before, sizes, reach, lower, upper, fixed, low, high):
+    # Each block is packed against whichever end of its chain is nearer, and obstacles keep their own
+    # place. A chain too long for the outline leaves every block packed low, so the overflow is seen.
+    count = len(order)
+    low_side = np.zeros(count)
+    high_side = np.zeros(count)
+    for block in order:
+        preds = before[:, block]
+        value = lower[block]
+        if preds.any():
+            value = max(value, float(np.max(low_side[preds] + reach[preds, block])))
+        low_side[block] = value
+    for block in reversed(order):
+        succs = before[block, :]
+        value = upper[block] - sizes[block]
+        if succs.any():
+            value = min(value, float(np.min(high_side[succs] - reach[block, succs])))
+        high_side[block] = value
+    if np.any(low_side > high_side):
+        return [int(value) for value in low_side]
+    upward = (low_side - low) > (high - high_side - sizes)
+    pinned = ~np.isnan(fixed)
+    upward[pinned] = (low_side[pinned] != fixed[pinned]) & (high_side[pinned] == fixed[pinned])
+
+    # A block packed high that precedes one packed low would overlap it, so the later one goes high too.
+    while True:
+        clash = before & upward[:, None] & ~upward[None, :] & (high_side[:, None] + reach > low_side[None, :])
+        moved = clash.any(axis=0)
+        if not moved.any():
+            break
+        upward |= moved
+    return [int(value) for value in np.where(upward, high_side, low_side)]
+
+
+def compact(problem, state, widths, heights):
+    """Positions of a sequence pair with every block pushed to the nearer end of its chain, so that macros
+    gather at the core edges and leave the middle to the cells.
+
+    Neighbours whose pin edges meet across a gap are kept apart by the channel of both edges' pins.
+    """
+    count = len(state.first)
+    first = np.empty(count, dtype=np.int64)
+    second = np.empty(count, dtype=np.int64)
+    first[state.first] = np.arange(count)
+    second[state.second] = np.arange(count)
+    earlier = second[:, None] < second[None, :]
+    left_of = (first[:, None] < first[None, :]) & earlier
+    below = (first[:, None] > first[None, :]) & earlier
+    pins = np.array([problem.face_pins[block][choice] for block, choice in enumerate(state.shape)])
+    sizes_x = np.array(widths, dtype=np.float64)
+    sizes_y = np.array(heights, dtype=np.float64)
+    reach_x = sizes_x[:, None] + _channel_gaps(problem, pins[:, 1][:, None] + pins[:, 0][None, :], "V")
+    reach_y = sizes_y[:, None] + _channel_gaps(problem, pins[:, 3][:, None] + pins[:, 2][None, :], "H")
+    outline = problem.outline
+    xs = _two_sided(state.second, left_of, sizes_x, reach_x, problem.lower_x, problem.upper_x, problem.fixed_x,
+                    outline[0], outline[2])
+    ys = _two_sided(state.second, below, sizes_y, reach_y, problem.lower_y, problem.upper_y, problem.fixed_y,
+                    outline[1], outline[3])
+    return xs, ys
+
+
 def layout(problem, state):
     widths = [block["shapes"][choice][0] for block, choice in zip(problem.blocks, state.shape)]
     heights = [block["shapes"][choice][1] for block, choice in zip(problem.blocks, state.shape)]
+    if problem.compact:
+        xs, ys = compact(problem, state, widths, heights)
+        return xs, ys, widths, heights
     xs, ys = pack(state.first, state.second, widths, heights, problem.lower_x, problem.lower_y)
     count = problem.movable_count
     xs = stretch(xs, widths, problem.outline[0], problem.outline[2], count)
@@ -394,9 +514,8 @@ def terms(problem, state):
     values = {}
 
     # wirelength
+    cx, cy = _node_centres(problem, x0, y0, x1, y1)
     if len(problem.link_w):
-        cx = np.concatenate(((x0 + x1) / 2, np.zeros(len(problem.blocks) - count), problem.terminal_x))
-        cy = np.concatenate(((y0 + y1) / 2, np.zeros(len(problem.blocks) - count), problem.terminal_y))
         values["wirelength"] = float(np.dot(problem.link_w, np.abs(cx[problem.link_a] - cx[problem.link_b])
                                             + np.abs(cy[problem.link_a] - cy[problem.link_b])))
     else:
@@ -432,39 +551,102 @@ def terms(problem, state):
         for edge_gap, length in ((gx0 - core[0], gy1 - gy0), (core[2] - gx1, gy1 - gy0),
                                  (gy0 - core[1], gx1 - gx0), (core[3] - gy1, gx1 - gx0)):
             notch += float(np.sum(np.where((edge_gap > 0) & (edge_gap < small), edge_gap * length, 0.0)))
-
-        for index in range(groups):
-            block = problem.blocks[index]
-            tiling = block["entry"]["tilings"][state.shape[index]]
-            for side, pins, length in tiling["outer"]:
-                axis = "V" if side in ("L", "R") else "H"
-                need = routing_width(pins / 2, problem.capacity[axis], problem.grid)
-                if side == "L":
-                    mask = (oy[index] > 0) & (others[:, 2] <= gx0[index])
-                    gap = gx0[index] - max([core[0]] + list(others[mask, 2]))
-                elif side == "R":
-                    mask = (oy[index] > 0) & (others[:, 0] >= gx1[index])
-                    gap = min([core[2]] + list(others[mask, 0])) - gx1[index]
-                elif side == "B":
-                    mask = (ox[index] > 0) & (others[:, 3] <= gy0[index])
-                    gap = gy0[index] - max([core[1]] + list(others[mask, 3]))
-                else:
-                    mask = (ox[index] > 0) & (others[:, 1] >= gy1[index])
-                    gap = min([core[3]] + list(others[mask, 1])) - gy1[index]
-                if need > gap:
-                    channel += (need - gap) * length
+        channel = _channel_shortfall(problem, state, others, ox, oy, (cx, cy))
     values["notch"] = notch
     values["channel"] = float(channel)
 
     # clock spread
     spread = 0.0
     if problem.clocks:
-        cx = np.concatenate(((x0 + x1) / 2, np.zeros(len(problem.blocks) - count), problem.terminal_x))
-        cy = np.concatenate(((y0 + y1) / 2, np.zeros(len(problem.blocks) - count), problem.terminal_y))
         for nodes in problem.clocks:
             spread += float(np.ptp(cx[nodes]) + np.ptp(cy[nodes]))
     values["clock_spread"] = spread
     return values, (xs, ys, widths, heights)
+
+
+def _node_centres(problem, x0, y0, x1, y1):
+    # movable blocks, then obstacles (never linked), then terminals
+    padding = np.zeros(len(problem.blocks) - problem.movable_count)
+    return (np.concatenate(((x0 + x1) / 2, padding, problem.terminal_x)),
+            np.concatenate(((y0 + y1) / 2, padding, problem.terminal_y)))
+
+
+def _logic_along(problem, centres, index, axis):
+    # weighted centre of what a group links to, along the channel axis
+    weights = problem.group_links[index]
+    if weights is None:
+        return None
+    nodes, values = weights
+    coordinate = centres[1] if axis == "V" else centres[0]
+    return float(np.dot(values, coordinate[nodes]) / np.sum(values))
+
+
+def _channel_shortfall(problem, state, others, ox, oy, centres):
+    """Width missing in front of every outer pin edge of every group, times the edge length.
+
+    A channel between two facing pin edges needs the routing width of the pins that leave at its busier
+    end, with both edges counted. A pin edge that meets the back of a group or obstacle, or the core
+    edge, needs room for open area instead, so pins never face a back or a core edge across a channel,
+    and toward the core edge it needs half the core as well.
+    """
+    groups = problem.group_count
+    core = problem.core
+    shortfall = 0.0
+    for index in range(groups):
+        tiling = problem.blocks[index]["entry"]["tilings"][state.shape[index]]
+        rect = others[index]
+        for side, pins, length in tiling["outer"]:
+            axis = "V" if side in ("L", "R") else "H"
+            band = oy[index] if axis == "V" else ox[index]
+            if side == "L":
+                mask = (band > 0) & (others[:, 2] <= rect[0])
+                limits = others[:, 2]
+                nearest = int(np.argmax(np.where(mask, limits, -np.inf))) if mask.any() else None
+                gap = rect[0] - (limits[nearest] if nearest is not None else core[0])
+            elif side == "R":
+                mask = (band > 0) & (others[:, 0] >= rect[2])
+                limits = others[:, 0]
+                nearest = int(np.argmin(np.where(mask, limits, np.inf))) if mask.any() else None
+                gap = (limits[nearest] if nearest is not None else core[2]) - rect[2]
+            elif side == "B":
+                mask = (band > 0) & (others[:, 3] <= rect[1])
+                limits = others[:, 3]
+                nearest = int(np.argmax(np.where(mask, limits, -np.inf))) if mask.any() else None
+                gap = rect[1] - (limits[nearest] if nearest is not None else core[1])
+            else:
+                mask = (band > 0) & (others[:, 1] >= rect[3])
+                limits = others[:, 1]
+                nearest = int(np.argmin(np.where(mask, limits, np.inf))) if mask.any() else None
+                gap = (limits[nearest] if nearest is not None else core[3]) - rect[3]
+
+            capacity = problem.capacity[axis]
+            facing = 0
+            if nearest is not None and nearest < groups:
+                outer = problem.blocks[nearest]["entry"]["tilings"][state.shape[nearest]]["outer"]
+                facing = sum(count for other_side, count, _ in outer if other_side == OPPOSITE[side])
+            elif nearest is not None:
+                facing = problem.obstacle_faces[nearest - groups].get(OPPOSITE[side], 0)
+            if not facing:
+                need = routing_width(pins, capacity, problem.grid) + problem.open_margin[axis]
+                if nearest is None:
+                    need = max(need, problem.interior[axis])
+            else:
+                low_index, high_index = (1, 3) if axis == "V" else (0, 2)
+                other = others[nearest]
+                low, high = max(rect[low_index], other[low_index]), min(rect[high_index], other[high_index])
+                to_low, to_high = end_split(pins, _logic_along(problem, centres, index, axis), low, high)
+                logic = _logic_along(problem, centres, nearest, axis) if nearest < groups else None
+                split = end_split(facing, logic, low, high)
+                need = routing_width(max(to_low + split[0], to_high + split[1]), capacity, problem.grid)
+            if need > gap:
+                shortfall += (need - gap) * length
+    return shortfall
+
+
+def violation(values):
+    """Area that breaks a rule the legalizer cannot mend cheaply: outside the core, on an obstacle or in a
+    channel too narrow for its pins."""
+    return values["outline"] + values["overlap"] + values["channel"]
 
 
 def normalisers(problem, values):
@@ -553,10 +735,13 @@ def propose(problem, state, rng):
 
 # ANNEALING
 
-def run_restart(problem, seed, moves, scale, start=None, low_temperature=False):
+def run_restart(problem, seed, moves, scale, start=None, low_temperature=False, hard=False):
+    """One annealing run. With hard set, a move that adds violation is refused, and the best state is the
+    one with the least violation, then the lowest cost."""
     rng = random.Random(seed)
     state = start.copy() if start is not None else random_state(problem, rng)
-    cost = total(problem, terms(problem, state)[0], scale)
+    values = terms(problem, state)[0]
+    cost, bad = total(problem, values, scale), violation(values) if hard else 0.0
 
     # temperature from the average uphill step of a fixed number of probes
     uphill = []
@@ -571,17 +756,23 @@ def run_restart(problem, seed, moves, scale, start=None, low_temperature=False):
         temperature *= LOW_TEMPERATURE
     cooling = COOLING_SPAN ** (1.0 / max(1, moves))
 
-    best, best_cost = state, cost
+    best, best_cost, best_bad = state, cost, bad
     for _ in range(moves):
         trial = propose(problem, state, rng)
-        trial_cost = total(problem, terms(problem, trial)[0], scale)
+        values = terms(problem, trial)[0]
+        trial_cost = total(problem, values, scale)
+        trial_bad = violation(values) if hard else 0.0
         delta = trial_cost - cost
-        if delta <= 0 or rng.random() < math.exp(-delta / temperature):
-            state, cost = trial, trial_cost
-            if cost < best_cost:
-                best, best_cost = state, cost
+        if hard and trial_bad != bad:
+            accept = trial_bad < bad
+        else:
+            accept = delta <= 0 or rng.random() < math.exp(-delta / temperature)
+        if accept:
+            state, cost, bad = trial, trial_cost, trial_bad
+            if (bad, cost) < (best_bad, best_cost):
+                best, best_cost, best_bad = state, cost, bad
         temperature *= cooling
-    return best_cost, best.first, best.second, best.shape
+    return best_cost, best.first, best.second, best.shape, best_bad if hard else 0.0
 
 
 _WORKER_PROBLEM = None
@@ -596,18 +787,18 @@ def _init_worker(problem):
     _WORKER_PROBLEM = problem
 
 
-def anneal(problem, seed, restarts, processes, moves, start=None):
+def anneal(problem, seed, restarts, processes, moves, start=None, hard=False):
     """Best state over restarts k = 0 .. restarts - 1, restart k seeded with seed + k, ties to the lower k.
 
     Every restart shares the normalisers of one initial packing (the start state, or the random state of
-    restart 0), so their costs compare.
+    restart 0), so their costs compare. With hard set the least violation wins before the cost.
     """
     if not problem.blocks:
         return State([], [], []), {}
     reference = start if start is not None else random_state(problem, random.Random(seed))
     scale = normalisers(problem, terms(problem, reference)[0])
     low = start is not None
-    jobs = [(seed + k, moves, scale, start, low) for k in range(restarts)]
+    jobs = [(seed + k, moves, scale, start, low, hard) for k in range(restarts)]
     processes = max(1, min(processes, restarts))
     if processes == 1:
         results = [run_restart(problem, *job) for job in jobs]
@@ -615,8 +806,53 @@ def anneal(problem, seed, restarts, processes, moves, start=None):
         context = multiprocessing.get_context("fork")
         with context.Pool(processes, initializer=_init_worker, initargs=(problem,)) as pool:
             results = pool.map(_worker, jobs, chunksize=1)
-    chosen = min(range(restarts), key=lambda k: (results[k][0], k))
-    cost, first, second, shape = results[chosen]
+    chosen = min(range(restarts), key=lambda k: (results[k][4], results[k][0], k))
+    cost, first, second, shape, _ = results[chosen]
     state = State(list(first), list(second), list(shape))
     values, _ = terms(problem, state)
     return state, {"cost": cost, "restart": chosen, "terms": values, "scale": scale}
+
+
+# MACRO PACKING
+
+def macro_problem(problem, state):
+    """The macro groups of a cluster floorplan alone, with its soft clusters turned into fixed terminals at
+    their places (RTL-MP slides, section "Pin Alignment Engine"), and the I/O keep-outs added as obstacles.
+
+    Returns the new problem, packed two-sided (see compact), and its start state, a sequence pair taken
+    from the places of the cluster floorplan with the same group shapes.
+    """
+    xs, ys, widths, heights = layout(problem, state)
+    groups, movable, count = problem.group_count, problem.movable_count, len(problem.blocks)
+    keepouts = [{"kind": "obstacle", "name": f"keepout{index}", "shapes": [(rect[2] - rect[0], rect[3] - rect[1])],
+                 "count": 0, "rect": list(rect), "faces": {}} for index, rect in enumerate(problem.keepouts)]
+    blocks = problem.blocks[:groups] + problem.blocks[movable:] + keepouts
+    terminals = list(problem.terminals) + [(xs[index] + widths[index] / 2, ys[index] + heights[index] / 2)
+                                           for index in range(groups, movable)]
+
+    def remap(node):
+        if node < groups:
+            return node
+        if node < movable:
+            return len(blocks) + len(problem.terminals) + node - groups
+        if node < count:
+            return node - (movable - groups)
+        return node - count + len(blocks)
+
+    reduced = Problem()
+    reduced.__dict__.update(problem.__dict__)
+    reduced.blocks = blocks
+    reduced.movable_count = groups
+    reduced.terminals = terminals
+    reduced.compact = True
+    reduced.node_of = {name: remap(node) for name, node in problem.node_of.items()}
+    reduced.links = sorted(((tuple(sorted((remap(a), remap(b)))), weight) for (a, b), weight in problem.links))
+    reduced.link_bits = sorted(((tuple(sorted((remap(a), remap(b)))), bits) for (a, b), bits in problem.link_bits))
+    reduced.clocks = [sorted(remap(node) for node in nodes) for nodes in problem.clocks]
+    _arrays(reduced)
+
+    positions = {problem.blocks[index]["name"]: (xs[index], ys[index], widths[index], heights[index])
+                 for index in range(groups)}
+    start = start_state(reduced, positions)
+    start.shape[:groups] = state.shape[:groups]
+    return reduced, start

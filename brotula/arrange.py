@@ -1,7 +1,7 @@
+from brotula.channels import routing_width
 from brotula.geometry import (
     OPPOSITE, allowed_orients, master_of, pin_centre, pin_edge, place_edge, place_point, signal_pins,
 )
-from brotula.channels import routing_width
 
 
 def node_points(problem, placed):
@@ -32,36 +32,24 @@ def heaviest_links(problem, points):
     return {node: points[other] for node, (_, other) in best.items()}
 
 
-def _free_in_front(problem, rect, side, others):
+def _faces_core_edge(problem, tiling, rect, others):
+    # an outer pin edge with nothing before the core edge, on the near side of the middle of the core
     core = problem.core
-    if side == "L":
-        limits = [o[2] for o in others if o[1] < rect[3] and rect[1] < o[3] and o[2] <= rect[0]]
-        return rect[0] - max([core[0]] + limits)
-    if side == "R":
-        limits = [o[0] for o in others if o[1] < rect[3] and rect[1] < o[3] and o[0] >= rect[2]]
-        return min([core[2]] + limits) - rect[2]
-    if side == "B":
-        limits = [o[3] for o in others if o[0] < rect[2] and rect[0] < o[2] and o[3] <= rect[1]]
-        return rect[1] - max([core[1]] + limits)
-    limits = [o[1] for o in others if o[0] < rect[2] and rect[0] < o[2] and o[1] >= rect[3]]
-    return min([core[3]] + limits) - rect[3]
-
-
-def _face_score(problem, tiling, rect, others, logic):
-    # Pins score when they face the logic and lose when the space in front cannot take their channel.
-    score = 0.0
-    for side, pins, length in tiling["outer"]:
-        axis = "V" if side in ("L", "R") else "H"
-        need = routing_width(pins / 2, problem.capacity[axis], problem.grid)
-        room = _free_in_front(problem, rect, side, others)
-        if room < need:
-            score -= 4.0 * pins
-        if logic is not None:
-            middle = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
-            toward = {"L": middle[0] - logic[0], "R": logic[0] - middle[0],
-                      "B": middle[1] - logic[1], "T": logic[1] - middle[1]}[side]
-            score += pins if toward > 0 else 0.0
-    return score
+    for side, pins, _ in tiling["outer"]:
+        if side in ("L", "R"):
+            band = [o for o in others if o[1] < rect[3] and rect[1] < o[3]]
+            blocked = any(o[2] <= rect[0] for o in band) if side == "L" else any(o[0] >= rect[2] for o in band)
+            room = rect[0] - core[0] if side == "L" else core[2] - rect[2]
+            axis = "V"
+        else:
+            band = [o for o in others if o[0] < rect[2] and rect[0] < o[2]]
+            blocked = any(o[3] <= rect[1] for o in band) if side == "B" else any(o[1] >= rect[3] for o in band)
+            room = rect[1] - core[1] if side == "B" else core[3] - rect[3]
+            axis = "H"
+        need = routing_width(pins, problem.capacity[axis], problem.grid) + problem.open_margin[axis]
+        if not blocked and room < max(need, problem.interior[axis]):
+            return True
+    return False
 
 
 def mirrored(tiling):
@@ -93,7 +81,7 @@ def choose_orient(master, face, logic_along, vertical, orients):
 
 
 def arrange(problem, state, placed, snapshot, previous=None):
-    """Macro targets inside every group rectangle.
+    """Macro targets inside every group rectangle, with the pin edges that the annealer chose.
 
     Returns (macros, groups), where each macro is {"name", "master", "group", "orient", "location", "pin_edge",
     "unit", "slot"} with location the lower-left corner of its body, and each group carries its tiling.
@@ -105,7 +93,6 @@ def arrange(problem, state, placed, snapshot, previous=None):
     logic = heaviest_links(problem, points)
     macros_by_name = {macro["name"]: macro for macro in snapshot.get("macros", [])}
     rects = [[xs[i], ys[i], xs[i] + widths[i], ys[i] + heights[i]] for i in range(problem.group_count)]
-    solid = list(problem.obstacles)
 
     macros, groups = [], []
     for index in range(problem.group_count):
@@ -113,11 +100,12 @@ def arrange(problem, state, placed, snapshot, previous=None):
         entry = block["entry"]
         tiling = entry["tilings"][state.shape[index]]
         rect = rects[index]
-        others = [other for j, other in enumerate(rects) if j != index] + solid
         target = logic.get(index)
+
+        # The annealer's pin edges stand unless one faces a near core edge, which a mirror avoids.
+        others = [other for j, other in enumerate(rects) if j != index] + list(problem.obstacles)
         flipped = mirrored(tiling)
-        if flipped["faces"] != tiling["faces"] and \
-                _face_score(problem, flipped, rect, others, target) > _face_score(problem, tiling, rect, others, target):
+        if _faces_core_edge(problem, tiling, rect, others) and not _faces_core_edge(problem, flipped, rect, others):
             tiling = flipped
 
         master = master_of(snapshot, macros_by_name[entry["free"][0]])

@@ -115,8 +115,14 @@ class Stripes:
         self.pitch = strap_pitch(self.straps, layer, self.nets)
 
     def along(self, low, high):
-        # straps that run the whole length of a channel from low to high
-        return [strap for strap in self.straps if self._length(strap)[0] <= low and high <= self._length(strap)[1]]
+        # Straps that run along most of a channel from low to high. The grid's stripes stop short of the
+        # first or last row at the core edge, so a channel against that edge would otherwise find none.
+        found = []
+        for strap in self.straps:
+            start, end = self._length(strap)
+            if 2 * (min(end, high) - max(start, low)) > high - low:
+                found.append(strap)
+        return found
 
     @staticmethod
     def _length(strap):
@@ -193,6 +199,16 @@ def through_bits(nets, axis, low, high, shadow):
         if a <= low and b >= high and shadow[0] <= first[cross] <= shadow[1] and shadow[0] <= second[cross] <= shadow[1]:
             count += bits
     return count
+
+
+def passes_over(layers, obstructed, axis):
+    """True when some routable layer running along axis is free over the macros beside a channel.
+
+    obstructed holds the layers that those macros block. Through nets then cross over the macros and
+    need no room in the channel.
+    """
+    return any(layer.get("routable") and layer["direction"] == axis and layer["name"] not in obstructed
+               for layer in layers)
 
 
 def facing_side(axis, low_side):

@@ -1,6 +1,7 @@
 from brotula import anneal, arrange, precheck
 from brotula.channels import (
-    Stripes, blockage_density, end_split, find_channels, fit_channel, strap_span, through_bits, tracks_per_um,
+    Stripes, blockage_density, end_split, facing_side, find_channels, fit_channel, passes_over, strap_span,
+    through_bits, tracks_per_um,
 )
 from brotula.errors import PlanError
 from brotula.geometry import (
@@ -9,7 +10,8 @@ from brotula.geometry import (
 )
 from brotula.legalize import (
     Item, Solver, fixed_relation, relation, check_legal, fixed_macro_boxes, free_segments, hard_blockages,
-    merge_segments, origin_grid, PowerRule, row_bands, unusable_segments,
+    merge_segments, origin_grid, place_nearest, placement_clear, PowerRule, row_bands, slide_to_edges,
+    unusable_segments,
 )
 
 
@@ -157,6 +159,13 @@ def _attempt(snapshot, dataflow, settings, start, held, previous):
         seed_state = anneal.start_state(problem, _start_positions(problem, start, snapshot))
         moves = settings.refine_moves
     state, result = anneal.anneal(problem, settings.seed, settings.restarts, settings.processes, moves, seed_state)
+
+    # Soft clusters only guide, so the macro groups are packed again on their own with the clusters held
+    # where the cluster floorplan put them, and a move that adds violation is refused.
+    if problem.group_count:
+        problem, state = anneal.macro_problem(problem, state)
+        state, result = anneal.anneal(problem, settings.seed, settings.restarts, settings.processes,
+                                      max(1, moves // 4), state, hard=True)
     placed = anneal.layout(problem, state) if problem.blocks else ([], [], [], [])
     targets, groups = arrange.arrange(problem, state, placed, snapshot, previous) if problem.group_count else ([], [])
 
@@ -165,19 +174,20 @@ def _attempt(snapshot, dataflow, settings, start, held, previous):
     plan["groups"] = sorted(groups, key=lambda item: item["name"])
     plan["clusters"] = _clusters(problem, placed, dataflow)
     plan["anneal"] = {"cost": round(result.get("cost", 0.0), 9), "restart": result.get("restart", 0),
-                      "terms": {key: round(value, 3) for key, value in sorted(result.get("terms", {}).items())}}
+                      "terms": {key: round(value, 3) for key, value in sorted(result.get("terms", {}).items())},
+                      "legalizer": "nearest" if engine.fallback else "plain" if engine.plain else "fitted"}
     check_legal(plan, snapshot, settings, keepouts=engine.keepouts)
     return plan
 
 
 def _clusters(problem, placed, dataflow):
-    xs, ys, widths, heights = placed
+    points = arrange.node_points(problem, placed)
     found = []
     for cluster in sorted(dataflow.get("clusters", []), key=lambda item: item["name"]):
         entry = {key: cluster.get(key) for key in ("name", "module", "cells", "area", "flattened")}
         index = problem.node_of.get(cluster["name"])
-        if index is not None and index < problem.movable_count:
-            entry["centroid"] = [int(xs[index] + widths[index] // 2), int(ys[index] + heights[index] // 2)]
+        if index is not None and (index < problem.movable_count or index >= len(problem.blocks)):
+            entry["centroid"] = [int(points[index][0]), int(points[index][1])]
         else:
             entry["centroid"] = None
         found.append(entry)
@@ -211,6 +221,8 @@ class Engine:
         self.nets = [(points[a], points[b], bits) for (a, b), bits in problem.link_bits if bits > 0]
         self.capacity = problem.capacity
         self.fits = {}
+        self.plain = False
+        self.fallback = False
 
     # pins and demand
 
@@ -237,7 +249,13 @@ class Engine:
             split = end_split(pins, None if point is None else point[along], low, high)
             to_low += split[0]
             to_high += split[1]
-        rects = [boxes[name][0] for name in channel["sides"] if name != "core"]
+        sides = [name for name in channel["sides"] if name != "core"]
+        obstructed = set()
+        for name in sides:
+            obstructed |= {shape["layer"] for shape in master_of(self.snapshot, self.macros[name]).get("obs", [])}
+        if passes_over(self.snapshot["layers"], obstructed, axis):
+            return max(to_low, to_high)
+        rects = [boxes[name][0] for name in sides]
         cross = 0 if axis == "V" else 1
         shadow = (min(rect[cross] for rect in rects), max(rect[cross + 2] for rect in rects))
         return max(to_low, to_high) + through_bits(self.nets, axis, low, high, shadow)
@@ -252,12 +270,42 @@ class Engine:
             return None
         if low_name == "core":
             low_edge = self.core[0] if axis == "V" else self.core[1]
-        stripes = self.stripes if axis == "V" and low_edge is not None else None
+        stripes = self.stripes if axis == "V" and low_edge is not None and not self.plain else None
         result = fit_channel(low_edge or 0, channel["demand"], self.capacity[axis], self.halo, self.grid,
                              self.min_region, stripes=stripes, along=channel["span"],
                              low_halo=0 if low_name == "core" else None)
         self.fits[key] = result["width"]
         return result["width"]
+
+    def least(self, low_name, high_name, axis, low_edge):
+        # A pin edge that faces open area at its target keeps at least its channel when pushed.
+        key = (low_name, high_name, axis)
+        if key not in self.least_demand:
+            self.least_demand[key] = None
+            low_box, low_face = self.every_box[low_name]
+            high_box, high_face = self.every_box[high_name]
+            faces = (low_face == facing_side(axis, True), high_face == facing_side(axis, False))
+            if any(faces):
+                band = (1, 3) if axis == "V" else (0, 2)
+                span = (max(low_box[band[0]], high_box[band[0]]), min(low_box[band[1]], high_box[band[1]]))
+                if span[1] <= span[0]:
+                    span = (min(low_box[band[0]], high_box[band[0]]), max(low_box[band[1]], high_box[band[1]]))
+                channel = {"sides": (low_name, high_name), "axis": axis, "faces": faces, "span": span}
+                self.least_demand[key] = (self.demand(channel, self.every_box, self.orients, self.logic_of), span)
+        if self.least_demand[key] is None:
+            return None
+        demand, span = self.least_demand[key]
+        stripes = self.stripes if axis == "V" and low_edge is not None and not self.plain else None
+        return fit_channel(low_edge or 0, demand, self.capacity[axis], self.halo, self.grid, self.min_region,
+                           stripes=stripes, along=span)["width"]
+
+    def gap(self, low, high, axis, low_edge=None):
+        """Body gap between two macros along axis x or y: their channel, or two halos."""
+        channel_axis = "V" if axis == "x" else "H"
+        found = self.fit(low.name, high.name, channel_axis, low_edge)
+        if found is None:
+            found = self.least(low.name, high.name, channel_axis, low_edge)
+        return 2 * self.halo if found is None else found
 
     def is_channel(self, channel, demand):
         # A gap much wider than its channel needs is open area, where cells sit freely.
@@ -320,9 +368,41 @@ class Engine:
             for rect, clear in fixed:
                 fixed_relations[(item.name, tuple(rect))] = fixed_relation(item, rect, clear)
 
-        solver = Solver(items, fixed, self.core, self.halo, self.min_region, self.fit)
+        # fixed and held macros as items, for the channels in front of their pins
+        pinned = []
+        self.every_box, self.orients, self.logic_of, self.least_demand = dict(boxes), dict(orients), logic, {}
+        anchored = [(name, box, self.macros[name].get("orient") or "R0") for name, box in fixed_macro_boxes(self.snapshot)]
+        anchored += [(name, [entry["location"][0], entry["location"][1],
+                             entry["location"][0] + master_of(self.snapshot, self.macros[name])["width"],
+                             entry["location"][1] + master_of(self.snapshot, self.macros[name])["height"]],
+                      entry["orient"]) for name, entry in sorted(self.held.items())]
+        for name, box, orient in anchored:
+            item = Item()
+            item.name, item.position, item.target = name, (box[0], box[1]), (box[0], box[1])
+            item.width, item.height = box[2] - box[0], box[3] - box[1]
+            master = master_of(self.snapshot, self.macros[name])
+            item.edge = place_edge(pin_edge(master), orient) if orient in ("R0", "MX", "MY", "R180") else None
+            item.grid = {"x": (0, 1), "y": (0, 1)}
+            pinned.append(item)
+            self.every_box[name] = (list(box), item.edge)
+            self.orients[name] = orient
         if items:
-            solver.solve(relations, fixed_relations)
+            Solver(items, fixed, self.core, self.halo, self.min_region, self.fit, self.least).solve(
+                relations, fixed_relations)
+
+            # When the fitted channels push macros out, they are fitted again without strap widening, and
+            # failing that the macros are placed one by one at the nearest legal spot.
+            if not placement_clear(items, fixed, self.core, self.halo):
+                self.plain = True
+                self.fits = {}
+                Solver(items, fixed, self.core, self.halo, self.min_region, self.fit, self.least).solve(
+                    relations, fixed_relations)
+            if not placement_clear(items, fixed, self.core, self.halo):
+                self.fallback = True
+                place_nearest(items, fixed, self.core, self.gap)
+            pitch = (self.stripes.pitch or 0) if self.stripes is not None else 0
+            slide_to_edges(items, fixed, self.core, self.gap, pinned=pinned,
+                           open_slack=pitch + 2 * self.halo + self.min_region, strap_pitch=pitch or None)
 
         macros = []
         for target in self.targets:

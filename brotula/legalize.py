@@ -1,5 +1,7 @@
 import math
 
+import numpy as np
+
 from brotula.errors import PlanError
 from brotula.geometry import (
     MIRRORS, allowed_orients, expand, intersection, is_movable, lowest_stripe_layer, macro_box, master_of,
@@ -320,13 +322,14 @@ def fixed_relation(item, rect, gap):
 class Solver:
     """Moves macros as little as possible from their targets to meet every gap, grid and core rule."""
 
-    def __init__(self, items, fixed, core, halo, min_region, fit):
+    def __init__(self, items, fixed, core, halo, min_region, fit, least=None):
         self.items = items
         self.fixed = fixed              # (rect, gap) kept clear of every macro body
         self.core = core
         self.halo = halo
         self.min_region = min_region
         self.fit = fit                  # fit(low_name, high_name, axis, low_edge) -> gap, or None for 2h
+        self.least = least              # the same for a pair with no planned channel, never pulled tight
         self.active = {"x": set(), "y": set()}
 
     def _size(self, item, axis):
@@ -385,6 +388,8 @@ class Solver:
 
         def gap(a, b, low_edge):
             found = self.fit(a, b, channel_axis, low_edge)
+            if found is None and self.least is not None:
+                found = self.least(a, b, channel_axis, low_edge)
             return 2 * self.halo if found is None else found
 
         position = upper = None
@@ -508,8 +513,8 @@ class Solver:
                         if relation_axis != axis:
                             continue
                         a, b = (first, second) if low else (second, first)
-                        if (a, b) not in self.active[axis] and \
-                                self._band_overlap(by_name[a], by_name[b], axis, margin):
+                        if (a, b) not in self.active[axis] and self._band_overlap(
+                                by_name[a], by_name[b], axis, max(margin, self._cross_gap(by_name[a], by_name[b], axis))):
                             self.active[axis].add((a, b))
                             changed = True
                 self.solve_axis(axis, fixed_relations)
@@ -518,6 +523,16 @@ class Solver:
                 self.active[axis].add(pair)
             if not clash and not changed and not self._on_fixed():
                 return
+
+    def _cross_gap(self, first, second, axis):
+        # Side by side, a pair needs its channel across the other axis, or else it must clear the band.
+        other = 1 - self._index(axis)
+        low, high = (first, second) if first.position[other] <= second.position[other] else (second, first)
+        channel_axis = "V" if other == 0 else "H"
+        found = self.fit(low.name, high.name, channel_axis, None)
+        if found is None and self.least is not None:
+            found = self.least(low.name, high.name, channel_axis, None)
+        return found or 0
 
     def _on_fixed(self):
         for item in self.items:
@@ -543,3 +558,285 @@ class Solver:
                     if pair not in self.active[axis]:
                         found.append((axis, pair))
         return found
+
+
+# SLIDING TO THE EDGES
+
+def _body(item):
+    return [item.position[0], item.position[1], item.position[0] + item.width, item.position[1] + item.height]
+
+
+def _size(item, index):
+    return item.width if index == 0 else item.height
+
+
+def _pin_side(item, index, low):
+    return item.edge == (("L" if low else "R") if index == 0 else ("B" if low else "T"))
+
+
+def _apart(first, second, index, gap):
+    """True when two items are far enough apart along axis index (0 for x) for the gap rule between them."""
+    a, b = _body(first), _body(second)
+    if a[index] <= b[index]:
+        return b[index] - a[index + 2] >= gap(first, second, "xy"[index], a[index + 2])
+    return a[index] - b[index + 2] >= gap(second, first, "xy"[index], b[index + 2])
+
+
+def _front(item, items):
+    """The nearest item in front of the pin edge of item, with the body gap to it, or (None, None)."""
+    index = 0 if item.edge in ("L", "R") else 1
+    other = 1 - index
+    forward = item.edge in ("R", "T")
+    body = _body(item)
+    best, best_gap = None, None
+    for neighbour in items:
+        if neighbour is item:
+            continue
+        box = _body(neighbour)
+        if box[other] >= body[other + 2] or body[other] >= box[other + 2]:
+            continue
+        distance = box[index] - body[index + 2] if forward else body[index] - box[index + 2]
+        if distance < 0:
+            continue
+        if best is None or (distance, neighbour.name) < (best_gap, best.name):
+            best, best_gap = neighbour, distance
+    return best, best_gap
+
+
+def _units(items, pinned, gap, open_slack):
+    # Macros joined by a channel, pins facing pins or a back, move as one unit so the channel keeps its width.
+    everyone = items + pinned
+    parent = {item.name: item.name for item in everyone}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for item in everyone:
+        if item.edge is None:
+            continue
+        neighbour, distance = _front(item, everyone)
+        if neighbour is None:
+            continue
+        index = 0 if item.edge in ("L", "R") else 1
+        low, high = (item, neighbour) if item.edge in ("R", "T") else (neighbour, item)
+        if distance <= gap(low, high, "xy"[index], _body(low)[index + 2]) + open_slack:
+            parent[root(item.name)] = root(neighbour.name)
+    units = {}
+    for item in everyone:
+        units.setdefault(root(item.name), []).append(item)
+    fixed_names = {item.name for item in pinned}
+    return [sorted(members, key=lambda entry: entry.name) for _, members in sorted(units.items())
+            if not any(member.name in fixed_names for member in members)]
+
+
+def slide_to_edges(items, fixed, core, gap, pinned=(), open_slack=0, strap_pitch=None, rounds=4):
+    """Slide the macros toward the core edge behind them on each axis, as far as the other macros, the
+    obstacles and the core allow. A macro never slides toward an edge that its pins face, and macros
+    joined by a channel slide together.
+
+    gap(low, high, axis, low_edge) is the body gap that two items need along axis ("x" or "y"), and
+    pinned holds the fixed macros as items, which never move. A gap in front of a pin edge no wider than
+    its channel plus open_slack is a channel. Every move keeps the rules that held before it, so a legal
+    placement stays legal.
+    """
+    pinned = list(pinned)
+    everyone = items + pinned
+    centre = ((core[0] + core[2]) / 2, (core[1] + core[3]) / 2)
+    for _ in range(rounds):
+        moved = False
+        units = _units(items, pinned, gap, open_slack)
+        for unit in sorted(units, key=lambda members: (_edge_distance(members, core), members[0].name)):
+            names = {member.name for member in unit}
+            for index in (0, 1):
+                other = 1 - index
+                axis = "xy"[index]
+                low_end = min(member.position[index] for member in unit)
+                high_end = max(member.position[index] + _size(member, index) for member in unit)
+                low = (low_end + high_end) / 2 <= centre[index]
+                if any(_pin_side(member, index, low) and not _covered(member, unit) for member in unit):
+                    continue
+                step = 1
+                for member in unit:
+                    step = step * member.grid[axis][1] // math.gcd(step, member.grid[axis][1])
+                delta = None
+                for member in unit:
+                    allowed = _room(member, index, other, low, everyone, names, fixed, core, gap)
+                    delta = allowed if delta is None else (max(delta, allowed) if low else min(delta, allowed))
+                delta = -((-delta) // step) * step if low else (delta // step) * step
+                delta = _keep_channels(unit, index, delta, step, gap, strap_pitch)
+                if delta:
+                    for member in unit:
+                        _move(member, index, member.position[index] + delta)
+                    moved = True
+        if not moved:
+            return
+
+
+def _keep_channels(unit, index, delta, step, gap, strap_pitch):
+    # A channel inside a unit keeps its power straps: the move stands when every inner channel is at its
+    # fitted width and the fit is the same at the new place, and is otherwise cut back to a whole number
+    # of strap periods, which leaves the straps where they were in every channel.
+    axis = "xy"[index]
+    pairs = []
+    for member in unit:
+        if member.edge is None or (member.edge in ("L", "R")) != (index == 0):
+            continue
+        neighbour, distance = _front(member, unit)
+        if neighbour is not None:
+            pairs.append((member, neighbour, distance) if member.edge in ("R", "T") else (neighbour, member, distance))
+    if not pairs or not delta:
+        return delta
+
+    def same(candidate):
+        for low, high, distance in pairs:
+            edge = _body(low)[index + 2]
+            fitted = gap(low, high, axis, edge)
+            if distance != fitted or gap(low, high, axis, edge + candidate) != fitted:
+                return False
+        return True
+
+    if same(delta):
+        return delta
+    if not strap_pitch:
+        return 0
+    period = strap_pitch * step // math.gcd(strap_pitch, step)
+    count = abs(delta) // period
+    return (period * count if delta > 0 else -period * count)
+
+
+def _edge_distance(members, core):
+    return min(min(member.position[0] - core[0], core[2] - member.position[0] - member.width,
+                   member.position[1] - core[1], core[3] - member.position[1] - member.height) for member in members)
+
+
+def _covered(member, unit):
+    # a pin edge whose channel partner moves with it
+    neighbour, _ = _front(member, unit)
+    return neighbour is not None
+
+
+def _room(item, index, other, low, everyone, names, fixed, core, gap):
+    """How far item can move toward the low (negative) or high (positive) end of axis index."""
+    axis = "xy"[index]
+    size = _size(item, index)
+    here = item.position[index]
+    if low:
+        limit = core[index]
+        for neighbour in everyone:
+            if neighbour.name in names or neighbour.position[index] + _size(neighbour, index) > here:
+                continue
+            if _apart(item, neighbour, other, gap):
+                continue
+            reach = neighbour.position[index] + _size(neighbour, index)
+            limit = max(limit, reach + gap(neighbour, item, axis, reach))
+        for rect, clear in fixed:
+            if rect[index + 2] > here or _clear_of(item, rect, clear, other):
+                continue
+            limit = max(limit, rect[index + 2] + clear)
+        return min(0, limit - here)
+    limit = core[index + 2] - size
+    for rect, clear in fixed:
+        if rect[index] < here + size or _clear_of(item, rect, clear, other):
+            continue
+        limit = min(limit, rect[index] - clear - size)
+    ahead = [neighbour for neighbour in everyone if neighbour.name not in names
+             and neighbour.position[index] >= here + size and not _apart(item, neighbour, other, gap)]
+    value = limit
+    for neighbour in ahead:
+        value = min(value, neighbour.position[index] - gap(item, neighbour, axis, None) - size)
+
+    # The channel ahead is fitted to its power straps at the new low edge.
+    for _ in range(4):
+        short = [neighbour.position[index] - gap(item, neighbour, axis, value + size) - size for neighbour in ahead]
+        if not short or min(short) >= value:
+            break
+        value = min(short)
+    return max(0, value - here)
+
+
+def _clear_of(item, rect, clear, index):
+    body = _body(item)
+    return body[index] >= rect[index + 2] + clear or body[index + 2] + clear <= rect[index]
+
+
+def _move(item, index, value):
+    position = list(item.position)
+    position[index] = value
+    item.position = tuple(position)
+
+
+def placement_clear(items, fixed, core, halo):
+    """True when every item is inside the core, clear of the obstacles and clear of the others' halos."""
+    for item in items:
+        body = _body(item)
+        if body[0] < core[0] or body[1] < core[1] or body[2] > core[2] or body[3] > core[3]:
+            return False
+        if any(overlaps(expand(body, clear), rect) for rect, clear in fixed):
+            return False
+    boxes = [expand(_body(item), halo) for item in items]
+    return not any(overlaps(boxes[i], boxes[j]) for i in range(len(boxes)) for j in range(i + 1, len(boxes)))
+
+
+# FALLBACK PLACER
+
+def place_nearest(items, fixed, core, gap):
+    """Place the items one by one, each at the legal spot nearest its target.
+
+    Items nearest a core edge go first. Candidate corners are the core edges, the target and the sides of
+    everything placed so far, each snapped to the item's grid. gap(low, high, axis) is the body gap rule.
+    Returns the names of items that found no legal spot; they stay at their targets.
+    """
+    def edge_distance(item):
+        x, y = item.target
+        return min(x - core[0], core[2] - x - item.width, y - core[1], core[3] - y - item.height)
+
+    placed = []
+    missing = []
+    for item in sorted(items, key=lambda entry: (edge_distance(entry), entry.name)):
+        rows = {}
+        for index in (0, 1):
+            axis = "xy"[index]
+            size = _size(item, index)
+            offset, step = item.grid[axis]
+            raw = {core[index], core[index + 2] - size, item.target[index]}
+            for other in placed:
+                body = _body(other)
+                raw.add(body[index + 2] + gap(other, item, axis))
+                raw.add(body[index] - gap(item, other, axis) - size)
+            for rect, clear in fixed:
+                raw.add(rect[index + 2] + clear)
+                raw.add(rect[index] - clear - size)
+            values = set()
+            for value in raw:
+                values.add(snap_up(value, offset, step))
+                values.add(snap_down(value, offset, step))
+            rows[index] = np.array(sorted(value for value in values if core[index] <= value <= core[index + 2] - size),
+                                   dtype=np.float64)
+        xs, ys = rows[0], rows[1]
+        if not len(xs) or not len(ys):
+            missing.append(item.name)
+            continue
+        x0 = xs[:, None]
+        y0 = ys[None, :]
+        x1, y1 = x0 + item.width, y0 + item.height
+        good = np.ones((len(xs), len(ys)), dtype=bool)
+        for other in placed:
+            body = _body(other)
+            ok_x = (body[0] - x1 >= gap(item, other, "x")) | (x0 - body[2] >= gap(other, item, "x"))
+            ok_y = (body[1] - y1 >= gap(item, other, "y")) | (y0 - body[3] >= gap(other, item, "y"))
+            good &= ok_x | ok_y
+        for rect, clear in fixed:
+            good &= (x0 >= rect[2] + clear) | (x1 + clear <= rect[0]) | (y0 >= rect[3] + clear) | (y1 + clear <= rect[1])
+        if not good.any():
+            missing.append(item.name)
+            continue
+        cost = np.abs(x0 - item.target[0]) + np.abs(y0 - item.target[1])
+        cost = np.where(good, cost, np.inf)
+        best = np.argwhere(cost == cost.min())
+        i, j = min((int(row[0]), int(row[1])) for row in best)
+        item.position = (int(xs[i]), int(ys[j]))
+        placed.append(item)
+    return missing

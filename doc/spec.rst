@@ -483,6 +483,23 @@ tiling or a cluster's aspect, and move a block in one sequence. Restart k uses
 seed + k, runs ``moves`` moves, and the best cost over restarts wins, ties
 going to the lower k.
 
+The soft clusters only guide the macros, so a second annealing packs the
+macro groups alone. Each cluster is then a fixed terminal at the centre that
+the first annealing gave it, and each I/O keep-out is an obstacle (RTL-MP
+slides, section "Pin Alignment Engine"). It starts from the sequence pair of
+the first annealing's places with the same group tilings, and runs a quarter
+as many moves at a low temperature, with the same restarts and seeds.
+
+This packing is two-sided. On each axis a block sits against whichever end
+of its chain of neighbours is nearer, so the macros gather at the core edges
+and leave the middle to the cells. Two neighbours whose pin edges meet are
+kept apart by a channel for the pins of both edges, and by nothing more than
+their halos when those wires fit over the halos. A chain too long for the
+core is packed from its low end, so that its overflow is counted. The
+violation of a packing is its ``outline``, ``overlap`` and ``channel`` terms
+before weighting. A move that adds violation is refused, and the restart
+with the least violation wins before cost.
+
 Cost
 ^^^^
 
@@ -501,8 +518,14 @@ area or the core half-perimeter, in its own unit. Blocks include their halos.
   the core edge, narrower than ``min_region_um`` and wider than zero (with
   the halos, narrower than ``2 * halo_um + min_region_um`` and wider than
   ``2 * halo_um``)
-- ``channel``: channel demand over capacity, summed over the gaps that face
-  macro pins
+- ``channel``: the width missing in front of each outer pin edge of a group,
+  times the length of the edge. Between two facing pin edges the need is the
+  routing width of the wires that leave at the busier end of the channel,
+  with both edges counted. A pin edge that meets the back of a group, an
+  obstacle or the core edge needs room for open area instead, which is its
+  routing width plus ``3 * halo_um``, ``min_region_um`` and one strap pitch.
+  Toward the core edge it also needs half the core, so that the pins face the
+  interior.
 - ``clock_spread``: for each clock, the half-perimeter of the bounding box of
   the macros' clock pins, since a wide spread costs hold buffers
 
@@ -510,10 +533,13 @@ Arrangement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Inside each group the macros are tiled in columns or in rows, as the
-annealer chose. Each macro is mirrored so that its pin edge faces the channel
-or open area that leads to its logic, never a core edge and never the back of
-a neighbour. Only R0, MX, MY and R180 are used, and only those the master's
-symmetry allows.
+annealer chose, and each unit keeps the pin edge of the chosen tiling. Each
+macro is mirrored so that its pin edge faces the channel or open area that
+leads to its logic, never a core edge and never the back of a neighbour. A
+group whose outer pin edge would still face the core edge on the near side of
+the core's middle, with nothing between, takes the mirror of its tiling when
+the mirror does not. Only R0, MX, MY and R180 are used, and only those the
+master's symmetry allows.
 
 Channels
 ~~~~~~~~
@@ -533,8 +559,11 @@ on each side, the layer's spacing and half its wire width), u is ``track_use``, 
 ``halo_um`` and ``grid()`` rounds up to the placement grid. D counts the pins
 on the facing edges whose logic lies beyond the channel's ends, split between
 the two ends, and the through nets that the cluster floorplan routes along
-it. Pitches, directions and straps come from the snapshot, never from a kit
-table.
+it. Through nets count only when the macros on both sides obstruct every
+routable layer that runs along the channel. Where one such layer is free over
+them, as M5 and M7 are over the fakeram7 arrays (obstructed on M1 to M4), the
+through nets cross over the macros. Pitches, directions and straps come from
+the snapshot, never from a kit table.
 
 Worked example on ASAP7 with M2 to M7 routable. The vertical layers M3, M5
 and M7 give 1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks per um. The core grid
@@ -551,7 +580,9 @@ that layer's stripes is therefore placed so that its row span (the channel
 less a halo on each side) holds at least one whole VDD and one whole VSS
 stripe, widening by up to one strap pitch, or it is closed below the row cut
 (width exactly 2h) so that it has no rows. It is closed when its demand fits
-in 2h, since wires may run over the halos, and widened otherwise.
+in 2h, since wires may run over the halos, and widened otherwise. A stripe
+counts when it runs along more than half the channel's length, because the
+grid's stripes stop short of the first or last row at the core edge.
 
 A gap wider than its fitted width plus one strap pitch, 2h and
 ``min_region_um`` is open area, not a channel, and gets no blockage.
@@ -576,6 +607,21 @@ that layer on its tracks. Where the layer has several track sets on the axis,
 the step is the period of the whole pattern. An axis with no such pins uses
 the manufacturing grid. Macros are not held to rows. Locations snap to the
 nearest grid point that keeps the planned gaps.
+
+A pin edge that faces open area at its target keeps at least its channel
+when a neighbour is pushed toward it. When the fitted gaps push a macro out
+of the core, onto an obstacle or into another macro's halo, the gaps are
+fitted again without strap widening. If that fails too, the macros are
+placed one at a time, nearest the core edge first, each at the legal spot
+nearest its target.
+
+Every macro is then slid toward the core edge behind it on each axis, as far
+as the other macros, the obstacles and the core allow, so that no strip is
+left between the macros and the edge. A macro never slides toward an edge
+that its pins face. Macros joined by a channel (pins facing pins or a back
+within the channel's width plus a strap pitch, 2h and ``min_region_um``)
+slide together, and a move that would leave such a channel without its whole
+stripes is cut back to a whole number of strap pitches.
 
 Every row segment left free of macros, halos and hard blockages is then
 scanned. A segment narrower than ``min_region_um``, or one that holds no

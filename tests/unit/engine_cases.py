@@ -77,6 +77,7 @@ MASTERS = {
     "ram256x32": (8360, 42000, 75),
     "ram64x21": (5510, 11200, 51),
     "ram2048x39": (20330, 166600, 92),
+    "ram128x64": (16720, 21600, 138),
 }
 
 
@@ -190,3 +191,37 @@ def core_case(groups=12, per_group=(2, 3), clusters=40, core_um=(300.0, 300.0), 
     table["links"] += [other_link("cluster-io", "c00", "mem_addr:L", 20.0, 32),
                        other_link("cluster-io", f"c{clusters - 1:02d}", "dbg:T", 5.0, 16)]
     return shot, table, count
+
+
+def tight_core_case():
+    """A 148 um core shaped like the CPU core's floorplan: 29 arrays, each a group of its own, fill 40% of
+    it with their halos, one array is fixed in the lower-left corner, a user blockage takes 12% by 12% of
+    the top-left corner, and buses sit on the bottom, left and right edges."""
+    macros = [(f"dc{index:02d}_ram", "ram128x64") for index in range(15)]
+    macros += [(f"ic{index}_ram", "ram256x32") for index in range(6)]
+    macros += [(f"tag{index}_ram", "ram64x21") for index in range(8)]
+    shot = snapshot((148.5, 148.23), macros, fixed=[("refill_ram", "ram128x64", (2160, 2160))])
+    core = shot["core"]
+    for entry in shot["macros"]:
+        if entry["name"] == "refill_ram":
+            entry["orient"] = "MY"
+    side = (core[2] - core[0]) * 12 // 100
+    shot["blockages"] = [{"rect": [core[0], core[3] - side, core[0] + side, core[3]], "soft": False,
+                          "max_density": 100}]
+    ports = bus_ports("mem_addr", 40, "B", core, 56.0, 0.6) + bus_ports("dbg", 48, "R", core, 62.0, 0.5)
+    ports += bus_ports("clk", 4, "L", core, 84.0, 3.0)
+    shot["ports"] = ports
+
+    members = {name.rsplit("_", 1)[0]: [name] for name, _ in macros}
+    members["refill"] = ["refill_ram"]
+    clusters = {f"c{index:02d}": 5600.0 / 20 for index in range(20)}
+    links = [(group, f"c{(index * 7) % 20:02d}", 40.0) for index, group in enumerate(sorted(members))]
+    links += [(group, f"c{(index * 7 + 3) % 20:02d}", 10.0) for index, group in enumerate(sorted(members))]
+    table = dataflow(members, clusters, links)
+    table["links"] += [other_link("cluster-cluster", f"c{index:02d}", f"c{(index + 1) % 20:02d}", 5.0, 64)
+                       for index in range(20)]
+    table["io_groups"] = [{"name": "mem_addr:B", "ports": [port["name"] for port in ports[:40]]},
+                          {"name": "dbg:R", "ports": [port["name"] for port in ports[40:88]]}]
+    table["links"] += [other_link("cluster-io", "c00", "mem_addr:B", 20.0, 40),
+                       other_link("cluster-io", "c10", "dbg:R", 10.0, 48)]
+    return shot, table

@@ -115,6 +115,66 @@ def test_channel_term_charges_pins_that_face_the_core_edge():
     assert left > 0 and right == 0
 
 
+def _row_problem():
+    # four arrays in one row of a 100 um core, with no cells, so that the macro packing sees them alone
+    names = ["a", "b", "c", "d"]
+    snapshot = cases.snapshot((100.0, 50.0), [(f"{name}_way0", "ram256x32") for name in names])
+    table = cases.dataflow({name: [f"{name}_way0"] for name in names}, {}, [])
+    problem = anneal.build_problem(snapshot, table, cases.settings())
+    reduced, _ = anneal.macro_problem(problem, anneal.State([0, 1, 2, 3], [0, 1, 2, 3], [0, 0, 0, 0]))
+    faces = {tiling["faces"][0]: index for index, tiling in enumerate(problem.blocks[0]["entry"]["tilings"])}
+    return reduced, faces
+
+
+def test_two_sided_packing_puts_each_block_against_the_nearer_end_of_its_chain():
+    problem, faces = _row_problem()
+    outline = problem.outline
+    width = problem.blocks[0]["shapes"][0][0]
+    channel = anneal.routing_width(2 * problem.blocks[0]["entry"]["pins"], problem.capacity["V"], problem.grid)
+
+    # two facing pairs, each with its channel, one against each end of the row
+    state = anneal.State([0, 1, 2, 3], [0, 1, 2, 3], [faces["R"], faces["L"], faces["R"], faces["L"]])
+    xs, ys, _, _ = anneal.layout(problem, state)
+    assert xs[0] == outline[0] and xs[1] == xs[0] + width + channel
+    assert xs[3] + width == outline[2] and xs[2] + width + channel == xs[3]
+    assert ys == [outline[1]] * 4
+
+    # back to back, the halos of the two blocks abut
+    state = anneal.State([0, 1, 2, 3], [0, 1, 2, 3], [faces["L"], faces["R"], faces["L"], faces["R"]])
+    xs, _, _, _ = anneal.layout(problem, state)
+    assert xs[1] == xs[0] + width and xs[3] == xs[2] + width
+
+
+def test_channel_term_wants_open_area_before_a_back_and_one_channel_between_facing_pins():
+    problem, faces = _row_problem()
+    pairs = anneal.State([0, 1, 2, 3], [0, 1, 2, 3], [faces["R"], faces["L"], faces["R"], faces["L"]])
+    backs = anneal.State([0, 1, 2, 3], [0, 1, 2, 3], [faces["R"], faces["R"], faces["L"], faces["L"]])
+    assert anneal.terms(problem, backs)[0]["channel"] > 0
+    values = anneal.terms(problem, pairs)[0]
+    assert values["channel"] == 0 and anneal.violation(values) == 0
+
+
+def test_macro_packing_holds_the_clusters_as_terminals():
+    snapshot, table = cases.tight_core_case()
+    problem = anneal.build_problem(snapshot, table, cases.settings(halo_um=1.0))
+    state = anneal.random_state(problem, random.Random(3))
+    reduced, start = anneal.macro_problem(problem, state)
+    clusters = problem.movable_count - problem.group_count
+    assert reduced.movable_count == reduced.group_count == problem.group_count
+    assert len(reduced.terminals) == len(problem.terminals) + clusters
+    assert len(reduced.blocks) == problem.group_count + len(problem.obstacles) + len(problem.keepouts)
+    for cluster in table["clusters"]:
+        assert reduced.node_of[cluster["name"]] >= len(reduced.blocks)
+    assert sum(weight for _, weight in reduced.links) == pytest.approx(sum(weight for _, weight in problem.links))
+    assert start.shape[:problem.group_count] == state.shape[:problem.group_count]
+
+    # every group sits clear of the others in the packing
+    xs, ys, widths, heights = anneal.layout(reduced, start)
+    boxes = [[xs[i], ys[i], xs[i] + widths[i], ys[i] + heights[i]] for i in range(reduced.group_count)]
+    if anneal.terms(reduced, start)[0]["outline"] == 0:
+        assert not any(overlaps(boxes[i], boxes[j]) for i in range(len(boxes)) for j in range(i + 1, len(boxes)))
+
+
 # WHOLE RUNS
 
 def _small_case():
@@ -181,3 +241,22 @@ def test_incremental_run_keeps_held_macros_and_places_the_new_one():
             and after[name]["orient"] == before[name]["orient"]]
     assert len(kept) == len(held)
     assert not any(after[name]["moved"] for name in held)
+
+
+def test_tight_core_with_a_fixed_array_and_a_blockage_gives_a_legal_plan():
+    snapshot, table = cases.tight_core_case()
+    settings = cases.settings(moves=1500, restarts=2, processes=1, halo_um=1.0, placement_density=0.7,
+                              cell_growth=0.1)
+    plan = floorplan(snapshot, table, settings)
+    check_legal(plan, snapshot, settings)
+    core = snapshot["core"]
+    halo = plan["macros"][0]["halo"]
+    placed = [macro for macro in plan["macros"] if macro["movable"]]
+    assert len(placed) == 29
+    for macro in placed:
+        x0, y0, x1, y1 = macro["bbox"]
+        gap = {"L": x0 - core[0], "R": core[2] - x1, "B": y0 - core[1], "T": core[3] - y1}[macro["pin_edge"]]
+        assert gap >= 2 * halo, f"{macro['name']} turns its pins to the core edge"
+    two = floorplan(snapshot, table, cases.settings(moves=1500, restarts=2, processes=2, halo_um=1.0,
+                                                    placement_density=0.7, cell_growth=0.1))
+    assert json.dumps(two, sort_keys=True) == json.dumps(plan, sort_keys=True)

@@ -1,7 +1,7 @@
 import pytest
 
 from brotula.channels import (
-    Stripes, blockage_density, channel_width, find_channels, fit_channel, holds_straps, routing_width,
+    Stripes, blockage_density, channel_width, find_channels, fit_channel, holds_straps, passes_over, routing_width,
     strap_share, tracks_per_um,
 )
 
@@ -151,3 +151,16 @@ def test_facing_pin_edges_make_one_channel():
     assert ("b", "c") not in sides  # b's back faces c's back
     channel = found[sides.index(("a", "b"))]
     assert channel["rect"] == [8360, 0, 14000, 42000] and channel["axis"] == "V"
+
+
+# THROUGH NETS
+
+def test_through_nets_pass_over_arrays_that_block_only_the_lower_layers():
+    # fakeram7 obstructs M1 to M4, which leaves M5 and M7 free over it for a vertical channel and M6 for a
+    # horizontal one
+    fakeram = {"M1", "M2", "M3", "M4"}
+    assert passes_over(LAYERS, fakeram, "V")
+    assert passes_over(LAYERS, fakeram, "H")
+    assert not passes_over(LAYERS, {"M3", "M5", "M7"}, "V")
+    assert passes_over(LAYERS, {"M3", "M5", "M7"}, "H")
+    assert not passes_over(LAYERS, {"M2", "M4", "M6"}, "H")

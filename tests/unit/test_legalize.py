@@ -8,7 +8,8 @@ from brotula.errors import PlanError
 from brotula.geometry import snap_up
 from brotula.lef import read_lef_masters
 from brotula.legalize import (
-    pin_positions, check_legal, free_segments, on_grid, origin_grid, pins_on_track, unusable_segments, PowerRule,
+    Item, pin_positions, check_legal, free_segments, on_grid, origin_grid, pins_on_track, place_nearest,
+    placement_clear, slide_to_edges, unusable_segments, PowerRule,
 )
 
 import engine_cases as cases
@@ -213,3 +214,76 @@ def test_row_scan_finds_short_and_unpowered_segments():
     reasons = {segment[:2]: reason for segment, reason in bad}
     assert reasons[(10000, 11000)].startswith("narrower")
     assert (20000, 32160) not in reasons
+
+
+# SLIDING AND FALLBACK
+
+CORE = [0, 0, 100000, 100000]
+HALO = 1000
+
+
+def _item(name, x, y, edge, width=10000, height=20000):
+    item = Item()
+    item.name, item.width, item.height, item.edge = name, width, height, edge
+    item.target = item.position = (x, y)
+    item.grid = {"x": (0, 1), "y": (0, 48)}
+    return item
+
+
+def _gap(low, high, axis, low_edge=None):
+    # a 5 um channel wherever a pin edge meets the gap, else two halos
+    facing = (low.edge == ("R" if axis == "x" else "T")) or (high.edge == ("L" if axis == "x" else "B"))
+    return 5000 if facing else 2 * HALO
+
+
+def _rules_hold(items, fixed):
+    assert placement_clear(items, fixed, CORE, HALO)
+    for index, first in enumerate(items):
+        for second in items[index + 1:]:
+            a = [first.position[0], first.position[1], first.position[0] + first.width, first.position[1] + first.height]
+            b = [second.position[0], second.position[1], second.position[0] + second.width,
+                 second.position[1] + second.height]
+            apart = []
+            for axis, (low, high) in (("x", (0, 2)), ("y", (1, 3))):
+                if a[low] <= b[low]:
+                    apart.append(b[low] - a[high] >= _gap(first, second, axis))
+                else:
+                    apart.append(a[low] - b[high] >= _gap(second, first, axis))
+            assert any(apart), (first.name, second.name)
+
+
+def test_macros_slide_to_the_edge_behind_them_and_never_toward_their_pins():
+    lone = _item("lone", 20000, 40032, "R")         # pins face the interior, back to the left edge
+    turned = _item("turned", 20000, 70032, "L")     # pins face the left edge, so it stays in x
+    pair_low = _item("pair_low", 62000, 4992, "R")  # a facing pair with its 5 um channel
+    pair_high = _item("pair_high", 77000, 4992, "L")
+    items = [lone, turned, pair_low, pair_high]
+    slide_to_edges(items, [], CORE, _gap)
+    _rules_hold(items, [])
+    assert lone.position[0] == 0
+    assert turned.position[0] == 20000
+    assert pair_high.position[0] + pair_high.width == CORE[2]
+    assert pair_high.position[0] - (pair_low.position[0] + pair_low.width) == 5000
+    assert pair_low.position[1] == pair_high.position[1] == 0
+
+
+def test_sliding_stops_at_obstacles_and_keeps_the_channel_of_a_facing_neighbour():
+    wall = _item("wall", 0, 10032, "R")             # a fixed macro whose pins face the slider's back
+    slider = _item("slider", 30000, 10032, "R")
+    low = _item("low", 60000, 40032, "L", height=10000)
+    items = [slider, low]
+    blockages = [([0, 0, 40000, 10000], 0), ([50000, 0, 100000, 20000], 0)]
+    fixed = [([-HALO, 10032 - HALO, 10000 + HALO, 30032 + HALO], HALO)] + blockages
+    slide_to_edges(items, fixed, CORE, _gap, pinned=[wall])
+    _rules_hold(items + [wall], blockages)
+    assert slider.position == (wall.position[0] + wall.width + 5000, 10032)
+    assert low.position == (CORE[2] - low.width, 20016)
+
+
+def test_fallback_places_piled_up_macros_at_the_nearest_legal_spots():
+    items = [_item(f"m{index}", 45000, 40032, "L" if index % 2 else "R") for index in range(8)]
+    fixed = [([0, 0, 20000, 20000], HALO)]
+    assert not placement_clear(items, fixed, CORE, HALO)
+    assert place_nearest(items, fixed, CORE, _gap) == []
+    _rules_hold(items, fixed)
+    assert all(item.position[1] % 48 == 0 for item in items)
