@@ -501,9 +501,13 @@ class Engine:
         extra = merge_segments([segment for segment, _ in unusable_segments(
             free_segments(bands, blocked + closed), self.min_region, power)])
         for rect in extra:
+            sides = [self._neighbour(rect[0], rect, boxes, True), self._neighbour(rect[2], rect, boxes, False)]
+            # A sliver between the core edge and a user blockage is left open. The row-end tap is placed
+            # there, and a blockage over it leaves the row beyond with no tap at all.
+            if all(side in ("core", "blockage") for side in sides):
+                continue
             channels.append({"name": f"channel{len(channels)}", "rect": rect, "axis": "V",
-                             "sides": [self._neighbour(rect[0], rect, boxes, True),
-                                       self._neighbour(rect[2], rect, boxes, False)],
+                             "sides": sides,
                              "demand": 0.0, "tracks_per_um": round(tracks_per_um(
                                  self.snapshot["layers"], self.snapshot.get("straps", []), "V",
                                  (rect[0], rect[2]), self.dbu), 3),

@@ -275,9 +275,19 @@ def check_legal(plan, snapshot, settings, keepouts=None):
     blocked += [list(blockage["rect"]) for blockage in plan.get("blockages", []) if blockage["kind"] != "channel"]
     blocked = [clipped for clipped in (intersection(rect, core) for rect in blocked) if clipped]
     segments = free_segments(row_bands(snapshot), blocked)
+    macro_sides = [clipped for clipped in (intersection(expand(box, halo), core) for _, box in placed) if clipped]
+    macro_sides += [clipped for clipped in (intersection(expand(box, halo), core)
+                                            for _, box in fixed_macro_boxes(snapshot)) if clipped]
+
+    def beside_macro(segment):
+        x0, x1, y0, y1 = segment
+        return any((side[2] == x0 or side[0] == x1) and side[1] < y1 and y0 < side[3] for side in macro_sides)
+
     by_reason = {}
     for segment, reason in unusable_segments(segments, min_region, PowerRule(snapshot)):
-        by_reason.setdefault(reason, []).append(segment)
+        # A gap between the core edge and a user blockage is the floorplan's own, not a notch of the plan.
+        if beside_macro(segment):
+            by_reason.setdefault(reason, []).append(segment)
     for reason in sorted(by_reason):
         for rect in merge_segments(by_reason[reason]):
             problems.append(f"the rows in {_box_text(rect, snapshot)} are left open but {reason}")
