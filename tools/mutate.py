@@ -186,6 +186,19 @@ def run(args):
     if not rows:
         print("no planted faults in the table", file=sys.stderr)
         return 1
+    # A catch means nothing if the check fails on the tree as it is.
+    for check in sorted({row["check"] for row in rows if row["status"] == "active"}):
+        with tempfile.TemporaryDirectory(prefix="clean-", dir=args.scratch) as scratch:
+            copy = Path(scratch) / "tree"
+            copy_tree(copy)
+            result = subprocess.run(check, shell=True, cwd=copy, capture_output=True, text=True, timeout=args.timeout)
+        if result.returncode != 0:
+            tail = (result.stdout + result.stderr).strip().splitlines()[-1:] or [""]
+            print(f"check '{check}' fails on the unchanged tree: {tail[0][:160]}")
+            print("0 passed, 1 failed")
+            return 1
+        print(f"check '{check}' passes on the unchanged tree")
+
     caught = missed = 0
     for row in rows:
         if args.only and row["id"] not in args.only:
