@@ -206,6 +206,21 @@ def test_assign_inside_a_module_joins_parent_nets(library):
     assert netlist.leaf_pins[netlist.leaf_index["b"]]["A"] == a
 
 
+def test_ties_through_sibling_instances_keep_one_net(library):
+    # The second instance joins a net that the first one already joined to another, so the union
+    # must start from the class representatives, or the first port falls out of the net.
+    text = """
+    module tie(a, b); output a; output b; assign a = b; endmodule
+    module top(x, y, z); output x; output y; output z; wire w;
+      tie t0 (.a(x), .b(w));
+      tie t1 (.a(w), .b(y));
+      tie t2 (.a(z), .b(y));
+    endmodule"""
+    netlist = netlist_from_text(text, "top", library)
+    nets = {port["name"]: port["net"] for port in netlist.ports}
+    assert nets["x"] == nets["y"] == nets["z"]
+
+
 # DATABASE MATCH
 
 CHAIN = """
