@@ -28,7 +28,7 @@ First review
        pitch, or the channel is closed below the row cut.
      - ``tests/unit/test_channels.py`` and ``tests/unit/spec`` strap sweep; CI runs
        ``check_power_grid`` on VDD and VSS after PDN on the reduced core
-     - open
+     - closed
    * - 2
      - Soft channel blockages are treated as fully blocked by the global placer. A 210 um2
        channel receives only hold buffers and its rows stay empty, which strands a region and
@@ -37,7 +37,7 @@ First review
      - Channel blockages are partial, with a maximum density of one minus the routing share,
        and count as placement area. Stranding is judged from the placed database alone.
      - ``brotula check`` rule ``stranded`` after placement on both variants
-     - open
+     - open: the stranded rule passes on the reduced core in CI; the full-size variants are not yet placed side by side
    * - 3
      - The floorplan step splits ties, removes buffers and resizes cells, so the database does
        not match the netlist. A minimum keep size of 1000 merges way muxes and tag compares
@@ -47,7 +47,7 @@ First review
        buffers and resizes, and synthesis keeps hierarchy with no minimum size.
      - ``tests/unit/test_netlist.py`` tie split three ways and buffer removed; the reduced
        core's dataflow table lists way-mux and tag-compare modules
-     - open
+     - open: tests pass; the full core lists the way mux, but its tag compares fall below the smallest cluster
    * - 4
      - ORFS places pins only at 3_2, so the trial placement puts clocks, resets and the debug
        select at (0,0) and the debug-mode estimate describes a placement the flow never makes.
@@ -55,7 +55,7 @@ First review
      - The shared floorplan places every port. A port neither placed nor in a pin region is an
        error.
      - ``tests/unit/spec`` unplaced port exits 2; the trial log is checked for GPL-0001
-     - open
+     - closed
    * - 5
      - The only seed reaches detailed routing alone, so two seeds give the same placement, and a
        halo chosen once may weaken the baseline.
@@ -63,7 +63,7 @@ First review
      - The baseline is the best of the stock placer at each halo that fits and of that placement
        replayed through MACRO_PLACEMENT_TCL. Noise comes from an unedited rerun.
      - baseline candidate, replay and rerun records in ``runs/``
-     - open
+     - open: no routed candidate yet
    * - 6
      - The 1024x64 SRAM of IHP SG13G2 has 350 Metal2 pins on 84 offsets modulo the 0.42 um
        tracks, and fakeram7_64x21 at 11.2 um tall cannot be on rows and on track in both MX and R0.
@@ -72,14 +72,14 @@ First review
        put the most pins on track, and no row alignment for macros.
      - ``tests/unit/test_legalize.py`` and ``tests/unit/spec`` on the installed 1024x64 LEF in
        four orientations
-     - open
+     - open: the unit test passes; no routed IHP case yet
    * - 7
      - With a baseline of -50 ns and -8 ns, a first round at -38 and -6 meets both bars and a
        second at -33 and -10 has the better sum but fails the debug bar.
      - high
      - A refined plan is kept only if no mode gets worse.
      - ``tests/unit/test_refine.py`` and ``tests/unit/spec`` with these figures
-     - open
+     - closed
    * - 8
      - ORFS sources MACRO_PLACEMENT_TCL and then runs the stock placer, so an old plan on a
        netlist with new arrays places the old ones and lets the stock placer place the rest.
@@ -87,7 +87,7 @@ First review
      - plan.tcl compares block, core and macro list with its embedded copy and stops on a
        difference, then checks every macro is FIXED. ``brotula plan`` deletes old outputs first.
      - stale plan.tcl test on the mini block; a planted bad SDC leaves no plan.tcl
-     - open
+     - closed
    * - 9
      - A fakeram7_2048x39 is 166.6 um tall against a 156 um core, and four 60 x 40 um macros do
        not fit a 100 um square core though their area does. Annealing costs are soft.
@@ -95,14 +95,14 @@ First review
      - A shape check before annealing and a hard legality check after legalization, both
        errors.
      - ``tests/unit/test_precheck.py`` and ``tests/unit/spec``, both cases exit 2
-     - open
+     - closed
    * - 10
      - A flattened netlist credits every array to one module.
      - medium
      - Clusters come from the dataflow walk where a module is too large, module names are hints,
        and the report marks clusters from flattened logic.
      - ``tests/unit/test_dataflow.py`` and ``tests/unit/spec`` flattened against hierarchical
-     - open
+     - closed
    * - 11
      - 29 arrays and 5,200 um2 of cells at 65% give a 135 um core. With emptied channels, halos
        and keep-outs the cells sit at 80% before growth, against a placement density of 0.60.
@@ -111,14 +111,14 @@ First review
        area, and an area budget with growth and density in the pre-check.
      - ``tests/unit/spec`` 29-macro case exits 2; free area, density and hold buffers compared
        between variants on the core
-     - open
+     - open: the 29-macro test passes; the full-size comparison is not yet run
    * - 12
      - Two trials and two annealings do not fit 10 minutes beside a flow run, and a time limit
        that cuts a round makes the plan depend on load.
      - medium
      - Work fixed by counts, the limit only an error, the budget stated for 8 cores.
      - determinism tests in ``tests/unit``; ``brotula plan`` timed alone and beside a flow run
-     - open
+     - open: determinism tests pass; not yet timed beside a flow run
    * - 13
      - signoff's slack check fails both variants on setup, so it cannot show hold. In the debug
        mode the clk-only paths dominate WNS, and the added way may move the drop's baseline out
@@ -127,7 +127,7 @@ First review
      - Hold is read from signoff's hold items, setup slack is a listed open item, the debug mode
        is judged on dbg_clk's endpoints too, and the drop's baseline is measured again.
      - per-clock TNS on signoff's parasitics; the drop's baseline run
-     - open
+     - open: no routed baseline yet
    * - 14
      - The two planned baseline seeds are identical up to routing, brotula's free seed can be
        picked for luck, and a fully fixed plan skips the stock placer's cell seeding.
@@ -136,7 +136,7 @@ First review
        before tuning, and two other seeds are run at a release.
      - ``make core-gp-hash`` compares 3_3_place_gp.odb for two OR_SEED values; three-seed table
        in ``runs/``
-     - open
+     - open: no seed hash or seed table yet
    * - 15
      - Two 20 GB runs leave no room for a third, calibration takes two rounds of runs, and the
        second release from a clean checkout needs about 9 lane-hours.
@@ -144,7 +144,7 @@ First review
      - A run table for each release, NUM_CORES of 7 for each of two lanes, calibration in
        earlier sessions, each block's release run in its own session.
      - wall time and peak memory of each stage in the first baseline's record in ``runs/``
-     - open
+     - open: no complete baseline record yet
 
 The first review also found that the plan's worked channel example counted VDD
 and VSS among the pins and used the strap pitch of a grid the core does not
@@ -171,7 +171,7 @@ Second review
      - CTS and repair see an SDC in which both clocks pass the mux as exclusive clocks, and
        fast-corner hold is judged in both modes.
      - directed hold report on a dbg_clk-to-array path in the debug mode
-     - open
+     - open: the flow SDC and mode SDCs are in place; the directed hold report has not been run on a routed core
    * - 17
      - One criticality per macro pin: read pins at -60 ps to the way mux in the functional mode
        and +300 ps to the debug unit in the debug mode weigh the debug unit as heavily as the
@@ -180,7 +180,7 @@ Second review
      - Criticality is kept for each connection between a macro pin bit and a cluster, from the
        worse of its modes.
      - ``tests/unit/test_dataflow.py`` with exactly these slacks
-     - open
+     - closed
    * - 18
      - A tag output reaches the stall logic, which enables every pipeline register, so the walk
        merges most of the core into one cluster and pulls every logic centroid to the middle.
@@ -188,4 +188,4 @@ Second review
      - The walk stops at clock, constant and high-fanout nets, and clusters come from module
        boundaries, with cells no walk reaches kept in their module.
      - ``tests/unit/test_dataflow.py`` stall-net case
-     - open
+     - closed

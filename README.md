@@ -102,4 +102,82 @@ link to a folder outside the checkout.
 
 ## Status
 
+Figures come from commit e3f4a4c and from the runs recorded in `runs/`,
+each of which names the state it ran.
+
+Met:
+
+- The engine, `brotula check` and the unit tests are in, with a test for
+  every finding of the plan's reviews that falls to the tool
+  (`doc/design_review.rst`). The specification's own tests pass.
+- The core test block (`tests/cases/core`) synthesizes to 49,962 cells, the 31
+  arrays among them, in its full configuration, and its smoke test passes on both
+  configurations.
+- `brotula plan` gives a legal plan on the full core and on the reduced one.
+  On the reduced core, CI takes the plan through the flow's macro step, PDN
+  with `check_power_grid`, placement and global route, and `brotula check`
+  passes every rule.
+
+Open:
+
+- No full-size run of the core has been routed yet, so no bar of the first
+  release has been measured: routed DRC, setup TNS against the baseline,
+  hold, wirelength, cell area and the macro rules on a routed core. The
+  baseline is not calibrated or frozen.
+- `brotula plan` on the full core took 7 min 20 s under load
+  (`runs/02-brotula-full-plan.md`), within the 15-minute bar. It has not
+  been timed alone.
+
 ## Known issues
+
+- No routed baseline or brotula run of the full core exists. The stock
+  candidates at halos of 2, 3 and 4 um failed in the macro step (MPL-0040 at
+  2, MPL-0065 at 3 and 4), and the runs at 1 and 1.5 um were restarted
+  several times while the flow was being written. The baseline, its
+  calibration (clk 1200 ps and dbg_clk 620 ps are first estimates from the
+  floorplan-stage timing in `runs/01-floorplan-timing.md`), the rerun, the
+  replay and the seed hash are all still to be run.
+- The reduced configuration has about 20,000 cells, against the limit of
+  8,000. Its pipeline stages, register file and multiplier alone exceed 8,000
+  cells at XLEN 32, and area-oriented synthesis gave a similar count. It also
+  uses a die sized at 60% utilization, because at 65% brotula's area budget
+  (macros, 1.5 um halos, channels, I/O keep-outs and cells grown by a tenth
+  over a density of 0.80) does not fit.
+- The core's settings walk one register stage instead of the specification's
+  default of two. Two stages take about 300 s of the dataflow step on the
+  full core's 3,514 macro pin bits, over the runtime budget.
+- The full core's placement density in `flow/core/brotula.toml` (0.80) is
+  above the flow's PLACE_DENSITY (0.60). The stock flow's global placer
+  raises its own target to 0.73 on this floorplan, and the budget does not
+  close at 0.73 with a growth of a tenth.
+- The stock placer fits the core only with halos of 1.5 um or less, so the
+  baseline candidates are limited to 1 and 1.5 um, and brotula uses 1.5 um.
+- In the full core's dataflow table the tag compares merge into their cache
+  module, since each is below the smallest cluster (100 cells). The way mux
+  is listed. Design-review finding 3 asks for both.
+- The plan in the only full-size flow run placed many arrays in the middle
+  of the core (`runs/02-brotula-full-plan.md`). The committed engine packs
+  toward the core edges, but its plans have not been through the flow.
+- The channel table can count no whole stripe of a supply in a channel that
+  keeps rows (channel0 of the full core's plan), while `check_power_grid`
+  passes. Not yet understood.
+- After a netlist drop the incremental run can move a group's logic away
+  from its held arrays and place the new array beside the moved logic, which
+  splits the group. No test fails on it, since the specification does not
+  forbid it.
+- The legality check does not enforce the pin-facing rule. `brotula check`
+  judges it on the placed database.
+- On an error the scratch folder is deleted, together with the tool log that
+  the error message names.
+- An empty congestion report passes `brotula check`'s overflow rule, since
+  the router writes the report only when it finds congestion. A stale empty
+  report would also pass.
+- Nothing has been run on IHP SG13G2 beyond the origin-grid unit test. Its
+  lowest stripe layer (TopMetal1, 75.6 um pitch) will make every channel
+  with rows widen by up to that pitch or close.
+- The core RTL has 16 registers (RV64E) and no MULH instructions, and its
+  clock mux is not glitch-free, so `debug_mode` may change only with both
+  clocks stopped. A gate-level simulation, a four-state Icarus run and line
+  coverage have not been run.
+- CI takes about 30 minutes, above the aim of 20, mostly in the reduced
+  core's flow and the planted faults.
