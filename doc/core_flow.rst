@@ -232,7 +232,7 @@ clock tree         dont-touch lifted on the mux     the tree builder must reconn
                    cells, then set again            inputs (ODB-0370)
 clock tree         ``SKIP_CTS_REPAIR_TIMING = 1``   repair runs in ``cts_post.tcl``, after the
                                                     SDC is read again with the tree's latencies
-clock tree         array clock taps                 see below
+clock tree         array clock buffers and taps     see `Array clocks`_
 repair             ``HOLD_SLACK_MARGIN = 20``       room at the fakeram inputs, which need 50 ps
                                                     of hold at every corner
 reports            ``SKIP_REPORT_METRICS = 1``      saves half a minute a stage
@@ -242,36 +242,45 @@ final report       ``read_spef -corner`` for each   one SPEF read for both corne
 
 No strap above M6 is used, so M8 and M9 need no ``set_layer_rc``.
 
-Array clock taps
-~~~~~~~~~~~~~~~~
+Array clocks
+~~~~~~~~~~~~
 
 The tree builder puts the arrays on a tree of their own, below the mux, and
 feeds each mux input from a separate branch at the root of clk or dbg_clk.
-That tree does not line up with the registers' tree. After the tree is built,
-``cts_post.tcl`` measures, with each clock selected in turn, the mean clock
-arrival at the registers and at the arrays, and moves the mux input for that
-clock to the net of the register tree whose arrival makes up the difference.
-The branch left without a load is removed. The before and after figures are in
-``reports/4_array_taps.rpt``. Mean clock arrivals at the slow corner, with
-clk at 1400 ps, were:
+Two things go wrong with that tree as built:
 
-==============  =========  ==================  ==================
-run             clock      before: registers,  after: registers,
-                           arrays              arrays
-==============  =========  ==================  ==================
-full, h1.5      clk        389, 447 ps         358, 387 ps
-full, h1.5      dbg_clk    387, 452 ps         352, 388 ps
-reduced, h1     clk        278, 281 ps         278, 281 ps (kept)
-reduced, h1     dbg_clk    281, 283 ps         256, 259 ps
-==============  =========  ==================  ==================
+- It stops splitting at 15 sinks, and an array clock pin is 25 fF. On the full
+  core one leaf drove 10 arrays with 276 fF, their clock pins saw up to 527 ps
+  of slew, and the arrays' clocks came up to 200 ps late at the fast corner.
+  Repair after the tree then left fast-corner hold at -160 ps on the data
+  arrays' ``ce_in``.
+- The array tree does not line up with the registers' tree.
 
-The registers gain too, because the branch that fed the mux input loaded the
-root of their tree. On the full core the taps went to the first net below the
-port, and the arrays still come about 30 ps after the registers.
+``cts_post.tcl`` therefore gives every array a BUFx12f_ASAP7_75t_L of its own,
+2.5 um outside its clock pin edge, and legalizes them. It then measures, with
+each clock selected in turn, the mean clock arrival at the registers and at
+the arrays, and moves the mux input for that clock to the net of the register
+tree whose arrival makes up the difference. The branch left without a load is
+removed. The figures are in ``reports/4_array_taps.rpt``. On the full core's
+placed database, with clk at 1400 ps, a rehearsal of these steps without the
+repair gave:
+
+==============  ================  ================  ================
+clock           registers,        arrays, before    registers and
+                before            the taps move     arrays after
+==============  ================  ================  ================
+clk             389 ps            352 ps            350, 363 ps
+dbg_clk         387 ps            357 ps            348, 362 ps
+==============  ================  ================  ================
+
+The worst array clock slew at the slow corner fell from 527 to 101 ps. The
+registers gain too, because the branch that fed the mux input loaded the root
+of their tree.
 
 The arrays' own clock pins stay on the tree below the mux. Taking them off the
 tree before the tree is built, as one would for arrays on a port clock, would
-leave the mux output with nothing to build a tree for.
+leave the mux output with nothing to build a tree for, so the arrays are
+buffered and the mux taps are moved instead.
 
 Variants
 --------
@@ -376,9 +385,17 @@ Checks
 
   The two failing cases are the bad inputs on which each part of the check is
   seen to fail. The script exits non-zero when any case differs from its
-  expected result, and writes ``reports/debug_hold_check.txt``.
+  expected result, and writes ``reports/debug_hold_check.txt``. On the reduced
+  core after the tree (clk at 1400 ps, placement parasitics), every case gave
+  its expected result. The flow SDC and the debug-mode SDC each timed hold on
+  305 paths from dbg_clk registers to array inputs, the worst at +58.4 ps on
+  ``u_itlb/u_ram/g_64x25.u_macro/addr_in[0]``. Before the arrays had clock
+  buffers of their own, the same check found -25.0 ps on an instruction-tag
+  address bit.
 - ``make core-gp-hash`` compares the global placements of two OR_SEED values,
-  which only detailed routing reads.
+  which only detailed routing reads. On the reduced core both
+  ``3_3_place_gp.odb`` files had the SHA-256 ``f38a9aad...bc41b``.
+  ``flow/same_hash.sh`` exits 1 on two different files.
 - ``signoff/core.toml`` judges a routed run in both modes at the slow, typical
   and fast corners, with the variant's folder in ``[vars]``. Setup slack is an
   open item in ``signoff/pending`` until calibration, since the calibration

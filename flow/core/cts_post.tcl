@@ -43,6 +43,30 @@ proc clock_tree_nets {port} {
   return $found
 }
 
+# ARRAY CLOCK BUFFERS
+# The tree builder leaves up to 15 arrays on one leaf of the array clock, and
+# each array clock pin is 25 fF, so those pins saw over 500 ps of slew and
+# arrived up to 200 ps late at the fast corner. Each array gets its own clock
+# buffer just outside its clock pin edge instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set pin_box [[$inst findITerm clk] getBBox]
+  set box [$inst getBBox]
+  set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x [expr {double([$box xMin]) / $dbu - 2.5}]
+  } else {
+    set x [expr {double([$box xMax]) / $dbu + 2.5}]
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [$inst getName]/clk] \
+    -location [list $x $y] -buffer_name array_clkbuf_$count -net_name array_clknet_$count
+  incr count
+}
+detailed_placement
+
 # ARRAY CLOCK TAPS
 # The arrays hang on the tree that the builder makes below the mux output. The
 # mux input that serves each clock is moved to the net of that clock's
