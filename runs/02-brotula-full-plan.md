@@ -39,6 +39,15 @@ What we see in the plan:
   flow's `check_power_grid` after PDN passed, so the rows are reached, but
   the table and the rule disagree and this is not yet understood.
 
-The flow run was still in the clock-tree step when this note was written, so
-no routed figure exists yet. Its stage databases are kept under
+The flow run was still in the repair after the clock tree when this note was
+written, so no routed figure exists yet. Lines from its log
+(`logs/4_1_cts.tmp.log`, slow corner, flow SDC):
+
+    Iter | ... |    WNS   |   StTNS    | Viol | Worst
+       0 | ... | -369.652 |  -85521.7  | 1503 | u_icache/g_way[0].g_bank[0].u_data/.../addr_in[5]
+    1170 | ... | -136.166 |  -23987.3  | 1503 | u_icache/g_way[0].g_bank[0].u_data/.../addr_in[7]
+
+The worst paths end on an instruction-cache array address, as the floorplan
+timing predicted. No stock run has reached the same step with the same flow
+settings, so there is nothing to compare these with yet. Its stage databases are kept under
 `build/core/brotula/results`.
