@@ -422,6 +422,8 @@ def _channel_gaps(problem, demand, axis):
 def _two_sided(order, before, sizes, reach, lower, upper, fixed, low, high):
     # Each block is packed against whichever end of its chain is nearer, and obstacles keep their own
     # place. A chain too long for the outline leaves every block packed low, so the overflow is seen.
+    # Obstacles that overlap each other, such as a keep-out over a fixed macro's halo, do not count as
+    # such a chain.
     count = len(order)
     low_side = np.zeros(count)
     high_side = np.zeros(count)
@@ -437,10 +439,10 @@ def _two_sided(order, before, sizes, reach, lower, upper, fixed, low, high):
         if succs.any():
             value = min(value, float(np.min(high_side[succs] - reach[block, succs])))
         high_side[block] = value
-    if np.any(low_side > high_side):
+    pinned = ~np.isnan(fixed)
+    if np.any((low_side > high_side) & ~pinned):
         return [int(value) for value in low_side]
     upward = (low_side - low) > (high - high_side - sizes)
-    pinned = ~np.isnan(fixed)
     upward[pinned] = (low_side[pinned] != fixed[pinned]) & (high_side[pinned] == fixed[pinned])
 
     # A block packed high that precedes one packed low would overlap it, so the later one goes high too.

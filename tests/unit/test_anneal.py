@@ -145,6 +145,21 @@ def test_two_sided_packing_puts_each_block_against_the_nearer_end_of_its_chain()
     assert xs[1] == xs[0] + width and xs[3] == xs[2] + width
 
 
+def test_overlapping_obstacles_leave_the_packing_two_sided():
+    # a hard blockage over the halo of a fixed array in the lower-left corner
+    snapshot = cases.snapshot((100.0, 50.0), [("a_way0", "ram256x32"), ("b_way0", "ram256x32")],
+                              fixed=[("f", "ram256x32", (2160, 2160))], blockages=[[11000, 2160, 20000, 10000]])
+    table = cases.dataflow({"a": ["a_way0"], "b": ["b_way0"]}, {}, [])
+    problem = anneal.build_problem(snapshot, table, cases.settings())
+    reduced, _ = anneal.macro_problem(problem, anneal.State([0, 1, 2, 3], [0, 1, 2, 3], [0, 0, 0, 0]))
+    assert len(reduced.blocks) == 4
+    width = reduced.blocks[0]["shapes"][0][0]
+    for order in ([2, 3, 0, 1], [3, 2, 0, 1]):
+        xs, _, _, _ = anneal.layout(reduced, anneal.State(order, list(order), [0, 0, 0, 0]))
+        assert xs[1] + width == reduced.outline[2]
+        assert xs[2] == reduced.blocks[2]["rect"][0] and xs[3] == reduced.blocks[3]["rect"][0]
+
+
 def test_channel_term_wants_open_area_before_a_back_and_one_channel_between_facing_pins():
     problem, faces = _row_problem()
     pairs = anneal.State([0, 1, 2, 3], [0, 1, 2, 3], [faces["R"], faces["L"], faces["R"], faces["L"]])
