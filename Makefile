@@ -7,7 +7,7 @@ PLAN ?= 0
 SMALL_HALO ?= 1
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 
-.PHONY: core-synth core-floorplan core-full core-small-ci core-small-route core-gp-hash core-hold-check \
+.PHONY: core-synth core-floorplan core-full core-trial core-small-ci core-small-route core-gp-hash core-hold-check \
   core-signoff core-signoff-early smoke lint
 
 # FULL-SIZE CORE
@@ -19,6 +19,10 @@ core-floorplan:
 
 core-full:
 	$(FLOW) DESIGN=core VARIANT=$(VARIANT) HALO=$(HALO) FROM=$(FROM) PLACEMENT=$(PLACEMENT) full
+
+# Global placement and timing of a variant's macros alone, as the plan's refinement round does it
+core-trial:
+	$(FLOW) DESIGN=core VARIANT=$(VARIANT) PLACEMENT=$(PLACEMENT) $(if $(RUN),RUN=$(RUN)) trial
 
 # REDUCED CORE
 ifeq ($(PLAN),1)

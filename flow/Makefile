@@ -35,7 +35,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CONFIG) \
 
 # VARIANT SETTINGS
 RUN_SETTINGS := $(if $(OR_SEED),OR_SEED=$(OR_SEED))
-PLAN_DIR := $(BUILD)/brotula/plan
+PLAN_DIR := $(RUN_DIR)/plan
 ifeq ($(VARIANT),base)
 RUN_SETTINGS += MACRO_PLACE_HALO="$(HALO) $(HALO)"
 MACRO_INPUTS :=
@@ -69,7 +69,7 @@ SYNTH := $(BUILD)/synth/results
 SHARED := $(BUILD)/floorplan/results
 RESULTS := $(RUN_DIR)/results
 
-.PHONY: synth floorplan plan macro pdn place cts grt route final gds ci full gp
+.PHONY: synth floorplan plan trial macro pdn place cts grt route final gds ci full gp
 
 synth:
 	$(STAGE) $(BUILD)/synth/synth.stamp "$(SETTINGS)" $(RTL) $(FLOW_SDC) $(SETTINGS_FILES) -- \
@@ -85,15 +85,28 @@ floorplan: synth
 MODES := func=$(REPO)/tests/cases/core/constraints/core_func.sdc debug=$(REPO)/tests/cases/core/constraints/core_debug.sdc
 SETTINGS_TOML := $(REPO)/flow/core/brotula.toml
 
-plan: floorplan
-	$(STAGE) $(BUILD)/brotula/plan.stamp "$(SETTINGS)" $(SHARED)/2_1_floorplan.odb $(SYNTH)/1_2_yosys.v $(CONSTRAINTS) \
-	  $(SETTINGS_TOML) $(wildcard brotula/*.py brotula/tcl/*.tcl) flow/brotula_plan.sh -- \
-	  env ODB=$(SHARED)/2_1_floorplan.odb NETLIST=$(SYNTH)/1_2_yosys.v MODES="$(MODES)" \
+PLAN_ENV = env ODB=$(SHARED)/2_1_floorplan.odb NETLIST=$(SYNTH)/1_2_yosys.v MODES="$(MODES)" \
 	    LIBERTY="$$($(call orfs,$(BUILD)/floorplan,print-SLOW_LIB_FILES) | tail -n 1 | sed 's/^[A-Z_]*: *//')" \
 	    PDN="$$($(call orfs,$(BUILD)/floorplan,print-PDN_TCL) | tail -n 1 | sed 's/^[A-Z_]*: *//')" \
 	    RC="$$($(call orfs,$(BUILD)/floorplan,print-SET_RC_TCL) | tail -n 1 | sed 's/^[A-Z_]*: *//')" \
-	    SETTINGS_TOML=$(SETTINGS_TOML) \
+	    SETTINGS_TOML=$(SETTINGS_TOML)
+
+plan: floorplan
+	$(STAGE) $(RUN_DIR)/plan.stamp "$(SETTINGS)" $(SHARED)/2_1_floorplan.odb $(SYNTH)/1_2_yosys.v $(CONSTRAINTS) \
+	  $(SETTINGS_TOML) $(wildcard brotula/*.py brotula/tcl/*.tcl) flow/brotula_plan.sh -- \
+	  $(PLAN_ENV) \
 	    flow/brotula_plan.sh $(PLAN_DIR)
+
+# TRIAL PLACEMENT of a variant's macros, timed as the plan's refinement round does
+ifeq ($(VARIANT),brotula)
+TRIAL_SOURCE = --plan $(PLAN_DIR)/plan.tcl
+else ifeq ($(VARIANT),replay)
+TRIAL_SOURCE = --placement $(abspath $(PLACEMENT))
+endif
+
+trial: floorplan $(if $(filter brotula,$(VARIANT)),plan)
+	$(if $(TRIAL_SOURCE),,$(error VARIANT=$(VARIANT) has no placement for a trial))
+	$(PLAN_ENV) python3 tools/plan_trial.py $(TRIAL_SOURCE) --out $(RUN_DIR)/trial
 
 # VARIANT STAGES
 macro: floorplan $(if $(filter brotula,$(VARIANT)),plan)
