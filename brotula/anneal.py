@@ -4,7 +4,7 @@ import random
 
 import numpy as np
 
-from brotula.channels import Stripes, capacity_per_dbu, channel_width, end_split, routing_width
+from brotula.channels import Stripes, capacity_per_dbu, channel_width, end_split, over_macro_wires, routing_width
 from brotula.errors import PlanError
 from brotula.geometry import (
     MIRRORS, OPPOSITE, allowed_orients, ceil_to, centre, expand, intersection, is_movable, lowest_stripe_layer,
@@ -13,7 +13,7 @@ from brotula.geometry import (
 from brotula.legalize import fixed_macro_boxes, hard_blockages
 from brotula.precheck import connected_edge_pins, io_keepouts
 
-TERMS = ("wirelength", "outline", "periphery", "overlap", "notch", "channel", "clock_spread")
+TERMS = ("wirelength", "outline", "periphery", "overlap", "notch", "channel", "clock_spread", "cohesion")
 ASPECTS = (1 / 3, 0.4, 0.5, 2 / 3, 0.8, 1.0, 1.25, 1.5, 2.0, 2.5, 3.0)  # height over width
 PROBE_MOVES = 200
 START_ACCEPT = 0.8
@@ -36,11 +36,13 @@ def _closed_or_channel(demand, capacity, halo, grid, min_region, straps_across):
     return width
 
 
-def group_tilings(count, master, edge, pins, orients, halo, grid, min_region, capacity, straps_across=()):
+def group_tilings(count, master, edge, pins, orients, halo, grid, min_region, capacity, straps_across=(), over=0.0):
     """Alternative tilings of count macros of one master, with rectangles that include the halos.
 
     Units (columns for an L or R pin edge, rows for B or T) face the channel on their pin side. Adjacent
     units either face each other across a channel or stand back to back, so no pin edge faces a back.
+    over is the number of wires that run along the channel over one macro's body (over_macro_wires);
+    the channel between two facing units carries only the demand that the two bodies do not.
     """
     vertical = edge in ("L", "R")
     across, along = (master["width"], master["height"]) if vertical else (master["height"], master["width"])
@@ -65,7 +67,7 @@ def group_tilings(count, master, edge, pins, orients, halo, grid, min_region, ca
             gaps = []
             for index in range(units - 1):
                 if faces[index] == high and faces[index + 1] == low:
-                    demand = (sizes[index] + sizes[index + 1]) * pins / 2
+                    demand = max(0.0, (sizes[index] + sizes[index + 1]) * pins / 2 - 2 * over)
                     gaps.append(_closed_or_channel(demand, axis_capacity, halo, grid, min_region,
                                                    ("V" if vertical else "H") in straps_across))
                 else:
@@ -81,7 +83,7 @@ def group_tilings(count, master, edge, pins, orients, halo, grid, min_region, ca
                 "width": span if vertical else length,
                 "height": length if vertical else span,
                 "units": units, "depth": depth, "sizes": sizes, "faces": faces, "gaps": gaps,
-                "vertical": vertical, "outer": outer,
+                "vertical": vertical, "outer": outer, "over": over,
             })
     return found
 
@@ -175,6 +177,11 @@ def build_problem(snapshot, dataflow, settings, held=None):
     pitch = Stripes(snapshot["straps"], lowest[0], sorted(supply)).pitch if problem.straps_across else None
     problem.open_margin = {"V": 3 * halo + problem.min_region + (pitch or 0), "H": 3 * halo + problem.min_region}
     problem.interior = {"V": (core[2] - core[0]) // 2, "H": (core[3] - core[1]) // 2}
+    spans = {"V": (core[0], core[2]), "H": (core[1], core[3])}
+
+    def over(master, axis):
+        return over_macro_wires(master, snapshot["layers"], snapshot.get("straps", []), axis, spans[axis], dbu,
+                                settings.track_use)
 
     # fixed and held macros with their pin edges, hard blockages
     obstacles = []
@@ -182,16 +189,19 @@ def build_problem(snapshot, dataflow, settings, held=None):
         macro = macros[name]
         orient = macro.get("orient") or "R0"
         faces = _faces(macro, master_of(snapshot, macro), orient, supply) if orient in MIRRORS else {}
-        obstacles.append((intersection(expand(box, halo), problem.outline), faces))
+        obstacles.append((intersection(expand(box, halo), problem.outline), faces,
+                          {axis: over(master_of(snapshot, macro), axis) for axis in ("V", "H")}))
     for name in sorted(held):
         entry = held[name]
         master = master_of(snapshot, macros[name])
         x, y = entry["location"]
         faces = _faces(macros[name], master, entry.get("orient") or "R0", supply)
-        obstacles.append((expand([x, y, x + master["width"], y + master["height"]], halo), faces))
-    obstacles += [(intersection(rect, core), {}) for rect in hard_blockages(snapshot)]
-    problem.obstacles = [rect for rect, _ in obstacles if rect]
-    problem.obstacle_faces = [faces for rect, faces in obstacles if rect]
+        obstacles.append((expand([x, y, x + master["width"], y + master["height"]], halo), faces,
+                          {axis: over(master, axis) for axis in ("V", "H")}))
+    obstacles += [(intersection(rect, core), {}, {"V": 0.0, "H": 0.0}) for rect in hard_blockages(snapshot)]
+    problem.obstacles = [rect for rect, _, _ in obstacles if rect]
+    problem.obstacle_faces = [faces for rect, faces, _ in obstacles if rect]
+    problem.obstacle_over = [wires for rect, _, wires in obstacles if rect]
     problem.keepouts = [item["rect"] for item in io_keepouts(snapshot, settings)]
 
     # groups, soft clusters and obstacles
@@ -205,7 +215,8 @@ def build_problem(snapshot, dataflow, settings, held=None):
         edge = pin_edge(master)
         pins = max(connected_edge_pins(macros[name], master, supply)[edge] for name in entry["free"])
         tilings = group_tilings(len(entry["free"]), master, edge, pins, allowed_orients(master), halo, grid,
-                                problem.min_region, problem.capacity, problem.straps_across)
+                                problem.min_region, problem.capacity, problem.straps_across,
+                                over(master, "V" if edge in ("L", "R") else "H"))
         entry.update({"edge": edge, "pins": pins, "tilings": tilings})
         node_of[entry["name"]] = len(blocks)
         blocks.append({"kind": "group", "name": entry["name"], "shapes": [(t["width"], t["height"]) for t in tilings],
@@ -288,6 +299,7 @@ def build_problem(snapshot, dataflow, settings, held=None):
         add(ends[0], ends[1], float(link.get("weight", 0.0)), float(link.get("bits", 0)))
     problem.links = [(key, value[0]) for key, value in sorted(links.items())]
     problem.link_bits = [(key, value[1]) for key, value in sorted(links.items())]
+    problem.cohesion = _cohesion(dataflow, aliases, problem.group_count)
 
     # nets on the macro clock pins
     clocks = {}
@@ -309,7 +321,41 @@ def build_problem(snapshot, dataflow, settings, held=None):
     return problem
 
 
+def _cohesion(dataflow, aliases, groups):
+    """Shared logic of every pair of movable macro groups: the sum over clusters of the smaller of the two
+    groups' link weights to that cluster. Parts of a split group share their group's weight equally."""
+    weights = {}
+    for link in dataflow.get("links", []):
+        if link.get("kind") != "macro-cluster":
+            continue
+        group, cluster = link.get("macro_group"), link.get("cluster")
+        nodes = [node for node in aliases.get(group, []) if node < groups]
+        if not nodes:
+            continue
+        table = weights.setdefault(group, {})
+        table[cluster] = table.get(cluster, 0.0) + float(link.get("weight", 0.0))
+    names = sorted(weights)
+    pairs = {}
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            shared = sum(min(weight, weights[second][cluster]) for cluster, weight in weights[first].items()
+                         if cluster in weights[second])
+            if shared <= 0:
+                continue
+            ends_a = [node for node in aliases[first] if node < groups]
+            ends_b = [node for node in aliases[second] if node < groups]
+            for a in ends_a:
+                for b in ends_b:
+                    key = (min(a, b), max(a, b))
+                    pairs[key] = pairs.get(key, 0.0) + shared / (len(ends_a) * len(ends_b))
+    return sorted(pairs.items())
+
+
 def _arrays(problem):
+    cohesion = getattr(problem, "cohesion", [])
+    problem.cohesion_a = np.array([key[0] for key, _ in cohesion], dtype=np.int64)
+    problem.cohesion_b = np.array([key[1] for key, _ in cohesion], dtype=np.int64)
+    problem.cohesion_w = np.array([weight for _, weight in cohesion], dtype=np.float64)
     problem.link_a = np.array([key[0] for key, _ in problem.links], dtype=np.int64)
     problem.link_b = np.array([key[1] for key, _ in problem.links], dtype=np.int64)
     problem.link_w = np.array([weight for _, weight in problem.links], dtype=np.float64)
@@ -563,6 +609,13 @@ def terms(problem, state):
         for nodes in problem.clocks:
             spread += float(np.ptp(cx[nodes]) + np.ptp(cy[nodes]))
     values["clock_spread"] = spread
+
+    # cohesion: groups that share logic gather, so that the logic between them is not stretched
+    if len(problem.cohesion_w):
+        a, b = problem.cohesion_a, problem.cohesion_b
+        values["cohesion"] = float(np.dot(problem.cohesion_w, np.abs(cx[a] - cx[b]) + np.abs(cy[a] - cy[b])))
+    else:
+        values["cohesion"] = 0.0
     return values, (xs, ys, widths, heights)
 
 
@@ -623,13 +676,17 @@ def _channel_shortfall(problem, state, others, ox, oy, centres):
 
             capacity = problem.capacity[axis]
             facing = 0
+            over_self = tiling.get("over", 0.0)
+            over_other = 0.0
             if nearest is not None and nearest < groups:
-                outer = problem.blocks[nearest]["entry"]["tilings"][state.shape[nearest]]["outer"]
-                facing = sum(count for other_side, count, _ in outer if other_side == OPPOSITE[side])
+                other_tiling = problem.blocks[nearest]["entry"]["tilings"][state.shape[nearest]]
+                facing = sum(count for other_side, count, _ in other_tiling["outer"] if other_side == OPPOSITE[side])
+                over_other = other_tiling.get("over", 0.0)
             elif nearest is not None:
                 facing = problem.obstacle_faces[nearest - groups].get(OPPOSITE[side], 0)
+                over_other = problem.obstacle_over[nearest - groups][axis]
             if not facing:
-                need = routing_width(pins, capacity, problem.grid) + problem.open_margin[axis]
+                need = routing_width(max(0.0, pins - over_self), capacity, problem.grid) + problem.open_margin[axis]
                 if nearest is None:
                     need = max(need, problem.interior[axis])
             else:
@@ -639,7 +696,8 @@ def _channel_shortfall(problem, state, others, ox, oy, centres):
                 to_low, to_high = end_split(pins, _logic_along(problem, centres, index, axis), low, high)
                 logic = _logic_along(problem, centres, nearest, axis) if nearest < groups else None
                 split = end_split(facing, logic, low, high)
-                need = routing_width(max(to_low + split[0], to_high + split[1]), capacity, problem.grid)
+                need = routing_width(max(0.0, max(to_low + split[0], to_high + split[1]) - over_self - over_other),
+                                     capacity, problem.grid)
             if need > gap:
                 shortfall += (need - gap) * length
     return shortfall
@@ -660,6 +718,7 @@ def normalisers(problem, values):
         "outline": core_area, "periphery": half * max(1.0, float(np.sum(problem.counts))),
         "overlap": core_area, "notch": core_area, "channel": core_area,
         "clock_spread": half * max(1, len(problem.clocks)),
+        "cohesion": half * max(1.0, float(np.sum(problem.cohesion_w))),
     }
     return {term: values[term] if values[term] > 0 else fallback[term] for term in TERMS}
 
@@ -851,6 +910,7 @@ def macro_problem(problem, state):
     reduced.links = sorted(((tuple(sorted((remap(a), remap(b)))), weight) for (a, b), weight in problem.links))
     reduced.link_bits = sorted(((tuple(sorted((remap(a), remap(b)))), bits) for (a, b), bits in problem.link_bits))
     reduced.clocks = [sorted(remap(node) for node in nodes) for nodes in problem.clocks]
+    reduced.cohesion = sorted(((tuple(sorted((remap(a), remap(b)))), weight) for (a, b), weight in problem.cohesion))
     _arrays(reduced)
 
     positions = {problem.blocks[index]["name"]: (xs[index], ys[index], widths[index], heights[index])

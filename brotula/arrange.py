@@ -46,7 +46,8 @@ def _faces_core_edge(problem, tiling, rect, others):
             blocked = any(o[3] <= rect[1] for o in band) if side == "B" else any(o[1] >= rect[3] for o in band)
             room = rect[1] - core[1] if side == "B" else core[3] - rect[3]
             axis = "H"
-        need = routing_width(pins, problem.capacity[axis], problem.grid) + problem.open_margin[axis]
+        need = routing_width(max(0.0, pins - tiling.get("over", 0.0)), problem.capacity[axis], problem.grid) \
+            + problem.open_margin[axis]
         if not blocked and room < max(need, problem.interior[axis]):
             return True
     return False

@@ -214,6 +214,20 @@ def passes_over(layers, obstructed, axis):
                for layer in layers)
 
 
+def over_macro_wires(master, layers, straps, axis, span, dbu, track_use):
+    """Signal wires that can run along axis over the body of one macro of master.
+
+    Every routable layer running along axis that the master does not obstruct carries wires over the
+    macro, across its whole extent (its width for axis "V", its height for "H"), at track_use of its
+    tracks less the straps over span, as in a channel. A pin's wire may leave its edge upward and run on
+    such a layer, so it needs no room in the channel beside the macro.
+    """
+    obstructed = {shape["layer"] for shape in master.get("obs", [])}
+    free = [layer for layer in layers if layer["name"] not in obstructed]
+    extent = master["width"] if axis == "V" else master["height"]
+    return track_use * tracks_per_um(free, straps, axis, span, dbu) * extent / dbu
+
+
 def facing_side(axis, low_side):
     if axis == "V":
         return "R" if low_side else "L"

@@ -391,11 +391,46 @@ def _parent(name, module):
     return f"{module}/{hint}" if module else hint
 
 
+def _unwrapped(module, holders):
+    """The module above every wrapper level of one macro, and the wrappers' instance names less the
+    generate-block indices of the levels that hold this macro alone. holders counts the macros under
+    each module instance path and each generate scope ("parent/g_way[0]")."""
+    hint = []
+    while "/" in module and holders.get(module, 0) == 1:
+        module, local = module.rsplit("/", 1)
+        parts = local.split(".")
+        kept = []
+        for index, part in enumerate(parts):
+            scope = module + "/" + ".".join(parts[:index + 1])
+            if _INDEXED.fullmatch(part) and holders.get(scope, 0) == 1:
+                continue
+            kept.append(part)
+        hint = kept + hint
+    return module, hint
+
+
 def _macro_groups(snapshot, modules, library):
     groups = {}
+    holders = {}
+    for macro in snapshot.get("macros", []):
+        module = modules.get(macro["name"], "")
+        scopes = set()
+        while module:
+            scopes.add(module)
+            parent, _, local = module.rpartition("/")
+            parts = local.split(".")
+            for index in range(1, len(parts)):
+                scopes.add((parent + "/" if parent else "") + ".".join(parts[:index]))
+            module = parent
+        for scope in scopes:
+            holders[scope] = holders.get(scope, 0) + 1
     for macro in snapshot.get("macros", []):
         name = macro["name"]
-        parent = _parent(name, modules.get(name, ""))
+        module, hint = _unwrapped(modules.get(name, ""), holders)
+        if hint:
+            parent = "/".join([module] + hint) if module else "/".join(hint)
+        else:
+            parent = _parent(name, module)
         fixed = (macro.get("status") in ("FIXED", "LOCKED") or bool(macro.get("dont_touch")))
         if fixed:
             key = ("fixed", name)

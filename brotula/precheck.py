@@ -1,4 +1,4 @@
-from brotula.channels import blockage_density, capacity_per_dbu, channel_width, routing_width
+from brotula.channels import blockage_density, capacity_per_dbu, channel_width, over_macro_wires, routing_width
 from brotula.errors import PlanError
 from brotula.geometry import (
     allowed_orients, centre, expand, intersection, is_movable, master_of, nearest_edge, pin_centre, pin_edge,
@@ -204,7 +204,10 @@ def check_fit(snapshot, dataflow, settings):
         cross = (core[0], core[2]) if axis == "V" else (core[1], core[3])
         capacity = capacity_per_dbu(snapshot["layers"], snapshot.get("straps", []), axis, cross, dbu,
                                     settings.track_use)
-        demand = pins / 2
+        # The wires that run over the two facing bodies need no room in the channel.
+        over = over_macro_wires(master, snapshot["layers"], snapshot.get("straps", []), axis, cross, dbu,
+                                settings.track_use)
+        demand = max(0.0, pins - 2 * over) / 2
         routing = routing_width(demand, capacity, grid) if capacity > 0 else 0
         full = routing * capacity / settings.track_use
         share = 1.0 - blockage_density(demand, full) if routing else 0.0

@@ -37,6 +37,7 @@ WEIGHTS = {
     "notch": 2.0,
     "channel": 1.0,
     "clock_spread": 0.2,
+    "cohesion": 1.0,
 }
 
 

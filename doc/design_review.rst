@@ -239,3 +239,27 @@ Full-size runs
      - ``tests/unit/test_extract_tool.py`` and ``tests/unit/spec/test_rows_and_stripes.py`` replay
        on the mini block; the full core's PDN step after the fix (``runs/06-brotula-pdn-rows.md``)
      - closed
+   * - 22
+     - Every pin's wire was carried along its channel, although the fakeram7 arrays obstruct only
+       M1 to M4 and M5 and M7 run over them. Facing data-cache banks got 11.8 um channels, and
+       channels, channel rows and closed regions took 2,120 um2 against an area slack of 909 um2,
+       so the arrays went wherever they fitted. The stock placement's 3 um gaps in front of the
+       same pins routed clean.
+     - high
+     - Wires over the macros: each layer along a channel that a master leaves free carries wires
+       over its body, and they come off the channel's pin demand, the open-area need and the area
+       budget.
+     - ``tests/unit/spec/test_over_macro_wires.py``; trials o1, o2 and the second attempt's run
+       (``runs/08-plan-trials.md``)
+     - open: the closed pin channels have not been routed
+   * - 23
+     - Each array's wrapper made it a group of its own, and the first plan spread the 16
+       data-cache banks over three core sides, so the way mux and the debug unit's write data
+       reached across the core (trial TNS -385 ns in the functional mode against the stock
+       placement's -212 ns).
+     - high
+     - A wrapper that holds one macro is skipped, so a way's banks form one group, and a cohesion
+       term gathers groups that share logic.
+     - ``tests/unit/spec/test_wrapper_groups.py`` and ``tests/unit/spec/test_cohesion.py``; trials o3
+       and o4 (``runs/08-plan-trials.md``)
+     - open: judged only by the trial placement until the second attempt is routed

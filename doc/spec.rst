@@ -132,6 +132,7 @@ key                          default    meaning
 ``weights.notch``            2.0
 ``weights.channel``          1.0
 ``weights.clock_spread``     0.2
+``weights.cohesion``         1.0
 ===========================  =========  ==============================================================
 
 Pin slacks
@@ -431,12 +432,22 @@ parent and the master (``dcache/fakeram7_256x32``). In flattened logic the
 parent also takes the dotted prefix of the macro's own name, less
 generate-block indices, so ``u_dcache.tag0`` under the top has the parent
 ``u_dcache``. A module instance that holds a single macro, such as the wrapper
-around each array of the core, is that macro's parent like any other, so every
-wrapped array forms a group of its own. Skipping such wrappers would tile the
-banks of a way, or of a whole cache, as one group, and on the full core that
-left some seeds without a legal plan. A macro that is not movable forms a
-group of its own, named by the instance. I/O ports are grouped by bus name and
-by the die edge nearest to their pins or pin region (``rdata:B``).
+around each array of the core, is skipped: the parent is the module above it,
+followed by the wrapper's instance name without the generate scopes (dotted
+parts with an index, such as ``g_bank[2]``) that hold this macro alone. So
+``u_dcache/g_way[1].g_bank[2].u_data/g_128x64.u_macro`` has the parent
+``u_dcache/g_way[1]/u_data``, and the four banks of each way form one group,
+while ``g_way[1]`` stays because it holds the way's banks and tag. Skipping
+continues upward while a module holds that one macro alone. A macro that is
+not movable forms a group of its own, named by the instance. I/O ports are
+grouped by bus name and by the die edge nearest to their pins or pin region
+(``rdata:B``).
+
+Skipping wrappers was first rejected, when each channel was sized for all of
+its pins and a tiling of four banks was too large a hard block to legalize on
+the full core. With the wires over the macros counted (see `Channels`_), the
+channels inside the ways' tilings close to their halos, and the full core's
+plan was legal with each way's four banks in one tiling.
 
 Timing weights
 ~~~~~~~~~~~~~~
@@ -480,7 +491,9 @@ Before annealing:
 
 Otherwise the run is an error giving both sides of the failed sum. Obstacles
 are the fixed macros with their halos and the hard blockages. The minimum
-channel of a macro is half a channel along its pin edge for half its pins,
+channel of a macro is half a channel along its pin edge for a demand of
+``(P - 2 O) / 2`` wires and never below zero, where P is its connected pins on
+that edge and O the wires over one body of its master (see `Channels`_),
 counted at the routing share of its partial blockage. An I/O keep-out lies in
 front of each run of placed pins or pin region on a core edge, as deep as a
 channel for its pins and reaching that depth past its ends. The budget keys
@@ -545,6 +558,13 @@ area or the core half-perimeter, in its own unit. Blocks include their halos.
   interior.
 - ``clock_spread``: for each clock, the half-perimeter of the bounding box of
   the macros' clock pins, since a wide spread costs hold buffers
+- ``cohesion``: for each pair of movable macro groups, their shared logic
+  times the Manhattan distance between their centres. The shared logic of two
+  groups is the sum over clusters of the smaller of the two groups' link
+  weights to that cluster (see `Timing weights`_), and the parts of a split
+  group share their group's pairs equally. Arrays whose bits meet in one piece
+  of logic, such as the banks of a way mux, then gather, and the logic between
+  them is not stretched across the core.
 
 Arrangement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,16 +591,46 @@ edge. Its width is
 where D is the largest number of signal wires that cross any section of the
 channel, ``p_l`` is the track pitch of each routable layer whose preferred
 direction runs along the channel, ``s_l`` is the share of that layer covered
-by straps and their spacing over the channel (each strap takes its width plus,
-on each side, the layer's spacing and half its wire width), u is ``track_use``, h is
-``halo_um`` and ``grid()`` rounds up to the placement grid. D counts the pins
+by straps and their spacing across the whole core (each strap takes its width
+plus, on each side, the layer's spacing and half its wire width), u is
+``track_use``, h is
+``halo_um`` and ``grid()`` rounds up to the placement grid. The core's share
+is used because a channel's own span is not known until it is sized, and the
+strap-phase rule below puts whole stripes in it anyway. A channel whose own
+span holds more strap than the average can therefore be short of its demand
+by a fraction of a wire. The report's ``tracks_per_um`` is the channel's own
+figure. D counts the pins
 on the facing edges whose logic lies beyond the channel's ends, split between
-the two ends, and the through nets that the cluster floorplan routes along
-it. Through nets count only when the macros on both sides obstruct every
-routable layer that runs along the channel. Where one such layer is free over
-them, as M5 and M7 are over the fakeram7 arrays (obstructed on M1 to M4), the
-through nets cross over the macros. Pitches, directions and straps come from
-the snapshot, never from a kit table.
+the two ends, less the wires that run over the macros beside the channel, and
+the through nets that the cluster floorplan routes along it.
+
+Wires over the macros. A routable layer that runs along the channel and that
+a macro's master does not obstruct (no ``OBS`` shape on it) carries wires over
+that macro's body. A pin's wire can leave its edge upward and run on such a
+layer, so it needs no room in the channel. One macro's body carries
+
+.. code-block:: text
+
+    O = E * sum_l( u (1 - s_l) / p_l )     over the free layers l along the channel
+
+wires, where E is the macro's extent across the channel (its width beside a
+vertical channel, its height beside a horizontal one), and ``s_l`` is the
+strap share of the layer over the core, as for the channel's own tracks. The
+pin demand of a channel is the larger end's share of the pins less the O of
+each macro on either side, and never below zero. A pin edge that faces open
+area needs the routing width of its pins less its own macro's O. Through nets
+count only when the macros on both sides obstruct every routable layer that
+runs along the channel. Where one such layer is free over them, as M5 and M7
+are over the fakeram7 arrays (obstructed on M1 to M4), the through nets cross
+over the macros. Pitches, directions and straps come from the snapshot, never
+from a kit table.
+
+The full core showed why the pins' wires count too: the stock placer's
+arrangement of fifteen fakeram7_128x64 data banks, whose 138 connected pins on
+each edge face a neighbour across only the two 1.5 um halos, routed with no
+violation and no global-route overflow at 1400 ps (record "First calibration
+run of the full core"). Without O
+each such channel was 11.8 um wide.
 
 Worked example on ASAP7 with M2 to M7 routable. The vertical layers M3, M5
 and M7 give 1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks per um. The core grid
@@ -589,7 +639,10 @@ puts a VDD and VSS pair of 0.12 um M5 straps every 5.4 um, which takes
 u = 0.5 about 31 wires fit in each um. Two facing fakeram7_256x32 arrays have
 150 signal pins, so a channel that carries all of them to one end needs
 150 / 31 = 4.8 um plus the halos, and half that when they leave at both
-ends.
+ends, before the wires over the macros. Over each 8.4 um wide array, M5 and M7
+(free, since its obstructions stop at M4) give O = 8.4 x 0.5 x (0.93 / 0.048 +
+1 / 0.064) = 147 wires, so the two bodies carry all 150 and the channel is
+its two halos.
 
 Power straps. Rows in a channel are powered only through the straps of the
 lowest stripe layer that falls inside it. A channel whose rows run across

@@ -73,6 +73,13 @@ def ram_master(name, width, height, pins):
     return {"width": width, "height": height, "symmetry": ["R90", "X", "Y"], "pins": found, "obs": []}
 
 
+def walled(master):
+    """The master with OBS over its body on every routable layer, so that no wire runs over it."""
+    body = [0, 0, master["width"], master["height"]]
+    master["obs"] = [{"layer": name, "rect": list(body)} for name, *_, routable in ASAP7_LAYERS if routable]
+    return master
+
+
 MASTERS = {
     "ram256x32": (8360, 42000, 75),
     "ram64x21": (5510, 11200, 51),

@@ -507,7 +507,7 @@ def _wrapped_array_design():
     return design
 
 
-def test_a_wrapper_is_the_parent_of_its_one_macro(library):
+def test_a_wrapper_of_one_macro_is_skipped(library):
     design = _wrapped_array_design()
     fixed = "u_cache/g_way[1].g_bank[1].u_data/g_array.u_macro"
 
@@ -518,20 +518,28 @@ def test_a_wrapper_is_the_parent_of_its_one_macro(library):
 
     settings = Settings(min_cluster_cells=1)
     groups = {g["name"]: g for g in _plan(design, library, settings=settings, edit=fix)["groups"]}
-    bank = groups["u_cache/g_way[0].g_bank[1].u_data/g_array/sram16x8"]
-    assert bank["parent"] == "u_cache/g_way[0].g_bank[1].u_data/g_array"
-    assert bank["macros"] == ["u_cache/g_way\\[0\\].g_bank\\[1\\].u_data/g_array.u_macro"]
+
+    # g_bank[n] holds one array and goes, g_way[n] holds two banks and a tag and stays
+    way = groups["u_cache/g_way[0]/u_data/sram16x8"]
+    assert way["parent"] == "u_cache/g_way[0]/u_data"
+    assert way["macros"] == ["u_cache/g_way\\[0\\].g_bank\\[0\\].u_data/g_array.u_macro",
+                             "u_cache/g_way\\[0\\].g_bank\\[1\\].u_data/g_array.u_macro"]
+    assert groups["u_cache/g_way[1]/u_data/sram16x8"]["macros"] == [
+        "u_cache/g_way\\[1\\].g_bank\\[0\\].u_data/g_array.u_macro"]
+    assert groups["u_cache/g_way[0]/u_tag/sram16x32"]["parent"] == "u_cache/g_way[0]/u_tag"
     assert groups["u_pair/sram16x8"]["macros"] == ["u_pair/way0", "u_pair/way1"]
-    assert groups["u_tlb/u_ram/g_array/sram16x32"]["macros"] == ["u_tlb/u_ram/g_array.u_macro"]
+
+    # u_ram and u_tlb both hold the one array
+    assert groups["u_tlb/u_ram/sram16x32"]["macros"] == ["u_tlb/u_ram/g_array.u_macro"]
     fixed_groups = [g for g in groups.values() if g["fixed"]]
     assert len(fixed_groups) == 1 and database_path(fixed_groups[0]["name"]) == fixed
     sizes = sorted(len(g["macros"]) for g in groups.values())
-    assert sizes == [1] * 7 + [2]
+    assert sizes == [1] * 5 + [2] * 2
 
-    # The flattened netlist keeps every wrapped array apart too.
+    # A flattened netlist has no module instance to skip, and the pair keeps its group.
     flattened = _plan(design, library, flat=True, settings=settings)["groups"]
-    assert sorted(len(g["macros"]) for g in flattened) == [1] * 7 + [2]
-    assert {g["parent"] for g in flattened if len(g["macros"]) == 2} == {"u_pair"}
+    assert {g["parent"] for g in flattened if len(g["macros"]) == 2} >= {"u_pair"}
+    assert sum(len(g["macros"]) for g in flattened) == 9
 
 
 def test_every_cell_in_exactly_one_cluster(library):

@@ -34,8 +34,8 @@ def test_four_60_by_40_macros_do_not_fit_a_100_um_core_though_their_area_does():
 
 
 def _twenty_nine(cells_um2):
-    # 29 arrays of 228.6 um2 (6,630 um2 in all) in a 135 um core
-    master = cases.ram_master("ram29", 8360, 27350, 64)
+    # 29 walled arrays of 228.6 um2 (6,630 um2 in all) in a 135 um core
+    master = cases.walled(cases.ram_master("ram29", 8360, 27350, 64))
     snapshot = cases.snapshot((135.0, 135.0), [(f"ram{index:02d}", "ram29") for index in range(29)],
                               masters={"ram29": master})
     return snapshot, _table({"core_logic": cells_um2})

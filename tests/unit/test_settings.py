@@ -10,7 +10,7 @@ SPECIFIED = {
     "min_cluster_cells": 100, "max_cluster_share": 0.25, "timing_weight": 4.0, "criticality_margin": 0.2,
     "cell_growth": 0.15, "placement_density": 0.60, "away_share": 0.10, "runtime_limit_s": 900,
     "weights": {"wirelength": 1.0, "outline": 10.0, "periphery": 0.5, "overlap": 20.0, "notch": 2.0,
-                "channel": 1.0, "clock_spread": 0.2},
+                "channel": 1.0, "clock_spread": 0.2, "cohesion": 1.0},
 }
 
 

@@ -109,6 +109,21 @@ def asap7_master(master, dbu=1000):
     return json.loads(json.dumps(_MASTER_CACHE[key]))
 
 
+def obstructed(master, layers):
+    """A copy of a master entry with OBS over its whole body on each of the layers."""
+    entry = json.loads(json.dumps(master))
+    entry["obs"] += [{"layer": layer, "rect": [0, 0, entry["width"], entry["height"]]} for layer in layers]
+    return entry
+
+
+def walled_masters(*names):
+    """Installed ASAP7 masters obstructed on every routable layer, so that no wire runs over them."""
+    low, high = ASAP7_ROUTABLE
+    order = [layer[0] for layer in ASAP7_LAYERS]
+    layers = order[order.index(low):order.index(high) + 1]
+    return {name: obstructed(asap7_master(name), layers) for name in names}
+
+
 def signal_pins(master):
     return [pin["name"] for pin in master["pins"] if pin["use"] == "SIGNAL"]
 
@@ -324,7 +339,7 @@ class Design:
                     local_nets[inner].add(net)
 
         def module_name(module):
-            return self.top if module == "" else module.replace("/", "_")
+            return self.top if module == "" else re.sub(r"\W", "_", module)
 
         text = []
         for module in sorted(modules, key=lambda name: (-name.count("/"), name)):
@@ -346,7 +361,7 @@ class Design:
                     text.extend(self._instance(master, path.rsplit("/", 1)[-1], pins))
             for child in children:
                 connections = [f"    .{name}({name})" for name in sorted(module_ports[child])]
-                text.append(f"  {module_name(child)} {child.rsplit('/', 1)[-1]} (")
+                text.append(f"  {module_name(child)} {self._identifier(child.rsplit('/', 1)[-1])} (")
                 text.append(",\n".join(connections))
                 text.append("  );")
             text.append("endmodule")
@@ -595,6 +610,29 @@ def write_inputs(folder, snapshot, netlist, *, settings=None, slacks=None, sdc=N
         inputs[f"sdc_{mode}"] = folder / f"{mode}.sdc"
         inputs[f"sdc_{mode}"].write_text(sdc or FUNC_SDC)
     return inputs
+
+
+def dataflow_in_python(folder, design, core_size, *, settings=None, edit=None, **options):
+    """Snapshot, dataflow and settings of a design, read back through the Python interface
+    from the input files that brotula plan would get. The options go to the snapshot, and
+    edit, when given, changes the snapshot before it is written."""
+    from brotula.dataflow import build_dataflow
+    from brotula.liberty import read_liberty
+    from brotula.netlist import read_verilog
+    from brotula.settings import load_settings
+    from brotula.snapshot import load_snapshot
+
+    snapshot = snapshot_for(design, design.top, core_size, **options)
+    if edit:
+        edit(snapshot)
+    slacks = slacks_for(design)
+    inputs = write_inputs(folder, snapshot, design.hierarchical_verilog(), settings=settings,
+                          slacks=slacks)
+    loaded = load_settings(str(inputs["settings"]))
+    snapshot = load_snapshot(str(inputs["snapshot"]))
+    netlist = read_verilog(str(inputs["netlist"]), design.top)
+    library = read_liberty([str(LIBERTY)])
+    return snapshot, build_dataflow(netlist, library, snapshot, loaded, slacks), loaded
 
 
 def brotula(*arguments, cwd=None, timeout=PLAN_TIMEOUT_S):

@@ -4,7 +4,8 @@ import re
 
 import pytest
 
-from .conftest import M5_STRAP, asap7_snapshot, assert_plan_ok, cache_design, run_design, um
+from .conftest import (M5_STRAP, asap7_snapshot, assert_plan_ok, cache_design, run_design, um,
+                       walled_masters)
 
 DBU = 1000
 HALO = 2000
@@ -121,13 +122,19 @@ def strap_sweep_design():
                         data_bits=8, core_lanes=80)
 
 
+def strap_sweep_options(**options):
+    # The arrays are walled on every routable layer. With M5 and M7 free over them their
+    # pins' wires would run over the bodies and every channel would close to its halos.
+    return {"masters": walled_masters("fakeram7_256x32"), **options}
+
+
 @pytest.mark.parametrize("phase", range(0, M5_STRAP["pitch"], 600))
 def test_planned_channels_hold_a_strap_pair_or_have_no_rows(work, phase):
     design = strap_sweep_design()
     # One row of macros fits the 48.6 um core height, so the channels between them are vertical
     # and cross the M5 stripes.
     run = run_design(work, design, "strap_sweep", (um(81.0), um(48.6)),
-                     snapshot_options={"strap_offset": phase})
+                     snapshot_options=strap_sweep_options(strap_offset=phase))
     assert_plan_ok(run)
 
     plan = run.load("plan.json")
@@ -185,7 +192,8 @@ def test_blockage_density_is_clamped_and_never_empties_a_channel(demand, capacit
 
 def test_planned_channel_blockages_are_partial(work):
     design = strap_sweep_design()
-    run = run_design(work, design, "partial_blockage", (um(81.0), um(48.6)))
+    run = run_design(work, design, "partial_blockage", (um(81.0), um(48.6)),
+                     snapshot_options=strap_sweep_options())
     assert_plan_ok(run)
 
     plan = run.load("plan.json")

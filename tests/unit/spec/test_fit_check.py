@@ -2,30 +2,18 @@ import re
 
 import pytest
 
-from .conftest import (LIBERTY, asap7_master, assert_plan_error, cache_design, run_design,
-                       slacks_for, snapshot_for, um, write_inputs)
+from .conftest import (asap7_master, assert_plan_error, cache_design, dataflow_in_python, run_design,
+                       um, walled_masters)
 
 HALO_UM = 2.0
 
 
-def fit_in_python(work, design, core_size):
+def fit_in_python(work, design, core_size, **options):
     """Run the area and shape check through the Python interface. Returns the budget or
-    raises PlanError."""
-    from brotula.dataflow import build_dataflow
-    from brotula.liberty import read_liberty
-    from brotula.netlist import read_verilog
+    raises PlanError. The options go to the snapshot."""
     from brotula.precheck import check_fit
-    from brotula.settings import load_settings
-    from brotula.snapshot import load_snapshot
 
-    snapshot = snapshot_for(design, design.top, core_size)
-    slacks = slacks_for(design)
-    inputs = write_inputs(work, snapshot, design.hierarchical_verilog(), slacks=slacks)
-    settings = load_settings(str(inputs["settings"]))
-    snapshot = load_snapshot(str(inputs["snapshot"]))
-    netlist = read_verilog(str(inputs["netlist"]), design.top)
-    library = read_liberty([str(LIBERTY)])
-    dataflow = build_dataflow(netlist, library, snapshot, settings, slacks)
+    snapshot, dataflow, settings = dataflow_in_python(work, design, core_size, **options)
     return check_fit(snapshot, dataflow, settings)
 
 
@@ -111,7 +99,8 @@ def test_29_macros_and_cells_that_do_not_fit(work):
 
 def test_29_macros_with_few_cells_fit(work):
     design = crowded_design(4)
-    budget = fit_in_python(work, design, CROWDED_CORE)
+    # walled arrays, so that their pins need a channel and no wire runs over them
+    budget = fit_in_python(work, design, CROWDED_CORE, masters=walled_masters("fakeram7_64x21"))
 
     core = CROWDED_CORE[0] * CROWDED_CORE[1] / 1e6
     macros = 29 * 5.51 * 11.2

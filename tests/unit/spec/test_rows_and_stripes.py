@@ -7,7 +7,7 @@ import pytest
 from .conftest import (MasterEntry, SMALL_TOP, assert_plan_error, assert_plan_ok, cache_design,
                        plan_mini, run_openroad, run_plan, settings_text, slacks_for, small_inputs,
                        small_snapshot, snapshot_for, um)
-from .test_channel_sizing import strap_sweep_design
+from .test_channel_sizing import strap_sweep_design, strap_sweep_options
 
 SUPPLIES = ("VDD", "VSS")
 
@@ -125,10 +125,15 @@ def notches(plan, snapshot, settings):
 
 # PLANNED CHANNELS ACROSS THE STRIPES
 
-SWEEP_CORE = (um(81.0), um(48.6))
 GRID_HALO_CASES = [(2.0, 0.0, 3.0, phase) for phase in range(0, 5400, 600)]
 ROW_HALO_CASES = ([(2.0, 3.0, 2.0, phase) for phase in (0, 1800, 3600)]
                   + [(1.5, 2.0, 2.0, phase) for phase in (0, 1800, 3600)])
+
+# Two facing arrays whose 150 wires leave at both ends fit over two 2 um halos at the
+# default track use. Half of it makes each channel keep rows, and the wider core leaves
+# room to widen both channels by a strap pitch.
+SWEEP_CORE = (um(91.8), um(48.6))
+SWEEP_TRACK_USE = 0.25
 
 
 def case_id(case):
@@ -144,11 +149,13 @@ def sweep(tmp_path_factory):
         if case not in runs:
             halo, row_halo, grid_halo, phase = case
             design = strap_sweep_design()
-            snapshot = snapshot_for(design, "row_sweep", SWEEP_CORE, strap_offset=phase)
+            snapshot = snapshot_for(design, "row_sweep", SWEEP_CORE,
+                                    **strap_sweep_options(strap_offset=phase))
             snapshot["pdn_macro_halo"] = [um(grid_halo)] * 4
             run = run_plan(tmp_path_factory.mktemp("sweep"), snapshot, design.hierarchical_verilog(),
                            top=design.top, slacks=slacks_for(design),
-                           settings=settings_text(halo_um=halo, row_halo_um=row_halo))
+                           settings=settings_text(halo_um=halo, row_halo_um=row_halo,
+                                                  track_use=SWEEP_TRACK_USE))
             runs[case] = (snapshot, run)
         snapshot, run = runs[case]
         assert_plan_ok(run)
