@@ -202,7 +202,8 @@ def build_problem(snapshot, dataflow, settings, held=None):
     problem.obstacles = [rect for rect, _, _ in obstacles if rect]
     problem.obstacle_faces = [faces for rect, faces, _ in obstacles if rect]
     problem.obstacle_over = [wires for rect, _, wires in obstacles if rect]
-    problem.keepouts = [item["rect"] for item in io_keepouts(snapshot, settings)]
+    problem.clock_ports = tuple(dataflow.get("clock_ports", ()))
+    problem.keepouts = [item["rect"] for item in io_keepouts(snapshot, settings, problem.clock_ports)]
 
     # groups, soft clusters and obstacles
     groups = _group_entries(snapshot, dataflow, set(held))

@@ -814,7 +814,8 @@ def build_dataflow(netlist, library, snapshot, settings, slacks):
         }
 
     return {"groups": groups, "clusters": clusters, "io_groups": io_groups,
-            "links": result_links, "modules": module_table, "modes": list(modes)}
+            "links": result_links, "modules": module_table, "modes": list(modes),
+            "clock_ports": sorted(port["name"] for port in netlist.ports if graph.clock[port["net"]])}
 
 
 def group_logic(dataflow):

@@ -212,7 +212,7 @@ class Engine:
         self.min_region = problem.min_region
         self.macros = {macro["name"]: macro for macro in snapshot["macros"]}
         self.supply = set(power_nets(snapshot))
-        self.keepouts = precheck.io_keepouts(snapshot, settings)
+        self.keepouts = precheck.io_keepouts(snapshot, settings, getattr(problem, "clock_ports", ()))
         lowest = lowest_stripe_layer(snapshot)
         self.stripes = None
         if lowest is not None and lowest[1] == "V" and self.supply:

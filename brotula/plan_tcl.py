@@ -205,6 +205,9 @@ def _row_cuts(plan, snapshot):
 
 def _blockages(plan, dbu):
     lines = ["", "# HALOS AND CHANNELS",
+             "# Halos and closed regions get no placement blockage, only the row cut. The clock tree builder",
+             "# blocks the bounding box of every group of macros and hard blockages that touch, so hard",
+             "# halos joined the arrays into boxes that covered most of the core.",
              "# Channel blockages are soft as well as partial, because the detailed placer treats every",
              "# other blockage as hard and would empty the channel."]
     for blockage in plan.get("blockages", []):
@@ -213,9 +216,8 @@ def _blockages(plan, dbu):
             raise PlanError(f"the plan holds an empty {blockage['kind']} blockage {blockage['rect']}")
         create = f"odb::dbBlockage_create $brotula_db_block {x0} {y0} {x1} {y1}"
         if blockage["kind"] == "halo":
-            lines.append(create)
+            continue
         elif blockage["kind"] == "closed":
-            lines.append(create)
             lines.append(f"brotula_cut_rows $brotula_db_block {x0} {y0} {x1} {y1}")
         elif blockage["kind"] == "channel":
             density = blockage.get("max_density")

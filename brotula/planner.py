@@ -1,3 +1,4 @@
+import concurrent.futures
 import dataclasses
 import json
 import math
@@ -11,7 +12,7 @@ from pathlib import Path
 from brotula import incremental
 from brotula.errors import PlanError
 from brotula.files import read_versioned, sha256_file
-from brotula.refine import keep_refined
+from brotula.refine import choose_candidate, keep_refined
 from brotula.settings import load_settings
 from brotula.writers import (
     SCRATCH, json_text, plan_document, publish, remove_outputs, report_content, report_markdown, write_text,
@@ -235,12 +236,30 @@ def trial_round(options, document, snapshot, inputs, netlist_top, density, folde
                      top=netlist_top, density=density, workdir=folder)
 
 
+def trial_rounds(options, documents, snapshot, inputs, netlist_top, density, folders):
+    if len(documents) == 1:
+        return [trial_round(options, documents[0], snapshot, inputs, netlist_top, density, folders[0])]
+
+    # Each trial is its own OpenROAD process, so threads are enough to run them side by side. The pool
+    # is not waited for on an error, so that the runtime limit stops the run at once and the caller
+    # ends the trials' processes.
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=len(documents))
+    try:
+        futures = [pool.submit(trial_round, options, document, snapshot, inputs, netlist_top, density, folder)
+                   for document, folder in zip(documents, folders)]
+        return [future.result() for future in futures]
+    finally:
+        pool.shutdown(wait=False, cancel_futures=True)
+
+
 def floorplan_round(snapshot, dataflow, settings, start):
     from brotula.floorplan import floorplan
     from brotula.legalize import check_legal
+    from brotula.precheck import io_keepouts
 
     plan = floorplan(snapshot, dataflow, settings, start=start)
-    check_legal(plan, snapshot, settings)
+    check_legal(plan, snapshot, settings,
+                keepouts=io_keepouts(snapshot, settings, dataflow.get("clock_ports", ())))
     return plan
 
 
@@ -306,28 +325,41 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
         limit.check()
         dataflow = build_dataflow(netlist, library, snapshot, settings, slacks)
 
+        # CANDIDATES
+        # Without a trial to choose by, only the first candidate is made.
         start = incremental.held_start(match) if match else None
-        plan = floorplan_round(snapshot, dataflow, settings, start)
-        limit.check()
-
-        rounds = [{"round": 0, "tns": {}, "kept": True}]
-        if refine:
-            document = plan_document(plan, snapshot, dataflow, settings, inputs, rounds)
-            first = trial_round(options, document, snapshot, inputs, top, settings.placement_density,
-                                scratch / "round0")
+        count = settings.candidates if refine else 1
+        seeds = [settings.seed + index * settings.restarts for index in range(count)]
+        plans = []
+        for seed in seeds:
+            plans.append(floorplan_round(snapshot, dataflow, dataclasses.replace(settings, seed=seed), start))
             limit.check()
+        plan = plans[0]
+
+        rounds = [{"round": 0, "candidate": 0, "seed": seeds[0], "tns": {}, "kept": True}]
+        if refine:
+            documents = [plan_document(candidate, snapshot, dataflow, settings, inputs, rounds)
+                         for candidate in plans]
+            trials = trial_rounds(options, documents, snapshot, inputs, top, settings.placement_density,
+                                  [scratch / f"round0-{index}" for index in range(count)])
+            limit.check()
+            chosen = choose_candidate([trial["tns"] for trial in trials])
+            plan, first, seed = plans[chosen], trials[chosen], seeds[chosen]
 
             refined_dataflow = build_dataflow(netlist, library, snapshot, settings, first["slacks"])
             start = incremental.held_start(match, plan) if match else plan
-            refined = floorplan_round(snapshot, refined_dataflow, settings, start)
+            refined = floorplan_round(snapshot, refined_dataflow, dataclasses.replace(settings, seed=seed), start)
             document = plan_document(refined, snapshot, refined_dataflow, settings, inputs, rounds)
             second = trial_round(options, document, snapshot, inputs, top, settings.placement_density,
                                  scratch / "round1")
             limit.check()
 
             keep = keep_refined(first["tns"], second["tns"])
-            rounds = [{"round": 0, "tns": dict(sorted(first["tns"].items())), "kept": not keep},
-                      {"round": 1, "tns": dict(sorted(second["tns"].items())), "kept": keep}]
+            rounds = [{"round": 0, "candidate": index, "seed": seeds[index],
+                       "tns": dict(sorted(trial["tns"].items())), "kept": index == chosen and not keep}
+                      for index, trial in enumerate(trials)]
+            rounds.append({"round": 1, "candidate": chosen, "seed": seed,
+                           "tns": dict(sorted(second["tns"].items())), "kept": keep})
             if keep:
                 plan, dataflow = refined, refined_dataflow
 

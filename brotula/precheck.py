@@ -42,8 +42,9 @@ def _port_place(port, core):
     return edge, box[0], box[2]
 
 
-def io_keepouts(snapshot, settings):
-    """Keep-outs in front of placed pins and pin regions, each sized like a channel from its pin count."""
+def io_keepouts(snapshot, settings, clock_ports=()):
+    """Keep-outs in front of placed pins and pin regions, each sized like a channel from its pin count,
+    and a clock entry from each placed clock port to the middle of the core."""
     core = snapshot["core"]
     halo = to_dbu(settings.halo_um, snapshot)
     grid = snapshot.get("grid") or 1
@@ -87,6 +88,24 @@ def io_keepouts(snapshot, settings):
             name = span["ports"][0] if len(span["ports"]) == 1 else f"{span['ports'][0]} to {span['ports'][-1]}"
             keepouts.append({"name": f"{edge} edge pins {name}", "edge": edge, "rect": rect,
                              "pins": len(span["ports"])})
+
+    # CLOCK ENTRIES
+    # No macro stands between a clock port and the core's middle, so the tree's trunk enters straight.
+    margin = halo + to_dbu(settings.min_region_um, snapshot)
+    ports = {port["name"]: port for port in snapshot.get("ports", [])}
+    for name in sorted(set(clock_ports) & set(ports)):
+        place = _port_place(ports[name], core)
+        if place is None:
+            continue
+        edge, low, high = place
+        low, high = low - margin, high + margin
+        middle_x, middle_y = (core[0] + core[2]) // 2, (core[1] + core[3]) // 2
+        rect = {"L": [core[0], low, middle_x, high], "R": [middle_x, low, core[2], high],
+                "B": [low, core[1], high, middle_y], "T": [low, middle_y, high, core[3]]}[edge]
+        rect = intersection(rect, core)
+        if rect:
+            keepouts.append({"name": f"clock entry {name}", "edge": edge, "rect": rect, "pins": 1,
+                             "clock": True})
     return keepouts
 
 
@@ -182,7 +201,8 @@ def check_fit(snapshot, dataflow, settings):
     obstacle_area = union_area(obstacles)
     free = core_area - obstacle_area
 
-    keepouts = io_keepouts(snapshot, settings)
+    # Cells may fill a clock entry, so only the pin keep-outs count against the area.
+    keepouts = [item for item in io_keepouts(snapshot, settings) if not item.get("clock")]
     keepout_area = union_area([clipped for clipped in (intersection(item["rect"], core) for item in keepouts)
                                if clipped] + obstacles) - obstacle_area
 

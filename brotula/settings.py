@@ -13,6 +13,7 @@ KEYS = {
     "moves": (int, 1, None, False),
     "refine_moves": (int, 1, None, False),
     "refine": (bool, None, None, False),
+    "candidates": (int, 1, None, False),
     "halo_um": (float, 0.0, None, False),
     "row_halo_um": (float, 0.0, None, False),
     "track_use": (float, 0.0, 1.0, True),
@@ -49,6 +50,7 @@ class Settings:
     moves: int = 20000
     refine_moves: int = 5000
     refine: bool = True
+    candidates: int = 1
     halo_um: float = 2.0
     row_halo_um: float = 0.0
     track_use: float = 0.5

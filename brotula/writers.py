@@ -370,8 +370,9 @@ def report_markdown(content):
     estimated = [entry for entry in content["rounds"] if entry.get("tns")]
     if estimated:
         modes = sorted({mode for entry in estimated for mode in entry["tns"]})
-        lines += _table(["round"] + [f"TNS {mode} (ps)" for mode in modes] + ["kept"],
-                        [[entry["round"]] + [entry["tns"].get(mode) for mode in modes] + [entry["kept"]]
+        lines += _table(["round", "candidate", "seed"] + [f"TNS {mode} (ps)" for mode in modes] + ["kept"],
+                        [[entry["round"], entry.get("candidate", 0), entry.get("seed")]
+                         + [entry["tns"].get(mode) for mode in modes] + [entry["kept"]]
                          for entry in content["rounds"]])
     else:
         lines.append("No trial placement was run, so there is no TNS estimate.")

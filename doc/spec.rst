@@ -110,6 +110,7 @@ key                          default    meaning
 ``moves``                    20000      annealing moves per restart
 ``refine_moves``             5000       moves of the refinement round
 ``refine``                   true       run the refinement round when a database is given
+``candidates``               1          plans made before refinement, one of which the trial chooses
 ``halo_um``                  2.0        halo on every side of every macro
 ``row_halo_um``              0.0        distance from a macro at which the flow's row cut leaves rows,
                                         where it exceeds ``halo_um``
@@ -292,14 +293,21 @@ database in a fresh session. In order:
    ``check_power_grid``. The flow's tapcell step then finds no row to cut.
    Its own cut leaves a row piece wherever one macro's grown box ends inside
    another's in x, so the plan does not rely on it.
-6. Halos: one hard placement blockage for each side of each macro, of depth
-   ``halo_um``, clipped to the core, created with ``odb::dbBlockage_create``.
+6. Halos and closed regions: no placement blockage. The row cut of step 5
+   reaches at least ``halo_um`` from every macro and covers every closed
+   region, so no cell can be placed there. OpenROAD's clock tree builder
+   treats each group of touching macros and hard blockages as one blockage,
+   the bounding box of the group (its ``mergeBlockages``). On the full core,
+   hard halo blockages joined the arrays into two such groups, and the
+   register tree's latency after the tree ran from 284 to 594 ps. With the
+   same placed database and those blockages removed, the builder saw 31
+   blockages and the latency ran from 201 to 405 ps (186 to 369 ps with the
+   stock placement).
 7. Channels: one partial placement blockage for each channel with rows,
    made soft with ``setSoft`` and given ``setMaxDensity`` of its plan.json
-   ``max_density`` (a share between 0 and 1) times 100, and a hard blockage
-   for each channel closed below the row cut. The global placer honours the
-   density of either kind, but the detailed placer empties every blockage
-   that is not soft.
+   ``max_density`` (a share between 0 and 1) times 100. The detailed placer
+   empties every blockage that is not soft, and the clock tree builder
+   ignores soft ones.
 8. Guides: ``set_macro_guidance_region -macro_name NAME -region {x0 y0 x1 y1}``
    with the macro's own bounding box, so that the same intent can be handed to
    the stock placer.
@@ -329,10 +337,11 @@ key                 contents
 ``channels``        ``{"name", "rect", "axis": "V"|"H", "sides": [a, b], "demand", "tracks_per_um",
                     "width", "rows": bool, "density", "straps": {"VDD": n, "VSS": n}}``; ``straps``
                     counts the whole stripes in the row span, by supply net
-``blockages``       every blockage plan.tcl creates: ``{"kind": "halo"|"channel"|"closed", "rect",
+``blockages``       the plan's blockages: ``{"kind": "halo"|"channel"|"closed", "rect",
                     "max_density"}``; ``max_density`` is a share between 0 and 1 for a channel, 0
-                    for the hard kinds
-``rounds``          ``{"round", "tns": {mode: ps}, "kept": bool}``; round 0 is the first plan
+                    for the other kinds, which plan.tcl keeps free by the row cut alone
+``rounds``          ``{"round", "candidate", "seed", "tns": {mode: ps}, "kept": bool}``; round 0 has one
+                    entry for each candidate, round 1 names the candidate it refined
 ``area``            the area budget (see `Area and shape check`_), with ``closed_um2`` and
                     ``channel_rows_um2`` of the finished plan
 ==================  ===============================================================================
@@ -496,7 +505,21 @@ channel of a macro is half a channel along its pin edge for a demand of
 that edge and O the wires over one body of its master (see `Channels`_),
 counted at the routing share of its partial blockage. An I/O keep-out lies in
 front of each run of placed pins or pin region on a core edge, as deep as a
-channel for its pins and reaching that depth past its ends. The budget keys
+channel for its pins and reaching that depth past its ends.
+
+A port on a clock net, one that reaches a clock pin directly or through the
+clock mux and its select (see `Dataflow`_), also keeps a clock entry free of
+macros. It runs from the port's pins on the core edge to the middle of the
+core, as wide as the pins plus ``halo_um`` and ``min_region_um`` on each
+side, so that the clock tree's trunk can enter the core straight. Cells may
+fill it, so it does not count in the budget, but macros treat it as they
+treat any I/O keep-out. The first two plans of the full core put data-cache
+banks across the straight path from clk and dbg_clk into the core, where the
+stock placement leaves 40 um clear, and their trees came out slow. The entry
+was added for that, but the slow trees had another cause (plan.tcl, step 6),
+and the entry's own effect on the tree has not been measured.
+
+The budget keys
 are ``unit`` (``um2``), ``core``, ``obstacles``, ``free``, ``macros``,
 ``halos``, ``channels``, ``io_keepouts``, ``cells``, ``cells_grown``,
 ``required`` and ``slack``.
@@ -707,8 +730,8 @@ Every row segment left free of macros, halos and hard blockages is then
 scanned. A segment narrower than ``min_region_um``, or one that holds no
 whole stripe of each supply net where the lowest stripe layer runs across the
 rows, cannot take cells. Where such a segment touches a macro halo at either
-end, it is a notch of the plan and is closed with a hard blockage (kind
-``closed``). A segment that touches no halo, between the core edge and a
+end, it is a notch of the plan and is closed (kind ``closed``): plan.tcl cuts
+its rows. A segment that touches no halo, between the core edge and a
 hard or closed blockage or between two blockages, is left open, because
 tapcell puts the row-end taps there.
 
@@ -720,6 +743,19 @@ that fails it is an error.
 
 Refinement
 ~~~~~~~~~~
+
+With a database, ``candidates`` plans are made first, candidate c with the
+seed ``seed + c * restarts``, so that no two share a restart. Each is trial
+placed and timed in every mode (see below), the trials running side by side.
+A candidate that another matches or beats in every mode, and beats in one,
+drops out. Of the rest, the one whose worst mode lies least behind the best
+candidate in that mode wins, where candidate c lies ``(1 - T_c) / (1 - T_best)``
+behind in a mode with TNS ``T`` in ps, and ties go to the lower c. So with
+candidates at (-300, -600), (-250, -700) and (-320, -650) ns in the two modes,
+the third drops out, the first lies 1.2 behind in the first mode and the
+second 1.17 behind in the second, and the second wins. Without a database, or
+with ``refine = false``, only candidate 0 is made. The chosen candidate is
+round 0 of the refinement, which keeps its seed.
 
 With a database, plan.tcl is applied to a scratch copy, OpenROAD's global
 placer places the cells without timing or routability passes, parasitics are
