@@ -7,3 +7,7 @@ class PlanError(Exception):
 
     def __str__(self):
         return self.message
+
+
+class IllegalPlan(PlanError):
+    """A finished plan that fails the hard legality check."""

@@ -2,7 +2,7 @@ import math
 
 import numpy as np
 
-from brotula.errors import PlanError
+from brotula.errors import IllegalPlan, PlanError
 from brotula.geometry import (
     MIRRORS, allowed_orients, connected_straps, expand, intersection, is_movable, lowest_stripe_layer, macro_box,
     master_of, overlaps, place_point, power_nets, signal_pins, snap_down, snap_up, to_dbu,
@@ -324,7 +324,7 @@ def check_legal(plan, snapshot, settings, keepouts=None):
     if problems:
         shown = problems[:20]
         more = f" (and {len(problems) - 20} more)" if len(problems) > 20 else ""
-        raise PlanError("the plan fails the legality check: " + "; ".join(shown) + more)
+        raise IllegalPlan("the plan fails the legality check: " + "; ".join(shown) + more)
 
 
 # POSITIONS

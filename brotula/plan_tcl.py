@@ -200,6 +200,10 @@ def _row_cuts(plan, snapshot):
         x0, y0 = max(core[0], box[0] - reach), max(core[1], box[1] - reach)
         x1, y1 = min(core[2], box[2] + reach), min(core[3], box[3] + reach)
         lines.append(f"brotula_cut_rows $brotula_db_block {x0} {y0} {x1} {y1}")
+    for blockage in plan.get("blockages", []):
+        if blockage["kind"] == "closed":
+            x0, y0, x1, y1 = (int(value) for value in blockage["rect"])
+            lines.append(f"brotula_cut_rows $brotula_db_block {x0} {y0} {x1} {y1}")
     return lines
 
 
@@ -215,10 +219,8 @@ def _blockages(plan, dbu):
         if x0 >= x1 or y0 >= y1:
             raise PlanError(f"the plan holds an empty {blockage['kind']} blockage {blockage['rect']}")
         create = f"odb::dbBlockage_create $brotula_db_block {x0} {y0} {x1} {y1}"
-        if blockage["kind"] == "halo":
+        if blockage["kind"] in ("halo", "closed"):
             continue
-        elif blockage["kind"] == "closed":
-            lines.append(f"brotula_cut_rows $brotula_db_block {x0} {y0} {x1} {y1}")
         elif blockage["kind"] == "channel":
             density = blockage.get("max_density")
             if density is None or not 0 < density < 1:

@@ -10,7 +10,7 @@ import time
 from pathlib import Path
 
 from brotula import incremental
-from brotula.errors import PlanError
+from brotula.errors import IllegalPlan, PlanError
 from brotula.files import read_versioned, sha256_file
 from brotula.refine import choose_candidate, keep_refined
 from brotula.settings import load_settings
@@ -330,36 +330,60 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
         start = incremental.held_start(match) if match else None
         count = settings.candidates if refine else 1
         seeds = [settings.seed + index * settings.restarts for index in range(count)]
-        plans = []
-        for seed in seeds:
-            plans.append(floorplan_round(snapshot, dataflow, dataclasses.replace(settings, seed=seed), start))
+        # A candidate that fails the hard check drops out, and the run fails only when all of them do.
+        plans, errors = {}, {}
+        for index, seed in enumerate(seeds):
+            try:
+                plans[index] = floorplan_round(snapshot, dataflow, dataclasses.replace(settings, seed=seed), start)
+            except IllegalPlan as error:
+                if count == 1:
+                    raise
+                errors[index] = str(error)
             limit.check()
-        plan = plans[0]
+        if not plans:
+            raise IllegalPlan(errors[0])
+        legal = sorted(plans)
+        plan = plans[legal[0]]
 
-        rounds = [{"round": 0, "candidate": 0, "seed": seeds[0], "tns": {}, "kept": True}]
+        rounds = [{"round": 0, "candidate": legal[0], "seed": seeds[legal[0]], "tns": {}, "kept": True}]
         if refine:
-            documents = [plan_document(candidate, snapshot, dataflow, settings, inputs, rounds)
-                         for candidate in plans]
-            trials = trial_rounds(options, documents, snapshot, inputs, top, settings.placement_density,
-                                  [scratch / f"round0-{index}" for index in range(count)])
+            documents = [plan_document(plans[index], snapshot, dataflow, settings, inputs, rounds)
+                         for index in legal]
+            trials = dict(zip(legal, trial_rounds(options, documents, snapshot, inputs, top,
+                                                  settings.placement_density,
+                                                  [scratch / f"round0-{index}" for index in legal])))
             limit.check()
-            chosen = choose_candidate([trial["tns"] for trial in trials])
+            chosen = legal[choose_candidate([trials[index]["tns"] for index in legal])]
             plan, first, seed = plans[chosen], trials[chosen], seeds[chosen]
 
             refined_dataflow = build_dataflow(netlist, library, snapshot, settings, first["slacks"])
             start = incremental.held_start(match, plan) if match else plan
-            refined = floorplan_round(snapshot, refined_dataflow, dataclasses.replace(settings, seed=seed), start)
-            document = plan_document(refined, snapshot, refined_dataflow, settings, inputs, rounds)
-            second = trial_round(options, document, snapshot, inputs, top, settings.placement_density,
-                                 scratch / "round1")
+            second, refused = None, None
+            try:
+                refined = floorplan_round(snapshot, refined_dataflow, dataclasses.replace(settings, seed=seed),
+                                          start)
+            except IllegalPlan as error:
+                refused = str(error)
+            if refused is None:
+                document = plan_document(refined, snapshot, refined_dataflow, settings, inputs, rounds)
+                second = trial_round(options, document, snapshot, inputs, top, settings.placement_density,
+                                     scratch / "round1")
             limit.check()
 
-            keep = keep_refined(first["tns"], second["tns"])
-            rounds = [{"round": 0, "candidate": index, "seed": seeds[index],
-                       "tns": dict(sorted(trial["tns"].items())), "kept": index == chosen and not keep}
-                      for index, trial in enumerate(trials)]
-            rounds.append({"round": 1, "candidate": chosen, "seed": seed,
-                           "tns": dict(sorted(second["tns"].items())), "kept": keep})
+            keep = second is not None and keep_refined(first["tns"], second["tns"])
+            rounds = []
+            for index, seed_of in enumerate(seeds):
+                entry = {"round": 0, "candidate": index, "seed": seed_of,
+                         "tns": dict(sorted(trials[index]["tns"].items())) if index in trials else {},
+                         "kept": index == chosen and not keep}
+                if index in errors:
+                    entry["error"] = errors[index]
+                rounds.append(entry)
+            entry = {"round": 1, "candidate": chosen, "seed": seed,
+                     "tns": dict(sorted(second["tns"].items())) if second else {}, "kept": keep}
+            if refused is not None:
+                entry["error"] = refused
+            rounds.append(entry)
             if keep:
                 plan, dataflow = refined, refined_dataflow
 

@@ -376,6 +376,9 @@ def report_markdown(content):
                          for entry in content["rounds"]])
     else:
         lines.append("No trial placement was run, so there is no TNS estimate.")
+    for entry in content["rounds"]:
+        if entry.get("error"):
+            lines += ["", f"Round {entry['round']}, candidate {entry.get('candidate', 0)}: {entry['error']}"]
     lines.append("")
 
     lines += ["## Macros", ""]

@@ -341,7 +341,9 @@ key                 contents
                     "max_density"}``; ``max_density`` is a share between 0 and 1 for a channel, 0
                     for the other kinds, which plan.tcl keeps free by the row cut alone
 ``rounds``          ``{"round", "candidate", "seed", "tns": {mode: ps}, "kept": bool}``; round 0 has one
-                    entry for each candidate, round 1 names the candidate it refined
+                    entry for each candidate, round 1 names the candidate it refined; exactly
+                    one entry is kept, round 1 or else the chosen candidate; ``error``, where
+                    present, is why that plan failed the hard check
 ``area``            the area budget (see `Area and shape check`_), with ``closed_um2`` and
                     ``channel_rows_um2`` of the finished plan
 ==================  ===============================================================================
@@ -755,7 +757,11 @@ candidates at (-300, -600), (-250, -700) and (-320, -650) ns in the two modes,
 the third drops out, the first lies 1.2 behind in the first mode and the
 second 1.17 behind in the second, and the second wins. Without a database, or
 with ``refine = false``, only candidate 0 is made. The chosen candidate is
-round 0 of the refinement, which keeps its seed.
+round 0 of the refinement, which keeps its seed. A candidate whose plan fails
+the hard check (see `Legalization`_) drops out before the trials, with the
+check's message as ``error`` in its round entry, and the run is an error only
+when every candidate fails, or its only one. A refined plan that fails the
+hard check is not kept, and its entry carries the message too.
 
 With a database, plan.tcl is applied to a scratch copy, OpenROAD's global
 placer places the cells without timing or routability passes, parasitics are
@@ -863,8 +869,9 @@ module                     interface
                            snapshot, library) -> dict`` of database instance name (macros
                            included) to module path, ``""`` for the top
 ``brotula.dataflow``       ``build_dataflow(netlist, library, snapshot, settings, slacks) -> dict``
-                           with ``groups``, ``clusters``, ``io_groups``, ``links``, ``modules`` and
-                           ``modes`` (see `Dataflow data`_); ``settings`` may be None, a
+                           with ``groups``, ``clusters``, ``io_groups``, ``links``, ``modules``,
+                           ``modes`` and ``clock_ports``, the ports whose net is a clock net (see
+                           `Dataflow data`_); ``settings`` may be None, a
                            ``Settings`` or a dict, and ``slacks`` None or the ``--slacks`` format
 ``brotula.extract``        ``extract(odb, pdn, out, min_layer=None, max_layer=None, workdir=None,
                            timeout=600) -> dict``, the snapshot, also written to ``out``
@@ -879,7 +886,9 @@ module                     interface
 ``brotula.check``          ``run_check(odb, congestion=None, settings=None, out=None,
                            workdir=None, timeout=600) -> bool``, true when no rule fails
 ``brotula.precheck``       ``check_fit(snapshot, dataflow, settings) -> dict`` (the area budget),
-                           raising ``PlanError``; ``io_keepouts(snapshot, settings) -> list``
+                           raising ``PlanError``; ``io_keepouts(snapshot, settings,
+                           clock_ports=()) -> list``, with a clock entry (``"clock": true``) for
+                           each placed port named in ``clock_ports``
 ``brotula.floorplan``      ``floorplan(snapshot, dataflow, settings, start=None) -> dict``: the plan
                            (``macros``, ``groups``, ``clusters``, ``channels``, ``blockages``,
                            ``area``) in plan.json's layouts; ``start`` is an earlier plan, and
@@ -894,9 +903,14 @@ module                     interface
                            cross-section ``(low, high)``: x for a vertical channel or vertical
                            straps, y otherwise
 ``brotula.legalize``       ``origin_grid(master, orient, snapshot) -> {"x": (offset, step),
-                           "y": (offset, step)}``; ``check_legal(plan, snapshot, settings)``,
-                           raising ``PlanError``
-``brotula.refine``         ``keep_refined(round0_tns, refined_tns) -> bool``, TNS per mode in ps
+                           "y": (offset, step)}``; ``check_legal(plan, snapshot, settings,
+                           keepouts=None)``, raising ``IllegalPlan`` (a ``PlanError``); without ``keepouts`` it
+                           takes ``io_keepouts(snapshot, settings)``
+``brotula.refine``         ``keep_refined(round0_tns, refined_tns) -> bool``, TNS per mode in ps;
+                           ``choose_candidate(tns_list) -> int``, the index of the chosen
+                           candidate (see `Refinement`_)
+``brotula.channels``       ``over_macro_wires(master, layers, straps, axis, span, dbu, track_use)
+                           -> float``, the O of one macro of ``master`` (see `Channels`_)
 ``brotula.cli``            ``main(argv) -> int``
 =========================  ========================================================================
 

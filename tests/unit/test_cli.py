@@ -47,7 +47,8 @@ class Engine:
             "brotula.timing": {"run_sta": self.run_sta},
             "brotula.dataflow": {"build_dataflow": self.build_dataflow},
             "brotula.floorplan": {"floorplan": self.floorplan},
-            "brotula.legalize": {"check_legal": lambda plan, snapshot, settings: None},
+            "brotula.legalize": {"check_legal": lambda plan, snapshot, settings, **keepouts: None},
+            "brotula.precheck": {"io_keepouts": lambda snapshot, settings, *clock_ports: []},
             "brotula.plan_tcl": {"render_plan_tcl": self.render_plan_tcl},
             "brotula.trial": {"run_trial": self.run_trial},
             "brotula.check": {"run_check": self.run_check},
@@ -205,7 +206,7 @@ def test_plan_from_a_snapshot_writes_the_four_outputs(engine, inputs, tmp_path, 
     plan = json.loads((out / "plan.json").read_text())
     assert plan["block"] == "toy"
     assert set(plan["inputs"]) == {"snapshot", "netlist", "liberty:slow.lib", "slacks"}
-    assert plan["rounds"] == [{"round": 0, "tns": {}, "kept": True}]
+    assert plan["rounds"] == [{"round": 0, "candidate": 0, "seed": 1, "tns": {}, "kept": True}]
     assert not any(call[0] in ("run_sta", "run_trial") for call in engine.calls)
     assert capsys.readouterr().err == ""
 
@@ -360,8 +361,8 @@ def test_refinement_that_worsens_a_mode_keeps_round_0(engine, inputs, tmp_path):
     assert main(odb_args(inputs, out)) == 0
     plan = json.loads((out / "plan.json").read_text())
     assert plan["rounds"] == [
-        {"round": 0, "tns": {"debug": -6000.0, "func": -38000.0}, "kept": True},
-        {"round": 1, "tns": {"debug": -10000.0, "func": -33000.0}, "kept": False},
+        {"round": 0, "candidate": 0, "seed": 1, "tns": {"debug": -6000.0, "func": -38000.0}, "kept": True},
+        {"round": 1, "candidate": 0, "seed": 1, "tns": {"debug": -10000.0, "func": -33000.0}, "kept": False},
     ]
     assert [macro["location"][0] for macro in plan["macros"]] == [20 * UM, 70 * UM, 120 * UM]
     trials = [call[1] for call in engine.calls if call[0] == "run_trial"]
@@ -369,7 +370,7 @@ def test_refinement_that_worsens_a_mode_keeps_round_0(engine, inputs, tmp_path):
     floorplans = [call[1] for call in engine.calls if call[0] == "floorplan"]
     assert floorplans[0] is None and floorplans[1]["macros"][0]["location"] == [20 * UM, 21 * UM]
     assert ("run_sta", ["debug", "func"], None) in engine.calls
-    assert "| 1 | -10000 | -33000 | no |" in (out / "report.md").read_text()
+    assert "| 1 | 0 | 1 | -10000 | -33000 | no |" in (out / "report.md").read_text()
 
 
 def test_refinement_no_worse_in_any_mode_is_kept(engine, inputs, tmp_path):
@@ -377,7 +378,8 @@ def test_refinement_no_worse_in_any_mode_is_kept(engine, inputs, tmp_path):
     out = tmp_path / "out"
     assert main(odb_args(inputs, out)) == 0
     plan = json.loads((out / "plan.json").read_text())
-    assert [entry["kept"] for entry in plan["rounds"]] == [False, True]
+    assert [(entry["round"], entry["candidate"], entry["seed"], entry["kept"]) for entry in plan["rounds"]] == [
+        (0, 0, 1, False), (1, 0, 1, True)]
     assert [macro["location"][0] for macro in plan["macros"]] == [25 * UM, 75 * UM, 125 * UM]
 
 

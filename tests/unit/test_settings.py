@@ -6,6 +6,7 @@ from brotula.settings import Settings, load_settings
 # DEFAULTS OF THE SPECIFICATION
 SPECIFIED = {
     "seed": 1, "restarts": 8, "processes": 8, "moves": 20000, "refine_moves": 5000, "refine": True,
+    "candidates": 1,
     "halo_um": 2.0, "row_halo_um": 0.0, "track_use": 0.5, "min_region_um": 2.0, "walk_stages": 2, "walk_max_fanout": 32,
     "min_cluster_cells": 100, "max_cluster_share": 0.25, "timing_weight": 4.0, "criticality_margin": 0.2,
     "cell_growth": 0.15, "placement_density": 0.60, "away_share": 0.10, "runtime_limit_s": 900,
@@ -45,6 +46,7 @@ def test_file_overrides_some_keys(tmp_path):
     ("track_use = 0\n", "track_use must be above 0"),
     ("placement_density = 1.5\n", "placement_density must be at most 1"),
     ("restarts = 0\n", "restarts must be at least 1"),
+    ("candidates = 0\n", "candidates must be at least 1"),
     ("weights = 3\n", "weights must be a table"),
     ("seed = \n", "not valid TOML"),
 ])

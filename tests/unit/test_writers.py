@@ -83,7 +83,8 @@ def dataflow():
 
 
 def document(moved=(), rounds=None):
-    rounds = rounds or [{"round": 0, "tns": {"func": -38000.0, "debug": -6000.0}, "kept": True}]
+    rounds = rounds or [{"round": 0, "candidate": 0, "seed": 1, "tns": {"func": -38000.0, "debug": -6000.0},
+                         "kept": True}]
     return plan_document(plan(), snapshot(), dataflow(), Settings(), {"netlist": "ab" * 32}, rounds, moved)
 
 
@@ -101,8 +102,8 @@ def test_plan_json_is_byte_identical_whatever_the_order_of_its_lists():
         generator.shuffle(shuffled_plan[key])
     generator.shuffle(shuffled_dataflow["links"])
     second = json_text(plan_document(shuffled_plan, snapshot(), shuffled_dataflow, Settings(),
-                                     {"netlist": "ab" * 32}, [{"round": 0, "tns": {"func": -38000.0,
-                                                                                    "debug": -6000.0},
+                                     {"netlist": "ab" * 32}, [{"round": 0, "candidate": 0, "seed": 1,
+                                                               "tns": {"func": -38000.0, "debug": -6000.0},
                                                                "kept": True}]))
     assert first == second
     assert first.endswith("}\n")
@@ -205,13 +206,14 @@ def test_report_markdown_and_json_hold_the_same_tables():
     assert "| split | ram | (80, 5) | R0 | (100, 100) | 80 | 75 | func | SPLIT_LOGIC |" in text
     assert "| ch0 | V | (g1, g0) | 9 | 150 | 31.2 | yes | 0.5 | VDD 1, VSS 1 |" in text
     assert "| free | 30400 |" in text
-    assert "| 0 | -6000 | -38000 | yes |" in text
+    assert "| 0 | 0 | 1 | -6000 | -38000 | yes |" in text
     assert "Clusters split from flattened logic: cB." in text
     assert json.loads(json_text(content))["macros"] == content["macros"]
 
 
 def test_report_without_a_trial_says_so():
-    content = report_content(document(rounds=[{"round": 0, "tns": {}, "kept": True}]), snapshot())
+    content = report_content(document(rounds=[{"round": 0, "candidate": 0, "seed": 1, "tns": {}, "kept": True}]),
+                             snapshot())
     assert "No trial placement was run" in report_markdown(content)
 
 

@@ -795,11 +795,11 @@ def mini_file(name):
     return path
 
 
-def plan_mini(folder, **settings):
-    """Run brotula plan on the mini block's floorplan database. Returns the database and the
-    output folder."""
+def plan_mini(folder, database=None, **settings):
+    """Run brotula plan on the mini block's floorplan database, or on an edited copy of it.
+    Returns the database and the output folder."""
     folder = Path(folder)
-    database = mini_file("2_1_floorplan.odb")
+    database = Path(database) if database else mini_file("2_1_floorplan.odb")
     before = sha256(database)
     settings_file = folder / "settings.toml"
     settings_file.write_text(settings_text(**settings))
@@ -825,6 +825,41 @@ def run_openroad(script, folder):
     path.write_text(script)
     return subprocess.run([binary, "-no_init", "-no_splash", "-exit", str(path)], cwd=folder,
                           capture_output=True, text=True, timeout=600)
+
+
+MACRO_DUMP = """foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    puts "MACRO [$inst getName] [$inst getOrient] [$inst getPlacementStatus] \\
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+"""
+
+
+def replay(database, plan_tcl, folder, before="", after=""):
+    """Source plan.tcl on the database in a fresh OpenROAD, with Tcl run before and after it.
+    The output holds REPLAY-OK, or REPLAY-FAILED and the error."""
+    result = run_openroad(f"""read_db {database}
+{before}
+if {{[catch {{source {plan_tcl}}} message]}} {{
+  puts "REPLAY-FAILED: $message"
+  exit 3
+}}
+puts "REPLAY-OK"
+{after}
+""", folder)
+    return result.stdout + result.stderr
+
+
+def parse_macros(output):
+    """The MACRO_DUMP lines as {name: (orient, status, box)}."""
+    macros = {}
+    for line in output.splitlines():
+        if line.startswith("MACRO "):
+            _, name, orient, status, *box = line.split()
+            macros[name] = (orient, status, [int(value) for value in box])
+    return macros
 
 
 @pytest.fixture

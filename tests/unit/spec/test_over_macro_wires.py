@@ -1,3 +1,5 @@
+import json
+
 import pytest
 
 import engine_cases as cases
@@ -125,7 +127,7 @@ PLANS = {  # walled, core, track use
 
 
 @pytest.fixture(scope="module")
-def plans(tmp_path_factory):
+def runs(tmp_path_factory):
     found = {}
 
     def planned(name):
@@ -136,9 +138,25 @@ def plans(tmp_path_factory):
                              settings=settings_text(track_use=track_use), snapshot_options=options)
             found[name] = run
         assert_plan_ok(found[name])
-        return found[name].load("plan.json")
+        return found[name]
 
     return planned
+
+
+@pytest.fixture(scope="module")
+def plans(runs):
+    return lambda name: runs(name).load("plan.json")
+
+
+def core_capacity(run, channel):
+    """Wires per database unit along the channel at the strap share of the whole core."""
+    from brotula import channels
+
+    snapshot = json.loads(run.inputs["snapshot"].read_text())
+    core = snapshot["core"]
+    span = (core[0], core[2]) if channel["axis"] == "V" else (core[1], core[3])
+    tracks = channels.tracks_per_um(snapshot["layers"], snapshot["straps"], channel["axis"], span, DBU)
+    return run.load("plan.json")["settings"]["track_use"] * tracks / DBU
 
 
 def pair_channels(plan):
@@ -158,16 +176,15 @@ def test_facing_arrays_with_free_layers_close_to_two_halos(plans, name):
 
 
 @pytest.mark.parametrize("name", ["walled", "walled-quarter-use"])
-def test_facing_walled_arrays_keep_a_channel_for_their_pins(plans, name):
-    plan = plans(name)
-    track_use = plan["settings"]["track_use"]
-    for channel in pair_channels(plan):
+def test_facing_walled_arrays_keep_a_channel_for_their_pins(runs, name):
+    run = runs(name)
+    for channel in pair_channels(run.load("plan.json")):
         # 75 pins on each facing edge, at least half of them at the busier end
         assert channel["demand"] >= 75, channel
         if channel["rows"]:
             assert channel["width"] > 2 * HALO, channel
         else:
-            wiring = channel["demand"] / (track_use * channel["tracks_per_um"] / DBU)
+            wiring = channel["demand"] / core_capacity(run, channel)
             assert channel["width"] == 2 * HALO and wiring <= 2 * HALO, channel
 
 
@@ -176,11 +193,10 @@ def test_walled_arrays_at_a_quarter_track_use_keep_rows(plans):
     assert all(channel["rows"] for channel in pair_channels(plans("walled-quarter-use")))
 
 
-def test_channel_with_rows_is_as_wide_as_its_demand_on_its_own_tracks(plans):
-    plan = plans("walled-quarter-use")
-    for channel in pair_channels(plan):
-        capacity = plan["settings"]["track_use"] * channel["tracks_per_um"] / DBU
-        assert channel["width"] >= 2 * HALO + channel["demand"] / capacity, channel
+def test_channel_with_rows_is_as_wide_as_its_demand_at_the_core_strap_share(runs):
+    run = runs("walled-quarter-use")
+    for channel in pair_channels(run.load("plan.json")):
+        assert channel["width"] >= 2 * HALO + channel["demand"] / core_capacity(run, channel), channel
 
 
 @pytest.mark.parametrize("free, walled", [("free", "walled"), ("free-quarter-use", "walled-quarter-use")])
@@ -192,3 +208,14 @@ def test_area_budget_channels_drop_with_the_wires_over_the_arrays(plans, free, w
     for key in ("macros", "halos", "cells_grown"):
         assert open_layers[key] == pytest.approx(walls[key]), key
 
+
+def test_reported_tracks_per_um_is_the_channels_own_figure(runs):
+    from brotula import channels
+
+    run = runs("walled-quarter-use")
+    snapshot = json.loads(run.inputs["snapshot"].read_text())
+    for channel in pair_channels(run.load("plan.json")):
+        x0, y0, x1, y1 = channel["rect"]
+        span = (x0, x1) if channel["axis"] == "V" else (y0, y1)
+        own = channels.tracks_per_um(snapshot["layers"], snapshot["straps"], channel["axis"], span, DBU)
+        assert channel["tracks_per_um"] == pytest.approx(own, abs=0.05), channel

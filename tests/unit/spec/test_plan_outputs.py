@@ -66,6 +66,17 @@ def pair(value):
     return float(value[0]), float(value[1])
 
 
+def names_rect(line, rect, dbu):
+    """True when the line gives the rectangle, in database units or in micrometres."""
+    values = numbers(line)
+    for scale in (1, dbu):
+        wanted = [value / scale for value in rect]
+        if any(values[start:start + 4] == pytest.approx(wanted, abs=5e-4)
+               for start in range(len(values) - 3)):
+            return True
+    return False
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -271,15 +282,39 @@ def test_plan_tcl_command_sequence(planned):
     assert not any(FIXED_MACRO in lines[index] for index in placements)
     assert not re.search(r"\b(R90|R270|MXR90|MYR90)\b", "\n".join(lines[placements[0]:]))
 
-    # halos and channels
-    created = indices(lines, r"dbBlockage_create")
-    densities = indices(lines, r"setMaxDensity")
+    # row cut for grown macros and closed regions
     guides = indices(lines, r"^set_macro_guidance_region\b")
-    assert len(created) == len(plan["blockages"])
-    assert min(created) > max(fixed_status)
-    if densities:
-        assert min(densities) > min(created) and max(densities) < min(guides)
-    assert max(created) < min(guides)
+    cuts = indices(lines, r"^brotula_cut_rows\b")
+    assert cuts and min(cuts) > max(fixed_status) and max(cuts) < min(guides)
+    row_cut = round(max(plan["settings"]["halo_um"], plan["settings"]["row_halo_um"]) * dbu)
+    core = snapshot["core"]
+    regions = [blockage["rect"] for blockage in plan["blockages"] if blockage["kind"] == "closed"]
+    assert regions, "the plan closed no region, so the row cut of closed regions was not exercised"
+    for macro in plan["macros"]:
+        x0, y0, x1, y1 = macro["bbox"]
+        regions.append([max(x0 - row_cut, core[0]), max(y0 - row_cut, core[1]),
+                        min(x1 + row_cut, core[2]), min(y1 + row_cut, core[3])])
+    for rect in regions:
+        assert any(names_rect(lines[index], rect, dbu) for index in cuts), f"no row cut for {rect}"
+
+    # one soft partial blockage for each channel, none for halos and closed regions
+    created = indices(lines, r"dbBlockage_create")
+    channels = [blockage for blockage in plan["blockages"] if blockage["kind"] == "channel"]
+    assert channels, "the plan has no channel with rows, so its blockage was not exercised"
+    assert len(created) == len(channels)
+    assert min(created) > max(fixed_status) and max(created) < min(guides)
+    for blockage in plan["blockages"]:
+        made = [index for index in created if names_rect(lines[index], blockage["rect"], dbu)]
+        if blockage["kind"] != "channel":
+            assert not made, f"a placement blockage for the {blockage['kind']} {blockage['rect']}"
+            continue
+        assert len(made) == 1, f"{len(made)} placement blockages for the channel {blockage['rect']}"
+        end = min([index for index in created + guides if index > made[0]])
+        commands = "\n".join(lines[made[0]:end])
+        assert re.search(r"\bsetSoft\b", commands), f"the channel {blockage['rect']} is not made soft"
+        density = re.search(r"\bsetMaxDensity\s+\{?(-?[\d.]+)", commands)
+        assert density, f"the channel {blockage['rect']} gets no maximum density"
+        assert float(density.group(1)) == pytest.approx(100 * blockage["max_density"], abs=0.5)
 
     # guides, one for each movable macro with its own box
     assert len(guides) >= len(movable)
@@ -293,6 +328,16 @@ def test_plan_tcl_command_sequence(planned):
     # closing check
     assert first(lines, r"\berror\b", max(guides)) is not None
     assert not any(re.search(r"\brtl_macro_placer\b|\bglobal_placement\b", line) for line in lines)
+
+
+def test_plan_tcl_cuts_rows_before_the_channel_blockages(planned):
+    _, run = planned
+    lines = command_lines((run.out / "plan.tcl").read_text())
+    cuts = indices(lines, r"^brotula_cut_rows\b")
+    created = indices(lines, r"dbBlockage_create")
+    assert cuts and created, "no row cut or no channel blockage, so their order was not exercised"
+    late = [lines[index] for index in cuts if index > min(created)]
+    assert not late, f"row cuts after the first channel blockage: {late}"
 
 
 # REPORT

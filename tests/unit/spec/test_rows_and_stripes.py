@@ -4,9 +4,9 @@ import re
 
 import pytest
 
-from .conftest import (MasterEntry, SMALL_TOP, assert_plan_error, assert_plan_ok, cache_design,
-                       plan_mini, run_openroad, run_plan, settings_text, slacks_for, small_inputs,
-                       small_snapshot, snapshot_for, um)
+from .conftest import (MACRO_DUMP, MasterEntry, SMALL_TOP, assert_plan_error, assert_plan_ok,
+                       cache_design, parse_macros, plan_mini, replay, run_plan, settings_text,
+                       slacks_for, small_inputs, small_snapshot, snapshot_for, um)
 from .test_channel_sizing import strap_sweep_design, strap_sweep_options
 
 SUPPLIES = ("VDD", "VSS")
@@ -360,6 +360,15 @@ ROW_DUMP = """proc dump_rows {tag} {
 """
 
 
+CORE_DUMP = """set core [[ord::get_db_block] getCoreArea]
+puts "CORE [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+"""
+
+
+def parse_core(output):
+    return [int(value) for value in re.search(r"^CORE (.*)$", output, re.M).group(1).split()]
+
+
 def parse_rows(output, tag):
     rows = []
     for line in output.splitlines():
@@ -374,35 +383,13 @@ def parse_rows(output, tag):
 def mini_replay(tmp_path_factory):
     folder = tmp_path_factory.mktemp("mini_rows")
     database, out = plan_mini(folder, refine=False, row_halo_um=MINI_ROW_HALO_UM)
-    result = run_openroad(f"""read_db {database}
-{ROW_DUMP}
-dump_rows BEFORE
-if {{[catch {{source {out / 'plan.tcl'}}} message]}} {{
-  puts "REPLAY-FAILED: $message"
-  exit 3
-}}
-puts "REPLAY-OK"
-dump_rows AFTER
-set core [[ord::get_db_block] getCoreArea]
-puts "CORE [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
-foreach inst [[ord::get_db_block] getInsts] {{
-  if {{[$inst isBlock]}} {{
-    set box [$inst getBBox]
-    puts "MACRO [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-  }}
-}}
-""", folder)
-    output = result.stdout + result.stderr
+    output = replay(database, out / "plan.tcl", folder, before=ROW_DUMP + "dump_rows BEFORE",
+                    after="dump_rows AFTER\n" + CORE_DUMP + MACRO_DUMP)
     assert "REPLAY-OK" in output, output
     plan = json.loads((out / "plan.json").read_text())
     assert plan["settings"]["row_halo_um"] == MINI_ROW_HALO_UM
-    core = [int(value) for value in re.search(r"^CORE (.*)$", output, re.M).group(1).split()]
-    macros = {}
-    for line in output.splitlines():
-        if line.startswith("MACRO "):
-            _, name, *box = line.split()
-            macros[name] = [int(value) for value in box]
-    return plan, core, macros, parse_rows(output, "BEFORE"), parse_rows(output, "AFTER")
+    macros = {name: box for name, (_, _, box) in parse_macros(output).items()}
+    return plan, parse_core(output), macros, parse_rows(output, "BEFORE"), parse_rows(output, "AFTER")
 
 
 def grown_macros(plan, core, macros):

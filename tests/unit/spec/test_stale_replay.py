@@ -4,7 +4,7 @@ import shutil
 
 import pytest
 
-from .conftest import plan_mini, run_openroad
+from .conftest import MACRO_DUMP, parse_macros, plan_mini, replay
 
 OPENROAD = shutil.which("openroad")
 EXTRA = "extra_ram"
@@ -24,33 +24,17 @@ def mini_plan(tmp_path_factory):
 
 def test_plan_replays_on_its_own_database(mini_plan):
     folder, database, plan = mini_plan
-    result = run_openroad(f"""read_db {database}
-set block [ord::get_db_block]
-set before [llength [$block getBlockages]]
-if {{[catch {{source {plan}}} message]}} {{
-  puts "REPLAY-FAILED: $message"
-  exit 3
-}}
-puts "REPLAY-OK"
-puts "BLOCKAGES [expr {{[llength [$block getBlockages]] - $before}}]"
-foreach inst [$block getInsts] {{
-  if {{[$inst isBlock]}} {{
-    set box [$inst getBBox]
-    puts "MACRO [$inst getName] [$inst getOrient] [$inst getPlacementStatus] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-  }}
-}}
-""", folder)
-    output = result.stdout + result.stderr
+    output = replay(database, plan, folder,
+                    before="set before [llength [[ord::get_db_block] getBlockages]]",
+                    after='puts "BLOCKAGES [expr {[llength [[ord::get_db_block] getBlockages]] - $before}]"\n'
+                          + MACRO_DUMP)
     assert "REPLAY-OK" in output, output
 
     planned = json.loads((plan.parent / "plan.json").read_text())
     created = int(re.search(r"^BLOCKAGES (\d+)", output, re.M).group(1))
-    assert created == len(planned["blockages"])
-    placed = {}
-    for line in output.splitlines():
-        if line.startswith("MACRO "):
-            _, name, orient, status, *box = line.split()
-            placed[name] = (orient, status, [int(value) for value in box])
+    channels = [blockage for blockage in planned["blockages"] if blockage["kind"] == "channel"]
+    assert created == len(channels), f"{created} blockages made for {len(channels)} channels"
+    placed = parse_macros(output)
     assert set(placed) == {macro["name"] for macro in planned["macros"]}
     for macro in planned["macros"]:
         orient, status, box = placed[macro["name"]]
@@ -61,17 +45,8 @@ foreach inst [$block getInsts] {{
 
 def test_stale_plan_stops_and_names_the_new_macro(mini_plan):
     folder, database, plan = mini_plan
-    result = run_openroad(f"""read_db {database}
-set block [ord::get_db_block]
-set master [[ord::get_db] findMaster fakeram7_64x21]
-odb::dbInst_create $block $master {EXTRA}
-if {{[catch {{source {plan}}} message]}} {{
-  puts "REPLAY-FAILED: $message"
-  exit 3
-}}
-puts "REPLAY-OK"
-""", folder)
-    output = result.stdout + result.stderr
+    output = replay(database, plan, folder, before=f"""set master [[ord::get_db] findMaster fakeram7_64x21]
+odb::dbInst_create [ord::get_db_block] $master {EXTRA}""")
     assert "REPLAY-OK" not in output, "the stale plan was applied"
     assert "REPLAY-FAILED" in output, output
     message = output[output.index("REPLAY-FAILED"):]
