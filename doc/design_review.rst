@@ -263,3 +263,24 @@ Full-size runs
      - ``tests/unit/spec/test_wrapper_groups.py`` and ``tests/unit/spec/test_cohesion.py``; trials o3
        and o4 (``runs/08-plan-trials.md``)
      - open: judged only by the trial placement until the second attempt is routed
+   * - 24
+     - plan.tcl gave every macro hard halo blockages and closed its notches with hard
+       blockages. OpenROAD's clock tree builder merges touching macros and hard blockages and
+       blocks each group's bounding box, so on the full core it saw 2 blockages covering most of
+       the core, and the register tree's latency rose to 284-594 ps against the stock
+       placement's 186-369 ps.
+     - high
+     - Halos and closed regions get no placement blockage, only the row cut, which already keeps
+       cells out of both.
+     - ``tests/unit/spec/test_no_hard_blockages.py`` and ``tests/unit/spec/test_plan_outputs.py``;
+       the fourth attempt's tree step, 31 blockages and 201-405 ps
+       (``runs/08-plan-trials.md``, ``runs/09-frozen-core-runs.md``)
+     - closed
+   * - 25
+     - With clock entries, two of three candidate plans of the reduced core failed the hard
+       check, and a run with one candidate stopped with an error.
+     - medium
+     - A candidate that fails the hard check drops out, and the run fails only when all do. The
+       legalizer's fallback itself is unchanged.
+     - ``tests/unit/spec/test_candidate_errors.py``; the reduced core in CI
+     - open: the legalizer still fails on those seeds

@@ -96,7 +96,12 @@ flow in `doc/core_flow.rst`. Full-size runs are outside CI:
 make core-full VARIANT=base HALO=1.5          # stock macro placer
 make core-full VARIANT=replay PLACEMENT=tests/cases/core/placements/stock-h1.5.tcl
 make core-full VARIANT=brotula
+make core-trial VARIANT=replay PLACEMENT=tests/cases/core/placements/stock-h1.5.tcl RUN=trial-stock
 ```
+
+`make core-trial` places the cells of one variant's macro placement with the
+global placer and times each mode, as the plan's refinement round does, in
+about a minute on the full core.
 
 Each stage's database is kept under `build/core/<run>/results`, and a stage is
 run again only when the content of its inputs changes. `build/` is best a
@@ -107,71 +112,81 @@ figures from its logs and signoff output and compares them with the bars
 ## Status
 
 Figures come from the runs recorded in `runs/`, each of which names the
-commit or state it ran. This section was written at commit a09e8ca, and its
-code is that of ab4d630, on which CI last passed (1,523 s).
+commit or state it ran. This section was written after commit 38c4af0. Its
+full-size figures come from the runs of `runs/08-plan-trials.md` and
+`runs/09-frozen-core-runs.md`, made by the engines of commits a31ea0d and
+38c4af0. CI last passed on ab4d630 (1,523 s).
 
 Met:
 
 - The engine, `brotula check` and the unit tests are in, with a test for
   every finding of the reviews that falls to the tool
   (`doc/design_review.rst`). The specification's own tests pass, those for
-  the row halo, the macro-grid halo and plan.tcl's row cut among them.
+  wires over the macros, wrapper groups, cohesion, candidate choice, clock
+  entries and plan.tcl's blockages among them.
 - The core test block (`tests/cases/core`) synthesizes to 49,962 cells, the 31
   arrays among them, in its full configuration, and its smoke test passes on
   both configurations.
 - `brotula plan` gives a legal plan on the full core and on the reduced one.
-  On the full core its plan passes the flow's `check_power_grid` after the
-  fixes of `runs/06-brotula-pdn-rows.md`. A plan on 8 cores beside three
-  flow runs took 8 min 50 s, under the 15-minute bar, and a second plan gave
-  byte-identical outputs (`runs/07-full-core-runs.md`).
-- CI (`.ci/run` with an empty HOME) passed on commits 1e78002, 37953c0 and
-  ab4d630 in 1,442, 1,475 and 1,523 s on a loaded machine. It catches each
-  of the four planted faults.
+  On the full core a plan with three candidates took 8 min 37 s and 8 min
+  45 s beside three and four flow runs, under the 15-minute bar, and every
+  plan made twice was identical (`runs/09-frozen-core-runs.md`).
+- CI (`.ci/run` with an empty HOME) passes and catches each of the four
+  planted faults.
 - The core is frozen at clk 1350 ps and dbg_clk 640 ps (`flow/core/freeze.json`).
+  An unedited rerun of the replay gave byte-identical databases through the
+  tree step.
 - Every dbg_clk-to-array hold path is timed in the debug mode on the full
   core after the tree, worst +20.7 ps (`runs/04-seed-and-hold-checks.md`).
 
 Open:
 
 - No baseline is routed at the frozen periods, so no bar of the first release
-  is judged. Every stock candidate failed in the flow
-  (`runs/07-full-core-runs.md`): at 1.5 um global route did not converge, at
-  1 um detailed placement failed after the tree, and the replay of the stock
-  placement that routed at 1400 ps stopped in the global route step on one
-  repair buffer that the detailed placer could not legalize.
-- Measured against that replay before routing, the brotula plan misses the
-  timing and wirelength bars by a wide margin. After the repair after the
-  tree, in the flow's own view, setup TNS is -29.5 ns against -4.2 ns and
-  hold WNS -176 ps against -74 ps, and the first global route is 11% longer
-  (595,631 against 536,251 um). Cell area after the tree is 1.4% larger.
-  Both global routes end without overflow. In the global route step's
-  repair the brotula plan reached setup TNS -58.2 ns, against -10.0 ns for
-  the replay part-way through the same step. Neither was routed.
-- The calibration at 1350 ps and 640 ps is not confirmed by a routed run.
+  is judged. The replay of the stock placement reached the end of global
+  route's repair (setup -100.3 ps, -5.91 ns in the flow's view) and then
+  stopped on one track of overflow in the incremental route (GRT-0232). Every
+  other stock candidate failed earlier (`runs/07-full-core-runs.md`).
+- Against the replay at the tree step, the fourth brotula attempt starts the
+  repair after the tree at setup -320 ps and -59.7 ns, where the replay starts
+  at -342 ps and -41.3 ns, so the TNS bar is not met there. The first attempt
+  ended that repair at -29.5 ns against the replay's -3.90 ns
+  (`runs/09-frozen-core-runs.md`).
+- No brotula layout at the frozen periods has been routed or judged by
+  signoff.
 
 ## Known issues
 
 - No routed baseline exists at the frozen periods. The stock placer fails
   the core at every halo: MPL-0065 at 3 um and more, MPL-0040 at 2 and
-  2.5 um, DPL-0036 after the tree at 1 um, and an unconverged global route at
-  1.5 um. The replay of the stock placement from the first calibration run
-  stops in the global route step, where `detailed_placement` (called without
-  options by the flow) cannot legalize one repair buffer inside the block of
-  fifteen abutting data-cache banks (`runs/07-full-core-runs.md`). The flow
-  now gives that placer the reach of the whole core (`flow/core/dpl_reach.tcl`),
-  which legalized every cell when the replay's global route step was run
-  again, but every variant has to be run again from the macro step with it.
-  No unedited rerun has been made.
-- The brotula plan of the full core misses the TNS bar by far at the tree
-  step (setup TNS -29.5 ns against the replay's -4.2 ns in the flow's view)
-  and its global route is 11% longer. The plan puts the arrays in a ring
-  along the core edges, 27 of 30 of them 50 to 128 um from their logic's
-  centre, with each data-cache bank a group of its own, so the way mux and
-  the tag compares reach across the core. The array clock tree spreads along
-  the whole edge, and hold repair after the tree stopped at -176 ps. This is
-  the first of the three attempts that a missed target gets. The periphery
-  and channel terms, the grouping of banks and the clock spread weight are
-  the next candidates, and none of them has been tried through the flow.
+  2.5 um, DPL-0036 after the tree at 1 um (before the reach hook; run again,
+  not finished), and an unconverged global route at 1.5 um. The replay of the
+  first calibration run's stock placement now passes the tree step, but the
+  global route step's incremental route after its repair overflows by one
+  track over a data-cache bank and stops with GRT-0232
+  (`runs/09-frozen-core-runs.md`). The flow's script gives that route no
+  option to allow congestion. Either the step is allowed to hand a small
+  overflow to detailed routing, for every variant, or the periods are
+  calibrated again with the stock flow routing. Both restart every variant.
+- The TNS bar is missed at the tree step by all four brotula attempts
+  (`runs/08-plan-trials.md`). The first put each data-cache bank in a group of
+  its own in a ring of wide pin channels. The second counted the wires over
+  the arrays, tiled each way's banks and added a cohesion term, which brought
+  its trial placement level with the stock placement's, but its tree was
+  slow. The third added clock entries and three candidate plans and was no
+  better at the tree. The cause of the slow trees was plan.tcl's hard halo
+  blockages, which OpenROAD's tree builder merges with the macros into
+  bounding boxes that cover most of the core. Without them (the fourth
+  attempt) the register clock latency fell from 284-594 ps to 201-405 ps,
+  against the replay's 186-369 ps, and setup at the start of the repair after
+  the tree is -320 ps and -59.7 ns against the replay's -342 ps and -41.3 ns.
+  The remaining gap has not been traced. Its repair, global route and routing
+  were still running when this was written.
+- The planner's trial placement times ideal clocks, so it cannot see the
+  tree. Its ranking held for the first attempt against the stock placement
+  but not for the second, whose trial was level with the stock placement's
+  and whose tree step started far worse.
+- The clock entries were added on a wrong diagnosis of the slow trees, and
+  their own effect on the tree has not been measured.
 - The calibration at 1350 ps and 640 ps rests on the first calibration run
   (`runs/03-calibration-1400.md`) and is not confirmed by a routed run.
 - brotula has not been timed on an idle machine, only beside flow runs.
@@ -197,12 +212,22 @@ Open:
   from its held arrays and place the new array beside the moved logic, which
   splits the group. No test fails on it, since the specification does not
   forbid it.
-- Each array of the full core sits in its own wrapper, so each is a macro
-  group of one and the data-cache banks are not tiled together. Grouping
-  them through their wrappers left the cluster floorplan with overlap on most
-  seeds and failed the legality check on three of six runs
-  (`runs/05-wrapper-groups.md`), so the grouping rule was kept. On the
-  flow, the ungrouped banks are one cause of the TNS miss above.
+- Wrappers are skipped only in hierarchical netlists. In a flattened netlist
+  each wrapped array keeps a group of its own, so the same design groups
+  differently in the two forms.
+- On the reduced core, with clock entries, two of the three candidate plans
+  fail the hard check (macros overlapping with their halos after the
+  legalizer's fallback), so one candidate alone would end the run with an
+  error. An entry that leaves an array no place is reported as the array not
+  being inside the core, without naming the entry.
+- A channel is sized with the core's strap share, not its own, so one whose
+  span holds more strap than the average can be a fraction of a wire short.
+  Some channels without rows come out wider than their two halos where the
+  legalizer's fallback refits them without strap widening, against the
+  specification's rule that such a channel is closed to two halos.
+- The specification lets a macro sit flush with the core edge with its halo
+  outside, while its shape check speaks of the macro with its halos fitting
+  the core.
 - The legality check does not enforce the pin-facing rule. `brotula check`
   judges it on the placed database.
 - On an error the scratch folder is deleted, together with the tool log that
@@ -219,8 +244,14 @@ Open:
   coverage have not been run.
 - CI took 24 to 25 minutes on a machine shared with full-size runs, above
   the aim of 20, mostly in the reduced core's flow and the planted faults.
+  The three candidate plans add two trial placements to the reduced core's
+  plan step.
 - The stock tapcell row cut leaves a row piece wherever one macro's grown box
   ends inside another's in x (runs/06). brotula's plan.tcl cuts the rows
   itself, but the stock variants still rely on that cut.
 - `tools/figures.py` has been run only on the first calibration run, since no
   run of the frozen core reached its final report.
+- OpenROAD's clock tree builder blocks the bounding box of each group of
+  touching macros and hard blockages. plan.tcl no longer makes hard halo or
+  notch blockages for that reason, but a user's hard blockage touching
+  arrays would do the same. This has not been reported upstream.
