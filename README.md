@@ -115,7 +115,8 @@ Figures come from the runs recorded in `runs/`, each of which names the
 commit or state it ran. This section was written after commit 38c4af0. Its
 full-size figures come from the runs of `runs/08-plan-trials.md` and
 `runs/09-frozen-core-runs.md`, made by the engines of commits a31ea0d and
-38c4af0. CI last passed on ab4d630 (1,523 s).
+38c4af0. CI (`.ci/run` on a clean clone, empty HOME) passed on 1a89b52 in
+1,566 s, with the four planted faults caught.
 
 Met:
 
@@ -242,7 +243,7 @@ Open:
   clock mux is not glitch-free, so `debug_mode` may change only with both
   clocks stopped. A gate-level simulation, a four-state Icarus run and line
   coverage have not been run.
-- CI took 24 to 25 minutes on a machine shared with full-size runs, above
+- CI took 24 to 26 minutes on a machine shared with full-size runs, above
   the aim of 20, mostly in the reduced core's flow and the planted faults.
   The three candidate plans add two trial placements to the reduced core's
   plan step.
