@@ -149,9 +149,12 @@ Open:
   other stock candidate failed earlier (`runs/07-full-core-runs.md`).
 - Against the replay at the tree step, the fourth brotula attempt starts the
   repair after the tree at setup -320 ps and -59.7 ns, where the replay starts
-  at -342 ps and -41.3 ns, so the TNS bar is not met there. The first attempt
-  ended that repair at -29.5 ns against the replay's -3.90 ns
-  (`runs/09-frozen-core-runs.md`).
+  at -342 ps and -41.3 ns, and its repair had reached -12.3 ns where the
+  replay's ended at -3.90 ns, so the TNS bar is not met there. The stock
+  placer at 1 um ended that repair at -17.4 ns and the first attempt at
+  -29.5 ns (`runs/09-frozen-core-runs.md`). With ideal clocks the fourth
+  attempt's placement is 7% better than the replay's, so the gap opens at
+  the tree.
 - No brotula layout at the frozen periods has been routed or judged by
   signoff.
 
@@ -180,8 +183,10 @@ Open:
   attempt) the register clock latency fell from 284-594 ps to 201-405 ps,
   against the replay's 186-369 ps, and setup at the start of the repair after
   the tree is -320 ps and -59.7 ns against the replay's -342 ps and -41.3 ns.
-  The remaining gap has not been traced. Its repair, global route and routing
-  were still running when this was written.
+  With ideal clocks its placement is 7% better than the replay's, so the
+  remaining gap lies in the tree and the arrays' clock taps, and has not been
+  traced further. Its repair after the tree was still running when this was
+  written.
 - The planner's trial placement times ideal clocks, so it cannot see the
   tree. Its ranking held for the first attempt against the stock placement
   but not for the second, whose trial was level with the stock placement's

@@ -1,4 +1,4 @@
-# Plan trials toward the second brotula attempt
+# Plan trials from the first to the fourth brotula attempt
 
 The first brotula plan of the full core (`runs/07-full-core-runs.md`) started
 the repair after the tree with seven times the replay's setup TNS. Before

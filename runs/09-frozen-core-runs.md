@@ -44,7 +44,10 @@ route this way, with no option to allow congestion, so no baseline is routed
 at the frozen periods.
 Every stock candidate has now failed at them (`runs/07-full-core-runs.md`).
 The stock placer at 1 um, whose tree step failed in detailed placement before
-the reach hook, was started again (`build/core/base-h1`) to global route.
+the reach hook, was started again (`build/core/base-h1`). Its tree step now
+passes: setup -172.2 ps and -17.36 ns (768 endpoints), hold -96.9 ps and
+-3.11 ns, register clock latency 175 to 379 ps. It was in global route when
+this was written.
 
 ## brotula
 
@@ -59,17 +62,45 @@ the start of the repair after the tree, in the flow's view:
 | run | CTS-0201 blockages | register clock latency | setup WNS | setup TNS | violations |
 |---|---|---|---|---|---|
 | replay | 32 | 186 to 369 ps | -342 ps | -41.3 ns | 630 |
-| first attempt | | 286 to 603 ps | -409 ps | -90.7 ns | 1,507 |
-| second attempt (`brotula2`) | | 264 to 601 ps | -537 ps | -96.4 ns | 2,304 |
+| first attempt | 5 | 286 to 603 ps | -409 ps | -90.7 ns | 1,507 |
+| second attempt (`brotula2`) | 1 | 264 to 601 ps | -537 ps | -96.4 ns | 2,304 |
 | third attempt (`brotula3`) | 2 | 284 to 594 ps | -404 ps | -93.0 ns | 1,684 |
 | fourth attempt (`brotula4`) | 31 | 201 to 405 ps | -320 ps | -59.7 ns | 1,138 |
 
 The second attempt's repair was stopped at iteration 1,710 (-288 ps, -71.3 ns)
 and the third's at iteration 90, once the tree had shown the cause. The
+fourth attempt's setup repair had reached -132.4 ps and -12.31 ns after 2,520
+iterations (2 h 25 min into the step) when this was written, where the
+replay's ended at -81.5 ps and -3.90 ns and the stock placer's at 1 um at
+-172.2 ps and -17.36 ns. The
 fourth attempt's plan is the third's (`plan.json` identical), and its tree
 step started identical to the scratch run of `runs/08-plan-trials.md`
 (`build/core/ctstest`), which is therefore a copy of it about 20 minutes
 ahead.
+
+## Where the fourth attempt loses
+
+We timed both placed databases (`results/3_place.odb` with its SDC, the flow's
+RC, slow corner, ideal clocks, placement parasitics) with the flow's own
+`make run` and `find_timing_paths` on every violating endpoint, and grouped
+the endpoints by top module and array pin:
+
+| endpoints | replay | fourth attempt |
+|---|---|---|
+| all | -34.16 ns, 468 | -31.92 ns, 555 |
+| data-cache `addr_in` | -12.59 ns, 124 | -7.74 ns, 122 |
+| `u_pipeline` registers | -7.20 ns, 158 | -5.64 ns, 117 |
+| instruction-cache `addr_in` | -5.77 ns, 44 | -5.89 ns, 44 |
+| `u_fetch` registers | -3.60 ns, 57 | -5.43 ns, 84 |
+| data-cache `wd_in` | 0, 0 | -1.65 ns, 89 |
+
+With ideal clocks the fourth attempt's placement is 7% better than the
+replay's, as its trial placement said. The gap opens at the tree: the flow's
+view at the start of the repair after the tree is -59.7 ns against -41.3 ns.
+The arrays' clock pins join the register tree after it is built
+(`flow/core/cts_post.tcl`), so how early each array is clocked against the
+registers that feed it depends on where the tree's leaves lie around the
+arrays. That has not been traced further.
 
 ## Plan times
 
