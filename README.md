@@ -162,8 +162,8 @@ Open:
 
 - No routed baseline exists at the frozen periods. The stock placer fails
   the core at every halo: MPL-0065 at 3 um and more, MPL-0040 at 2 and
-  2.5 um, DPL-0036 after the tree at 1 um (before the reach hook; run again,
-  not finished), and an unconverged global route at 1.5 um. The replay of the
+  2.5 um, and an unconverged global route at 1 um (run again with the reach
+  hook, which carried it through the tree step) and at 1.5 um. The replay of the
   first calibration run's stock placement now passes the tree step, but the
   global route step's incremental route after its repair overflows by one
   track over a data-cache bank and stops with GRT-0232

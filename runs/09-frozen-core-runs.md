@@ -46,8 +46,11 @@ Every stock candidate has now failed at them (`runs/07-full-core-runs.md`).
 The stock placer at 1 um, whose tree step failed in detailed placement before
 the reach hook, was started again (`build/core/base-h1`). Its tree step now
 passes: setup -172.2 ps and -17.36 ns (768 endpoints), hold -96.9 ps and
--3.11 ns, register clock latency 175 to 379 ps. It was in global route when
-this was written.
+-3.11 ns, register clock latency 175 to 379 ps. Its global route did not
+remove the overflow in its 30 extra iterations and then began taking the
+clock nets' non-default rules off one net at a time (GRT-0273 on
+`delaynet_1_clk`), as the stock run at 1.5 um did in the last session. It was
+still in that loop when this was written.
 
 ## brotula
 
