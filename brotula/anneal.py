@@ -178,10 +178,13 @@ def build_problem(snapshot, dataflow, settings, held=None):
     problem.open_margin = {"V": 3 * halo + problem.min_region + (pitch or 0), "H": 3 * halo + problem.min_region}
     problem.interior = {"V": (core[2] - core[0]) // 2, "H": (core[3] - core[1]) // 2}
     spans = {"V": (core[0], core[2]), "H": (core[1], core[3])}
-
-    def over(master, axis):
-        return over_macro_wires(master, snapshot["layers"], snapshot.get("straps", []), axis, spans[axis], dbu,
-                                settings.track_use)
+    problem.over = {}
+    for macro in snapshot.get("macros", []):
+        if macro["master"] not in problem.over:
+            master = master_of(snapshot, macro)
+            problem.over[macro["master"]] = {
+                axis: over_macro_wires(master, snapshot["layers"], snapshot.get("straps", []), axis, spans[axis], dbu,
+                                       settings.track_use) for axis in spans}
 
     # fixed and held macros with their pin edges, hard blockages
     obstacles = []
@@ -189,15 +192,14 @@ def build_problem(snapshot, dataflow, settings, held=None):
         macro = macros[name]
         orient = macro.get("orient") or "R0"
         faces = _faces(macro, master_of(snapshot, macro), orient, supply) if orient in MIRRORS else {}
-        obstacles.append((intersection(expand(box, halo), problem.outline), faces,
-                          {axis: over(master_of(snapshot, macro), axis) for axis in ("V", "H")}))
+        obstacles.append((intersection(expand(box, halo), problem.outline), faces, problem.over[macro["master"]]))
     for name in sorted(held):
         entry = held[name]
         master = master_of(snapshot, macros[name])
         x, y = entry["location"]
         faces = _faces(macros[name], master, entry.get("orient") or "R0", supply)
         obstacles.append((expand([x, y, x + master["width"], y + master["height"]], halo), faces,
-                          {axis: over(master, axis) for axis in ("V", "H")}))
+                          problem.over[macros[name]["master"]]))
     obstacles += [(intersection(rect, core), {}, {"V": 0.0, "H": 0.0}) for rect in hard_blockages(snapshot)]
     problem.obstacles = [rect for rect, _, _ in obstacles if rect]
     problem.obstacle_faces = [faces for rect, faces, _ in obstacles if rect]
@@ -217,7 +219,7 @@ def build_problem(snapshot, dataflow, settings, held=None):
         pins = max(connected_edge_pins(macros[name], master, supply)[edge] for name in entry["free"])
         tilings = group_tilings(len(entry["free"]), master, edge, pins, allowed_orients(master), halo, grid,
                                 problem.min_region, problem.capacity, problem.straps_across,
-                                over(master, "V" if edge in ("L", "R") else "H"))
+                                problem.over[entry["master"]]["V" if edge in ("L", "R") else "H"])
         entry.update({"edge": edge, "pins": pins, "tilings": tilings})
         node_of[entry["name"]] = len(blocks)
         blocks.append({"kind": "group", "name": entry["name"], "shapes": [(t["width"], t["height"]) for t in tilings],
@@ -325,13 +327,14 @@ def build_problem(snapshot, dataflow, settings, held=None):
 def _cohesion(dataflow, aliases, groups):
     """Shared logic of every pair of movable macro groups: the sum over clusters of the smaller of the two
     groups' link weights to that cluster. Parts of a split group share their group's weight equally."""
-    weights = {}
+    weights, nodes = {}, {}
     for link in dataflow.get("links", []):
         if link.get("kind") != "macro-cluster":
             continue
         group, cluster = link.get("macro_group"), link.get("cluster")
-        nodes = [node for node in aliases.get(group, []) if node < groups]
-        if not nodes:
+        if group not in nodes:
+            nodes[group] = [node for node in aliases.get(group, []) if node < groups]
+        if not nodes[group]:
             continue
         table = weights.setdefault(group, {})
         table[cluster] = table.get(cluster, 0.0) + float(link.get("weight", 0.0))
@@ -343,12 +346,11 @@ def _cohesion(dataflow, aliases, groups):
                          if cluster in weights[second])
             if shared <= 0:
                 continue
-            ends_a = [node for node in aliases[first] if node < groups]
-            ends_b = [node for node in aliases[second] if node < groups]
-            for a in ends_a:
-                for b in ends_b:
+            share = shared / (len(nodes[first]) * len(nodes[second]))
+            for a in nodes[first]:
+                for b in nodes[second]:
                     key = (min(a, b), max(a, b))
-                    pairs[key] = pairs.get(key, 0.0) + shared / (len(ends_a) * len(ends_b))
+                    pairs[key] = pairs.get(key, 0.0) + share
     return sorted(pairs.items())
 
 

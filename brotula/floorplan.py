@@ -1,7 +1,7 @@
 from brotula import anneal, arrange, precheck
 from brotula.channels import (
-    Stripes, blockage_density, end_split, facing_side, find_channels, fit_channel, over_macro_wires, passes_over,
-    strap_span, through_bits, tracks_per_um,
+    Stripes, blockage_density, end_split, facing_side, find_channels, fit_channel, passes_over, strap_span,
+    through_bits, tracks_per_um,
 )
 from brotula.errors import PlanError
 from brotula.geometry import (
@@ -259,7 +259,7 @@ class Engine:
         for name in sides:
             master = master_of(self.snapshot, self.macros[name])
             obstructed |= {shape["layer"] for shape in master.get("obs", [])}
-            over += self.over_wires(master, axis)
+            over += self.problem.over[self.macros[name]["master"]][axis]
         pin_demand = max(0.0, max(to_low, to_high) - over)
         if passes_over(self.snapshot["layers"], obstructed, axis):
             return pin_demand
@@ -267,12 +267,6 @@ class Engine:
         cross = 0 if axis == "V" else 1
         shadow = (min(rect[cross] for rect in rects), max(rect[cross + 2] for rect in rects))
         return pin_demand + through_bits(self.nets, axis, low, high, shadow)
-
-    def over_wires(self, master, axis):
-        core = self.core
-        span = (core[0], core[2]) if axis == "V" else (core[1], core[3])
-        return over_macro_wires(master, self.snapshot["layers"], self.snapshot.get("straps", []), axis, span,
-                                self.dbu, self.settings.track_use)
 
     def fit(self, low_name, high_name, axis, low_edge):
         key = (low_name, high_name, axis, low_edge)

@@ -201,8 +201,8 @@ def check_fit(snapshot, dataflow, settings):
     obstacle_area = union_area(obstacles)
     free = core_area - obstacle_area
 
-    # Cells may fill a clock entry, so only the pin keep-outs count against the area.
-    keepouts = [item for item in io_keepouts(snapshot, settings) if not item.get("clock")]
+    # Without clock ports no clock entry is made: cells may fill one, so it does not count here.
+    keepouts = io_keepouts(snapshot, settings)
     keepout_area = union_area([clipped for clipped in (intersection(item["rect"], core) for item in keepouts)
                                if clipped] + obstacles) - obstacle_area
 
