@@ -243,6 +243,12 @@ repair             ``HOLD_SLACK_MARGIN = 20``       room at the fakeram inputs, 
 repair             detailed placement reach of the  a repair buffer inside a block of abutting
                    whole core in the tree and       arrays lay beyond the default 500 sites and
                    global route steps               100 rows (DPL-0036), see ``dpl_reach.tcl``
+global route       incremental routes after repair  the route after timing repair on the stock
+                   allow congestion                 placement kept one track of overflow in 30
+                   (``grt_pre.tcl``)                tiles and ended the step (GRT-0232); the
+                                                    first route must still be free of overflow,
+                                                    and detailed routing and the routed DRC
+                                                    check judge what is left
 reports            ``SKIP_REPORT_METRICS = 1``      saves half a minute a stage
 final report       ``read_spef -corner`` for each   one SPEF read for both corners leaves
                    corner (``final_post.tcl``)      fast-corner hold a few ps off

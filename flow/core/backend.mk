@@ -19,7 +19,7 @@ export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(CORE_FLOW)/dpl_reach.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CORE_FLOW)/grt_pre.tcl
 
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(CORE_FLOW)/final_post.tcl
