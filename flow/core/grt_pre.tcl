@@ -11,6 +11,8 @@ source [file join [file dirname [info script]] dpl_reach.tcl]
 # overflow to the step's congestion report, detailed routing gets the guides, and the routed DRC
 # check judges the result. The step's first route is left as it is, so a placement whose first
 # route overflows still stops here. The same hook serves every variant.
+# The antenna repair that follows sets the router's allowance again from its own flags, and with
+# it off estimate_parasitics finds no usable routes (EST-0005), so it gets the same allowance.
 if { [info commands stock_global_route] eq "" } {
   rename global_route stock_global_route
   proc global_route { args } {
@@ -18,5 +20,13 @@ if { [info commands stock_global_route] eq "" } {
       lappend args -allow_congestion
     }
     stock_global_route {*}$args
+  }
+
+  rename repair_antennas stock_repair_antennas
+  proc repair_antennas { args } {
+    if { [lsearch -exact $args -allow_congestion] < 0 } {
+      lappend args -allow_congestion
+    }
+    stock_repair_antennas {*}$args
   }
 }
