@@ -51,9 +51,11 @@ lint:
 	$(MAKE) -C tests/cases/core lint
 
 # UNIT TESTS
+UNIT_TESTS := python3 -m pytest -q tests/unit
+
 .PHONY: test
 test: mini
-	python3 -m pytest -q tests/unit
+	$(UNIT_TESTS)
 
 HOLD_DESIGN ?= core_small
 HOLD_RUN ?= build/$(HOLD_DESIGN)/base-h$(SMALL_HALO)
@@ -91,13 +93,37 @@ constraints-check:
 faults:
 	python3 tools/mutate.py run
 
-ci: test
+# The unit tests, the faults they must catch, the smoke test and the reduced core's flow run side by
+# side, and the checks on the placed core follow the flow. Every make inside a lane runs one job at a
+# time, because ORFS's stages must not overlap.
+UNIT_FAULTS := python3 -m pytest -q -x -p no:cacheprovider tests/unit
+lane = started=$$(date +%s); $(1); echo "$@: $$(( $$(date +%s) - started )) s"
+
+.PHONY: ci-lanes ci-unit ci-unit-faults ci-smoke ci-core ci-constraints ci-core-faults
+ci: mini
 	$(MAKE) freeze-check
 	$(MAKE) lint
-	$(MAKE) -C tests/cases/core smoke CONFIG=small
-	$(MAKE) core-small-ci PLAN=1
-	$(MAKE) constraints-check
-	$(MAKE) faults
+	$(MAKE) -j 4 --output-sync=target ci-lanes
+
+ci-lanes: ci-unit ci-unit-faults ci-smoke ci-constraints ci-core-faults
+
+ci-unit:
+	$(call lane,$(UNIT_TESTS))
+
+ci-unit-faults:
+	$(call lane,python3 tools/mutate.py run --jobs 2 --check "$(UNIT_FAULTS)")
+
+ci-smoke:
+	$(call lane,$(MAKE) -j 1 -C tests/cases/core smoke CONFIG=small)
+
+ci-core:
+	$(call lane,$(MAKE) -j 1 core-small-ci PLAN=1)
+
+ci-constraints: ci-core
+	$(call lane,$(MAKE) -j 1 constraints-check)
+
+ci-core-faults: ci-core
+	$(call lane,python3 tools/mutate.py run --jobs 2 --except-check "$(UNIT_FAULTS)")
 
 # SIGNOFF
 SIGNOFF_DESIGN ?= core_small

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import csv
 import fnmatch
 import os
@@ -178,11 +179,37 @@ def copy_tree(target):
     ignore = shutil.ignore_patterns(".git", "build", "__pycache__", ".pytest_cache")
     shutil.copytree(ROOT, target, ignore=ignore, symlinks=True)
     build = ROOT / "build"
-    if build.exists():
-        os.symlink(build.resolve(), target / "build")
+    if not build.exists():
+        return
+
+    # Checks run side by side, so a copy shares only the build folders that its checks read. The unit
+    # tests keep scratch databases beside the mini block's floorplan, and signoff empties its own run
+    # folder first, so each copy gets its own of both.
+    (target / "build").mkdir()
+    for entry in build.resolve().iterdir():
+        if entry.name == "mini":
+            shutil.copytree(entry, target / "build" / "mini", symlinks=True,
+                            ignore=shutil.ignore_patterns("tool-tests"))
+        elif entry.name != "signoff":
+            os.symlink(entry, target / "build" / entry.name)
 
 
-def run_in_copy(check, timeout, scratch, fault=None):
+def first_tests(rows):
+    """Test files that pytest runs first for faults in these rows: those named after the faulty file."""
+    return " ".join(sorted({f"test_{Path(row['file']).stem}.py" for row in rows}))
+
+
+def check_environment(first):
+    # A pytest check loads tests/faults/first_tests.py, which moves these files to the front, so that
+    # -x stops at the likely catch instead of after hundreds of tests. Every test still runs when none fails.
+    environment = dict(os.environ, FIRST_TESTS=first)
+    environment["PYTHONPATH"] = os.pathsep.join(filter(None, [str(ROOT / "tests" / "faults"),
+                                                              environment.get("PYTHONPATH")]))
+    environment["PYTEST_PLUGINS"] = ",".join(filter(None, ["first_tests", environment.get("PYTEST_PLUGINS")]))
+    return environment
+
+
+def run_in_copy(check, timeout, scratch, fault=None, first=""):
     """(failed, last output line) of a check run in a fresh copy of the tree, with the fault's line
     replaced. failed is None when the check did not finish."""
     with tempfile.TemporaryDirectory(prefix="fault-" if fault else "clean-", dir=scratch) as folder:
@@ -197,7 +224,7 @@ def run_in_copy(check, timeout, scratch, fault=None):
         # The check runs in its own session, so that a time-out ends make's and pytest's children too
         # and none of them is left writing into the copy as it is removed.
         process = subprocess.Popen(check, shell=True, cwd=copy, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                   text=True, start_new_session=True)
+                                   text=True, start_new_session=True, env=check_environment(first))
         try:
             output, _ = process.communicate(timeout=timeout)
         except subprocess.TimeoutExpired:
@@ -209,43 +236,61 @@ def run_in_copy(check, timeout, scratch, fault=None):
 
 
 def run(args):
-    rows = read_table()
+    rows = [row for row in read_table()
+            if (args.check is None or row["check"] == args.check)
+            and (args.except_check is None or row["check"] != args.except_check)]
     if not rows:
-        print("no planted faults in the table", file=sys.stderr)
+        print("no planted faults in the table" + (" for that check" if args.check or args.except_check else ""),
+              file=sys.stderr)
         return 1
-    # A catch means nothing if the check fails on the tree as it is.
-    for check in sorted({row["check"] for row in rows if row["status"] == "active"}):
-        failed, tail = run_in_copy(check, args.timeout, args.scratch)
-        if failed is not False:
-            outcome = "could not be judged, since it did not finish" if failed is None else "fails"
-            print(f"check '{check}' {outcome} on the unchanged tree: {tail}")
-            print("0 passed, 1 failed")
-            return 1
-        print(f"check '{check}' passes on the unchanged tree")
+    active = [row for row in rows if row["status"] == "active" and (not args.only or row["id"] in args.only)]
+    checks = sorted({row["check"] for row in active})
 
-    caught = missed = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
-        if row["status"] != "active":
-            print(f"fault {row['id']}: {row['status']} ({row['note']})")
-            continue
-        path = ROOT / row["file"]
-        lines = path.read_text().splitlines(keepends=True) if path.exists() else []
-        number = int(row["line"])
-        if number > len(lines) or lines[number - 1].rstrip("\n") != row["original"]:
-            print(f"fault {row['id']}: line {row['file']}:{number} has changed; the row must leave the table")
-            missed += 1
-            continue
-        failed, tail = run_in_copy(row["check"], args.timeout, args.scratch, fault=row)
-        if failed:
-            caught += 1
-            print(f"fault {row['id']}: caught by '{row['check']}': {tail}")
-        else:
-            missed += 1
-            print(f"fault {row['id']}: MISSED ({row['file']}:{number} {row['operator']}): {tail}")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        # A catch means nothing if the check fails on the tree as it is, ordered as for its faults.
+        clean = [pool.submit(run_in_copy, check, args.timeout, args.scratch,
+                             first=first_tests(row for row in active if row["check"] == check)) for check in checks]
+        planted = {row["id"]: pool.submit(run_in_copy, row["check"], args.timeout, args.scratch, fault=row,
+                                          first=first_tests([row]))
+                   for row in active if line_is_current(row)}
+
+        for check, future in zip(checks, clean):
+            failed, tail = future.result()
+            if failed is not False:
+                outcome = "could not be judged, since it did not finish" if failed is None else "fails"
+                print(f"check '{check}' {outcome} on the unchanged tree: {tail}")
+                print("0 passed, 1 failed")
+                pool.shutdown(cancel_futures=True)
+                return 1
+            print(f"check '{check}' passes on the unchanged tree")
+
+        caught = missed = 0
+        for row in rows:
+            if args.only and row["id"] not in args.only:
+                continue
+            if row["status"] != "active":
+                print(f"fault {row['id']}: {row['status']} ({row['note']})")
+                continue
+            if row["id"] not in planted:
+                print(f"fault {row['id']}: line {row['file']}:{row['line']} has changed; the row must leave the table")
+                missed += 1
+                continue
+            failed, tail = planted[row["id"]].result()
+            if failed:
+                caught += 1
+                print(f"fault {row['id']}: caught by '{row['check']}': {tail}")
+            else:
+                missed += 1
+                print(f"fault {row['id']}: MISSED ({row['file']}:{row['line']} {row['operator']}): {tail}")
     print(f"{caught} passed, {missed} failed")
     return 1 if missed or caught == 0 else 0
+
+
+def line_is_current(row):
+    path = ROOT / row["file"]
+    lines = path.read_text().splitlines(keepends=True) if path.exists() else []
+    number = int(row["line"])
+    return number <= len(lines) and lines[number - 1].rstrip("\n") == row["original"]
 
 
 def main():
@@ -257,6 +302,10 @@ def main():
     drawing.add_argument("--source")
     running = commands.add_parser("run")
     running.add_argument("--only", nargs="*")
+    selection = running.add_mutually_exclusive_group()
+    selection.add_argument("--check", help="only the rows of this check")
+    selection.add_argument("--except-check", help="every row but those of this check")
+    running.add_argument("--jobs", type=int, default=1, help="checks run side by side")
     running.add_argument("--timeout", type=int, default=900)
     running.add_argument("--scratch", default=None)
     args = parser.parse_args()

@@ -66,21 +66,28 @@ The test command, which CI runs through `.ci/run`, is
 make ci
 ```
 
-It runs, in order:
+It first takes the small ASAP7 block in `tests/cases/mini` to its floorplan,
+because the replay and check tests read that database, and runs `make
+freeze-check` (the core's sources, constraints, flow settings, periods and
+brotula's seed against the manifest `flow/core/freeze.json`) and `make lint`.
+These parts then run side by side, and each prints its time:
 
-- `make test`: the unit tests (`python3 -m pytest -q tests/unit`), after the
-  small ASAP7 block in `tests/cases/mini` has been taken to its floorplan,
-  because the replay and check tests read that database
-- `make freeze-check`: the core's sources, constraints, flow settings,
-  periods and brotula's seed against the manifest `flow/core/freeze.json`
-- `make lint` and the core's smoke test on its reduced configuration
-- `make core-small-ci PLAN=1`: the reduced core through synthesis, floorplan,
-  `brotula plan`, the macro step, tapcell, PDN with `check_power_grid` on VDD
-  and VSS, placement, global route and `brotula check`
-- `make constraints-check`: signoff's early run on the reduced core's
-  constraints in both modes, and `tools/check_flow_sdc.py` on the flow's SDC
-- `make faults`: the planted faults of `tests/faults/table.tsv`, each of which
-  must make its check fail
+| part | what it runs | after |
+|---|---|---|
+| `ci-unit` | the unit tests (`python3 -m pytest -q tests/unit`) | |
+| `ci-unit-faults` | the planted faults in the planner, which the unit tests must catch | |
+| `ci-smoke` | the core's smoke test on its reduced configuration | |
+| `ci-core` | `make core-small-ci PLAN=1`: the reduced core through synthesis, floorplan, `brotula plan`, the macro step, tapcell, PDN with `check_power_grid` on VDD and VSS, placement, global route and `brotula check` | |
+| `ci-constraints` | `make constraints-check`: signoff's early run on the reduced core's constraints in both modes, and `tools/check_flow_sdc.py` on the flow's SDC | `ci-core` |
+| `ci-core-faults` | every other planted fault, such as those in the constraints, which `make constraints-check` must catch | `ci-core` |
+
+The planted faults are the rows of `tests/faults/table.tsv`, and `make
+faults` runs all of them in one go. Each fault is planted in a fresh copy of
+the tree and must make its check fail. The check is first run on an unchanged
+copy, where it must pass. For a fault in `brotula/NAME.py`, pytest runs
+`test_NAME.py` first, so that `-x` stops at the failure early. The rest of
+the tests follow, so a fault that this file misses is still caught by any
+other test.
 
 The tests that replay `plan.tcl` need `openroad` on the path and the ASAP7
 platform of OpenROAD-flow-scripts under `FLOW_HOME`. The older ones are
@@ -249,9 +256,11 @@ Open:
   clocks stopped. A gate-level simulation, a four-state Icarus run and line
   coverage have not been run.
 - CI took 24 to 26 minutes on a machine shared with full-size runs, above
-  the aim of 20, mostly in the reduced core's flow and the planted faults.
-  The three candidate plans add two trial placements to the reduced core's
-  plan step.
+  the aim of 20, while its parts ran one after another. They now run side by
+  side, and the reduced core's flow with the checks that follow it sets the
+  time. From the parts' times in the 1,566 s run we expect 9 to 12 minutes,
+  but a whole CI run has not been made since. The three candidate plans add
+  two trial placements to the reduced core's plan step.
 - The stock tapcell row cut leaves a row piece wherever one macro's grown box
   ends inside another's in x (runs/06). brotula's plan.tcl cuts the rows
   itself, but the stock variants still rely on that cut.
