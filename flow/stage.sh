@@ -36,6 +36,15 @@ hash=$(
   } | sha256sum | cut -d' ' -f1
 )
 
+# make -n still runs this script, because its line calls make, and the command then only prints, so
+# a dry run must neither run the stage nor write its stamp.
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+if [ -n "$flags" ] && [ "${flags#-}" = "$flags" ] && [ "${flags#*n}" != "$flags" ]; then
+  echo "$(basename "$stamp" .stamp): dry run, stamp left as it is"
+  exit 0
+fi
+
 # Another run of the same stage waits here, then finds the stamp current.
 mkdir -p "$(dirname "$stamp")"
 exec 9> "$stamp.lock"
