@@ -3,15 +3,15 @@ from brotula.channels import (
     Stripes, blockage_density, end_split, facing_side, find_channels, fit_channel, passes_over, strap_span,
     through_bits, tracks_per_um,
 )
-from brotula.errors import PlanError
+from brotula.errors import IllegalPlan, PlanError
 from brotula.geometry import (
     area, connected_straps, expand, grid_halo, intersection, is_movable, lowest_stripe_layer, master_of, overlap_area,
     pin_edge, place_edge, power_nets,
 )
 from brotula.legalize import (
-    Item, Solver, fixed_relation, relation, check_legal, fixed_macro_boxes, free_segments, gap_sides,
-    hard_blockages, is_notch, merge_segments, origin_grid, place_nearest, placement_clear, PowerRule, row_bands,
-    row_halo, slide_to_edges, unusable_segments,
+    Item, Solver, box_text, fixed_relation, relation, check_legal, fixed_macro_boxes, free_segments, gap_sides,
+    hard_blockages, is_notch, least_blocking, merge_segments, origin_grid, place_nearest, placement_clear,
+    PowerRule, row_bands, row_halo, slide_to_edges, unusable_segments,
 )
 
 
@@ -176,7 +176,14 @@ def _attempt(snapshot, dataflow, settings, start, held, previous):
     plan["anneal"] = {"cost": round(result.get("cost", 0.0), 9), "restart": result.get("restart", 0),
                       "terms": {key: round(value, 3) for key, value in sorted(result.get("terms", {}).items())},
                       "legalizer": "nearest" if engine.fallback else "plain" if engine.plain else "fitted"}
-    check_legal(plan, snapshot, settings, keepouts=engine.keepouts)
+    try:
+        check_legal(plan, snapshot, settings, keepouts=engine.keepouts)
+    except IllegalPlan:
+        # A macro left out by the fallback stays where the solver put it, so the check would blame
+        # whatever it overlaps there.
+        if engine.unplaced:
+            raise IllegalPlan("the plan fails the legality check: " + "; ".join(engine.unplaced)) from None
+        raise
     return plan
 
 
@@ -227,6 +234,7 @@ class Engine:
         self.fits = {}
         self.plain = False
         self.fallback = False
+        self.unplaced = []
 
     # pins and demand
 
@@ -365,12 +373,18 @@ class Engine:
             for second in names[i + 1:]:
                 relations[(first, second)] = relation(by_name[first], by_name[second], where)
         fixed = [(expand(box, self.halo), self.halo) for _, box in fixed_macro_boxes(self.snapshot)]
+        labels = [f"the fixed macro {name}" for name, _ in fixed_macro_boxes(self.snapshot)]
         for name, entry in sorted(self.held.items()):
             master = master_of(self.snapshot, self.macros[name])
             x, y = entry["location"]
             fixed.append((expand([x, y, x + master["width"], y + master["height"]], self.halo), self.halo))
+            labels.append(f"the held macro {name}")
         fixed += [(rect, 0) for rect in hard_blockages(self.snapshot)]
+        labels += [f"the hard blockage {box_text(rect, self.snapshot)}" for rect in hard_blockages(self.snapshot)]
         fixed += [(keepout["rect"], 0) for keepout in self.keepouts]
+        labels += [f"the {keepout['name']} {box_text(keepout['rect'], self.snapshot)}" if keepout.get("clock")
+                   else f"the I/O keep-out of {keepout['name']} {box_text(keepout['rect'], self.snapshot)}"
+                   for keepout in self.keepouts]
         fixed_relations = {}
         for item in items:
             for rect, clear in fixed:
@@ -407,7 +421,8 @@ class Engine:
                     relations, fixed_relations)
             if not placement_clear(items, fixed, self.core, self.halo):
                 self.fallback = True
-                place_nearest(items, fixed, self.core, self.gap)
+                missing = place_nearest(items, fixed, self.core, self.gap)
+                self.unplaced = [self.no_place(by_name[name], items, missing, fixed, labels) for name in missing]
             pitch = (self.stripes.pitch or 0) if self.stripes is not None else 0
             slide_to_edges(items, fixed, self.core, self.gap, pinned=pinned,
                            open_slack=pitch + 2 * self.halo + self.min_region, strap_pitch=pitch or None)
@@ -437,6 +452,23 @@ class Engine:
                            else None, "movable": False, "moved": False})
         macros.sort(key=lambda item: item["name"])
         return self.finish(macros, orients, logic)
+
+    def no_place(self, item, items, missing, fixed, labels):
+        master = self.macros[item.name]["master"]
+        text = (f"{item.name} ({master}, {item.width / self.dbu:g} x {item.height / self.dbu:g} um) "
+                "has no legal place")
+        alone = least_blocking(item, [], fixed, self.core, self.gap)
+        if alone is None:
+            return text + " in the core"
+        if alone:
+            verb = "leaves" if len(alone) == 1 else "leave"
+            return text + f": {_listed([labels[index] for index in alone])} {verb} it none"
+        others = [other for other in items if other.name not in missing]
+        beside = least_blocking(item, others, fixed, self.core, self.gap)
+        if beside:
+            blocking = _listed([labels[index] for index in beside])
+            return text + f" beside the other macros, and would have one without {blocking}"
+        return text + " beside the other macros, which fill the room that the obstacles leave"
 
     def finish(self, macros, orients, logic):
         halo = self.halo
@@ -533,3 +565,7 @@ class Engine:
             "channel_rows_um2": round(sum(area(b["rect"]) for b in blockages if b["kind"] == "channel") / square, 3),
         }
         return {"macros": macros, "channels": channels, "blockages": blockages, "area_used": used}
+
+
+def _listed(names):
+    return names[0] if len(names) == 1 else ", ".join(names[:-1]) + " and " + names[-1]

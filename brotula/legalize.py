@@ -1,3 +1,4 @@
+import itertools
 import math
 
 import numpy as np
@@ -235,7 +236,7 @@ def _um(value, snapshot):
     return f"{value / snapshot['dbu']:g}"
 
 
-def _box_text(box, snapshot):
+def box_text(box, snapshot):
     return "(" + " ".join(_um(value, snapshot) for value in box) + ")"
 
 
@@ -280,7 +281,7 @@ def check_legal(plan, snapshot, settings, keepouts=None):
         if list(macro.get("bbox", box)) != box:
             problems.append(f"{name} has a bounding box that does not match its location and master")
         if not (core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]):
-            problems.append(f"{name} at {_box_text(box, snapshot)} is not inside the core")
+            problems.append(f"{name} at {box_text(box, snapshot)} is not inside the core")
         grid = origin_grid(master, orient, snapshot)
         if not on_grid((x, y), grid):
             problems.append(f"{name} at ({_um(x, snapshot)}, {_um(y, snapshot)}) {orient} is off its origin grid "
@@ -297,10 +298,10 @@ def check_legal(plan, snapshot, settings, keepouts=None):
                 problems.append(f"{name} overlaps fixed macro {fixed} with their halos")
         for rect in hard_blockages(snapshot):
             if overlaps(box, rect):
-                problems.append(f"{name} overlaps the hard blockage {_box_text(rect, snapshot)}")
+                problems.append(f"{name} overlaps the hard blockage {box_text(rect, snapshot)}")
         for keepout in keepouts:
             if overlaps(box, keepout["rect"]):
-                problems.append(f"{name} overlaps the I/O keep-out of {keepout['name']} {_box_text(keepout['rect'], snapshot)}")
+                problems.append(f"{name} overlaps the I/O keep-out of {keepout['name']} {box_text(keepout['rect'], snapshot)}")
 
     # unusable regions
     blocked = [expand(box, rows_from) for _, box in placed]
@@ -319,7 +320,7 @@ def check_legal(plan, snapshot, settings, keepouts=None):
             by_reason.setdefault(reason, []).append(segment)
     for reason in sorted(by_reason):
         for rect in merge_segments(by_reason[reason]):
-            problems.append(f"the rows in {_box_text(rect, snapshot)} are left open but {reason}")
+            problems.append(f"the rows in {box_text(rect, snapshot)} are left open but {reason}")
 
     if problems:
         shown = problems[:20]
@@ -821,61 +822,118 @@ def placement_clear(items, fixed, core, halo):
 
 # FALLBACK PLACER
 
-def place_nearest(items, fixed, core, gap):
-    """Place the items one by one, each at the legal spot nearest its target.
+def _spots(item, placed, fixed, core, gap):
+    """Candidate corners of item on each axis and a table of those that are legal among the placed
+    items and the obstacles: the core edges, the target and the sides of everything placed, each
+    snapped to the item's grid."""
+    rows = {}
+    for index in (0, 1):
+        axis = "xy"[index]
+        size = _size(item, index)
+        offset, step = item.grid[axis]
+        raw = {core[index], core[index + 2] - size, item.target[index]}
+        for other in placed:
+            body = _body(other)
+            raw.add(body[index + 2] + gap(other, item, axis))
+            raw.add(body[index] - gap(item, other, axis) - size)
+        for rect, clear in fixed:
+            raw.add(rect[index + 2] + clear)
+            raw.add(rect[index] - clear - size)
+        values = set()
+        for value in raw:
+            values.add(snap_up(value, offset, step))
+            values.add(snap_down(value, offset, step))
+        rows[index] = np.array(sorted(value for value in values if core[index] <= value <= core[index + 2] - size),
+                               dtype=np.float64)
+    xs, ys = rows[0], rows[1]
+    if not len(xs) or not len(ys):
+        return xs, ys, None
+    x0 = xs[:, None]
+    y0 = ys[None, :]
+    x1, y1 = x0 + item.width, y0 + item.height
+    good = np.ones((len(xs), len(ys)), dtype=bool)
+    for other in placed:
+        body = _body(other)
+        ok_x = (body[0] - x1 >= gap(item, other, "x")) | (x0 - body[2] >= gap(other, item, "x"))
+        ok_y = (body[1] - y1 >= gap(item, other, "y")) | (y0 - body[3] >= gap(other, item, "y"))
+        good &= ok_x | ok_y
+    for rect, clear in fixed:
+        good &= (x0 >= rect[2] + clear) | (x1 + clear <= rect[0]) | (y0 >= rect[3] + clear) | (y1 + clear <= rect[1])
+    return xs, ys, good
 
-    Items nearest a core edge go first. Candidate corners are the core edges, the target and the sides of
-    everything placed so far, each snapped to the item's grid. gap(low, high, axis) is the body gap rule.
-    Returns the names of items that found no legal spot; they stay at their targets.
-    """
+
+def has_spot(item, placed, fixed, core, gap):
+    good = _spots(item, placed, fixed, core, gap)[2]
+    return good is not None and bool(good.any())
+
+
+def _put(item, placed, fixed, core, gap):
+    xs, ys, good = _spots(item, placed, fixed, core, gap)
+    if good is None or not good.any():
+        return False
+    cost = np.abs(xs[:, None] - item.target[0]) + np.abs(ys[None, :] - item.target[1])
+    cost = np.where(good, cost, np.inf)
+    best = np.argwhere(cost == cost.min())
+    i, j = min((int(row[0]), int(row[1])) for row in best)
+    item.position = (int(xs[i]), int(ys[j]))
+    placed.append(item)
+    return True
+
+
+def _place_pass(items, fixed, core, gap, first):
     def edge_distance(item):
         x, y = item.target
         return min(x - core[0], core[2] - x - item.width, y - core[1], core[3] - y - item.height)
 
+    rank = {name: index for index, name in enumerate(first)}
     placed = []
     missing = []
-    for item in sorted(items, key=lambda entry: (edge_distance(entry), entry.name)):
-        rows = {}
-        for index in (0, 1):
-            axis = "xy"[index]
-            size = _size(item, index)
-            offset, step = item.grid[axis]
-            raw = {core[index], core[index + 2] - size, item.target[index]}
-            for other in placed:
-                body = _body(other)
-                raw.add(body[index + 2] + gap(other, item, axis))
-                raw.add(body[index] - gap(item, other, axis) - size)
-            for rect, clear in fixed:
-                raw.add(rect[index + 2] + clear)
-                raw.add(rect[index] - clear - size)
-            values = set()
-            for value in raw:
-                values.add(snap_up(value, offset, step))
-                values.add(snap_down(value, offset, step))
-            rows[index] = np.array(sorted(value for value in values if core[index] <= value <= core[index + 2] - size),
-                                   dtype=np.float64)
-        xs, ys = rows[0], rows[1]
-        if not len(xs) or not len(ys):
+    for item in sorted(items, key=lambda entry: (rank.get(entry.name, len(rank)), edge_distance(entry), entry.name)):
+        if not _put(item, placed, fixed, core, gap):
             missing.append(item.name)
-            continue
-        x0 = xs[:, None]
-        y0 = ys[None, :]
-        x1, y1 = x0 + item.width, y0 + item.height
-        good = np.ones((len(xs), len(ys)), dtype=bool)
-        for other in placed:
-            body = _body(other)
-            ok_x = (body[0] - x1 >= gap(item, other, "x")) | (x0 - body[2] >= gap(other, item, "x"))
-            ok_y = (body[1] - y1 >= gap(item, other, "y")) | (y0 - body[3] >= gap(other, item, "y"))
-            good &= ok_x | ok_y
-        for rect, clear in fixed:
-            good &= (x0 >= rect[2] + clear) | (x1 + clear <= rect[0]) | (y0 >= rect[3] + clear) | (y1 + clear <= rect[1])
-        if not good.any():
-            missing.append(item.name)
-            continue
-        cost = np.abs(x0 - item.target[0]) + np.abs(y0 - item.target[1])
-        cost = np.where(good, cost, np.inf)
-        best = np.argwhere(cost == cost.min())
-        i, j = min((int(row[0]), int(row[1])) for row in best)
-        item.position = (int(xs[i]), int(ys[j]))
-        placed.append(item)
     return missing
+
+
+def place_nearest(items, fixed, core, gap, passes=120):
+    """Place the items one by one, each at the legal spot nearest its target.
+
+    Items nearest a core edge go first. gap(low, high, axis) is the body gap rule. Items that find no
+    legal spot go to the front and are tried there in every order, and an item left out in one of those
+    passes joins them ahead of the others. This stops when every item is placed, when every order has
+    been tried or after the given number of passes. Returns the names of items that find no legal spot
+    with the left-out items in front, newest first; they keep their positions.
+    """
+    front = _place_pass(items, fixed, core, gap, [])
+    count = 1
+    while front:
+        grown = None
+        for order in itertools.permutations(front):
+            if count >= passes:
+                break
+            left = _place_pass(items, fixed, core, gap, list(order))
+            count += 1
+            if not left:
+                return []
+            new = [name for name in left if name not in front]
+            if new:
+                grown = new + list(order)
+                break
+        if grown is None:
+            return _place_pass(items, fixed, core, gap, front)
+        front = grown
+    return []
+
+
+def least_blocking(item, others, obstacles, core, gap):
+    """A minimal set of obstacles (indices into obstacles, a list of (rect, clear)) without which item
+    would find a legal spot among the others, or None when removing every obstacle is not enough. Each
+    obstacle is put back in turn and stays when the spot remains."""
+    if not has_spot(item, others, [], core, gap):
+        return None
+    needed = list(range(len(obstacles)))
+    for index in range(len(obstacles)):
+        trial = [entry for entry in needed if entry != index]
+        kept = [obstacle for number, obstacle in enumerate(obstacles) if number not in trial]
+        if has_spot(item, others, kept, core, gap):
+            needed = trial
+    return needed

@@ -281,6 +281,12 @@ Full-size runs
        check, and a run with one candidate stopped with an error.
      - medium
      - A candidate that fails the hard check drops out, and the run fails only when all do. The
-       legalizer's fallback itself is unchanged.
-     - ``tests/unit/spec/test_candidate_errors.py``; the reduced core in CI
-     - open: the legalizer still fails on those seeds
+       cause was the legalizer's one-at-a-time fallback: the clock entries left the tall arrays
+       room in one row, the first pass left one array out, and the engine dropped that result,
+       so the array stayed on its neighbour and the check reported a halo overlap. The fallback
+       now places left-out macros first in every order of them (up to 120 passes), and a macro
+       that still finds no spot is named in the error with the obstacles that leave it none.
+     - ``tests/unit/spec/test_candidate_errors.py``,
+       ``tests/unit/spec/test_legalize_fallback.py``; the reduced core in CI, where all three
+       candidates now pass the hard check
+     - closed

@@ -718,7 +718,16 @@ when a neighbour is pushed toward it. When the fitted gaps push a macro out
 of the core, onto an obstacle or into another macro's halo, the gaps are
 fitted again without strap widening. If that fails too, the macros are
 placed one at a time, nearest the core edge first, each at the legal spot
-nearest its target.
+nearest its target. Macros that find no spot are then placed first, in
+every order of them in turn, and a macro left out in one of those passes
+joins them at the front, up to 120 passes in all. This matters where
+keep-outs such as clock entries leave tall macros room in one row only.
+
+A macro that still finds no spot fails the hard check below. The message
+names the macro and the obstacles (fixed and held macros, hard blockages,
+I/O keep-outs and clock entries) without which it would have a spot in the
+core, or, when the obstacles alone leave it room, those without which it
+would have a spot beside the other macros.
 
 Every macro is then slid toward the core edge behind it on each axis, as far
 as the other macros, the obstacles and the core allow, so that no strip is

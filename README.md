@@ -228,11 +228,12 @@ Open:
 - Wrappers are skipped only in hierarchical netlists. In a flattened netlist
   each wrapped array keeps a group of its own, so the same design groups
   differently in the two forms.
-- On the reduced core, with clock entries, two of the three candidate plans
-  fail the hard check (macros overlapping with their halos after the
-  legalizer's fallback), so one candidate alone would end the run with an
-  error. An entry that leaves an array no place is reported as the array not
-  being inside the core, without naming the entry.
+- The legalizer's fallback is a bounded search (up to 120 orders of the
+  macros it left out), so a legal arrangement can still be missed. On the
+  reduced core every candidate now reaches that fallback, because the
+  annealer puts the instruction-cache array on the clk entry in every seed.
+  The fix made candidate 1 legal, and it wins the first round, so the
+  reduced core's final trial TNS is now -1,756 ps against -1,529 ps before.
 - A channel is sized with the core's strap share, not its own, so one whose
   span holds more strap than the average can be a fraction of a wire short.
   Some channels without rows come out wider than their two halos where the
