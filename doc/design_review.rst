@@ -38,7 +38,9 @@ First review
      - Channel blockages are partial, with a maximum density of one minus the routing share,
        and count as placement area. Stranding is judged from the placed database alone.
      - ``brotula check`` rule ``stranded`` after placement on both variants
-     - open: the stranded rule passes on the reduced core in CI; the full-size variants are not yet placed side by side
+     - closed: on the full core the rule passed on the replay of the stock placement (9
+       regions) and on the fourth brotula attempt (6), both after routing
+       (``runs/10-routed-core.md``), and on the reduced core in CI
    * - 3
      - The floorplan step splits ties, removes buffers and resizes cells, so the database does
        not match the netlist. A minimum keep size of 1000 merges way muxes and tag compares
@@ -64,8 +66,10 @@ First review
      - The baseline is the best of the stock placer at each halo that fits and of that placement
        replayed through MACRO_PLACEMENT_TCL. Noise comes from an unedited rerun.
      - baseline candidate, replay and rerun records in ``runs/``
-     - open: at 1350/640 ps every stock candidate and the replay of the stock placement stopped
-       before routing (``runs/07-full-core-runs.md``); no rerun yet
+     - closed: the stock placer failed the core at every halo, so the replay of its placement at
+       1.5 um is the baseline; its unedited rerun was byte-identical through the tree step, and
+       its global route step, run twice, gave identical repair tables (``runs/09-frozen-core-runs.md``,
+       ``runs/10-routed-core.md``)
    * - 6
      - The 1024x64 SRAM of IHP SG13G2 has 350 Metal2 pins on 84 offsets modulo the 0.42 um
        tracks, and fakeram7_64x21 at 11.2 um tall cannot be on rows and on track in both MX and R0.
@@ -113,16 +117,18 @@ First review
        area, and an area budget with growth and density in the pre-check.
      - ``tests/unit/spec`` 29-macro case exits 2; free area, density and hold buffers compared
        between variants on the core
-     - open: the 29-macro test passes; the full-size comparison is not yet run
+     - closed: the 29-macro test passes; on the full core the fourth attempt and the baseline
+       were routed side by side: 68% utilization in both, 6,221 against 6,268 um2 of cells and
+       2,412 against 3,188 hold buffers (``runs/10-routed-core.md``)
    * - 12
      - Two trials and two annealings do not fit 10 minutes beside a flow run, and a time limit
        that cuts a round makes the plan depend on load.
      - medium
      - Work fixed by counts, the limit only an error, the budget stated for 8 cores.
      - determinism tests in ``tests/unit``; ``brotula plan`` timed alone and beside a flow run
-     - open: determinism tests pass, and on the full core a second plan on 8 cores beside three
-       flow runs took 8 min 50 s and gave byte-identical outputs (``runs/07-full-core-runs.md``);
-       not yet timed alone
+     - closed: determinism tests pass; on the full core the plan took 8 min 26 s on 8 cores
+       alone and 8 min 37 s to 8 min 45 s beside flow runs, with identical ``plan.json``
+       (``runs/09-frozen-core-runs.md``, ``runs/10-routed-core.md``)
    * - 13
      - signoff's slack check fails both variants on setup, so it cannot show hold. In the debug
        mode the clk-only paths dominate WNS, and the added way may move the drop's baseline out
@@ -131,7 +137,10 @@ First review
      - Hold is read from signoff's hold items, setup slack is a listed open item, the debug mode
        is judged on dbg_clk's endpoints too, and the drop's baseline is measured again.
      - per-clock TNS on signoff's parasitics; the drop's baseline run
-     - open: no routed baseline yet
+     - open for the netlist drop only: signoff on the routed baseline and fourth attempt; hold read from the hold and
+       output_hold items at FF (baseline -9.1 ps in the debug mode, attempt +15.5 ps), setup
+       listed open, TNS on dbg_clk's endpoints -38.86 against -3.74 ns
+       (``runs/10-routed-core.md``); the netlist drop's baseline is not run
    * - 14
      - The two planned baseline seeds are identical up to routing, brotula's free seed can be
        picked for luck, and a fully fixed plan skips the stock placer's cell seeding.
@@ -150,8 +159,8 @@ First review
      - A run table for each release, NUM_CORES of 7 for each of two lanes, calibration in
        earlier sessions, each block's release run in its own session.
      - wall time and peak memory of each stage in the first baseline's record in ``runs/``
-     - open: every stage's wall time and peak memory are recorded for the first calibration run
-       (``runs/03-calibration-1400.md``), which is not the baseline; no baseline yet
+     - closed: every stage's wall time and peak memory of the routed baseline and of the fourth
+       attempt are in ``runs/10-routed-core.md`` (detailed routing 17.5 and 18.8 GB at most)
 
 The first review also found that the plan's worked channel example counted VDD
 and VSS among the pins and used the strap pitch of a grid the core does not

@@ -119,90 +119,98 @@ figures from its logs and signoff output and compares them with the bars
 ## Status
 
 Figures come from the runs recorded in `runs/`, each of which names the
-commit or state it ran. This section was written after commit 38c4af0. Its
-full-size figures come from the runs of `runs/08-plan-trials.md` and
-`runs/09-frozen-core-runs.md`, made by the engines of commits a31ea0d and
-38c4af0. CI (`.ci/run` on a clean clone, empty HOME) passed on 1a89b52 in
-1,566 s, with the four planted faults caught.
+commit or state it ran. This section was written after commit 2a94f94. Its
+full-size figures come from `runs/10-routed-core.md`: the flow of commits
+af66265 and a754dcd, the baseline being the replay of the stock placement
+and the brotula run the fourth attempt, planned by commit 38c4af0, whose
+`plan.json` the engine of 49f04a6 and later gives byte for byte. CI
+(`.ci/run` on a clean clone, empty HOME) passed on 2a94f94 in 770 s, with the
+four planted faults caught.
 
-Met:
+Met, on the full core at the frozen periods (clk 1350 ps, dbg_clk 640 ps),
+routed and judged by signoff:
 
+| bar | baseline | brotula | limit |
+|---|---|---|---|
+| routed DRC violations | 0 | 0 | 0 |
+| setup TNS at SS, func | -28.33 ns | -7.21 ns | -22.66 ns or better |
+| setup TNS at SS, debug | -48.44 ns | -7.51 ns | -38.76 ns or better |
+| setup TNS at SS, debug, dbg_clk endpoints | -38.86 ns | -3.74 ns | -31.09 ns or better |
+| detailed-route wirelength | 474,789 um | 449,674 um | 484,285 um at most |
+| standard-cell area | 6,268 um2 | 6,221 um2 | 6,394 um2 at most |
+| `brotula plan`, 8 cores, alone | | 8 min 26 s | under 15 min |
+
+- `brotula check` passes on the routed brotula layout (mirrors, pins facing
+  the interior, halos, stranded regions), and on the baseline's.
 - The engine, `brotula check` and the unit tests are in, with a test for
   every finding of the reviews that falls to the tool
-  (`doc/design_review.rst`). The specification's own tests pass, those for
-  wires over the macros, wrapper groups, cohesion, candidate choice, clock
-  entries and plan.tcl's blockages among them.
+  (`doc/design_review.rst`). 511 unit tests pass.
 - The core test block (`tests/cases/core`) synthesizes to 49,962 cells, the 31
   arrays among them, in its full configuration, and its smoke test passes on
   both configurations.
-- `brotula plan` gives a legal plan on the full core and on the reduced one.
-  On the full core a plan with three candidates took 8 min 37 s and 8 min
-  45 s beside three and four flow runs, under the 15-minute bar, and every
-  plan made twice was identical (`runs/09-frozen-core-runs.md`).
-- CI (`.ci/run` with an empty HOME) passes and catches each of the four
-  planted faults.
-- The core is frozen at clk 1350 ps and dbg_clk 640 ps (`flow/core/freeze.json`).
-  An unedited rerun of the replay gave byte-identical databases through the
-  tree step.
-- Every dbg_clk-to-array hold path is timed in the debug mode on the full
-  core after the tree, worst +20.7 ps (`runs/04-seed-and-hold-checks.md`).
+- `brotula plan` gives a legal plan on the full core and on the reduced one,
+  where all three candidates now pass the hard check. Every full-core plan
+  made twice was identical.
+- The replay's unedited rerun was byte-identical through the tree step, and
+  its global route step, run twice, gave identical repair tables.
 
 Open:
 
-- No baseline is routed at the frozen periods, so no bar of the first release
-  is judged. The replay of the stock placement reached the end of global
-  route's repair (setup -100.3 ps, -5.91 ns in the flow's view) and then
-  stopped on one track of overflow in the incremental route (GRT-0232). Every
-  other stock candidate failed earlier (`runs/07-full-core-runs.md`).
-- Against the replay at the tree step, the fourth brotula attempt starts the
-  repair after the tree at setup -320 ps and -59.7 ns, where the replay starts
-  at -342 ps and -41.3 ns, and its repair had reached -12.3 ns where the
-  replay's ended at -3.90 ns, so the TNS bar is not met there. The stock
-  placer at 1 um ended that repair at -17.4 ns and the first attempt at
-  -29.5 ns (`runs/09-frozen-core-runs.md`). With ideal clocks the fourth
-  attempt's placement is 7% better than the replay's, so the gap opens at
-  the tree.
-- No brotula layout at the frozen periods has been routed or judged by
-  signoff.
+- The margin on the TNS bar comes from the baseline's routed write-data nets
+  to scattered data-cache banks (slews up to 1.1 ns at signoff). At the tree
+  step, in the flow's view, the brotula run was behind the baseline
+  (`runs/10-routed-core.md`). One routed brotula run and one baseline are
+  all that stand behind the bars.
+- The baseline misses the calibration window: its functional WNS is
+  -394.6 ps, 29% of the period, against 5 to 10%.
+- Neither layout signs off: both fail signoff's slew items and one dead
+  exception, and the baseline misses hold by 9.1 ps in the debug mode and
+  four debug outputs' setup (`runs/10-routed-core.md`).
+- Nothing of the second release (IHP SG13G2 slice, netlist drop) has been
+  run at full size.
 
 ## Known issues
 
-- No routed baseline exists at the frozen periods. The stock placer fails
-  the core at every halo: MPL-0065 at 3 um and more, MPL-0040 at 2 and
-  2.5 um, and an unconverged global route at 1 um (run again with the reach
-  hook, which carried it through the tree step) and at 1.5 um. The replay of the
-  first calibration run's stock placement now passes the tree step, but the
-  global route step's incremental route after its repair overflows by one
-  track over a data-cache bank and stops with GRT-0232
-  (`runs/09-frozen-core-runs.md`). The flow's script gives that route no
-  option to allow congestion. Either the step is allowed to hand a small
-  overflow to detailed routing, for every variant, or the periods are
-  calibrated again with the stock flow routing. Both restart every variant.
-- The TNS bar is missed at the tree step by all four brotula attempts
-  (`runs/08-plan-trials.md`). The first put each data-cache bank in a group of
-  its own in a ring of wide pin channels. The second counted the wires over
-  the arrays, tiled each way's banks and added a cohesion term, which brought
-  its trial placement level with the stock placement's, but its tree was
-  slow. The third added clock entries and three candidate plans and was no
-  better at the tree. The cause of the slow trees was plan.tcl's hard halo
-  blockages, which OpenROAD's tree builder merges with the macros into
-  bounding boxes that cover most of the core. Without them (the fourth
-  attempt) the register clock latency fell from 284-594 ps to 201-405 ps,
-  against the replay's 186-369 ps, and setup at the start of the repair after
-  the tree is -320 ps and -59.7 ns against the replay's -342 ps and -41.3 ns.
-  With ideal clocks its placement is 7% better than the replay's, so the
-  remaining gap lies in the tree and the arrays' clock taps, and has not been
-  traced further. Its repair after the tree was still running when this was
-  written.
+- The baseline is the replay of the stock placement, because the stock
+  placer itself fails the core at every halo: MPL-0065 at 3 um and more,
+  MPL-0040 at 2 and 2.5 um, and a first global route that does not converge
+  at 1 and 1.5 um (`runs/07-full-core-runs.md`, `runs/10-routed-core.md`).
+- The global route step lets its incremental routes after repair keep
+  overflow (`flow/core/grt_pre.tcl`), for every variant, and was changed
+  after the freeze. Without it the baseline stopped with GRT-0232 on one
+  track of overflow in 30 tiles. Its routed layout had no DRC violation. The
+  other way out, a new calibration with the stock flow routing, was not run.
+- Against this baseline the TNS bar is met by 75% (func) and 85% (debug),
+  but the margin comes after routing. At the tree step, in the flow's view,
+  the fourth attempt read -17.9 ns on the functional path groups against
+  the baseline's -6.9 ns, and -45.2 against -24.2 ns on the debug writes into
+  the arrays, through more failing endpoints rather than one skewed branch.
+  After routing the baseline lost most on its write-data nets to scattered
+  data-cache banks, which the placement parasitics underrate. The earlier
+  attempts (`runs/08-plan-trials.md`) were not routed.
+- The routed baseline misses the calibration window (functional WNS 29% of
+  the period against 5 to 10%). The window was set from the first
+  calibration run at global route, and a new calibration would restart
+  every variant.
+- Neither routed layout signs off. Both fail signoff's slew items (the
+  baseline on 140 pins up to 1.1 ns, brotula on 13 up to 0.36 ns; clock
+  slew at TT on 16 and 19 debug-unit clock pins), and both fail the
+  exceptions item: the debug mode's `set_max_delay` from clk to the array
+  inputs (`core_debug.sdc`) matches no path in the routed netlists, though
+  synthesis left such paths when it was written. The baseline also misses
+  hold by 9.1 ps on one debug write into an array and setup on four debug
+  outputs. These are listed, not fixed, because the constraints and flow are
+  frozen and a fix would restart both runs.
+- `brotula check`'s overflow rule needs the router's congestion report, which
+  the router writes only when it finds congestion. The core's flow does not
+  create it empty before global routing, so the brotula run was judged with
+  an empty report made after the run.
 - The planner's trial placement times ideal clocks, so it cannot see the
   tree. Its ranking held for the first attempt against the stock placement
   but not for the second, whose trial was level with the stock placement's
   and whose tree step started far worse.
 - The clock entries were added on a wrong diagnosis of the slow trees, and
   their own effect on the tree has not been measured.
-- The calibration at 1350 ps and 640 ps rests on the first calibration run
-  (`runs/03-calibration-1400.md`) and is not confirmed by a routed run.
-- brotula has not been timed on an idle machine, only beside flow runs.
 - The seed hash was taken on the reduced core only. OR_SEED does not reach
   global placement in the installed ORFS (`runs/04-seed-and-hold-checks.md`).
 - The reduced configuration has about 20,000 cells, against the limit of
@@ -256,17 +264,16 @@ Open:
   clock mux is not glitch-free, so `debug_mode` may change only with both
   clocks stopped. A gate-level simulation, a four-state Icarus run and line
   coverage have not been run.
-- CI took 24 to 26 minutes on a machine shared with full-size runs, above
-  the aim of 20, while its parts ran one after another. They now run side by
-  side, and the reduced core's flow with the checks that follow it sets the
-  time. From the parts' times in the 1,566 s run we expect 9 to 12 minutes,
-  but a whole CI run has not been made since. The three candidate plans add
-  two trial placements to the reduced core's plan step.
+- CI's parts run side by side, and the reduced core's flow with the checks
+  that follow it sets the time (676 s of the 770 s run on 2a94f94, made at
+  a lower priority beside two full-size flows). The three candidate plans
+  add two trial placements to the reduced core's plan step.
 - The stock tapcell row cut leaves a row piece wherever one macro's grown box
   ends inside another's in x (runs/06). brotula's plan.tcl cuts the rows
   itself, but the stock variants still rely on that cut.
-- `tools/figures.py` has been run only on the first calibration run, since no
-  run of the frozen core reached its final report.
+- `tools/figures.py` reads global-route overflow from the first route's
+  table only, so it shows none for the baseline, whose incremental routes
+  after repair kept 30 overflowing tiles.
 - OpenROAD's clock tree builder blocks the bounding box of each group of
   touching macros and hard blockages. plan.tcl no longer makes hard halo or
   notch blockages for that reason, but a user's hard blockage touching
