@@ -124,8 +124,8 @@ full-size figures come from `runs/10-routed-core.md`: the flow of commits
 af66265 and a754dcd, the baseline being the replay of the stock placement
 and the brotula run the fourth attempt, planned by commit 38c4af0, whose
 `plan.json` the engine of 49f04a6 and later gives byte for byte. CI
-(`.ci/run` on a clean clone, empty HOME) passed on 2a94f94 in 770 s, with the
-four planted faults caught.
+(`.ci/run` on a clean clone, empty HOME) passed on 326a3a4 in 605 s on an
+idle machine, with the four planted faults caught.
 
 Met, on the full core at the frozen periods (clk 1350 ps, dbg_clk 640 ps),
 routed and judged by signoff:
@@ -265,9 +265,10 @@ Open:
   clocks stopped. A gate-level simulation, a four-state Icarus run and line
   coverage have not been run.
 - CI's parts run side by side, and the reduced core's flow with the checks
-  that follow it sets the time (676 s of the 770 s run on 2a94f94, made at
-  a lower priority beside two full-size flows). The three candidate plans
-  add two trial placements to the reduced core's plan step.
+  that follow it sets the time (534 s of the 605 s run on 326a3a4, idle
+  machine). Beside two full-size flows, at a lower priority, it took 770 s.
+  The three candidate plans add two trial placements to the reduced core's
+  plan step.
 - The stock tapcell row cut leaves a row piece wherever one macro's grown box
   ends inside another's in x (runs/06). brotula's plan.tcl cuts the rows
   itself, but the stock variants still rely on that cut.

@@ -61,6 +61,10 @@ with no flow or other job on the machine (`build/core/brotula-alone`, engine
 |---|---|---|
 | 8 min 26 s | 290% | 1.61 GB |
 
+The engine of commit 2a94f94, whose legalizer fallback changed, gave the same
+`plan.json`, `plan.tcl` and reports on this floorplan (compared with `cmp`),
+since no full-core candidate reaches the fallback.
+
 Beside three and four flow runs the same plan took 8 min 37 s and
 8 min 45 s (`runs/09-frozen-core-runs.md`).
 
