@@ -372,19 +372,20 @@ class Engine:
         for i, first in enumerate(names):
             for second in names[i + 1:]:
                 relations[(first, second)] = relation(by_name[first], by_name[second], where)
-        fixed = [(expand(box, self.halo), self.halo) for _, box in fixed_macro_boxes(self.snapshot)]
-        labels = [f"the fixed macro {name}" for name, _ in fixed_macro_boxes(self.snapshot)]
+        obstacles = [(expand(box, self.halo), self.halo, f"the fixed macro {name}")
+                     for name, box in fixed_macro_boxes(self.snapshot)]
         for name, entry in sorted(self.held.items()):
             master = master_of(self.snapshot, self.macros[name])
             x, y = entry["location"]
-            fixed.append((expand([x, y, x + master["width"], y + master["height"]], self.halo), self.halo))
-            labels.append(f"the held macro {name}")
-        fixed += [(rect, 0) for rect in hard_blockages(self.snapshot)]
-        labels += [f"the hard blockage {box_text(rect, self.snapshot)}" for rect in hard_blockages(self.snapshot)]
-        fixed += [(keepout["rect"], 0) for keepout in self.keepouts]
-        labels += [f"the {keepout['name']} {box_text(keepout['rect'], self.snapshot)}" if keepout.get("clock")
-                   else f"the I/O keep-out of {keepout['name']} {box_text(keepout['rect'], self.snapshot)}"
-                   for keepout in self.keepouts]
+            obstacles.append((expand([x, y, x + master["width"], y + master["height"]], self.halo), self.halo,
+                              f"the held macro {name}"))
+        obstacles += [(rect, 0, f"the hard blockage {box_text(rect, self.snapshot)}")
+                      for rect in hard_blockages(self.snapshot)]
+        for keepout in self.keepouts:
+            kind = keepout["name"] if keepout.get("clock") else f"I/O keep-out of {keepout['name']}"
+            obstacles.append((keepout["rect"], 0, f"the {kind} {box_text(keepout['rect'], self.snapshot)}"))
+        fixed = [(rect, clear) for rect, clear, _ in obstacles]
+        labels = [label for _, _, label in obstacles]
         fixed_relations = {}
         for item in items:
             for rect, clear in fixed:
