@@ -28,15 +28,17 @@ serves both corners, so the arrays' cell delays are derated by 10%.
 
 The constraints are in ``tests/cases/core/constraints``:
 
-=====================  ==========================================================
-file                   use
-=====================  ==========================================================
-``core_common.sdc``    clocks, derates, drivers and loads, port budgets, resets,
-                       crossings; sourced by the three files below
-``core_func.sdc``      functional mode: ``debug_mode`` held at 0
-``core_debug.sdc``     debug mode: ``debug_mode`` held at 1
-``core.sdc``           the flow's SDC: both clocks through the mux
-=====================  ==========================================================
+=========================  ==========================================================
+file                       use
+=========================  ==========================================================
+``core_common.sdc``        clocks, derates, drivers and loads, port budgets, resets,
+                           crossings; sourced by the three files below
+``core_func.sdc``          functional mode: ``debug_mode`` held at 0
+``core_debug.sdc``         debug mode: ``debug_mode`` held at 1
+``core_small_debug.sdc``   the reduced configuration's debug mode:
+                           ``core_debug.sdc`` and one bound of its own (below)
+``core.sdc``               the flow's SDC: both clocks through the mux
+=========================  ==========================================================
 
 signoff and brotula time the two mode SDCs. The flow times ``core.sdc``.
 
@@ -112,12 +114,18 @@ array outputs, debug       dbg_clk, clk      1400 ps    the functional domain ca
                                                         in this mode
 =========================  ================  =========  =========================================
 
-Each array input is selected from its own mode's unit, but synthesis merges
-that select into logic that case analysis does not see through. In the debug
-mode, pipeline registers on clk therefore still reach the array pins, with
-paths of up to 1.24 ns on the reduced core, which the 620 ps bound above
-would fail. They carry nothing in that mode, so ``core_debug.sdc`` bounds the
-paths from clk to the array inputs by clk's period instead. No false path
+Each array input is selected from its own mode's unit. In the reduced
+configuration synthesis merges the data-cache tag array's address select into
+logic that case analysis does not see through, so in the debug mode pipeline
+registers on clk still reach that array's six address pins. Timed against
+dbg_clk, they fail by up to 311 ps on the reduced core's floorplan database.
+They carry nothing in that
+mode, so ``core_small_debug.sdc`` (the reduced configuration's debug mode:
+``core_debug.sdc`` and this one bound) bounds the paths from clk to the array
+inputs by clk's period instead. In the full configuration no path from clk
+reaches an array input in the debug mode, on the synthesized netlist as on
+the routed ones, and signoff fails an exception that matches no path, so
+``core_debug.sdc`` does not set the bound. No false path
 stands between the two clocks in a mode SDC, since signoff counts a crossing
 cut that way as unbounded.
 

@@ -130,6 +130,16 @@ With a layer adjustment of 0.95 on M2 to M7 the mini block gave 577 such
 entries, 62 of them in its two channels. At 0.3 the router found no
 congestion and wrote nothing.
 
+The incremental routes of the flow's global route step (``global_route
+-end_incremental``, after each repair) write to the file that the step's
+first route was given, not to the one named in their own call: on the
+replay of the stock placement, whose first route kept no overflow and whose
+route after timing repair kept 30 tiles, ``congestion.rpt`` held those 30
+tiles and no ``congestion_post_repair_timing.rpt`` was written. The core
+flow's global route hook (``flow/core/grt_pre.tcl``) therefore makes
+``congestion.rpt`` empty before the first route, so that after the step it
+always exists and holds only this step's overflow.
+
 OpenSTA
 -------
 
@@ -196,7 +206,13 @@ hold WNS at FF                  the ``hold/<mode>/FF`` and ``output_hold/<mode>/
 routed DRC violations           the last DRT-0199 line of ``logs/5_2_route.log``
 detailed-route wirelength       ``Total wire length =`` in ``logs/5_2_route.log``
 global-route wirelength         GRT-0018 in ``logs/5_1_grt.log``
-global-route overflow           the Total line of the last GRT-0096 table
+overflow of the first route     the Total line of the last GRT-0096 table, which
+                                only the step's first route prints
+overflow after repair           ``reports/congestion.rpt``: its entries (tiles)
+                                and the sum of their overflow. The core flow
+                                makes the file empty before the step's first
+                                route; a missing file or a line that is not
+                                part of an entry stops the command
 standard-cell area              the cell type report in ``logs/6_report.log``
 design area and utilization     the ``Design area`` line of ``logs/6_report.log``,
                                 or else of ``logs/5_3_fillcell.log``

@@ -82,7 +82,7 @@ floorplan: synth
 	  $(call orfs,$(BUILD)/floorplan,do-2_1_floorplan)
 
 # BROTULA PLAN
-MODES := func=$(REPO)/tests/cases/core/constraints/core_func.sdc debug=$(REPO)/tests/cases/core/constraints/core_debug.sdc
+MODES := func=$(REPO)/tests/cases/core/constraints/core_func.sdc debug=$(REPO)/tests/cases/core/constraints/$(DESIGN)_debug.sdc
 SETTINGS_TOML := $(REPO)/flow/core/brotula.toml
 
 PLAN_ENV = env ODB=$(SHARED)/2_1_floorplan.odb NETLIST=$(SYNTH)/1_2_yosys.v MODES="$(MODES)" \

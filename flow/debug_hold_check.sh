@@ -36,7 +36,7 @@ mkdir -p "$run/reports"
 : > "$report"
 failed=0
 for entry in "flow:$constraints/core.sdc:::pass" "flow_functional:$constraints/core.sdc:0::fail" \
-  "debug_mode:$constraints/core_debug.sdc:::pass" "debug_array_paths:$constraints/core_debug.sdc::1:pass" \
+  "debug_mode:$constraints/${design}_debug.sdc:::pass" "debug_array_paths:$constraints/${design}_debug.sdc::1:pass" \
   "flow_array_paths:$constraints/core.sdc:0:1:fail"; do
   IFS=: read -r name sdc case arrays expected <<< "$entry"
   if check "$name" "$sdc" "$case" "$arrays"; then result=pass; else result=fail; fi

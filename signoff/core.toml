@@ -18,7 +18,7 @@ sdc = ["tests/cases/core/constraints/core_func.sdc"]
 
 [[mode]]
 name = "debug"
-sdc = ["tests/cases/core/constraints/core_debug.sdc"]
+sdc = ["tests/cases/core/constraints/${design}_debug.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"

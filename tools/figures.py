@@ -218,6 +218,39 @@ def congestion_total(path):
     raise FiguresError(f"{path}: the last GRT-0096 table has no Total line")
 
 
+def congestion_after_repair(path):
+    # The core flow makes the router's congestion report empty before the step's first route, and
+    # every route of the step that keeps overflow writes its congested tiles there, so the file holds
+    # what the incremental routes after repair left, which the GRT-0096 table of the first route
+    # does not show.
+    if not path.is_file():
+        raise FiguresError(f"{path} is missing; the core flow makes it before global route, so the run "
+                           "predates that or did not reach the step")
+    tiles, overflow, entry = 0, 0, None
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip():
+            continue
+        if line.startswith("violation type: "):
+            if entry is not None:
+                raise FiguresError(f"{path} line {entry}: a congestion entry has no comment line")
+            entry = number
+        elif re.match(r"\s+srcs:", line) or re.match(r"\s+bbox = ", line):
+            if entry is None:
+                raise FiguresError(f"{path} line {number} stands outside a congestion entry: '{line.strip()}'")
+        elif re.match(r"\s+comment:", line):
+            found = re.search(r"overflow:(\d+)", line)
+            if entry is None or not found:
+                raise FiguresError(f"{path} line {number}: cannot read the overflow of '{line.strip()}'")
+            tiles += 1
+            overflow += int(found.group(1))
+            entry = None
+        else:
+            raise FiguresError(f"{path} line {number} cannot be read: '{line.strip()}'")
+    if entry is not None:
+        raise FiguresError(f"{path} line {entry}: a congestion entry has no comment line")
+    return {"tiles": tiles, "overflow": overflow}
+
+
 def cell_usage(path):
     text = read_text(path)
     start = text.rfind("Cell type report:")
@@ -288,6 +321,7 @@ def physical(run):
         "grt_wirelength_um": int(last_match(grt, r"\[INFO GRT-0018\] Total wirelength: (\d+) um", "GRT-0018")
                                  .group(1)),
         "grt_overflow": congestion_total(grt),
+        "grt_overflow_after_repair": congestion_after_repair(run / "reports" / "congestion.rpt"),
         "cell_area_um2": round(cells["Total"] - cells["Macro"] - cells.get("Fill cell", 0.0), 2),
         "macro_area_um2": cells["Macro"],
         "fill_area_um2": cells.get("Fill cell", 0.0),
@@ -326,8 +360,10 @@ def run_tables(figures):
         ["routed DRC violations", figures["drc"]],
         ["wirelength, detailed route", f"{figures['route_wirelength_um']:,} um"],
         ["wirelength, global route", f"{figures['grt_wirelength_um']:,} um"],
-        ["global-route overflow (max H / max V / total)",
+        ["global-route overflow, first route (max H / max V / total)",
          f"{overflow['max_horizontal']} / {overflow['max_vertical']} / {overflow['total']}"],
+        ["global-route overflow after repair (tiles / total)",
+         f"{figures['grt_overflow_after_repair']['tiles']} / {figures['grt_overflow_after_repair']['overflow']}"],
         ["standard-cell area", f"{figures['cell_area_um2']:,.1f} um2"],
         ["arrays", f"{figures['macro_area_um2']:,.1f} um2"],
         ["design area and utilization",

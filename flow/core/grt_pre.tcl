@@ -2,6 +2,13 @@
 # The step's detailed_placement calls get the reach of the whole core (see dpl_reach.tcl).
 source [file join [file dirname [info script]] dpl_reach.tcl]
 
+# CONGESTION REPORT
+# The router writes its congestion report only when a route ends with overflow, and every later
+# route of the step writes to the same file. The file is made empty here, before the step's first
+# route, so that after the step it exists, is this step's, and is empty only if no route of the
+# step kept overflow. brotula check's overflow rule and tools/figures.py read it.
+close [open $::global_route_congestion_report w]
+
 # INCREMENTAL ROUTES MAY END WITH OVERFLOW
 # After each repair the step routes the changed nets again with global_route -end_incremental,
 # which stops the step with GRT-0232 on any overflow, and the flow's script passes that call no
