@@ -226,28 +226,24 @@ def congestion_after_repair(path):
     if not path.is_file():
         raise FiguresError(f"{path} is missing; the core flow makes it before global route, so the run "
                            "predates that or did not reach the step")
-    tiles, overflow, entry = 0, 0, None
+    kinds = [r"violation type: \S", r"\s+srcs:", r"\s+comment:.*\boverflow:(\d+)\b", r"\s+bbox = \("]
+    tiles, overflow, position, start = 0, 0, 0, 0
     for number, line in enumerate(read_text(path).splitlines(), 1):
-        if not line.strip():
+        if not line.strip() and position == 0:
             continue
-        if line.startswith("violation type: "):
-            if entry is not None:
-                raise FiguresError(f"{path} line {entry}: a congestion entry has no comment line")
-            entry = number
-        elif re.match(r"\s+srcs:", line) or re.match(r"\s+bbox = ", line):
-            if entry is None:
-                raise FiguresError(f"{path} line {number} stands outside a congestion entry: '{line.strip()}'")
-        elif re.match(r"\s+comment:", line):
-            found = re.search(r"overflow:(\d+)", line)
-            if entry is None or not found:
-                raise FiguresError(f"{path} line {number}: cannot read the overflow of '{line.strip()}'")
+        match = re.match(kinds[position], line)
+        if not match:
+            where = f"entry of line {start}" if position else "no entry"
+            raise FiguresError(f"{path} line {number} cannot be read ({where}): '{line.strip()}'")
+        if position == 0:
+            start = number
+        if position == 2:
+            overflow += int(match.group(1))
+        position = (position + 1) % len(kinds)
+        if position == 0:
             tiles += 1
-            overflow += int(found.group(1))
-            entry = None
-        else:
-            raise FiguresError(f"{path} line {number} cannot be read: '{line.strip()}'")
-    if entry is not None:
-        raise FiguresError(f"{path} line {entry}: a congestion entry has no comment line")
+    if position:
+        raise FiguresError(f"{path}: the entry of line {start} is cut short")
     return {"tiles": tiles, "overflow": overflow}
 
 

@@ -129,6 +129,7 @@ BROKEN = {
                           "no Total row"),
     "cell report macro": (remove("run/logs/6_report.log", "Macro", "Block"), "no Macro row"),
     "design area": (remove("run/logs/5_3_fillcell.log", "Design area"), "Design area"),
+    "congestion report": (delete("run/reports/congestion.rpt"), "congestion.rpt is missing"),
     "netlist": (delete("run/results/6_final.v"), "6_final.v is missing"),
     "cut netlist": (remove("run/results/6_final.v", "endmodule"), "endmodule"),
     "report": (delete("signoff/report.json"), "report.json is missing"),
@@ -152,6 +153,75 @@ def test_broken_input_is_an_error(case, name):
     assert result.returncode == 2, result.stdout
     assert message in result.stderr
     assert result.stdout == ""
+
+
+# OVERFLOW AFTER REPAIR
+AFTER_REPAIR_ROW = "global-route overflow after repair (tiles / total)"
+
+ENTRIES = [
+    "violation type: Horizontal congestion\n"
+    "\tsrcs: net:u_dcache/tag_addr[3] net:u_dcache/wdata[17] net:u_dcache/wdata[18]\n"
+    "\tcomment: capacity:6 usage:9 overflow:3\n"
+    "\tbbox = (41.0400, 62.1300) - (41.6100, 62.7000) on Layer -\n",
+    "violation type: Vertical congestion\n"
+    "\tsrcs: net:u_icache/fill_data[40] net:u_icache/fill_data[41]\n"
+    "\tcomment: capacity:4 usage:5 overflow:1\n"
+    "\tbbox = (27.9300, 0.5700) - (28.5000, 1.1400) on Layer -\n",
+    "violation type: Horizontal congestion\n"
+    "\tsrcs: net:u_dcache/wdata[2] net:u_dcache/wdata[5] net:u_debug/array_select[1]\n"
+    "\tcomment: capacity:6 usage:8 overflow:2\n"
+    "\tbbox = (41.6100, 62.1300) - (42.1800, 62.7000) on Layer -\n",
+]
+REPORT = "".join(ENTRIES)
+
+
+def write_report(case, text):
+    (case / "run" / "reports" / "congestion.rpt").write_text(text)
+
+
+def test_empty_congestion_report_gives_no_overflow_after_repair(case):
+    assert (case / "run" / "reports" / "congestion.rpt").stat().st_size == 0
+    data, text = run_figures(case)
+    assert data["grt_overflow_after_repair"] == {"tiles": 0, "overflow": 0}
+    assert f"| {AFTER_REPAIR_ROW} | 0 / 0 |" in text.splitlines()
+
+
+def test_overflow_after_repair_counts_entries_and_sums_overflow(case):
+    write_report(case, REPORT)
+    data, text = run_figures(case)
+    assert data["grt_overflow_after_repair"] == {"tiles": 3, "overflow": 6}
+    assert f"| {AFTER_REPAIR_ROW} | 3 / 6 |" in text.splitlines()
+    assert data["grt_overflow"]["total"] == 3
+
+
+def test_blank_lines_between_entries_are_accepted(case):
+    write_report(case, "\n\n".join(ENTRIES))
+    data, _ = run_figures(case)
+    assert data["grt_overflow_after_repair"] == {"tiles": 3, "overflow": 6}
+
+
+FAULTY_REPORTS = {
+    "text before the first entry": "[WARNING GRT-0115] Global routing finished with overflow.\n" + REPORT,
+    "text after an entry": REPORT.replace(ENTRIES[1], ENTRIES[1] + "Total overflow: 6\n"),
+    "entry without comment line": REPORT.replace("\tcomment: capacity:4 usage:5 overflow:1\n", ""),
+    "comment without overflow": REPORT.replace("usage:5 overflow:1", "usage:5"),
+    "unreadable overflow": REPORT.replace("overflow:1", "overflow:n/a"),
+    "entry without srcs line": REPORT.replace("\tsrcs: net:u_icache/fill_data[40] net:u_icache/fill_data[41]\n", ""),
+    "last entry cut short": REPORT[:REPORT.rindex("\tbbox")],
+}
+
+
+@pytest.mark.parametrize("name", FAULTY_REPORTS)
+def test_faulty_congestion_report_is_an_error(case, name):
+    text = FAULTY_REPORTS[name]
+    assert text != REPORT
+    write_report(case, text)
+    result = figures("run", "--run", case / "run", "--signoff", case / "signoff")
+    assert result.returncode == 2, result.stdout
+    assert result.stdout == ""
+    lines = result.stderr.splitlines()
+    assert len(lines) == 1 and lines[0].startswith("figures: error:")
+    assert "congestion.rpt" in lines[0]
 
 
 # COMPARE
