@@ -11,7 +11,7 @@ from brotula.geometry import (
 from brotula.legalize import (
     Item, Solver, box_text, fixed_relation, relation, check_legal, fixed_macro_boxes, free_segments, gap_sides,
     hard_blockages, is_notch, least_blocking, merge_segments, origin_grid, place_nearest, placement_clear,
-    PowerRule, row_bands, row_halo, slide_to_edges, unusable_segments,
+    PowerRule, reach_supplies, row_bands, row_halo, slide_to_edges, unusable_segments,
 )
 
 
@@ -427,6 +427,8 @@ class Engine:
             pitch = (self.stripes.pitch or 0) if self.stripes is not None else 0
             slide_to_edges(items, fixed, self.core, self.gap, pinned=pinned,
                            open_slack=pitch + 2 * self.halo + self.min_region, strap_pitch=pitch or None)
+            masters = {item.name: master_of(self.snapshot, self.macros[item.name]) for item in items}
+            reach_supplies(items, fixed, self.core, self.gap, pinned, self.snapshot, masters, orients)
 
         macros = []
         for target in self.targets:

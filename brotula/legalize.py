@@ -5,8 +5,8 @@ import numpy as np
 
 from brotula.errors import IllegalPlan, PlanError
 from brotula.geometry import (
-    MIRRORS, allowed_orients, connected_straps, expand, intersection, is_movable, lowest_stripe_layer, macro_box,
-    master_of, overlaps, place_point, power_nets, signal_pins, snap_down, snap_up, to_dbu,
+    MIRRORS, POWER_USES, allowed_orients, connected_straps, expand, intersection, is_movable, lowest_stripe_layer,
+    macro_box, master_of, overlaps, place_point, power_nets, signal_pins, snap_down, snap_up, to_dbu,
 )
 from brotula.channels import holds_straps
 
@@ -105,6 +105,100 @@ def pins_on_track(master, orient, location, snapshot):
             total += 1
             on += _on_track(value + 2 * location[index], sets)
     return on, total
+
+
+# SUPPLY PINS
+
+def supply_bars(master, orient):
+    """(net, layer, rect) of every supply pin shape, in the placed frame of the macro at the origin."""
+    bars = []
+    for pin in master.get("pins", []):
+        if (pin.get("use") or "").upper() not in POWER_USES:
+            continue
+        for rect in pin.get("rects", []):
+            x0, y0 = place_point(rect[0], rect[1], master, orient)
+            x1, y1 = place_point(rect[2], rect[3], master, orient)
+            bars.append((pin["name"], pin.get("layer"), [min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)]))
+    return bars
+
+
+def _crossing_straps(snapshot, net, layer, index):
+    # The stripes of net on the lowest stripe layer above layer whose stripes cross a bar that runs along
+    # axis index, as rectangles.
+    order = {entry["name"]: position for position, entry in enumerate(snapshot.get("layers", []))}
+    if layer not in order:
+        return []
+    direction = "V" if index == 0 else "H"
+    above = sorted({strap["layer"] for strap in snapshot.get("straps", []) if strap["net"] == net
+                    and strap["direction"] == direction and order.get(strap["layer"], -1) > order[layer]},
+                   key=lambda name: order[name])
+    if not above:
+        return []
+    return [strap["rect"] for strap in snapshot.get("straps", [])
+            if strap["net"] == net and strap["layer"] == above[0] and strap["direction"] == direction]
+
+
+def _intersect(first, second):
+    found = []
+    for low, high in first:
+        for other_low, other_high in second:
+            if max(low, other_low) <= min(high, other_high):
+                found.append((max(low, other_low), min(high, other_high)))
+    return sorted(found)
+
+
+def _bar_shifts(master, orient, location, snapshot):
+    # (net, axis index, intervals of shift along the bar that keep it crossed whole by a stripe of its net)
+    for net, layer, rect in supply_bars(master, orient):
+        index = 0 if rect[2] - rect[0] >= rect[3] - rect[1] else 1
+        other = 1 - index
+        straps = _crossing_straps(snapshot, net, layer, index)
+        if not straps:
+            continue
+        low, high = rect[index] + location[index], rect[index + 2] + location[index]
+        across = (rect[other] + location[other], rect[other + 2] + location[other])
+        yield net, index, sorted((strap[index + 2] - high, strap[index] - low) for strap in straps
+                                 if strap[index + 2] - strap[index] <= high - low
+                                 and strap[other] <= across[0] and strap[other + 2] >= across[1])
+
+
+def _union(intervals):
+    merged = []
+    for low, high in sorted(intervals):
+        if merged and low <= merged[-1][1]:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], high))
+        else:
+            merged.append((low, high))
+    return merged
+
+
+def reach_shifts(master, orient, location, snapshot):
+    """{axis index: intervals of shift along it} that keep each supply net of the macro reached: one of
+    its bars running along that axis crossed whole by a stripe of the net on the lowest stripe layer
+    above the bar.
+
+    pdngen connects a macro's supply pin only where a stripe lies within one of its shapes across the
+    shape's width, so a narrow macro between two stripes of a net is left unpowered. Nets without such
+    stripes are not judged.
+    """
+    by_net = {}
+    for net, index, intervals in _bar_shifts(master, orient, location, snapshot):
+        by_net.setdefault((index, net), []).extend(intervals)
+    allowed = {}
+    for (index, _), intervals in sorted(by_net.items()):
+        merged = _union(intervals)
+        allowed[index] = _intersect(allowed[index], merged) if index in allowed else merged
+    return allowed
+
+
+def unreached_supplies(master, orient, location, snapshot):
+    """Supply nets of the macro that no bar connects to a stripe at location."""
+    reached, judged = set(), set()
+    for net, _, intervals in _bar_shifts(master, orient, location, snapshot):
+        judged.add(net)
+        if any(low <= 0 <= high for low, high in intervals):
+            reached.add(net)
+    return sorted(judged - reached)
 
 
 # ROW SCAN
@@ -286,6 +380,10 @@ def check_legal(plan, snapshot, settings, keepouts=None):
         if not on_grid((x, y), grid):
             problems.append(f"{name} at ({_um(x, snapshot)}, {_um(y, snapshot)}) {orient} is off its origin grid "
                             f"(x {grid['x'][0]} + k {grid['x'][1]}, y {grid['y'][0]} + k {grid['y'][1]} database units)")
+        unreached = unreached_supplies(master, orient, (x, y), snapshot)
+        if unreached:
+            problems.append(f"{name} at ({_um(x, snapshot)}, {_um(y, snapshot)}) {orient} is not reached by the power "
+                            f"grid: no stripe of {', '.join(unreached)} lies across one of its supply pins")
         placed.append((name, box))
 
     # overlaps
@@ -331,7 +429,8 @@ def check_legal(plan, snapshot, settings, keepouts=None):
 # POSITIONS
 
 class Item:
-    __slots__ = ("name", "width", "height", "target", "grid", "edge", "block", "unit", "slot", "vertical", "position")
+    __slots__ = ("name", "width", "height", "target", "grid", "edge", "block", "unit", "slot", "vertical", "position",
+                 "reach")
 
 
 def relation(first, second, where):
@@ -818,6 +917,41 @@ def placement_clear(items, fixed, core, halo):
             return False
     boxes = [expand(_body(item), halo) for item in items]
     return not any(overlaps(boxes[i], boxes[j]) for i in range(len(boxes)) for j in range(i + 1, len(boxes)))
+
+
+# SUPPLY REACH
+
+def reach_supplies(items, fixed, core, gap, pinned, snapshot, masters, orients, tries=8):
+    """Shift each macro that the power grid does not reach by the smallest whole number of grid steps,
+    along the axis that its supply bars run on, that reaches it and keeps it in the core, clear of the
+    obstacles and at its gaps from every other macro. Returns the names still not reached."""
+    others = list(items) + list(pinned)
+    left = []
+    for item in sorted(items, key=lambda entry: entry.name):
+        master, orient = masters[item.name], orients[item.name]
+        for index, intervals in sorted(reach_shifts(master, orient, item.position, snapshot).items()):
+            if any(low <= 0 <= high for low, high in intervals):
+                continue
+            step = item.grid["xy"[index]][1]
+            shifts = set()
+            for low, high in intervals:
+                value = -((-low) // step) * step if low > 0 else (high // step) * step
+                if low <= value <= high:
+                    shifts.add(value)
+            start = item.position
+            for shift in sorted(shifts, key=lambda value: (abs(value), value))[:tries]:
+                _move(item, index, start[index] + shift)
+                body = _body(item)
+                inside = core[0] <= body[0] and core[1] <= body[1] and body[2] <= core[2] and body[3] <= core[3]
+                if (inside and all(_clear_of(item, rect, clear, 0) or _clear_of(item, rect, clear, 1)
+                                   for rect, clear in fixed)
+                        and all(_apart(item, other, 0, gap) or _apart(item, other, 1, gap)
+                                for other in others if other is not item)):
+                    break
+                item.position = start
+        if unreached_supplies(master, orient, item.position, snapshot):
+            left.append(item.name)
+    return left
 
 
 # FALLBACK PLACER

@@ -395,7 +395,9 @@ SHA-256 of every file under ``tests/cases/core/rtl``,
 ``flow/core``, and of ``flow/Makefile`` and ``flow/stage.sh``, with
 ``clk_period`` and ``dbg_clk_period`` as set in ``core_common.sdc``.
 Of ``flow/core/brotula.toml`` only the seed is kept, because brotula is tuned
-through its other settings after the freeze.
+through its other settings after the freeze. Files of the reduced
+configuration in those folders (``core_small`` in the name) are left out,
+since no full-size run reads them.
 ``make freeze-check`` exits non-zero and lists every file that has changed,
 appeared or gone. A missing manifest or a period that cannot be read is an
 error.

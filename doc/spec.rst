@@ -737,6 +737,19 @@ within the channel's width plus a strap pitch, 2h and ``min_region_um``)
 slide together, and a move that would leave such a channel without its whole
 stripes is cut back to a whole number of strap pitches.
 
+A macro's supply pin is connected by the PDN script only where a stripe of
+its net lies across one of the pin's shapes, within the shape's length. The
+stripe layer is the lowest one above the shape's layer whose stripes of that
+net cross the shape, and a stripe that overhangs the end of the shape gets no
+via. A macro whose shapes are about one stripe pitch long can therefore sit
+between two stripes of a net and be left unpowered. After the slide, a macro
+with a supply net that no shape connects this way is shifted along its shapes
+by the smallest number of steps of its origin grid that connects every net,
+trying the eight smallest such shifts in turn, and keeps the first that leaves
+it inside the core, clear of the obstacles and at its gaps from every other
+macro. A net without stripes above its shapes' layer that run across them,
+as in a block without stripes, is not judged.
+
 Every row segment left free of macros, halos and hard blockages is then
 scanned. A segment narrower than ``min_region_um``, or one that holds no
 whole stripe of each supply net where the lowest stripe layer runs across the
@@ -746,7 +759,8 @@ its rows. A segment that touches no halo, between the core edge and a
 hard or closed blockage or between two blockages, is left open, because
 tapcell puts the row-end taps there.
 
-A hard check follows: every macro inside the core and on its grid, no overlap
+A hard check follows: every macro inside the core, on its grid and with
+every judged supply net connected, no overlap
 between macros, halos, fixed objects, hard blockages and I/O keep-outs, and no
 notch that was not closed. Halos may abut. A macro body must stay
 clear of hard blockages and keep-outs, which its halo may overlap. A plan

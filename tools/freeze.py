@@ -29,7 +29,8 @@ def present_files(root):
         if (root / folder).is_dir():
             names.update(path.relative_to(root).as_posix() for path in (root / folder).rglob("*") if path.is_file())
     names.update(name for name in FILES if (root / name).is_file())
-    return sorted(names - EXCLUDED)
+    # the reduced configuration's own files, which no full-size run reads
+    return sorted(name for name in names - EXCLUDED if "core_small" not in Path(name).name)
 
 
 def digest(path):
