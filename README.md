@@ -194,17 +194,20 @@ Open:
   every variant.
 - Neither routed layout signs off. Both fail signoff's slew items (the
   baseline on 140 pins up to 1.1 ns, brotula on 13 up to 0.36 ns; clock
-  slew at TT on 16 and 19 debug-unit clock pins), and both fail the
-  exceptions item: the debug mode's `set_max_delay` from clk to the array
-  inputs (`core_debug.sdc`) matches no path in the routed netlists, though
-  synthesis left such paths when it was written. The baseline also misses
+  slew at TT on 16 and 19 debug-unit clock pins). The baseline also misses
   hold by 9.1 ps on one debug write into an array and setup on four debug
-  outputs. These are listed, not fixed, because the constraints and flow are
-  frozen and a fix would restart both runs.
+  outputs. The exceptions item failed on both as well: the debug mode's
+  bound from clk to the array inputs matched no path of the full core, from
+  the synthesized netlist on, and only the reduced core has such paths (six
+  tag-array address pins). From commit d906948 the bound is in the reduced
+  core's own debug SDC (`core_small_debug.sdc`), and signoff's exceptions
+  item passes on both routed layouts (`--only exceptions`, runs
+  `build/signoff/core-brotula4-exc` and `core-replay-exc`).
 - `brotula check`'s overflow rule needs the router's congestion report, which
-  the router writes only when it finds congestion. The core's flow does not
-  create it empty before global routing, so the brotula run was judged with
-  an empty report made after the run.
+  the router writes only when it finds congestion. The core's flow makes it
+  empty before global routing from commit d906948 on. The two routed runs
+  of `runs/10-routed-core.md` predate that, so the brotula run was judged
+  with an empty report made after the run.
 - The planner's trial placement times ideal clocks, so it cannot see the
   tree. Its ranking held for the first attempt against the stock placement
   but not for the second, whose trial was level with the stock placement's
@@ -252,11 +255,19 @@ Open:
   the core.
 - The legality check does not enforce the pin-facing rule. `brotula check`
   judges it on the placed database.
+- The legalizer's power-grid rule (a stripe of each supply net wholly within
+  one of the macro's supply shapes) was drawn from the flow's PDN step on
+  the full core: a tag array whose VDD stripes each overhung a bar end by 6
+  and 100 nm got no via. pdngen's own via rule was not read, so the rule can
+  shift a macro that a partial overlap would have powered. It judges only
+  supply pins whose name is a stripe net's name.
 - On an error the scratch folder is deleted, together with the tool log that
   the error message names.
-- An empty congestion report passes `brotula check`'s overflow rule, since
-  the router writes the report only when it finds congestion. A stale empty
-  report would also pass.
+- An empty congestion report passes `brotula check`'s overflow rule. In the
+  core's flow the report is made empty at the start of each global route
+  step, so an empty one there means that no route of the step kept
+  overflow. Outside that flow, a stale report from an earlier route would
+  also be read.
 - Nothing has been run on IHP SG13G2 beyond the origin-grid unit test. Its
   lowest stripe layer (TopMetal1, 75.6 um pitch) will make every channel
   with rows widen by up to that pitch or close.
@@ -272,9 +283,10 @@ Open:
 - The stock tapcell row cut leaves a row piece wherever one macro's grown box
   ends inside another's in x (runs/06). brotula's plan.tcl cuts the rows
   itself, but the stock variants still rely on that cut.
-- `tools/figures.py` reads global-route overflow from the first route's
-  table only, so it shows none for the baseline, whose incremental routes
-  after repair kept 30 overflowing tiles.
+- `tools/figures.py` reads the overflow left after repair from the run's
+  congestion report, which the core's flow writes from commit d906948 on.
+  It stops on runs made before that, such as the fourth brotula attempt of
+  `runs/10-routed-core.md`, whose folder has no report.
 - OpenROAD's clock tree builder blocks the bounding box of each group of
   touching macros and hard blockages. plan.tcl no longer makes hard halo or
   notch blockages for that reason, but a user's hard blockage touching
