@@ -428,7 +428,8 @@ class Engine:
             slide_to_edges(items, fixed, self.core, self.gap, pinned=pinned,
                            open_slack=pitch + 2 * self.halo + self.min_region, strap_pitch=pitch or None)
             masters = {item.name: master_of(self.snapshot, self.macros[item.name]) for item in items}
-            reach_supplies(items, fixed, self.core, self.gap, pinned, self.snapshot, masters, orients)
+            connections = {item.name: self.macros[item.name].get("pins") for item in items}
+            reach_supplies(items, fixed, self.core, self.gap, pinned, self.snapshot, masters, orients, connections)
 
         macros = []
         for target in self.targets:

@@ -109,16 +109,18 @@ def pins_on_track(master, orient, location, snapshot):
 
 # SUPPLY PINS
 
-def supply_bars(master, orient):
-    """(net, layer, rect) of every supply pin shape, in the placed frame of the macro at the origin."""
+def supply_bars(master, orient, nets=None):
+    """(net, layer, rect) of every supply pin shape, in the placed frame of the macro at the origin. nets
+    maps a pin to its net where the snapshot has the connection; other pins take their own name."""
     bars = []
     for pin in master.get("pins", []):
         if (pin.get("use") or "").upper() not in POWER_USES:
             continue
+        net = (nets or {}).get(pin["name"]) or pin["name"]
         for rect in pin.get("rects", []):
             x0, y0 = place_point(rect[0], rect[1], master, orient)
             x1, y1 = place_point(rect[2], rect[3], master, orient)
-            bars.append((pin["name"], pin.get("layer"), [min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)]))
+            bars.append((net, pin.get("layer"), [min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)]))
     return bars
 
 
@@ -147,9 +149,9 @@ def _intersect(first, second):
     return sorted(found)
 
 
-def _bar_shifts(master, orient, location, snapshot):
+def _bar_shifts(master, orient, location, snapshot, nets=None):
     # (net, axis index, intervals of shift along the bar that keep it crossed whole by a stripe of its net)
-    for net, layer, rect in supply_bars(master, orient):
+    for net, layer, rect in supply_bars(master, orient, nets):
         index = 0 if rect[2] - rect[0] >= rect[3] - rect[1] else 1
         other = 1 - index
         straps = _crossing_straps(snapshot, net, layer, index)
@@ -172,7 +174,7 @@ def _union(intervals):
     return merged
 
 
-def reach_shifts(master, orient, location, snapshot):
+def reach_shifts(master, orient, location, snapshot, nets=None):
     """{axis index: intervals of shift along it} that keep each supply net of the macro reached: one of
     its bars running along that axis crossed whole by a stripe of the net on the lowest stripe layer
     above the bar.
@@ -182,7 +184,7 @@ def reach_shifts(master, orient, location, snapshot):
     stripes are not judged.
     """
     by_net = {}
-    for net, index, intervals in _bar_shifts(master, orient, location, snapshot):
+    for net, index, intervals in _bar_shifts(master, orient, location, snapshot, nets):
         by_net.setdefault((index, net), []).extend(intervals)
     allowed = {}
     for (index, _), intervals in sorted(by_net.items()):
@@ -191,10 +193,10 @@ def reach_shifts(master, orient, location, snapshot):
     return allowed
 
 
-def unreached_supplies(master, orient, location, snapshot):
+def unreached_supplies(master, orient, location, snapshot, nets=None):
     """Supply nets of the macro that no bar connects to a stripe at location."""
     reached, judged = set(), set()
-    for net, _, intervals in _bar_shifts(master, orient, location, snapshot):
+    for net, _, intervals in _bar_shifts(master, orient, location, snapshot, nets):
         judged.add(net)
         if any(low <= 0 <= high for low, high in intervals):
             reached.add(net)
@@ -380,7 +382,7 @@ def check_legal(plan, snapshot, settings, keepouts=None):
         if not on_grid((x, y), grid):
             problems.append(f"{name} at ({_um(x, snapshot)}, {_um(y, snapshot)}) {orient} is off its origin grid "
                             f"(x {grid['x'][0]} + k {grid['x'][1]}, y {grid['y'][0]} + k {grid['y'][1]} database units)")
-        unreached = unreached_supplies(master, orient, (x, y), snapshot)
+        unreached = unreached_supplies(master, orient, (x, y), snapshot, source.get("pins"))
         if unreached:
             problems.append(f"{name} at ({_um(x, snapshot)}, {_um(y, snapshot)}) {orient} is not reached by the power "
                             f"grid: no stripe of {', '.join(unreached)} lies across one of its supply pins")
@@ -921,15 +923,15 @@ def placement_clear(items, fixed, core, halo):
 
 # SUPPLY REACH
 
-def reach_supplies(items, fixed, core, gap, pinned, snapshot, masters, orients, tries=8):
+def reach_supplies(items, fixed, core, gap, pinned, snapshot, masters, orients, connections, tries=8):
     """Shift each macro that the power grid does not reach by the smallest whole number of grid steps,
     along the axis that its supply bars run on, that reaches it and keeps it in the core, clear of the
     obstacles and at its gaps from every other macro. Returns the names still not reached."""
     others = list(items) + list(pinned)
     left = []
     for item in sorted(items, key=lambda entry: entry.name):
-        master, orient = masters[item.name], orients[item.name]
-        for index, intervals in sorted(reach_shifts(master, orient, item.position, snapshot).items()):
+        master, orient, nets = masters[item.name], orients[item.name], connections.get(item.name)
+        for index, intervals in sorted(reach_shifts(master, orient, item.position, snapshot, nets).items()):
             if any(low <= 0 <= high for low, high in intervals):
                 continue
             step = item.grid["xy"[index]][1]
@@ -949,7 +951,7 @@ def reach_supplies(items, fixed, core, gap, pinned, snapshot, masters, orients, 
                                 for other in others if other is not item)):
                     break
                 item.position = start
-        if unreached_supplies(master, orient, item.position, snapshot):
+        if unreached_supplies(master, orient, item.position, snapshot, nets):
             left.append(item.name)
     return left
 

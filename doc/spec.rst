@@ -738,17 +738,21 @@ slide together, and a move that would leave such a channel without its whole
 stripes is cut back to a whole number of strap pitches.
 
 A macro's supply pin is connected by the PDN script only where a stripe of
-its net lies across one of the pin's shapes, within the shape's length. The
-stripe layer is the lowest one above the shape's layer whose stripes of that
-net cross the shape, and a stripe that overhangs the end of the shape gets no
-via. A macro whose shapes are about one stripe pitch long can therefore sit
-between two stripes of a net and be left unpowered. After the slide, a macro
-with a supply net that no shape connects this way is shifted along its shapes
-by the smallest number of steps of its origin grid that connects every net,
-trying the eight smallest such shifts in turn, and keeps the first that leaves
-it inside the core, clear of the obstacles and at its gaps from every other
-macro. A net without stripes above its shapes' layer that run across them,
-as in a block without stripes, is not judged.
+its net lies across one of the pin's shapes, within the shape's length. A
+pin's net is its connection in the snapshot where that is given, and
+otherwise the pin's name. The stripe layer is the lowest one above the
+shape's layer that holds stripes of the net running across the shape's
+direction anywhere in the block, since the script connects the pins to one
+layer only and the snapshot does not carry which. A stripe that overhangs
+the end of the shape gets no via. A macro whose shapes are about one stripe
+pitch long can therefore sit between two stripes of a net and be left
+unpowered. After the slide, a macro with a supply net that no shape connects
+this way is shifted along its shapes. Each range of shifts that connects
+every net gives one candidate, the shift of that range nearest to zero in
+whole steps of the macro's origin grid, and the eight smallest candidates
+are tried in turn. The macro keeps the first that leaves it inside the core,
+clear of the obstacles and at its gaps from every other macro. A net with no stripes running across its shapes'
+direction above their layer, as in a block without stripes, is not judged.
 
 Every row segment left free of macros, halos and hard blockages is then
 scanned. A segment narrower than ``min_region_um``, or one that holds no

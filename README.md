@@ -259,8 +259,22 @@ Open:
   one of the macro's supply shapes) was drawn from the flow's PDN step on
   the full core: a tag array whose VDD stripes each overhung a bar end by 6
   and 100 nm got no via. pdngen's own via rule was not read, so the rule can
-  shift a macro that a partial overlap would have powered. It judges only
-  supply pins whose name is a stripe net's name.
+  shift a macro that a partial overlap would have powered. A pin's net is its
+  connection in the snapshot, or else its name, and the snapshot has no
+  supply connection for movable macros, because the extraction reads them
+  before the PDN script's global connections. Only the macro that misses is
+  shifted, never the macros joined to it by a channel, so a macro held
+  between a keep-out and a channel of exactly two halos makes the plan fail
+  (a specification test shows it). Fixed macros are not judged, and a plan
+  that finds no shift gets no other remedy (orientation, refit) before the
+  error.
+- `test_whole_stripe_counts_where_no_lower_stripe_crosses_the_bars` (in
+  `tests/unit/spec/test_power_reach.py`) is an expected failure. It was
+  written to an earlier wording of the specification, under which a macro's
+  pins count as reached by a stripe on a higher layer where no stripe of the
+  lowest layer crosses them. The specification now takes the lowest layer
+  with stripes of the net in that direction, since the PDN script connects a
+  macro's pins to one layer only.
 - On an error the scratch folder is deleted, together with the tool log that
   the error message names.
 - An empty congestion report passes `brotula check`'s overflow rule. In the
