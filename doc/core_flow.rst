@@ -257,6 +257,10 @@ global route       incremental routes after repair  the route after timing repai
                                                     first route must still be free of overflow,
                                                     and detailed routing and the routed DRC
                                                     check judge what is left
+detailed route     one full global route of the     the incremental routes took repaired nets
+                   repaired netlist before          round the stock placement's congested banks
+                   detailed routing                 and across the die, after the last repair
+                   (``drt_pre.tcl``)                (``runs/11-calibration-and-detours.md``)
 reports            ``SKIP_REPORT_METRICS = 1``      saves half a minute a stage
 final report       ``read_spef -corner`` for each   one SPEF read for both corners leaves
                    corner (``final_post.tcl``)      fast-corner hold a few ps off
@@ -343,8 +347,8 @@ stops with an error if the ``brotula`` package cannot be imported.
 ==============================================  ==========================================================
 target                                          does
 ==============================================  ==========================================================
-``make core-synth``, ``make core-floorplan``     the shared stages of the full core
-``make core-full VARIANT=base HALO=1.5``         one full-size variant to the final report and GDS;
+``make core-synth``, ``make core-floorplan``    the shared stages of the full core
+``make core-full VARIANT=base HALO=1.5``        one full-size variant to the final report and GDS;
                                                 ``VARIANT=replay FROM=base-h1.5`` (or
                                                 ``PLACEMENT=file``) and ``VARIANT=brotula``
                                                 likewise
@@ -515,5 +519,10 @@ Status
 - The run took 2 h 47 min with ``NUM_CORES`` of 7 on a shared machine: 8 min
   of global placement, 64 min for the tree and its repair, 31 min of global
   route with repair, and 54 min of detailed routing at a peak of 17.8 GB.
-- No base run at 1 um and no replay has been routed, so the baseline is not
-  chosen yet.
+- The baseline is the replay of the stock placement at 1.5 um
+  (``runs/10-routed-core.md``). With one full global route before detailed
+  routing (``drt_pre.tcl``) its routed functional WNS at the slow corner is
+  -68.0 ps (5.0% of 1350 ps) and the debug mode's on dbg_clk's endpoints
+  -49.7 ps (7.8% of 640 ps), so the frozen periods are inside the window. A
+  probe at 1620 and 1025 ps gave -12.3 ps and a clean dbg_clk
+  (``runs/11-calibration-and-detours.md``).

@@ -138,9 +138,9 @@ First review
        is judged on dbg_clk's endpoints too, and the drop's baseline is measured again.
      - per-clock TNS on signoff's parasitics; the drop's baseline run
      - open for the netlist drop only: signoff on the routed baseline and fourth attempt; hold read from the hold and
-       output_hold items at FF (baseline -9.1 ps in the debug mode, attempt +15.5 ps), setup
-       listed open, TNS on dbg_clk's endpoints -38.86 against -3.74 ns
-       (``runs/10-routed-core.md``); the netlist drop's baseline is not run
+       output_hold items at FF (baseline -7.5 ps in the debug mode, attempt -0.8 ps in the
+       functional mode), setup listed open, TNS on dbg_clk's endpoints -0.938 against -6.295 ns
+       (``runs/11-calibration-and-detours.md``); the netlist drop's baseline is not run
    * - 14
      - The two planned baseline seeds are identical up to routing, brotula's free seed can be
        picked for luck, and a fully fixed plan skips the stock placer's cell seeding.

@@ -21,5 +21,8 @@ export SKIP_REPORT_METRICS = 1
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(CORE_FLOW)/grt_pre.tcl
 
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(CORE_FLOW)/drt_pre.tcl
+
 # FINAL REPORT
 export POST_FINAL_REPORT_TCL = $(CORE_FLOW)/final_post.tcl

@@ -119,53 +119,64 @@ figures from its logs and signoff output and compares them with the bars
 ## Status
 
 Figures come from the runs recorded in `runs/`, each of which names the
-commit or state it ran. This section was written after commit 2a94f94. Its
-full-size figures come from `runs/10-routed-core.md`: the flow of commits
-af66265 and a754dcd, the baseline being the replay of the stock placement
-and the brotula run the fourth attempt, planned by commit 38c4af0, whose
-`plan.json` the engine of 49f04a6 and later gives byte for byte. CI
-(`.ci/run` on a clean clone, empty HOME) passed on 326a3a4 in 605 s on an
-idle machine, with the four planted faults caught.
+commit or state it ran. This section was written after commit 0045fb7, and
+its full-size figures come from `runs/11-calibration-and-detours.md`: the
+flow of this commit, in which the detailed route step first routes the
+repaired netlist once more as a whole (`flow/core/drt_pre.tcl`), on the
+global route databases of `runs/10-routed-core.md`. The baseline is the
+replay of the stock placement and the brotula run the fourth attempt,
+planned by commit 38c4af0. CI (`.ci/run` on a clean clone, empty HOME)
+passed on e75f7db beside three full-size flows.
 
-Met, on the full core at the frozen periods (clk 1350 ps, dbg_clk 640 ps),
-routed and judged by signoff:
+The core is calibrated. At the frozen periods (clk 1350 ps, dbg_clk 640 ps)
+the routed baseline's functional WNS at the slow corner is -68.0 ps (5.0% of
+the period) and the debug mode's on dbg_clk's endpoints -49.7 ps (7.8%),
+both inside the window of 5 to 10%.
 
-| bar | baseline | brotula | limit |
-|---|---|---|---|
-| routed DRC violations | 0 | 0 | 0 |
-| setup TNS at SS, func | -28.33 ns | -7.21 ns | -22.66 ns or better |
-| setup TNS at SS, debug | -48.44 ns | -7.51 ns | -38.76 ns or better |
-| setup TNS at SS, debug, dbg_clk endpoints | -38.86 ns | -3.74 ns | -31.09 ns or better |
-| detailed-route wirelength | 474,789 um | 449,674 um | 484,285 um at most |
-| standard-cell area | 6,268 um2 | 6,221 um2 | 6,394 um2 at most |
-| `brotula plan`, 8 cores, alone | | 8 min 26 s | under 15 min |
+Bars on the full core, routed and judged by signoff:
 
+| bar | baseline | brotula | limit | result |
+|---|---|---|---|---|
+| routed DRC violations | 0 | 0 | 0 | met |
+| setup TNS at SS, func | -1.919 ns | -7.347 ns | -1.535 ns or better | missed |
+| setup TNS at SS, debug | -1.757 ns | -9.682 ns | -1.405 ns or better | missed |
+| setup TNS at SS, debug, dbg_clk endpoints | -0.938 ns | -6.295 ns | -0.751 ns or better | missed |
+| detailed-route wirelength | 456,054 um | 450,431 um | 465,175 um at most | met |
+| standard-cell area | 6,268 um2 | 6,221 um2 | 6,394 um2 at most | met |
+| hold WNS at FF, func / debug | +9.8 / -7.5 ps | -0.8 / +18.5 ps | 0 or more | missed |
+| `brotula plan`, 8 cores, alone | | 8 min 26 s | under 15 min | met |
+
+- The TNS bar is missed by a factor of four to seven. `runs/10-routed-core.md`
+  had it met by 75 and 85%, against a baseline whose incremental global
+  routes had taken repaired nets across the die (one with a 1.1 ns slew at
+  signoff). With those routes replaced by one full route the baseline lost
+  its detours, and the comparison became the one that the tree step had
+  shown in the flow's view.
 - `brotula check` passes on the routed brotula layout (mirrors, pins facing
-  the interior, halos, stranded regions), and on the baseline's.
+  the interior, halos, stranded regions, channel overflow).
 - The engine, `brotula check` and the unit tests are in, with a test for
   every finding of the reviews that falls to the tool
-  (`doc/design_review.rst`). 511 unit tests pass.
+  (`doc/design_review.rst`). 553 unit tests pass and one is an expected
+  failure (below).
+- Every macro of a plan is now reached by the power grid: a plan at other
+  periods had put a tag array's VDD pins between two stripes, and the flow's
+  PDN check stopped on it (`runs/11-calibration-and-detours.md`).
 - The core test block (`tests/cases/core`) synthesizes to 49,962 cells, the 31
   arrays among them, in its full configuration, and its smoke test passes on
   both configurations.
 - `brotula plan` gives a legal plan on the full core and on the reduced one,
-  where all three candidates now pass the hard check. Every full-core plan
-  made twice was identical.
+  where all three candidates pass the hard check. Every full-core plan made
+  twice was identical.
 - The replay's unedited rerun was byte-identical through the tree step, and
   its global route step, run twice, gave identical repair tables.
 
 Open:
 
-- The margin on the TNS bar comes from the baseline's routed write-data nets
-  to scattered data-cache banks (slews up to 1.1 ns at signoff). At the tree
-  step, in the flow's view, the brotula run was behind the baseline
-  (`runs/10-routed-core.md`). One routed brotula run and one baseline are
-  all that stand behind the bars.
-- The baseline misses the calibration window: its functional WNS is
-  -394.6 ps, 29% of the period, against 5 to 10%.
-- Neither layout signs off: both fail signoff's slew items and one dead
-  exception, and the baseline misses hold by 9.1 ps in the debug mode and
-  four debug outputs' setup (`runs/10-routed-core.md`).
+- The TNS bar on the full core (above), after four attempts.
+- Neither layout signs off: both fail signoff's slew items (up to 0.39 ns
+  against 0.32) and clock slew at TT (up to 102 ps against 60 on debug-unit
+  clock pins), and each misses hold at FF by under 8 ps on one endpoint.
+- The reduced configuration has about 20,000 cells against 8,000.
 - Nothing of the second release (IHP SG13G2 slice, netlist drop) has been
   run at full size.
 
@@ -176,33 +187,43 @@ Open:
   MPL-0040 at 2 and 2.5 um, and a first global route that does not converge
   at 1 and 1.5 um (`runs/07-full-core-runs.md`, `runs/10-routed-core.md`).
 - The global route step lets its incremental routes after repair keep
-  overflow (`flow/core/grt_pre.tcl`), for every variant, and was changed
-  after the freeze. Without it the baseline stopped with GRT-0232 on one
-  track of overflow in 30 tiles. Its routed layout had no DRC violation. The
-  other way out, a new calibration with the stock flow routing, was not run.
-- Against this baseline the TNS bar is met by 75% (func) and 85% (debug),
-  but the margin comes after routing. At the tree step, in the flow's view,
-  the fourth attempt read -17.9 ns on the functional path groups against
-  the baseline's -6.9 ns, and -45.2 against -24.2 ns on the debug writes into
-  the arrays, through more failing endpoints rather than one skewed branch.
-  After routing the baseline lost most on its write-data nets to scattered
-  data-cache banks, which the placement parasitics underrate. The earlier
-  attempts (`runs/08-plan-trials.md`) were not routed.
-- The routed baseline misses the calibration window (functional WNS 29% of
-  the period against 5 to 10%). The window was set from the first
-  calibration run at global route, and a new calibration would restart
-  every variant.
-- Neither routed layout signs off. Both fail signoff's slew items (the
-  baseline on 140 pins up to 1.1 ns, brotula on 13 up to 0.36 ns; clock
-  slew at TT on 16 and 19 debug-unit clock pins). The baseline also misses
-  hold by 9.1 ps on one debug write into an array and setup on four debug
-  outputs. The exceptions item failed on both as well: the debug mode's
-  bound from clk to the array inputs matched no path of the full core, from
-  the synthesized netlist on, and only the reduced core has such paths (six
-  tag-array address pins). From commit d906948 the bound is in the reduced
-  core's own debug SDC (`core_small_debug.sdc`), and signoff's exceptions
-  item passes on both routed layouts (`--only exceptions`, runs
-  `build/signoff/core-brotula4-exc` and `core-replay-exc`).
+  overflow (`flow/core/grt_pre.tcl`), and the detailed route step first
+  routes the repaired netlist once more as a whole (`flow/core/drt_pre.tcl`).
+  Both act on every variant and were added after the freeze. Without the
+  first the baseline stopped with GRT-0232 on one track of overflow in 30
+  tiles; without the second its incremental routes took repaired nets
+  across the die and no repair timed them. The global route step's own
+  database still holds those routes, and a stock flow without these hooks
+  cannot route the baseline.
+- The TNS bar is missed by the fourth attempt, the only one routed, by a
+  factor of four (func, -7.35 against -1.92 ns) to seven (dbg_clk
+  endpoints). At the tree step, in the flow's view, it read -17.9 ns on the
+  functional path groups against the baseline's -6.9 ns, and -45.2 against
+  -24.2 ns on the debug writes into the arrays, through more failing
+  endpoints rather than one skewed branch. Its lead in `runs/10-routed-core.md`
+  came from the baseline's detoured nets. The three earlier attempts
+  (`runs/08-plan-trials.md`) were judged at the tree step only, where each
+  was behind the replay.
+- The calibration holds by 0.5 ps: the baseline's functional WNS is -68.0 ps
+  against the window's edge at -67.5 ps. No rerun of the routed baseline
+  was made, so its noise is not known. A probe at 1620 and 1025 ps
+  (`runs/11-calibration-and-detours.md`) gave -12.3 ps and a clean dbg_clk.
+- Neither routed layout signs off (`runs/11-calibration-and-detours.md`).
+  Both fail signoff's slew items (the baseline on 27 pins up to 0.33 ns,
+  brotula on 17 up to 0.39 ns, against 0.32) and its clock slew at TT (17
+  and 22 debug-unit clock pins, up to 102 and 68 ps against 60), and each
+  misses hold at FF on one endpoint (the baseline by 7.5 ps on a debug write
+  into an array, brotula by 0.8 ps on a BHT address pin). The flow's repair
+  takes the Liberty's slew limit with no margin (no `SLEW_MARGIN`), and the
+  clock slew misses all sit on the debug unit's register clock pins, whose
+  cause was not looked into. Nothing was changed for them, since each fix
+  restarts every variant from placement or the tree step. The
+  exceptions item failed on both layouts of `runs/10-routed-core.md` as
+  well: the debug mode's bound from clk to the array inputs matched no path
+  of the full core, from the synthesized netlist on, and only the reduced
+  core has such paths (six tag-array address pins). From commit d906948 the
+  bound is in the reduced core's own debug SDC (`core_small_debug.sdc`), and
+  the exceptions item passes on all four routed layouts.
 - `brotula check`'s overflow rule needs the router's congestion report, which
   the router writes only when it finds congestion. The core's flow makes it
   empty before global routing from commit d906948 on. The two routed runs

@@ -1,5 +1,10 @@
 # Full-core runs to routing, with incremental global routes allowed to keep overflow
 
+These bars were judged against a baseline whose incremental global routes
+had taken repaired nets across the die. `runs/11-calibration-and-detours.md`
+repeats the comparison with one full global route before detailed routing:
+there the baseline is calibrated and the TNS bar is missed.
+
 These runs used the frozen core (clk 1350 ps, dbg_clk 640 ps) and the flow of
 commits af66265 and a754dcd, in which `flow/core/grt_pre.tcl` is the global
 route step's hook. Every run took its tree-step database from `runs/09-frozen-core-runs.md`
