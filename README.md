@@ -126,7 +126,8 @@ repaired netlist once more as a whole (`flow/core/drt_pre.tcl`), on the
 global route databases of `runs/10-routed-core.md`. The baseline is the
 replay of the stock placement and the brotula run the fourth attempt,
 planned by commit 38c4af0. CI (`.ci/run` on a clean clone, empty HOME)
-passed on e75f7db beside three full-size flows.
+passed on 8ae2135 in 600 s with one detailed route beside it, the four
+planted faults caught.
 
 The core is calibrated. At the frozen periods (clk 1350 ps, dbg_clk 640 ps)
 the routed baseline's functional WNS at the slow corner is -68.0 ps (5.0% of
@@ -193,8 +194,7 @@ Open:
   first the baseline stopped with GRT-0232 on one track of overflow in 30
   tiles; without the second its incremental routes took repaired nets
   across the die and no repair timed them. The global route step's own
-  database still holds those routes, and a stock flow without these hooks
-  cannot route the baseline.
+  database still holds those routes.
 - The TNS bar is missed by the fourth attempt, the only one routed, by a
   factor of four (func, -7.35 against -1.92 ns) to seven (dbg_clk
   endpoints). At the tree step, in the flow's view, it read -17.9 ns on the
@@ -202,8 +202,8 @@ Open:
   -24.2 ns on the debug writes into the arrays, through more failing
   endpoints rather than one skewed branch. Its lead in `runs/10-routed-core.md`
   came from the baseline's detoured nets. The three earlier attempts
-  (`runs/08-plan-trials.md`) were judged at the tree step only, where each
-  was behind the replay.
+  (`runs/08-plan-trials.md`) were not routed, and at the tree step each was
+  behind the replay.
 - The calibration holds by 0.5 ps: the baseline's functional WNS is -68.0 ps
   against the window's edge at -67.5 ps. No rerun of the routed baseline
   was made, so its noise is not known. A probe at 1620 and 1025 ps

@@ -136,7 +136,8 @@ with the arguments of the global route step's first route, before detailed
 routing takes its guides. The global route step, its repairs and its
 database are unchanged, so the copies `build/core/replay-drt` and
 `build/core/brotula4-drt` took the global route databases of
-`runs/10-routed-core.md` and ran detailed routing and the later steps again
+`runs/10-routed-core.md` (placements drawn in `runs/07-stock-placement.png`
+and `runs/10-brotula4-plan.png`) and ran detailed routing and the later steps again
 (stamps through global route written with the hash-only copy of
 `flow/stage.sh`; those databases were made by the hook of a754dcd, which
 differs from the current one only in making the congestion report empty).
