@@ -126,7 +126,7 @@ repaired netlist once more as a whole (`flow/core/drt_pre.tcl`), on the
 global route databases of `runs/10-routed-core.md`. The baseline is the
 replay of the stock placement and the brotula run the fourth attempt,
 planned by commit 38c4af0. CI (`.ci/run` on a clean clone, empty HOME)
-passed on 8ae2135 in 600 s with one detailed route beside it, the four
+passed on 8ae2135 in 600 s on an otherwise idle machine, the four
 planted faults caught.
 
 The core is calibrated. At the frozen periods (clk 1350 ps, dbg_clk 640 ps)
