@@ -205,8 +205,10 @@ Open:
   (`runs/08-plan-trials.md`) were not routed, and at the tree step each was
   behind the replay.
 - The calibration holds by 0.5 ps: the baseline's functional WNS is -68.0 ps
-  against the window's edge at -67.5 ps. No rerun of the routed baseline
-  was made, so its noise is not known. A probe at 1620 and 1025 ps
+  against the window's edge at -67.5 ps. A rerun of its detailed routing,
+  with twice the threads, gave a byte-identical routed database, and the
+  earlier steps' reruns were identical too, but any change to the flow or
+  the design can move it out. A probe at 1620 and 1025 ps
   (`runs/11-calibration-and-detours.md`) gave -12.3 ps and a clean dbg_clk.
 - Neither routed layout signs off (`runs/11-calibration-and-detours.md`).
   Both fail signoff's slew items (the baseline on 27 pins up to 0.33 ns,

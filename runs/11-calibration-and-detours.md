@@ -231,11 +231,30 @@ route, which is empty). The global route step's own report of that run was
 made empty after the run, since its database predates the hook that makes
 it; its log has no GRT-0115.
 
+## Rerun of the baseline's detailed routing
+
+A copy of the new baseline (`build/core/replay-drt-rerun`) took the same
+global route database and ran the detailed route step and the later steps
+again, unedited except for 14 threads instead of 7. The full route gave the
+same wirelength (540,666 um), detailed routing the same violation counts in
+every iteration and 0 at the end (33 min, 20.6 GB), and its
+`results/5_2_route.odb` is byte-identical to the baseline's, as is
+`6_final.def` outside its header. signoff's timing checks on it
+(`build/signoff/core-replay-drt-rerun`, 309 s) gave the same setup items,
+-0.068025 ns and 117 endpoints by 1.919 ns in the functional mode and
+-0.055547 ns and 110 endpoints by 1.757 ns in the debug mode. The routing
+part of the rerun noise is
+therefore zero, and so is the calibration margin's: the functional WNS of
+-68.0 ps comes back as long as the global route database does. The earlier
+steps' rerun was byte-identical through the tree step
+(`runs/09-frozen-core-runs.md`) and gave identical repair tables in global
+route (`runs/10-routed-core.md`).
+
 ## Not run or not judged
 
 - The global route step was not run again with the new detailed-route hook;
   the hook acts after it, so its databases were reused.
-- No rerun of the new baseline, no second brotula run and no seed table.
+- No second brotula run and no seed table.
 - The stock placer at 1 um (stopped in its first global route in
   `runs/10-routed-core.md`) was not run with the new hook.
 - signoff's other checks (antenna, power, ir, crossings and the rest).
