@@ -168,8 +168,10 @@ Bars on the full core, routed and judged by signoff:
 - `brotula plan` gives a legal plan on the full core and on the reduced one,
   where all three candidates pass the hard check. Every full-core plan made
   twice was identical.
-- The replay's unedited rerun was byte-identical through the tree step, and
-  its global route step, run twice, gave identical repair tables.
+- The replay's unedited rerun was byte-identical through the tree step, its
+  global route step, run twice, gave identical repair tables, and its
+  detailed routing, run twice, a byte-identical database with the same
+  signoff setup items.
 
 Open:
 
