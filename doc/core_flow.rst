@@ -559,3 +559,26 @@ Status
   (``runs/19-fixed-flow-baseline.md``). The periods were set to 1300 and
   630 ps, 1401.5 / 1.075 and 676.2 / 1.075 rounded, for the next
   calibration.
+- At 1300 and 630 ps the replay's functional WNS was 7.2% of the period and
+  its dbg_clk endpoints' 12.1% (``runs/21-calibration-1300-630.md``). The
+  dbg_clk period is set to 635 ps, between the 640 ps that gave 5.7% and the
+  630 ps that gave 12.1%; clk stays at 1300 ps. No run has been made at these
+  periods yet.
+- Three flow changes answer the misses of that run, for every variant, and
+  have not yet been through a full run. The slew margin is 25% instead of
+  20%, since signoff's extraction read 1.19 to 1.26 times the global route
+  step's own slew estimate on the same nets. The global route step runs its
+  slew and capacitance repair once more after its timing repair
+  (``grt_pre.tcl``), since that repair loaded a 37-sink net to 308 ps at the
+  slow corner. ``cts_post.tcl`` splits registers more than 15 um from their
+  leaf onto a copy of the leaf beside them, at the leaf's own depth, for the
+  two reset synchronizer stages that failed clock slew at TT; and it picks
+  each array clock tap by the predicted loss on the arrays' own paths (setup
+  and hold slack of each array data pin, shifted by the tap's arrival, with
+  the hold margin taken out of setup) instead of matching the arrays' mean
+  latency to all registers', which clocked the fourth attempt's arrays
+  25.7 ps before the registers that feed them
+  (``runs/16-tree-step-trace.md``). The two ``cts_post.tcl`` parts were run
+  only on the core's floorplan database with one planted far leaf, where the
+  split and the tap report came out as intended; how they act on a built
+  tree is not known.

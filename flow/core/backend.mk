@@ -14,7 +14,12 @@ export PLACE_DENSITY = 0.60
 # Repair works on estimated parasitics and took the Liberty limits with no
 # margin, and signoff then read slews of up to 0.39 ns against 0.32 on the
 # routed layouts. Slew and capacitance are repaired to 80% of their limits.
-export SLEW_MARGIN = 20
+# On the replay at 1300 ps signoff's extraction read 1.19 to 1.26 times the
+# slew that the global route step's own estimate gave on the same nets
+# (runs/21), so a 20% margin (estimate at most 0.8 of the limit) let nets
+# through; slew is repaired to 75% of its limit, which holds up to a ratio
+# of 1.33.
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
 
 # CLOCK TREE AND REPAIR

@@ -1,4 +1,4 @@
-proc mean_clock_arrival {pins} {
+proc mean_pin_arrival {pins} {
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -102,6 +102,106 @@ foreach inst [$block getInsts] {
 }
 puts "moved $moved leaf buffers beside their loads"
 
+# LEAF LOADS FAR FROM THEIR LEAF
+# A leaf whose registers lie on both sides of an array keeps a few far from
+# it after the move: on the replay at 1300 ps a dbg_clk leaf at x = 23.6 um
+# drove the two reset synchronizer stages at x = 0.5 um, and their clock slew
+# was 73.6 ps at TT against 60 (runs/21). Registers more than 15 um from their
+# leaf are split off, in groups of those within 15 um of the farthest one left,
+# onto a copy of the leaf driven by the leaf's own input net and placed at the
+# group's centre, so they keep the leaf's depth in the tree. The detailed
+# placement below legalizes the copies.
+proc signal_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} { continue }
+    if {$output && [$iterm isOutputSignal]} { return $iterm }
+    if {!$output && [$iterm isInputSignal]} { return $iterm }
+  }
+  return {}
+}
+
+proc master_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} { continue }
+    if {$output && [$mterm getIoType] eq "OUTPUT"} { return $iterm }
+    if {!$output && [$mterm getIoType] eq "INPUT"} { return $iterm }
+  }
+  error "[$inst getName] has no signal [expr {$output ? {output} : {input}}]"
+}
+
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} { continue }
+  set output [signal_iterm $inst 1]
+  set input [signal_iterm $inst 0]
+  if {$output eq {} || $input eq {}} { continue }
+  set loads {}
+  set registers_only 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} { continue }
+    set load [$iterm getInst]
+    if {[is_tree_buffer $load] || [[$load getMaster] isBlock]} { set registers_only 0 }
+    lappend loads $iterm
+  }
+  if {!$registers_only || [llength $loads] < 2} { continue }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set far {}
+  foreach iterm $loads {
+    lassign [iterm_centre $iterm] load_x load_y
+    set distance [expr {hypot($load_x - $x, $load_y - $y)}]
+    if {$distance > 15 * $dbu} { lappend far [list $distance $iterm] }
+  }
+  # A leaf keeps at least one load.
+  if {![llength $far] || [llength $far] == [llength $loads]} { continue }
+  set far [lsort -real -decreasing -index 0 $far]
+  set group_index 0
+  while {[llength $far]} {
+    lassign [iterm_centre [lindex $far 0 1]] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign [iterm_centre [lindex $entry 1]] load_x load_y
+      if {hypot($load_x - $seed_x, $load_y - $seed_y) <= 15 * $dbu} {
+        lappend group [lindex $entry 1]
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach iterm $group {
+      lassign [iterm_centre $iterm] load_x load_y
+      set x_sum [expr {$x_sum + $load_x}]
+      set y_sum [expr {$y_sum + $load_y}]
+    }
+    set name "[$inst getName]_split$group_index"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [master_iterm $copy 0] connect [$input getNet]
+    [master_iterm $copy 1] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {int($x_sum / [llength $group])}] [expr {int($y_sum / [llength $group])}]
+    $copy setPlacementStatus PLACED
+    puts "split [llength $group] loads of [$inst getName] onto $name"
+    incr group_index
+    incr split
+  }
+}
+puts "split $split groups of far registers off their leaves"
+
 # ARRAY CLOCK BUFFERS
 # The tree builder leaves up to 15 arrays on one leaf of the array clock, and
 # each array clock pin is 25 fF, so those pins saw over 500 ps of slew and
@@ -126,13 +226,40 @@ detailed_placement
 
 # ARRAY CLOCK TAPS
 # The arrays hang on the tree that the builder makes below the mux output. The
-# mux input that serves each clock is moved to the net of that clock's
-# register tree whose arrival best matches, so that the arrays' mean latency
-# equals the registers' own.
+# mux input that serves each clock moves to the net of that clock's register
+# tree that gives the arrays' own paths the least predicted loss. Matching the
+# arrays' mean latency to all registers' mean clocked the fourth attempt's
+# arrays 25.7 ps before the registers that feed them (runs/16), which is
+# where its loss at this step lay. A tap whose driver arrives delta later
+# than the present one gives each path into an array delta more setup slack
+# and delta less hold slack, and each path out of an array the reverse. Hold
+# repair then takes what the hold slack lacks of the hold margin out of the
+# setup slack, so a path's predicted loss is
+#   min(0, setup - max(0, margin - hold))
+# at its shifted slacks, summed over the arrays' data pins, each pin with its
+# worst path. Ties within 1 ps go to the tap nearest the mean-latency match.
+# The slacks are those of the SDC after the tree, with propagated clocks on
+# placement parasitics.
+proc pin_slack {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} { return {} }
+  return $value
+}
+
+proc path_loss {setup hold margin} {
+  set hold_fix [expr {max(0.0, $margin - $hold)}]
+  return [expr {min(0.0, $setup - $hold_fix)}]
+}
+
+set ::clock_tree_built 1
+source $::env(SDC_FILE_FLOW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+set array_cells [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
 set mux [[ord::get_db_block] findInst u_clock_mux/u_mux]
 set taps [open $::env(REPORTS_DIR)/4_array_taps.rpt w]
+puts $taps "hold margin $hold_margin ps; loss = sum over array data pins of min(0, setup - max(0, margin - hold))"
 foreach {input port select} {A1 clk 0 B1 dbg_clk 1} {
   set_case_analysis $select [get_ports debug_mode]
   set array_pins {}
@@ -140,28 +267,72 @@ foreach {input port select} {A1 clk 0 B1 dbg_clk 1} {
   foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
     if {[is_array_pin $pin]} { lappend array_pins $pin } else { lappend register_pins $pin }
   }
-  set registers [mean_clock_arrival $register_pins]
-  set arrays [mean_clock_arrival $array_pins]
+  set registers [mean_pin_arrival $register_pins]
+  set arrays [mean_pin_arrival $array_pins]
   set tap_pin [get_pins u_clock_mux/u_mux/$input]
   set target [expr {[get_property $tap_pin arrival_max_rise] + $registers - $arrays}]
 
-  set best {}
-  set best_error 1e30
-  foreach entry [clock_tree_nets $port] {
+  # Slacks of the arrays' data pins: +1 for a pin that captures, -1 for one that launches.
+  set slacks {}
+  foreach {direction sign} {input 1 output -1} {
+    foreach pin [get_pins -of_objects $array_cells -filter "direction == $direction"] {
+      if {[get_property $pin is_clock]} { continue }
+      set setup [pin_slack $pin slack_max]
+      set hold [pin_slack $pin slack_min]
+      if {$setup eq {} && $hold eq {}} { continue }
+      if {$setup eq {}} { set setup 1e6 }
+      if {$hold eq {}} { set hold 1e6 }
+      lappend slacks [list $sign $setup $hold]
+    }
+  }
+
+  set iterm [$mux findITerm $input]
+  set old [$iterm getNet]
+  set entries [clock_tree_nets $port]
+  set old_arrival {}
+  foreach entry $entries {
+    if {[lindex $entry 0] eq $old} { set old_arrival [lindex $entry 1] }
+  }
+  if {$old_arrival eq {}} {
+    set old_arrival [get_property $tap_pin arrival_max_rise]
+  }
+  set scored {}
+  foreach entry $entries {
     lassign $entry net arrival
+    set delta [expr {$arrival - $old_arrival}]
+    set loss 0.0
+    foreach slack $slacks {
+      lassign $slack sign setup hold
+      set loss [expr {$loss + [path_loss [expr {$setup + $sign * $delta}] [expr {$hold - $sign * $delta}] $hold_margin]}]
+    }
+    lappend scored [list $net $arrival $delta $loss]
+  }
+  set least 1e30
+  foreach entry $scored {
+    set least [expr {min($least, -[lindex $entry 3])}]
+  }
+  set best $old
+  set best_error 1e30
+  set present_loss {}
+  foreach entry $scored {
+    lassign $entry net arrival delta loss
+    if {$net eq $old} { set present_loss $loss }
+    if {-$loss > $least + 1.0} { continue }
     set error [expr {abs($arrival - $target)}]
     if {$error < $best_error} {
       set best $net
       set best_error $error
     }
   }
-  set iterm [$mux findITerm $input]
-  set old [$iterm getNet]
   if {$best ne $old} {
     $iterm disconnect
     $iterm connect $best
   }
-  puts $taps "$port: registers [format %.1f $registers] ps, arrays [format %.1f $arrays] ps, tap [$old getName] -> [$best getName], target arrival [format %.1f $target] ps"
+  foreach entry $scored {
+    if {[lindex $entry 0] eq $best} { lassign $entry - best_arrival best_delta best_loss }
+  }
+  puts $taps "$port: [llength $slacks] array data pins, registers [format %.1f $registers] ps, arrays [format %.1f $arrays] ps, mean-match target arrival [format %.1f $target] ps"
+  puts $taps "$port: tap [$old getName] (driver arrival [format %.1f $old_arrival] ps, predicted loss [format %.1f $present_loss] ps) -> [$best getName] (driver arrival [format %.1f $best_arrival] ps, shift [format %+.1f $best_delta] ps, predicted loss [format %.1f $best_loss] ps)"
   unset_case_analysis [get_ports debug_mode]
 }
 
@@ -191,7 +362,7 @@ foreach {port select} {clk 0 dbg_clk 1} {
   foreach pin [all_registers -clock [get_clocks $port] -clock_pins] {
     if {[is_array_pin $pin]} { lappend array_pins $pin } else { lappend register_pins $pin }
   }
-  puts $taps "$port after: registers [format %.1f [mean_clock_arrival $register_pins]] ps, arrays [format %.1f [mean_clock_arrival $array_pins]] ps"
+  puts $taps "$port after: registers [format %.1f [mean_pin_arrival $register_pins]] ps, arrays [format %.1f [mean_pin_arrival $array_pins]] ps"
   unset_case_analysis [get_ports debug_mode]
 }
 close $taps

@@ -37,3 +37,19 @@ if { [info commands stock_global_route] eq "" } {
     stock_repair_antennas {*}$args
   }
 }
+
+# SLEW AFTER TIMING REPAIR
+# The step repairs slew and capacitance with their margins first and setup and hold after, and
+# the timing repair's resizing and buffering may load a net past the margin again: on the replay
+# at 1300 ps (runs/21) a placement buffer's 37-sink multiplier net read 308 ps at the slow corner
+# in the step's own estimate at its end, over the 256 ps that the margin asks, and 366 ps in
+# signoff's extraction. Design repair therefore runs once more after the timing repair, with the
+# same margins; the step's detailed placement and incremental route that follow the timing repair
+# take up its changes. The same hook serves every variant.
+if { [info commands stock_repair_timing] eq "" } {
+  rename repair_timing stock_repair_timing
+  proc repair_timing { args } {
+    stock_repair_timing {*}$args
+    repair_design_helper
+  }
+}

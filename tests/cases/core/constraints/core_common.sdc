@@ -1,6 +1,6 @@
 # CLOCKS
 set clk_period 1300
-set dbg_clk_period 630
+set dbg_clk_period 635
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name dbg_clk -period $dbg_clk_period [get_ports dbg_clk]

@@ -156,7 +156,9 @@ so the core is not calibrated under the fixed flow. At clk 1300 ps and
 dbg_clk 630 ps (`runs/21-calibration-1300-630.md`) the functional WNS is
 7.2% of the period, inside the window, but the dbg_clk endpoints' is 12.1%,
 above it, and that run fails clock slew at TT on two pins and the slew item
-on 27. The frozen periods are 1300 and 630 ps until the next run.
+on 27. The manifest holds clk 1300 ps and dbg_clk 635 ps, with three flow
+changes for those misses (`doc/core_flow.rst`, Status); no run has been made
+at these periods or with those changes yet.
 
 Bars on the full core, routed and judged by signoff, from the old flow
 (`runs/11-calibration-and-detours.md`, baseline the replay, brotula the
@@ -243,6 +245,17 @@ Open:
   after (`runs/16-tree-step-trace.md`). The flow balances the arrays' mean
   latency against all registers, not against those that feed the arrays.
   No attempt answering that cause has been made.
+- The flow changes and the dbg_clk period of 635 ps frozen at commit
+  "Flow: slew margin 25%, slew repair after timing repair, far-leaf split,
+  array taps by predicted loss; dbg_clk 635 ps" have not been through a full
+  run. The machine that held the kept databases was replaced, so every stage
+  starts from synthesis. Their effect on the baseline, and whether they weaken
+  it, is unmeasured.
+- `brotula plan` on the full core stopped at its runtime limit of 900 s on
+  the replaced machine (the engine of commit 1319f77, 7 flow cores, beside
+  one single-threaded OpenROAD run), where it had taken 8 min 26 s alone on
+  8 cores. It printed nothing before the limit, so the slow step is not
+  known; the fifth attempt's plan has not been made.
 - The core is not calibrated under the fixed flow. At 1350 and 640 ps the
   replay's functional WNS was 3.8% of the period, under the window of 5 to
   10% (`runs/19-fixed-flow-baseline.md`); at 1300 and 630 ps it is 7.2%, but
@@ -250,7 +263,7 @@ Open:
   (`runs/21-calibration-1300-630.md`). The next run sets dbg_clk between 630
   and 640 ps. The stock placer at 1.5 um stopped in the PDN step at the new
   periods, and the rerun for the noise has not been made. The manifest holds
-  1300 and 630 ps.
+  1300 and 635 ps, not yet run.
 - The replay under the fixed flow fails signoff's slew item at the fast
   corner on 14 pins, up to 0.3247 ns against 0.32, although repair keeps a
   20% margin. They are sinks of one 55-sink net whose final route no repair
