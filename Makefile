@@ -116,8 +116,11 @@ ci-lanes: ci-unit ci-unit-faults ci-smoke ci-constraints ci-core-faults
 ci-unit:
 	$(call lane,$(UNIT_TESTS))
 
+# The unit suite took 19 min 40 s beside the other lanes on one machine of
+# this project's kind, so the fault runner's default of 900 s per check named
+# the unchanged tree as timed out; each check of this lane gets 2700 s.
 ci-unit-faults:
-	$(call lane,python3 tools/mutate.py run --jobs 2 --check "$(UNIT_FAULTS)")
+	$(call lane,python3 tools/mutate.py run --jobs 2 --timeout 2700 --check "$(UNIT_FAULTS)")
 
 ci-smoke:
 	$(call lane,$(MAKE) -j 1 -C tests/cases/core smoke CONFIG=small)

@@ -256,6 +256,12 @@ Open:
   one single-threaded OpenROAD run), where it had taken 8 min 26 s alone on
   8 cores. It printed nothing before the limit, so the slow step is not
   known; the fifth attempt's plan has not been made.
+- CI on a clean clone of commit 5ad3528, on the replaced machine, failed: the
+  unit suite took 19 min 40 s beside the other lanes (935 passed, one
+  expected failure) and the fault runner timed out its unchanged-tree check
+  at 900 s, so the three unit faults were not judged. The fault lane now
+  gives each check 2700 s; CI has not been run with that change, and at this
+  machine's speed it would take about 45 minutes, over the 20 aimed at.
 - The core is not calibrated under the fixed flow. At 1350 and 640 ps the
   replay's functional WNS was 3.8% of the period, under the window of 5 to
   10% (`runs/19-fixed-flow-baseline.md`); at 1300 and 630 ps it is 7.2%, but
