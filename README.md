@@ -260,8 +260,9 @@ Open:
   unit suite took 19 min 40 s beside the other lanes (935 passed, one
   expected failure) and the fault runner timed out its unchanged-tree check
   at 900 s, so the three unit faults were not judged. The fault lane now
-  gives each check 2700 s; CI has not been run with that change, and at this
-  machine's speed it would take about 45 minutes, over the 20 aimed at.
+  gives each check 2700 s, and CI on a clean clone of fdce9f4 passed in about
+  26 minutes, over the 20 aimed at (unit suite 20 min 38 s, four faults
+  caught).
 - The core is not calibrated under the fixed flow. At 1350 and 640 ps the
   replay's functional WNS was 3.8% of the period, under the window of 5 to
   10% (`runs/19-fixed-flow-baseline.md`); at 1300 and 630 ps it is 7.2%, but
