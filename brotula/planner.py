@@ -5,6 +5,7 @@ import math
 import os
 import shutil
 import signal
+import sys
 import threading
 import time
 from pathlib import Path
@@ -53,6 +54,11 @@ class RuntimeLimit:
     def check(self):
         if time.monotonic() - self.started > self.seconds:
             self._expired()
+
+    def step(self, name):
+        # A run stopped by the limit then shows which step took the time.
+        print(f"brotula: plan: {name} done at {time.monotonic() - self.started:.0f} s", flush=True)
+        self.check()
 
     def _expired(self, *_):
         raise PlanError(f"the run took longer than runtime_limit_s ({self.seconds:g} s)")
@@ -314,14 +320,14 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
         from brotula.netlist import match_database, read_verilog
 
         snapshot = read_snapshot(options, scratch)
-        limit.check()
+        limit.step("snapshot")
         match = incremental.match_previous(previous, snapshot) if previous else None
         top = options.top or snapshot["block"]
 
         library = read_liberty(list(options.liberty))
         netlist = read_verilog(options.netlist, top)
         match_database(netlist, snapshot, library)
-        limit.check()
+        limit.step("netlist and Liberty")
 
         if slacks is None:
             slacks = time_modes(options, top, scratch)
@@ -329,8 +335,9 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
             # The SDCs given beside --slacks are still read, so that a bad one is an error here and
             # not first in the refinement round or in the flow.
             time_modes(options, top, scratch, pins=[])
-        limit.check()
+        limit.step("timing of the modes")
         dataflow = build_dataflow(netlist, library, snapshot, settings, slacks)
+        limit.step("dataflow")
 
         # CANDIDATES
         # Without a trial to choose by, only the first candidate is made.
@@ -346,7 +353,7 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
                 if count == 1:
                     raise
                 errors[index] = str(error)
-            limit.check()
+            limit.step(f"candidate {index}")
         if not plans:
             raise IllegalPlan(errors[0])
         legal = sorted(plans)
@@ -359,11 +366,12 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
             trials = dict(zip(legal, trial_rounds(options, documents, snapshot, inputs, top,
                                                   settings.placement_density,
                                                   [scratch / f"round0-{index}" for index in legal])))
-            limit.check()
+            limit.step("trials of the candidates")
             chosen = legal[choose_candidate([trials[index]["tns"] for index in legal])]
             plan, first, seed = plans[chosen], trials[chosen], seeds[chosen]
 
             refined_dataflow = build_dataflow(netlist, library, snapshot, settings, first["slacks"])
+            limit.step("refined dataflow")
             start = incremental.held_start(match, plan) if match else plan
             second, refused = None, None
             try:
@@ -375,7 +383,7 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
                 document = plan_document(refined, snapshot, refined_dataflow, settings, inputs, rounds)
                 second = trial_round(options, document, snapshot, inputs, top, settings.placement_density,
                                      scratch / "round1")
-            limit.check()
+            limit.step("refinement round")
 
             keep = second is not None and keep_refined(first["tns"], second["tns"])
             rounds = []

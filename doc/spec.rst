@@ -95,6 +95,13 @@ An unexpected exception is an error too (exit 2, with the exception's text).
 A missing tool, a tool that crashes or times out, and a tool log with an
 ``[ERROR`` line are errors.
 
+While it runs, ``brotula plan`` prints one line on stdout for each step that
+ends (``brotula: plan: STEP done at N s``, with the whole seconds since the
+start), so that a run stopped by ``runtime_limit_s`` shows which step took
+the time. The steps are the snapshot, the netlist and Liberty, the timing
+of the modes, the dataflow, each candidate, the trials of the candidates,
+the refined dataflow and the refinement round.
+
 ``brotula plan`` also prints warning lines on stderr, after every output is
 written, when the legalizer's fallback placed the macros, when a channel
 falls short of its demand, and for each pin facing exception (see
