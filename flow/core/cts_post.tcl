@@ -201,6 +201,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "split $split groups of far registers off their leaves"
+# The moves and copies above edit the database directly, which leaves the
+# placement parasitics of their nets invalid, and insert_buffer below then
+# stops with EST-0104 (seen on the replay at 1300 ps). They are estimated again.
+estimate_parasitics -placement
 
 # ARRAY CLOCK BUFFERS
 # The tree builder leaves up to 15 arrays on one leaf of the array clock, and
