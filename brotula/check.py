@@ -129,7 +129,8 @@ def rule_mirror(data, halo):
         if macro["orient"] in QUARTER_TURNS:
             violations.append({"macro": macro["name"], "orient": macro["orient"],
                                "message": f"{macro['name']} is placed {macro['orient']}, a quarter turn"})
-    return {"checked": len(data["macros"]), "violations": violations}
+    remark = None if data["macros"] else "the database has no macro"
+    return {"checked": len(data["macros"]), "violations": violations, "remark": remark}
 
 
 def rule_pin_facing(data, halo):
@@ -147,7 +148,12 @@ def rule_pin_facing(data, halo):
                            "message": f"{name} has its pins on its {EDGE_NAMES[edge]} edge, "
                                       f"{um(gap, dbu)} um from the {EDGE_NAMES[OPPOSITE[edge]]} edge of "
                                       f"{facing}, which has no pins"})
-    return {"checked": len(macros) - len(notes), "violations": violations, "notes": notes}
+    remark = None
+    if not macros:
+        remark = "the database has no macro"
+    elif len(notes) == len(macros):
+        remark = "no macro has signal pins"
+    return {"checked": len(macros) - len(notes), "violations": violations, "notes": notes, "remark": remark}
 
 
 def rule_halo(data, halo):
@@ -161,7 +167,8 @@ def rule_halo(data, halo):
             if overlap_area(cell["box"], ring):
                 violations.append({"cell": cell["name"], "macro": name,
                                    "message": f"{cell['name']} lies in the halo of {name}"})
-    return {"checked": checked, "violations": violations}
+    return {"checked": checked, "violations": violations,
+            "remark": None if checked else "no standard cell is placed"}
 
 
 def rule_stranded(data, channels):
@@ -169,28 +176,60 @@ def rule_stranded(data, channels):
     obstacles = [macro["box"] for macro in data["macros"]]
     obstacles += [blockage["rect"] for blockage in data["blockages"]
                   if not blockage["soft"] and blockage["max_density"] == 0]
-    logic = [cell["box"] for cell in data["cells"] if cell["box"] is not None and not physical_only(cell)]
     free = free_row_area(data["rows"], obstacles)
     if free <= 0:
         raise PlanError("the database has no free row area, so occupancy cannot be judged")
-    average = sum((box[2] - box[0]) * (box[3] - box[1]) for box in logic) / free
-    violations, regions, notes = [], [], []
+    result = {"checked": 0, "violations": [], "notes": [], "average": None, "regions": [], "closed": [],
+              "remark": None}
+
+    # open and closed channels
+    open_channels = []
     for channel in channels:
         area = free_row_area(data["rows"], obstacles, channel["rect"])
-        if area <= 0:
-            notes.append(f"{channel['name']} holds no free rows")
+        if area > 0:
+            open_channels.append((channel, area))
             continue
-        used = sum(overlap_area(box, channel["rect"]) for box in logic)
-        occupancy = used / area
-        regions.append({"channel": channel["name"], "occupancy": round(occupancy, 4),
-                        "row_area_um2": round(area / dbu / dbu, 3)})
+        result["closed"].append(channel["name"])
+        result["notes"].append(f"{channel['name']} holds no free rows")
+    if not channels:
+        result["remark"] = "the database has no channel"
+        return result
+    if not open_channels:
+        result["remark"] = "the one channel is closed" if len(channels) == 1 else \
+            f"all {len(channels)} channels are closed"
+        return result
+
+    # Unplaced cells would lower the average until an empty channel passed, so the rule fails instead
+    # of judging.
+    logic = [cell for cell in data["cells"] if not physical_only(cell)]
+    unplaced = sorted(cell["name"] for cell in logic if cell["box"] is None)
+    if unplaced or not logic:
+        if len(unplaced) == 1:
+            message = f"1 standard cell is not placed, {unplaced[0]}, so no channel's occupancy can be judged"
+        elif unplaced:
+            message = (f"{len(unplaced)} standard cells are not placed, {unplaced[0]} among them, so no "
+                       "channel's occupancy can be judged")
+        else:
+            message = "the database has no standard cell, so no channel's occupancy can be judged"
+        result["violations"].append({"kind": "unplaced cells", "unplaced": len(unplaced), "message": message})
+        result["remark"] = message
+        return result
+
+    # occupancy
+    boxes = [cell["box"] for cell in logic]
+    average = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) / free
+    result["average"] = round(average, 4)
+    for channel, area in open_channels:
+        occupancy = sum(overlap_area(box, channel["rect"]) for box in boxes) / area
+        result["regions"].append({"channel": channel["name"], "occupancy": round(occupancy, 4),
+                                  "row_area_um2": round(area / dbu / dbu, 3)})
         if occupancy < average / 2:
-            violations.append({"channel": channel["name"], "occupancy": round(occupancy, 4),
-                               "message": f"{channel['name']} is {100 * occupancy:.1f}% occupied over "
-                                          f"{area / dbu / dbu:.1f} um2 of rows, against a core average of "
-                                          f"{100 * average:.1f}%"})
-    return {"checked": len(regions), "violations": violations, "notes": notes,
-            "average": round(average, 4), "regions": regions}
+            result["violations"].append({"channel": channel["name"], "occupancy": round(occupancy, 4),
+                                         "message": f"{channel['name']} is {100 * occupancy:.1f}% occupied over "
+                                                    f"{area / dbu / dbu:.1f} um2 of rows, against a core average "
+                                                    f"of {100 * average:.1f}%"})
+    result["checked"] = len(result["regions"])
+    return result
 
 
 # CONGESTION REPORT
@@ -266,7 +305,8 @@ def rule_channel_overflow(markers, channels, dbu):
                                    "overflow": marker["overflow"], "line": marker["line"],
                                    "message": f"{marker['kind']} (overflow {marker['overflow']}) at "
                                               f"({left}, {bottom}) - ({right}, {top}) in {channel['name']}"})
-    return {"checked": len(markers), "violations": violations}
+    remark = None if markers else "the report lists no congested gcell"
+    return {"checked": len(markers), "violations": violations, "remark": remark}
 
 
 # DATABASE
@@ -308,15 +348,18 @@ def judge(data, halo_um, markers=None, stale=None):
     }
     if stale is not None:
         results["channel_overflow"] = {"checked": 0, "violations": [{"kind": "stale report", "message": stale}],
-                                       "notes": ["no gcell was judged, since the report is stale"]}
+                                       "notes": ["no gcell was judged, since the report is stale"],
+                                       "remark": "the report is stale"}
     elif markers is None:
         results["channel_overflow"] = {"checked": 0, "violations": [], "judged": False,
-                                       "notes": ["not judged: no congestion report was given"]}
+                                       "notes": ["not judged: no congestion report was given"],
+                                       "remark": "no congestion report was given"}
     else:
         results["channel_overflow"] = rule_channel_overflow(markers, channels, data["dbu"])
     for result in results.values():
         result.setdefault("judged", True)
         result.setdefault("notes", [])
+        result.setdefault("remark", None)
         result["status"] = "not judged" if not result["judged"] else "fail" if result["violations"] else "pass"
     return results, channels
 
@@ -335,12 +378,13 @@ def write_reports(document, out):
         f"The database {document['database']['path']} was read in a fresh OpenROAD process with a halo of "
         f"{document['settings']['halo_um']:g} um, and {verdict}.",
         "",
-        "| rule | status | judged | violations |",
-        "|---|---|---|---|",
+        "| rule | status | judged | violations | remark |",
+        "|---|---|---|---|---|",
     ]
     for name in RULES:
         rule = document["rules"][name]
-        lines.append(f"| {name} | {rule['status']} | {rule['checked']} | {len(rule['violations'])} |")
+        lines.append(f"| {name} | {rule['status']} | {rule['checked']} | {len(rule['violations'])} | "
+                     f"{rule['remark'] or ''} |")
     for name in RULES:
         rule = document["rules"][name]
         if not rule["violations"] and not rule["notes"]:

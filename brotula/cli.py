@@ -5,7 +5,7 @@ import time
 from pathlib import Path
 
 from brotula import __version__
-from brotula.errors import PlanError, keep_log
+from brotula.errors import FolderClash, PlanError, keep_log
 from brotula.writers import PLAN_OUTPUTS, remove_outputs, warning_lines
 
 CHECK_OUTPUTS = ("check.json", "check.md")
@@ -80,8 +80,9 @@ def build_parser():
 # COMMANDS
 
 def run_plan_command(args, started):
-    from brotula.planner import PlanOptions, run_plan
+    from brotula.planner import PlanOptions, check_folders, run_plan
 
+    check_folders(args.out, args.previous)
     modes = {}
     for name, sdc in args.mode:
         if name in modes:
@@ -147,6 +148,8 @@ def main(argv=None):
     command, outputs = COMMANDS[args.command]
     try:
         return command(args, started)
+    except FolderClash as error:
+        return fail(error)
     except BaseException as error:
         keep_log(error, args.out)
         if isinstance(error, PlanError):

@@ -18,6 +18,10 @@ class IllegalPlan(PlanError):
     """A finished plan that fails the hard legality check."""
 
 
+class FolderClash(PlanError):
+    """A --previous at or inside --out, refused before any file is touched, so --out keeps its outputs."""
+
+
 class ToolError(PlanError):
     """A failed run of OpenROAD or OpenSTA, with the log that its message names."""
 

@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 from brotula import incremental
-from brotula.errors import IllegalPlan, PlanError, keep_log
+from brotula.errors import FolderClash, IllegalPlan, PlanError, keep_log
 from brotula.files import read_versioned, sha256_file
 from brotula.refine import choose_candidate, keep_refined
 from brotula.settings import load_settings
@@ -134,7 +134,26 @@ def _input_file(option, path, joiner=" "):
     return path
 
 
+def check_folders(out, previous):
+    # A run empties --out, on an error too, so an earlier plan there is refused before anything else.
+    if previous is None:
+        return
+    out_path = Path(out).resolve()
+    previous_path = Path(previous).resolve()
+    for folder in (previous_path, *previous_path.parents):
+        if folder == out_path or (out_path.exists() and folder.exists() and os.path.samefile(folder, out_path)):
+            break
+    else:
+        return
+    if folder == previous_path:
+        raise FolderClash("--previous must name another folder than --out, whose earlier outputs a run deletes "
+                          f"(the folder {out_path})")
+    raise FolderClash(f"--previous must not lie inside --out, where a run deletes files ({previous_path} lies "
+                      f"inside {out_path})")
+
+
 def check_options(options):
+    check_folders(options.out, options.previous)
     if (options.odb is None) == (options.snapshot is None):
         raise PlanError("give exactly one of --odb and --snapshot")
     _input_file("--odb", options.odb)
@@ -165,8 +184,6 @@ def check_options(options):
     if options.previous is not None:
         if not Path(options.previous).is_dir():
             raise PlanError(f"--previous {options.previous}: no such folder")
-        if Path(options.out).resolve() == Path(options.previous).resolve():
-            raise PlanError("--previous must name another folder than --out, whose earlier outputs are deleted")
 
 
 def hash_inputs(options):

@@ -52,7 +52,7 @@ option                  meaning
 ``--max-layer NAME``    highest routing layer (default: the range stored in the database)
 ``--settings FILE``     settings (TOML); every key has a default
 ``--out DIR``           output folder; its earlier outputs are deleted first
-``--previous DIR``      an earlier output folder other than ``--out`` (incremental run)
+``--previous DIR``      an earlier output folder, outside ``--out`` (incremental run)
 ``--seed N``            overrides the settings' seed
 ======================  =========================================================================
 
@@ -70,6 +70,27 @@ it needs a ``--mode`` for each mode of the slacks file, or ``refine = false``.
 The tools are found as ``openroad`` and ``sta`` on the path, or through the
 environment variables ``BROTULA_OPENROAD`` and ``BROTULA_STA``.
 
+Output and previous folders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run deletes the earlier outputs and the scratch folder of ``--out``, and it
+does so again on an error, so an earlier plan kept there would be lost before
+it is read. ``--previous`` must therefore lie outside ``--out``. Both paths
+are resolved first (relative paths, ``..`` and symbolic links followed).
+``--previous`` is refused when it, or a folder that holds it, is ``--out``,
+either as the same resolved path or as the same folder on disk reached by
+another path (a bind mount, for example). The refusal comes as soon as the
+command line is parsed, before any file is read, written or deleted, so the
+output folder keeps its earlier outputs. The messages are:
+
+.. code-block:: text
+
+    brotula: error: --previous must name another folder than --out, whose earlier outputs a run deletes (the folder OUT)
+    brotula: error: --previous must not lie inside --out, where a run deletes files (PREVIOUS lies inside OUT)
+
+where OUT and PREVIOUS are the resolved paths. ``--out`` may lie inside
+``--previous``, because a run deletes nothing outside ``--out``.
+
 Exit codes
 ~~~~~~~~~~
 
@@ -79,6 +100,11 @@ Exit codes
 2   an error: one line ``brotula: error: <message>`` on stderr, no output left in the
     output folder, the database untouched
 ==  ===================================================================================
+
+An option that the parser refuses (a missing ``--netlist``, for example) and
+a ``--previous`` at or inside ``--out`` (see `Output and previous folders`_)
+are found before any file is touched, so the output folder keeps its earlier
+outputs.
 
 When the error comes from a run of OpenROAD or OpenSTA, the run's log is
 moved out of the folder that is about to be deleted (the scratch folder, or
@@ -137,7 +163,7 @@ Errors that ``brotula plan`` reports include:
 - macros and cells that do not fit the core (area or shape, see `Area and
   shape check`_)
 - a netlist that does not match the database (see `Netlist and database`_)
-- a previous plan made for another block
+- a previous plan made for another block, or a ``--previous`` at or inside ``--out``
 - a clock tree script that fails or adds no instance (see `Clock tree trial`_)
 - a plan that fails the hard legality check
 - a runtime over ``runtime_limit_s``
@@ -1238,7 +1264,7 @@ rule                  fails when
                       faces, or to the facing edge of another macro when that edge has no pins
 ``halo``              a standard cell other than a tap, endcap or filler overlaps a macro's halo
 ``stranded``          the free rows of a channel hold less cell area than half the core's
-                      average occupancy
+                      average occupancy, or a channel has free rows and a cell is not placed
 ``channel_overflow``  a congested gcell of the global router's report has its centre in a
                       channel, or the report is stale
 ====================  ============================================================================
@@ -1258,8 +1284,34 @@ a macro edge, up to the facing edge of another macro or up to the core edge,
 where the gap is no wider than the length of edge that the two sides share
 and no other macro lies in it. The free rows are the rows less the macros and
 the hard blockages (not soft, with no maximum density), and occupancy is the
-area of cells on them over their area. A channel with no free rows, such as
-one closed below the row cut, is listed and not judged.
+area of cells on them over their area. A database without free rows is an
+error (exit 2).
+
+A channel with free rows is open, and ``stranded`` judges it against the
+average occupancy of the free rows of the whole core. A channel with no free
+rows, such as one closed below the row cut or covered by a hard blockage, is
+closed. It holds no row that placement could leave empty, so it is listed
+and cannot fail. A database can also have no channel at all, when every gap
+in front of a macro edge is wider than the edge it shares or holds another
+macro, as with a single macro far from the core edges. When every channel is
+closed, or there is none, the rule judges no channel and passes, and its
+remark (see below) says which.
+
+The average counts every cell, so it needs a placed database. When there is
+an open channel and a cell is not placed, or the database has no cell, the
+rule cannot judge any channel. It then fails with one violation and judges
+no channel, the other rules are judged as usual, and the check exits 1. The
+violation is one of:
+
+.. code-block:: text
+
+    N standard cells are not placed, NAME among them, so no channel's occupancy can be judged
+    1 standard cell is not placed, NAME, so no channel's occupancy can be judged
+    the database has no standard cell, so no channel's occupancy can be judged
+
+where NAME is the unplaced cell whose name sorts first. Without an open
+channel nothing is judged against the average, so unplaced cells do not fail
+the rule.
 
 The congestion report is the file that ``global_route
 -congestion_report_file`` writes: four lines for each congested gcell
@@ -1288,6 +1340,33 @@ is judged. The other rules are judged as usual, both reports are written, and
 the check exits 1. check.json gives ``congestion`` as ``{"path", "sha256",
 "mtime_ns", "placed": {"path", "mtime_ns"}, "stale": bool}``, or null
 without ``--congestion``.
+
+A rule that judged nothing says why, in the ``remark`` column of check.md's
+table and in the rule's ``remark`` in check.json, so that a pass with nothing
+judged is never silent. A rule that judged something has no remark (an empty
+column, and null in check.json).
+
+====================  ================================================  ==============
+rule                  remark                                            status
+====================  ================================================  ==============
+``mirror``            ``the database has no macro``                     pass
+``pin_facing``        ``the database has no macro``, or                 pass
+                      ``no macro has signal pins``
+``halo``              ``no standard cell is placed``                    pass
+``stranded``          ``the database has no channel``                   pass
+``stranded``          ``all N channels are closed``, or                 pass
+                      ``the one channel is closed``
+``stranded``          the message of its one violation                  fail
+``channel_overflow``  ``the report lists no congested gcell``           pass
+``channel_overflow``  ``no congestion report was given``                not judged
+``channel_overflow``  ``the report is stale``                           fail
+====================  ================================================  ==============
+
+Each rule's entry in check.json holds ``status`` (``pass``, ``fail`` or ``not
+judged``), ``checked`` (the number judged), ``violations``, ``notes`` and
+``remark``. The entry of ``stranded`` also holds ``average``, ``regions``
+(each open channel with its occupancy and row area) and ``closed`` (the names
+of the closed channels).
 
 Python interface
 ----------------

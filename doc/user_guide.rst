@@ -248,10 +248,15 @@ The core's flow
 
 ``flow/Makefile`` runs the plan of the core through ``flow/brotula_plan.sh``.
 The script takes its inputs from the environment (``ODB``, ``NETLIST``,
-``MODES``, ``LIBERTY``, ``PDN``, ``RC`` and ``SETTINGS_TOML``, with
-``MIN_LAYER`` and ``MAX_LAYER`` defaulting to M2 and M7, and ``TREE``
-optional), passes ``--top core``, and copies the plan's stdout and stderr,
-warnings included, to ``<out>.log``. It serves the core's flows only.
+``TOP``, ``MODES``, ``LIBERTY``, ``PDN``, ``RC`` and ``SETTINGS_TOML``, with
+``MIN_LAYER`` and ``MAX_LAYER`` defaulting to M2 and M7, and ``TREE`` and
+``PREVIOUS`` optional), and it stops before the plan when one of the required
+ones is unset or empty. ``TOP`` is the design's top module, which the script
+passes as ``--top``. ``flow/Makefile`` sets it to the configuration's
+``DESIGN_NAME`` as ORFS prints it, so the reduced core and the netlist drop
+get ``core`` from the core's ``config.mk``, which they include. The script
+copies the plan's stdout and stderr, warnings included, to ``<out>.log``.
+It serves the core's flows only.
 
 ==============================  ================================================================
 target                          runs
@@ -656,10 +661,26 @@ rule                  fails when
 
 Channels are found from the database alone, as the gaps in front of macro
 edges, and are named by their two sides (``bank0/ram:R|bank3/ram:L``). A
-channel with no free rows, such as one closed by the plan's row cut, is listed
-as a note and not judged, so ``stranded`` can pass with no channel judged, as
-it does on the mini block. A macro's pin edge is the edge nearest to
-most of its placed signal pins.
+channel with free rows is open and is judged. A channel with no free rows,
+such as one closed by the plan's row cut or covered by a hard blockage, is
+closed. It is listed as a note and cannot fail, since placement has no row
+there to leave empty. A macro's pin edge is the edge nearest to most of its
+placed signal pins.
+
+``stranded`` compares each open channel with the average occupancy of the
+core, so it needs a placed database. When there is an open channel and a
+standard cell is not placed, as in ``2_2_floorplan_macro.odb``, the rule
+fails with one violation that counts the unplaced cells, judges no channel,
+and the check exits 1. The other rules are still judged, so the macro step's
+database can be checked for mirrors and pin edges, though it fails
+``stranded`` wherever it has an open channel.
+
+A rule that judged nothing says why in the ``remark`` column of ``check.md``
+and in its ``remark`` in ``check.json``. For ``stranded`` the remark is
+``the database has no channel`` (a single macro far from the core edges, for
+example), ``all N channels are closed`` (``the one channel is closed``), or
+the message of its one violation when cells are unplaced. A pass with
+nothing judged is therefore always stated in the table.
 
 ``pin_facing`` is judged by the same function as in the plan's hard check,
 on every macro of the database, fixed ones included. A fault between a fixed
@@ -707,9 +728,9 @@ worked example in the same shell:
 
 The check takes about a second and exits 0. ``check.md`` gives mirror and
 pin_facing 4 macros judged, halo 844 cells, and stranded and
-channel_overflow nothing judged (the three channels have no free rows, and
-the report is empty). The same report dated before ``3_place.odb`` fails
-``channel_overflow`` with the line:
+channel_overflow nothing judged, with the remarks ``all 3 channels are
+closed`` and ``the report lists no congested gcell``. The same report dated
+before ``3_place.odb`` fails ``channel_overflow`` with the line:
 
 .. code-block:: text
 
@@ -751,11 +772,16 @@ The flow's macro step must source the new plan, since the old one stops
 there and names the new arrays (see `Replaying plan.tcl`_). The macro step of
 the copy passed with the new plan.
 
-``--previous`` names an earlier output folder other than ``--out`` and reads
-its ``plan.json``. The plan must be of the same block in the same database
-units. Macros are matched by instance path and master, and the matched movable
-macros are held at their places and orientations. A group must stay whole
-across the drop, so the run works as follows:
+``--previous`` names an earlier output folder outside ``--out`` and reads its
+``plan.json``. A ``--previous`` that is ``--out``, or lies inside it, is
+refused before any file is touched, so the earlier plan stays where it was.
+The paths are compared after symbolic links and ``..`` are resolved.
+``--out`` may lie inside ``--previous``.
+
+The plan must be of the same block in the same database units. Macros are
+matched by instance path and master, and the matched movable macros are held
+at their places and orientations. A group must stay whole across the drop,
+so the run works as follows:
 
 - A cluster linked to a group with held macros is held at its earlier
   centroid, as a fixed terminal of the annealer. The other clusters start
@@ -840,10 +866,11 @@ Command line and files
    * - ``--previous DIR: no such folder``
      - a wrong folder
      - fix the path
-   * - ``--previous must name another folder than --out``
-     - ``--previous`` equals ``--out``. The error deletes the earlier outputs
-       in that folder.
-     - keep the earlier plan in a folder of its own
+   * - ``--previous must name another folder than --out``, ``--previous
+       must not lie inside --out``
+     - ``--previous`` is ``--out`` or lies inside it. The run stops before it
+       touches a file, so the earlier plan is kept.
+     - keep the earlier plan in a folder of its own, outside ``--out``
    * - ``--tree is read by the trial placement, which --snapshot leaves
        out`` (or ``which refine = false leaves out``)
      - ``--tree`` without a trial placement

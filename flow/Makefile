@@ -92,6 +92,7 @@ TREE ?=
 PREVIOUS ?=
 
 PLAN_ENV = env ODB=$(SHARED)/2_1_floorplan.odb NETLIST=$(SYNTH)/1_2_yosys.v MODES="$(MODES)" \
+	    TOP="$$($(call orfs,$(BUILD)/floorplan,print-DESIGN_NAME) | tail -n 1 | sed 's/^[A-Z_]*: *//')" \
 	    LIBERTY="$$($(call orfs,$(BUILD)/floorplan,print-SLOW_LIB_FILES) | tail -n 1 | sed 's/^[A-Z_]*: *//')" \
 	    PDN="$$($(call orfs,$(BUILD)/floorplan,print-PDN_TCL) | tail -n 1 | sed 's/^[A-Z_]*: *//')" \
 	    RC="$$($(call orfs,$(BUILD)/floorplan,print-SET_RC_TCL) | tail -n 1 | sed 's/^[A-Z_]*: *//')" \

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
-# Usage: ODB=... NETLIST=... MODES="func=a.sdc debug=b.sdc" LIBERTY="..." PDN=... RC=... SETTINGS_TOML=... \
-#   [TREE=...] [PREVIOUS=PLAN_DIR] flow/brotula_plan.sh OUT_DIR
+# Usage: ODB=... NETLIST=... TOP=... MODES="func=a.sdc debug=b.sdc" LIBERTY="..." PDN=... RC=... \
+#   SETTINGS_TOML=... [TREE=...] [PREVIOUS=PLAN_DIR] flow/brotula_plan.sh OUT_DIR
 set -euo pipefail
 
 out=${1:?usage: brotula_plan.sh OUT_DIR}
 repo=$(cd "$(dirname "$0")/.." && pwd)
 python=${PYTHON:-python3}
 
-for name in ODB NETLIST MODES LIBERTY PDN RC SETTINGS_TOML; do
+for name in ODB NETLIST TOP MODES LIBERTY PDN RC SETTINGS_TOML; do
   if [ -z "${!name:-}" ]; then
     echo "brotula_plan.sh: $name is not set" >&2
     exit 2
@@ -20,7 +20,7 @@ if ! PYTHONPATH="$repo${PYTHONPATH:+:$PYTHONPATH}" "$python" -c 'import brotula'
 fi
 
 # PLAN FLAGS
-flags=(--odb "$ODB" --netlist "$NETLIST" --top core --pdn "$PDN" --rc "$RC" --settings "$SETTINGS_TOML"
+flags=(--odb "$ODB" --netlist "$NETLIST" --top "$TOP" --pdn "$PDN" --rc "$RC" --settings "$SETTINGS_TOML"
   --min-layer "${MIN_LAYER:-M2}" --max-layer "${MAX_LAYER:-M7}" --out "$out")
 for mode in $MODES; do
   flags+=(--mode "$mode")
