@@ -235,9 +235,11 @@ and replays, but it should be read before the flow goes on. The reduced core
 in CI reaches the fallback and prints the first line.
 
 On any error ``brotula plan`` prints one line, ``brotula: error:
-<message>``, on stderr, exits 2 and leaves none of its outputs in ``--out``. This holds for errors in the options too, so a plan that
-must be kept (such as the one a netlist drop starts from) belongs in a folder
-of its own. When OpenROAD or OpenSTA failed, the message ends with ``(log
+<message>``, on stderr, exits 2 and leaves none of its outputs in ``--out``.
+Two errors are found before any file is touched and leave the earlier
+outputs in ``--out`` as they were: an option that the parser refuses, and a
+``--previous`` at or inside ``--out``. A plan that must be kept (such as the
+one a netlist drop starts from) still belongs in a folder of its own. When OpenROAD or OpenSTA failed, the message ends with ``(log
 PATH)``, and the log is kept in a new ``brotula-log-`` folder under the
 system's temporary folder. The same inputs and seed give a byte-identical
 ``plan.json`` and ``plan.tcl``, whatever the load and the number of
@@ -654,7 +656,7 @@ rule                  fails when
                       faces, or to the facing edge of another macro when that edge has no pins
 ``halo``              a standard cell other than a tap, endcap or filler overlaps a macro's halo
 ``stranded``          the free rows of a channel hold less cell area than half the core's average
-                      occupancy
+                      occupancy, or a channel has free rows and a cell is not placed
 ``channel_overflow``  a congested gcell of the global router's report has its centre in a channel,
                       or the report is older than the placed database
 ====================  ============================================================================
