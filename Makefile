@@ -57,7 +57,10 @@ lint:
 	$(MAKE) -C tests/cases/ihp_small lint
 
 # UNIT TESTS
+# The suite runs four test files at a time (tests/unit/file_jobs.py), here and in every check of
+# the fault runner, which passes its environment on.
 UNIT_TESTS := python3 -m pytest -q tests/unit
+export BROTULA_TEST_JOBS ?= 4
 
 .PHONY: test
 test: mini

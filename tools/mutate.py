@@ -186,13 +186,12 @@ def copy_tree(target):
         return
 
     # Checks run side by side, so a copy shares only the build folders that its checks read. The unit
-    # tests keep scratch databases beside the mini block's floorplan, and signoff empties its own run
-    # folder first, so each copy gets its own of both.
+    # tests run make on the mini block's floorplan, and signoff empties its own run folder first, so
+    # each copy gets its own of both.
     (target / "build").mkdir()
     for entry in build.resolve().iterdir():
         if entry.name == "mini":
-            shutil.copytree(entry, target / "build" / "mini", symlinks=True,
-                            ignore=shutil.ignore_patterns("tool-tests"))
+            shutil.copytree(entry, target / "build" / "mini", symlinks=True)
         elif entry.name != "signoff":
             os.symlink(entry, target / "build" / entry.name)
 

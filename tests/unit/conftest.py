@@ -3,6 +3,8 @@ import tempfile
 
 import pytest
 
+from file_jobs import pytest_addoption, pytest_configure  # hooks of the parallel run
+
 
 # TEMPORARY FOLDER
 # A tool error keeps its log in a new folder under the temporary folder, so the

@@ -1,8 +1,10 @@
+import fcntl
 import functools
 import json
 import os
 import shutil
 import subprocess
+import tempfile
 from pathlib import Path
 
 import pytest
@@ -36,7 +38,12 @@ def mini_flow():
     work.mkdir(parents=True, exist_ok=True)
     results = work / "results" / "asap7" / "mini" / "base"
     make = ["make", "-C", flow_home, f"DESIGN_CONFIG={MINI / 'config.mk'}", f"WORK_HOME={work}", "NUM_CORES=2"]
-    with open(work / "make.log", "w") as log:
+
+    # Test files can run side by side, so the log is locked and one make at a time brings the
+    # floorplan up to date.
+    with open(work / "make.log", "a") as log:
+        fcntl.flock(log, fcntl.LOCK_EX)
+        log.truncate(0)
         subprocess.run(make + [str(results / "2_1_floorplan.odb")], stdout=log, stderr=subprocess.STDOUT,
                        check=True, timeout=900)
     names = ["LIB_FILES", "SET_RC_TCL", "PDN_TCL", "PLACE_DENSITY"]
@@ -64,7 +71,7 @@ def mini_flow():
 @functools.lru_cache(maxsize=None)
 def mini_snapshot_file():
     flow = mini_flow()
-    out = flow["work"] / "tool-tests" / "snapshot.json"
+    out = Path(tempfile.mkdtemp(prefix="tool-tests-")) / "snapshot.json"
     extract(flow["odb"], flow["pdn"], out)
     return out
 
@@ -153,9 +160,8 @@ write_db {folder / f'routed-{adjustment}.odb'}
 
 @functools.lru_cache(maxsize=None)
 def mini_routed():
-    flow = mini_flow()
     snapshot = mini_snapshot()
-    folder = flow["work"] / "tool-tests" / "check"
+    folder = Path(tempfile.mkdtemp(prefix="tool-tests-")) / "check"
     plan_tcl = write_plan(folder, mini_plan(snapshot), snapshot)
     _, reports = place_mini(folder, plan_tcl, adjustments=(0.3, 0.95))
     return folder, reports

@@ -115,7 +115,7 @@ These parts then run side by side, and each prints its time:
 
 | part | what it runs | after |
 |---|---|---|
-| `ci-unit` | the unit tests (`python3 -m pytest -q tests/unit`) | |
+| `ci-unit` | the unit tests (`python3 -m pytest -q tests/unit`, four test files at a time as `BROTULA_TEST_JOBS` sets) | |
 | `ci-unit-faults` | the planted faults in the planner, which the unit tests must catch | |
 | `ci-smoke` | the core's smoke test on its reduced configuration | |
 | `ci-core` | `make core-small-ci PLAN=1`: the reduced core through synthesis, floorplan, `brotula plan`, the macro step, tapcell, PDN with `check_power_grid` on VDD and VSS, placement, global route and `brotula check` | |
