@@ -8,6 +8,8 @@ from pathlib import Path
 
 import pytest
 
+from spec.test_fault_timeout import tagged as processes_with
+
 HERE = Path(__file__).resolve().parent
 RUN_TIMEOUT_S = 120
 
@@ -119,20 +121,6 @@ def counts(output):
     """Outcome counts of the summary line, such as {"passed": 5, "failed": 1}."""
     summary = output.strip().splitlines()[-1]
     return {word: int(number) for number, word in re.findall(r"(\d+) (\w+)", re.sub(r" in [\d.]+s.*", "", summary))}
-
-
-def processes_with(text):
-    found = []
-    for entry in Path("/proc").iterdir():
-        if not entry.name.isdigit() or int(entry.name) == os.getpid():
-            continue
-        try:
-            line = (entry / "cmdline").read_bytes().replace(b"\0", b" ").decode(errors="replace")
-        except OSError:
-            continue
-        if text in line:
-            found.append(int(entry.name))
-    return found
 
 
 @pytest.fixture(autouse=True)
