@@ -155,6 +155,7 @@ the runs are listed under Status with their records and commits.
 | `brotula check` on the routed layout (mirrors, pins facing the interior, halos, stranded regions, channel overflow) | old flow | | passes | every rule | met |
 | `brotula plan` run time | plan alone, 8 cores | | 8 min 26 s | under 15 min | met |
 | `brotula plan` run time | replaced machine | | stopped at its 900 s limit | under 15 min | missed |
+| `brotula plan` run time | fifth attempt's plan | | 4 min 24 s | under 15 min | met |
 | setup TNS at SS, func | fixed flow | -1.953 ns | -1.998 ns | not set | not judged |
 | setup TNS at SS, debug | fixed flow | -0.901 ns | -1.713 ns | not set | not judged |
 | hold WNS at FF | fixed flow | +12.6 ps | misses on array inputs by up to 24 ps | 0 or more | missed |
@@ -180,6 +181,7 @@ These runs give the figures above and below. A new run adds its row.
 | old flow | `runs/11-calibration-and-detours.md` | 8ae2135 | fourth attempt, planned by commit 38c4af0 | 1350 / 640 ps | baseline calibrated, TNS bar missed |
 | plan alone, 8 cores | `runs/10-routed-core.md` | | engine of commit 49f04a6 | 1350 / 640 ps | 8 min 26 s |
 | replaced machine | none | | engine of commit 1319f77, 7 flow cores, beside one OpenROAD run | | stopped at 900 s |
+| fifth attempt's plan | `runs/23-fifth-attempt.md` | | engine of commit 528c758, alone on the machine | 1300 / 635 ps | 4 min 24 s |
 | fixed flow, replay | `runs/19-fixed-flow-baseline.md` | 9417fd1 | | 1350 / 640 ps | baseline not calibrated (3.8%) |
 | fixed flow, fourth attempt | `runs/20-fourth-attempt-fixed-flow.md` | 9417fd1 | fourth attempt, planned by commit 38c4af0 | 1350 / 640 ps | level in func, 90% behind in debug |
 | calibration, replay | `runs/21-calibration-1300-630.md` | 9417fd1, periods of commit 5171f2f | | 1300 / 630 ps | func inside the window, dbg_clk endpoints above it |
@@ -215,7 +217,7 @@ These runs give the figures above and below. A new run adds its row.
 - The TNS bar on the full core, after four attempts, and hold at FF.
 - The calibration under the fixed flow.
 - The slew item at the fast corner on the replay under the fixed flow.
-- The plan's run time on the replaced machine, and CI's time.
+- CI's time.
 - The L2 slice on IHP SG13G2 and the routed netlist drop (second release).
 
 ## Known issues
@@ -250,10 +252,10 @@ in `runs/00-history.md`.
   hold at FF on one endpoint each. The clock slew comes from dbg_clk leaf
   buffers across the arrays (`runs/12-clock-slew.md`). The fixed flow cleared
   clock slew and hold on the replay.
-- `brotula plan` on the full core stopped at its runtime limit of 900 s on
-  the replaced machine, beside one OpenROAD run. It printed nothing before
-  the limit, so the slow step is not known, and the fifth attempt's plan has
-  not been made.
+- The stop of `brotula plan` at its 900 s limit on the replaced machine was
+  not seen again. The fifth attempt's plan took 4 min 24 s alone (dataflow
+  56 s, refined dataflow 58 s), and the plan now prints a line for each step,
+  so a stop names its step.
 - CI on fdce9f4 took about 26 minutes, over the 20 aimed at, because the unit
   suite alone takes 20 min 38 s on the replaced machine. The fault lane gives
   each check 2700 s since a 900 s time-out failed CI on 5ad3528.
@@ -355,9 +357,14 @@ in `runs/00-history.md`.
   weaknesses it found are not mended. Its mended plan has not been through
   the flow, it has no smoke test, and its timing was not judged
   (`runs/14-ihp-small.md`).
-- Eight faults found by trying the user guide as a new user have not been
-  changed, among them that `--previous` naming the `--out` folder loses the
-  earlier plan on any error.
+- Of the eight weaknesses found by trying the user guide as a new user, four
+  are mended: `--previous` at or inside `--out` is refused before any file is
+  touched, `stranded` fails on unplaced cells and every rule names what it
+  did not judge, `flow/brotula_plan.sh` takes the top from `TOP`, and the plan
+  prints its steps. The channel table still lists closed row pieces along a
+  core edge, the IHP SRAMs' supply pins (`VDD!`, `VSS!`) leave the power-grid
+  rule judging nothing, the report's logic centroid follows the annealer's
+  cluster places, and `brotula check` takes a 2 um halo without `--settings`.
 - The core RTL has 16 registers (RV64E), no MULH instructions, and a clock
   mux that is not glitch-free, so `debug_mode` may change only with both
   clocks stopped.
