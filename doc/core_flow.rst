@@ -578,7 +578,19 @@ Status
   the hold margin taken out of setup) instead of matching the arrays' mean
   latency to all registers', which clocked the fourth attempt's arrays
   25.7 ps before the registers that feed them
-  (``runs/16-tree-step-trace.md``). The two ``cts_post.tcl`` parts were run
-  only on the core's floorplan database with one planted far leaf, where the
-  split and the tap report came out as intended; how they act on a built
-  tree is not known.
+  (``runs/16-tree-step-trace.md``).
+- The first full run with those changes stopped in the tree step with
+  EST-0104, since the split's direct database edits left the placement
+  parasitics invalid for ``insert_buffer``. ``cts_post.tcl`` now estimates
+  them again after the moves and splits. The replay then routed at 1300 and
+  635 ps, and an unedited rerun gave a byte-identical database
+  (``runs/22-calibration-1300-635.md``). Clock slew at TT and hold at FF
+  (+0.6 ps) pass, and the tap clocks most arrays after their feeding
+  registers. The functional clk endpoints are at 5.5% of the period, and the
+  dbg_clk endpoints at 19.0%, because a capture leaf in the debug unit
+  arrives 57 ps before its launch leaf. The split's copies arrive early
+  too, since they drive fewer loads than their leaf, and one port register
+  on a copy fails dbg_clk's port skew. The split must match its leaf's
+  arrival before the periods are set again. The tree step took 1 h 29 min,
+  global route 39 min and detailed route 1 h 7 min, with five threads
+  beside two other runs.

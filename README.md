@@ -160,6 +160,7 @@ the runs are listed under Status with their records and commits.
 | setup TNS at SS, debug | fixed flow | -0.901 ns | -1.713 ns | not set | not judged |
 | hold WNS at FF | fixed flow | +12.6 ps | misses on array inputs by up to 24 ps | 0 or more | missed |
 | `brotula check` on the routed layout | fixed flow | | passes | every rule | met |
+| endpoint TNS in the flow's view during the repair after the tree | fifth attempt | -5.82 ns (iteration 2,440) | -42.0 ns (iteration 3,240) | | not routed |
 
 The fixed flow's TNS rows are not judged, because its baseline is not
 calibrated.
@@ -170,9 +171,11 @@ The flow changed at commit 9417fd1, which corrected its timing view of the
 array clocks (`runs/15-flow-timing-view.md`). Every routed figure before that
 commit comes from the old flow. The manifest holds clk 1300 ps and dbg_clk
 635 ps, with three flow changes for the misses of the last calibration run
-(Core flow notes, Status), frozen at commit 5ad3528. No run has been made at
-these periods or with those changes yet. How the earlier attempts, the
-calibration and CI went is in `runs/00-history.md`.
+(Core flow notes, Status), frozen at commit 5ad3528 with a parasitics
+estimate added at c8b1ecb. The replay and an unedited rerun went through the
+whole flow at these periods (`runs/22-calibration-1300-635.md`), and the
+fifth attempt through its tree step (`runs/23-fifth-attempt.md`). How the
+earlier attempts, the calibration and CI went is in `runs/00-history.md`.
 
 These runs give the figures above and below. A new run adds its row.
 
@@ -185,7 +188,9 @@ These runs give the figures above and below. A new run adds its row.
 | fixed flow, replay | `runs/19-fixed-flow-baseline.md` | 9417fd1 | | 1350 / 640 ps | baseline not calibrated (3.8%) |
 | fixed flow, fourth attempt | `runs/20-fourth-attempt-fixed-flow.md` | 9417fd1 | fourth attempt, planned by commit 38c4af0 | 1350 / 640 ps | level in func, 90% behind in debug |
 | calibration, replay | `runs/21-calibration-1300-630.md` | 9417fd1, periods of commit 5171f2f | | 1300 / 630 ps | func inside the window, dbg_clk endpoints above it |
-| frozen flow | not run | 5ad3528 | | 1300 / 635 ps | not run |
+| calibration, replay and rerun | `runs/22-calibration-1300-635.md` | c8b1ecb | | 1300 / 635 ps | rerun byte-identical; func clk endpoints 5.5%, dbg_clk endpoints 19.0%, above the window |
+| fifth attempt | `runs/23-fifth-attempt.md` | c8b1ecb | engine of commit 528c758, same plan from 7f040b2 | 1300 / 635 ps | seven times behind at the tree step, stopped there |
+| stock placer at 1.5 um | `runs/22-calibration-1300-635.md` | c8b1ecb | | 1300 / 635 ps | PDN-0179 in the PDN step |
 
 ### Met
 
@@ -197,10 +202,14 @@ These runs give the figures above and below. A new run adds its row.
   (`runs/19-fixed-flow-baseline.md`).
 - The fourth attempt passes `brotula check` under the fixed flow
   (`runs/20-fourth-attempt-fixed-flow.md`).
+- With the flow changes of 5ad3528 the replay passes clock slew at TT (27.4
+  ps at most), hold at FF (+0.6 ps), routed DRC and every layout check run,
+  and an unedited rerun gives a byte-identical routed database
+  (`runs/22-calibration-1300-635.md`).
 - The engine, `brotula check` and the unit tests are in, with a test for
   every finding of the reviews that falls to the tool, or the finding listed
-  as open (Design review). 935 unit tests pass and one is an expected
-  failure (Known issues).
+  as open (Design review). 987 unit tests pass and one is an expected
+  failure (Known issues), on the CI run of d1dd347.
 - The core test block (`tests/cases/core`) synthesizes to 49,962 cells, the
   31 arrays among them, in its full configuration, and its smoke test passes
   on both configurations.
@@ -209,15 +218,15 @@ These runs give the figures above and below. A new run adds its row.
 - The small IHP SG13G2 case routes with no open macro pin and passes
   signoff's layout checks (`runs/14-ihp-small.md`). `make ihp-small` passed
   again, `brotula check` included, with the engine of commit 8d2f8cd.
-- CI (`.ci/run` on a clean clone, empty HOME) passed on fdce9f4 with the four
+- CI (`.ci/run` on a clean clone, empty HOME) passed on d1dd347 in 11 min
+  49 s beside a signoff run, the unit suite in 6 min 34 s, with the four
   planted faults caught. Earlier CI runs are in `runs/00-history.md`.
 
 ### Open
 
-- The TNS bar on the full core, after four attempts, and hold at FF.
-- The calibration under the fixed flow.
-- The slew item at the fast corner on the replay under the fixed flow.
-- CI's time.
+- The TNS bar on the full core, after five attempts, and hold at FF.
+- The calibration: the dbg_clk endpoints are at 19.0% of their period.
+- The slew and dbg_clk port-skew items on the replay.
 - The L2 slice on IHP SG13G2 and the routed netlist drop (second release).
 
 ## Known issues
@@ -225,26 +234,30 @@ These runs give the figures above and below. A new run adds its row.
 Each entry gives the reason in short. The detail is in the record named, or
 in `runs/00-history.md`.
 
-- The TNS bar is missed by the fourth attempt, the only one routed. Under the
-  fixed flow its arrays are clocked 25.7 ps before their feeding registers,
-  because the flow balances the arrays' mean latency against all registers
-  (`runs/16-tree-step-trace.md`). No attempt answering that cause has been
-  made.
+- The TNS bar is missed by the fourth attempt, the only one routed, and by
+  the fifth at its tree step, where it is seven times behind the replay
+  (-42.0 against -5.8 ns of endpoint TNS in the repair's view). The flow's
+  array taps now follow the feeding registers, but on the fifth attempt's
+  placement the register tree is 72 to 87 ps deeper than on the replay's
+  (`runs/23-fifth-attempt.md`). The plan's trials time ideal clocks and
+  cannot see the tree. Best routed figures are the fourth attempt's under
+  the fixed flow (`runs/20-fourth-attempt-fixed-flow.md`).
 - Hold at FF is missed on array inputs by the fourth attempt under the fixed
   flow, by up to 24 ps. The flow repairs hold before the detailed route step
   routes every net again, and what that route took from these inputs was not
   traced (`runs/20-fourth-attempt-fixed-flow.md`).
-- The core is not calibrated under the fixed flow. At 1300 and 630 ps the
-  dbg_clk endpoints' WNS is 12.1% of the period, above the window of 5 to
-  10%, so the next run sets dbg_clk between 630 and 640 ps
-  (`runs/21-calibration-1300-630.md`). The rerun for the noise is not made.
-- The flow changes and the dbg_clk period of 635 ps frozen at commit 5ad3528
-  have not been through a full run, because the machine that held the kept
-  databases was replaced and every stage starts from synthesis. Their effect
-  on the baseline is unmeasured.
-- The replay under the fixed flow fails signoff's slew item at the fast
-  corner on 14 pins, 1.5% over. They are sinks of one 55-sink net whose final
-  route no repair saw (`runs/19-fixed-flow-baseline.md`).
+- The core is not calibrated. At 1300 and 635 ps the replay's dbg_clk
+  endpoints are at -120.8 ps, 19.0% of the period, because a capture leaf
+  inside the debug unit arrives 57 ps before its launch leaf, and the clk
+  endpoints at 5.5% (`runs/22-calibration-1300-635.md`). The noise of an
+  unedited rerun is zero.
+- The replay fails signoff's dbg_clk port skew on 3 of 179 port registers
+  (37.0 ps against 31.75), because the far-leaf split put one of them on a
+  copy with four loads, which arrives earlier than its leaf
+  (`runs/22-calibration-1300-635.md`).
+- The replay fails signoff's slew item on 44 pins of the debug unit, up to
+  0.3597 ns against 0.32, with a slew margin of 25%. Not traced
+  (`runs/22-calibration-1300-635.md`).
 - The array clock buffers of the stock placement stand up to 42 um from
   their pins, since its abutting banks leave no row near them
   (`runs/16-tree-step-trace.md`).
@@ -256,13 +269,14 @@ in `runs/00-history.md`.
   not seen again. The fifth attempt's plan took 4 min 24 s alone (dataflow
   56 s, refined dataflow 58 s), and the plan now prints a line for each step,
   so a stop names its step.
-- CI on fdce9f4 took about 26 minutes, over the 20 aimed at, because the unit
-  suite alone takes 20 min 38 s on the replaced machine. The fault lane gives
-  each check 2700 s since a 900 s time-out failed CI on 5ad3528.
+- The unit suite runs four test files at a time through a conftest hook
+  (`tests/unit/file_jobs.py`), not a published plug-in. A test file that
+  writes shared state outside the session's temporary folder would race.
 - The baseline is the replay of the stock placement, because the stock
   placer fails the core at every halo, and under the fixed flow at the new
-  periods it stopped in the PDN step (`runs/07-full-core-runs.md`,
-  `runs/10-routed-core.md`, `runs/19-fixed-flow-baseline.md`).
+  periods it stopped in the PDN step, twice (`runs/07-full-core-runs.md`,
+  `runs/10-routed-core.md`, `runs/19-fixed-flow-baseline.md`,
+  `runs/22-calibration-1300-635.md`).
 - The route hooks `flow/core/grt_pre.tcl` and `flow/core/drt_pre.tcl` act on
   every variant and were added after the freeze. Without them the baseline
   stopped in global route or kept detoured nets that no repair timed
