@@ -12,7 +12,7 @@ from brotula.legalize import (
     Item, Solver, box_text, fixed_relation, relation, check_legal, find_notches, fixed_macro_boxes, free_segments,
     gap_sides, hard_blockages, least_blocking, merge_segments, origin_grid, pin_facing_exceptions, place_beside,
     place_nearest, placement_clear, PowerRule, reach_supplies, row_bands, row_halo, slide_to_edges,
-    unusable_segments,
+    unjudged_nets, unusable_segments,
 )
 
 
@@ -67,6 +67,7 @@ def floorplan(snapshot, dataflow, settings, start=None):
 
     plan["area"] = dict(budget, **plan.pop("area_used"))
     plan["exceptions"] = pin_facing_exceptions(snapshot, settings)
+    plan["unjudged_nets"] = unjudged_nets(snapshot, [macro["name"] for macro in plan["macros"] if macro["movable"]])
     if start:
         for macro in plan["macros"]:
             before = previous.get(macro["name"])

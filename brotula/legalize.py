@@ -204,6 +204,20 @@ def unreached_supplies(master, orient, location, snapshot, nets=None):
     return sorted(judged - reached)
 
 
+def unjudged_nets(snapshot, names):
+    """[{"net", "macros"}] of the supply nets of the named macros that no stripe of the block carries,
+    sorted by net, each with the named macros that have a supply pin on it."""
+    carried = {strap["net"] for strap in snapshot.get("straps", [])}
+    macros = {macro["name"]: macro for macro in snapshot.get("macros", [])}
+    found = {}
+    for name in names:
+        macro = macros[name]
+        for net, _, _ in supply_bars(master_of(snapshot, macro), "R0", macro.get("pins")):
+            if net not in carried:
+                found.setdefault(net, set()).add(name)
+    return [{"net": net, "macros": sorted(found[net])} for net in sorted(found)]
+
+
 # ROW SCAN
 
 def row_bands(snapshot):

@@ -142,6 +142,7 @@ def plan_document(plan, snapshot, dataflow, settings, inputs, rounds, moved=()):
         "pitches": track_pitches(snapshot),
         "legalization": legalization,
         "exceptions": list(plan.get("exceptions", [])),
+        "unjudged_nets": list(plan.get("unjudged_nets", [])),
     }
     return document
 
@@ -353,6 +354,7 @@ def report_content(document, snapshot, previous=None):
                                for channel in channels if channel["short"]],
         },
         "exceptions": [dict(entry, gap=to_um(entry["gap"], dbu)) for entry in document["exceptions"]],
+        "unjudged_nets": document["unjudged_nets"],
     }
 
 
@@ -432,6 +434,9 @@ def report_markdown(content):
         lines.append("")
         lines += [f"- {facing_words(entry, entry['gap'])}" for entry in content["exceptions"]]
         lines.append("")
+    for entry in content["unjudged_nets"]:
+        sentence = unjudged_words(entry)
+        lines += [sentence[0].upper() + sentence[1:] + ".", ""]
 
     lines += ["## Macros", ""]
     lines.append("Locations are lower-left corners in micrometres. A reason is given for every macro "
@@ -507,9 +512,14 @@ def facing_words(entry, gap_um):
     return text + f"the {EDGE_NAMES[OPPOSITE[entry['edge']]]} edge of {entry['facing']}, which has no pins"
 
 
+def unjudged_words(entry):
+    return (f"the block has no stripe of {entry['net']}, so the power-grid rule judged no supply pin of "
+            f"{entry['net']} on these macros: " + ", ".join(entry["macros"]))
+
+
 def warning_lines(document):
-    """The plan's warnings: the macros that the legalizer's fallback placed, every short channel and every
-    pin facing exception."""
+    """The plan's warnings: the macros that the legalizer's fallback placed, every short channel, every
+    pin facing exception and every supply net without stripes."""
     dbu = document["dbu"]
     lines = []
     placed = document["legalization"]["fallback_macros"]
@@ -524,4 +534,5 @@ def warning_lines(document):
                      f"{_number(channel['demand'])} wires")
     for entry in document["exceptions"]:
         lines.append(f"pin_facing exception: {facing_words(entry, entry['gap'] / dbu)}")
+    lines += [unjudged_words(entry) for entry in document["unjudged_nets"]]
     return lines

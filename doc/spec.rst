@@ -130,9 +130,10 @@ the refined dataflow and the refinement round.
 
 ``brotula plan`` also prints warning lines on stderr, after every output is
 written, when the legalizer's fallback placed the macros, when a channel
-falls short of its demand, and for each pin facing exception (see
-`Legalization`_). It still exits 0. Each warning is one line, and there is
-no other output on stderr:
+falls short of its demand, for each pin facing exception, and for each supply
+net that the power-grid rule could not judge because the block has no stripe
+of it (see `Legalization`_). It still exits 0. Each warning is one line, and
+there is no other output on stderr:
 
 .. code-block:: text
 
@@ -140,6 +141,7 @@ no other output on stderr:
     brotula: warning: CHANNEL between SIDE and SIDE is W um wide, short of its sized width of S um for a demand of D wires
     brotula: warning: pin_facing exception: NAME has its pins on its EDGE edge, G um from the core edge
     brotula: warning: pin_facing exception: NAME has its pins on its EDGE edge, G um from the EDGE edge of OTHER, which has no pins
+    brotula: warning: the block has no stripe of NET, so the power-grid rule judged no supply pin of NET on these macros: NAME, NAME, ...
 
 The fallback line comes first and names every macro that the fallback placed,
 sorted, separated by a comma and a space. One channel line follows for each
@@ -150,9 +152,11 @@ micrometres, and D is plan.json's ``demand``. One exception line follows for
 each entry of plan.json's ``exceptions``, in its order. EDGE is
 ``left``, ``right``, ``bottom`` or ``top``, the first one that of the pin
 edge and the second one that of the other macro's edge that faces it, and G
-is the gap in micrometres. Each number is written with three decimals, less
-its trailing zeros and a bare decimal point (``8.862``, ``176.4``, ``409``,
-``0``).
+is the gap in micrometres. One supply line follows for each entry of
+plan.json's ``unjudged_nets``, in its order. NET is the entry's net as the
+snapshot names it (``VDD!``), and the names are the entry's macros. Each
+number is written with three decimals, less its trailing zeros and a bare
+decimal point (``8.862``, ``176.4``, ``409``, ``0``).
 
 Errors that ``brotula plan`` reports include:
 
@@ -425,6 +429,9 @@ key                 contents
                     macros, the macros that the fallback placed (sorted, empty unless the method
                     is ``fallback``) and the channels whose ``short`` is true, in the order of
                     ``channels``
+``unjudged_nets``   ``{"net", "macros": [name]}``: each supply net of a movable macro that the
+                    block has no stripe of, sorted by net, with the movable macros that have a
+                    supply pin on it, sorted (see `Legalization`_)
 ``blockages``       the plan's blockages: ``{"kind": "halo"|"channel"|"closed", "rect",
                     "max_density"}``; ``max_density`` is a share between 0 and 1 for a channel, 0
                     for the other kinds, which plan.tcl keeps free by the row cut alone
@@ -507,7 +514,10 @@ lists every short channel in a table with the columns channel, sides, width
 micrometres. Its ``channels`` entries carry ``sized_width`` (micrometres) and
 ``short`` as well. The same section lists each pin facing exception as a
 sentence in the form of its warning line, and report.json holds them under
-``exceptions`` as in plan.json, with ``gap`` in micrometres.
+``exceptions`` as in plan.json, with ``gap`` in micrometres. Last, the
+section gives each entry of plan.json's ``unjudged_nets`` as a sentence in
+the form of its warning line, and report.json holds them under
+``unjudged_nets`` as in plan.json.
 
 The timing estimates in ``report.md`` are a table of the rounds of plan.json
 (round, candidate, seed, the TNS of each mode in ps, kept). On a run with
@@ -941,6 +951,17 @@ pin edge closer than ``2 * halo_um`` to the core edge that it faces, or move a
 member off its own origin grid, because the hard check below refuses both. A
 net with no stripes running across its shapes' direction above their layer,
 as in a block without stripes, is not judged.
+
+A net that is not judged because the block has no stripe of that net at all
+is named in plan.json's ``unjudged_nets``, in the report and in a warning
+line (see `Exit codes`_), together with every movable macro that has a supply
+pin on it. This catches the IHP SG13G2 SRAMs, whose supply pins have no
+connection in the snapshot and are named ``VDD!``, ``VDDARRAY!`` and
+``VSS!``, which no stripe net matches. A block without stripes gets such
+an entry for each supply net of its movable macros. Fixed macros are not
+named, because the rule judges only the macros that the plan places. A net
+whose stripes all lie below its shapes or run along them is not judged
+either, but it is not named.
 
 Channels are then found again on the final places, each with its demand
 there (see `Channels`_), and every row segment left free is scanned for

@@ -225,12 +225,17 @@ written:
     brotula: warning: CHANNEL between SIDE and SIDE is W um wide, short of its sized width of S um for a demand of D wires
     brotula: warning: pin_facing exception: NAME has its pins on its EDGE edge, G um from the core edge
     brotula: warning: pin_facing exception: NAME has its pins on its EDGE edge, G um from the EDGE edge of OTHER, which has no pins
+    brotula: warning: the block has no stripe of NET, so the power-grid rule judged no supply pin of NET on these macros: NAME, NAME, ...
 
 The first means that the macros were placed one at a time and that their
 channels no longer follow their demand. The second names a channel narrower
-than its demand needs. The last two name a fixed macro whose pins face the
+than its demand needs. The next two name a fixed macro whose pins face the
 core edge, or the back of another fixed macro, from closer than two halos,
-which no plan can mend (see `Legalization`_). A plan with warnings is legal
+which no plan can mend (see `Legalization`_). The last names a supply net of
+the movable macros that no stripe of the block carries, so nothing checked
+that the grid reaches those pins. It usually means that the pins are named
+otherwise than the grid's nets, or that the PDN script built no stripes for
+that net. A plan with warnings is legal
 and replays, but it should be read before the flow goes on. The reduced core
 in CI reaches the fallback and prints the first line.
 
@@ -435,8 +440,9 @@ that the fallback placed. It then lists each short channel, one whose width
 is below its sized width (the width that the refit would give its final
 demand), with the columns channel, sides, width, sized width and demand, or
 says that every channel has the width its demand needs. Last come the pin
-facing exceptions, as in the warning lines. ``plan.json`` holds the same
-under ``legalization`` and ``exceptions``.
+facing exceptions and the supply nets that no stripe carries, as in the
+warning lines. ``plan.json`` holds the same under ``legalization``,
+``exceptions`` and ``unjudged_nets``.
 
 A fallback plan passes the hard check, but the fallback keeps only the gaps
 of planned channels. Macros can meet in pairs that were never planned, with a
@@ -1318,8 +1324,9 @@ Things we had to do, and would check first on any new kit:
   supply connection for an unplaced macro, so each supply pin counts by its
   own name, and a name that no stripe net carries is not judged. The SRAMs'
   ``VDD!``, ``VDDARRAY!`` and ``VSS!`` match none of the grid's ``VDD`` and
-  ``VSS``, so brotula does not judge their power on this kit. signoff's grid
-  check did, on the routed case.
+  ``VSS``, so brotula does not judge their power on this kit, and the plan
+  prints one warning line for each of the three nets. signoff's grid check
+  did judge it, on the routed case.
 - Size the core for the channels. A lowest stripe layer with a 75.6 um pitch
   leaves no room for a whole stripe pair in a normal gap, so the gaps between
   the arrays were closed. The first run's core at 55% utilization and aspect

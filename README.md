@@ -375,10 +375,12 @@ in `runs/00-history.md`.
   are mended: `--previous` at or inside `--out` is refused before any file is
   touched, `stranded` fails on unplaced cells and every rule names what it
   did not judge, `flow/brotula_plan.sh` takes the top from `TOP`, and the plan
-  prints its steps. The channel table still lists closed row pieces along a
-  core edge, the IHP SRAMs' supply pins (`VDD!`, `VSS!`) leave the power-grid
-  rule judging nothing, the report's logic centroid follows the annealer's
-  cluster places, and `brotula check` takes a 2 um halo without `--settings`.
+  prints its steps. The IHP SRAMs' supply pins (`VDD!`, `VSS!`) still leave
+  the power-grid rule judging nothing, since the snapshot gives them no
+  connection, but the plan now names each such net in a warning. The channel
+  table still lists closed row pieces along a core edge, the report's logic
+  centroid follows the annealer's cluster places, and `brotula check` takes
+  a 2 um halo without `--settings`.
 - The core RTL has 16 registers (RV64E), no MULH instructions, and a clock
   mux that is not glitch-free, so `debug_mode` may change only with both
   clocks stopped.
