@@ -208,8 +208,8 @@ These runs give the figures above and below. A new run adds its row.
   (`runs/22-calibration-1300-635.md`).
 - The engine, `brotula check` and the unit tests are in, with a test for
   every finding of the reviews that falls to the tool, or the finding listed
-  as open (Design review). 987 unit tests pass and one is an expected
-  failure (Known issues), on the CI run of d1dd347.
+  as open (Design review). 1,001 unit tests pass and one is an expected
+  failure (Known issues), on the CI run of 7ab41f8.
 - The core test block (`tests/cases/core`) synthesizes to 49,962 cells, the
   31 arrays among them, in its full configuration, and its smoke test passes
   on both configurations.
@@ -218,9 +218,10 @@ These runs give the figures above and below. A new run adds its row.
 - The small IHP SG13G2 case routes with no open macro pin and passes
   signoff's layout checks (`runs/14-ihp-small.md`). `make ihp-small` passed
   again, `brotula check` included, with the engine of commit 8d2f8cd.
-- CI (`.ci/run` on a clean clone, empty HOME) passed on d1dd347 in 11 min
-  49 s beside a signoff run, the unit suite in 6 min 34 s, with the four
-  planted faults caught. Earlier CI runs are in `runs/00-history.md`.
+- CI (`.ci/run` on a clean clone, empty HOME) passed on 7ab41f8 in 9 min
+  44 s beside `make ihp-small`, the unit suite in 5 min 22 s, with the four
+  planted faults caught, and on d1dd347 in 11 min 49 s beside a signoff run.
+  Earlier CI runs are in `runs/00-history.md`.
 
 ### Open
 
@@ -377,7 +378,8 @@ in `runs/00-history.md`.
   did not judge, `flow/brotula_plan.sh` takes the top from `TOP`, and the plan
   prints its steps. The IHP SRAMs' supply pins (`VDD!`, `VSS!`) still leave
   the power-grid rule judging nothing, since the snapshot gives them no
-  connection, but the plan now names each such net in a warning. The channel
+  connection, but the plan now names each such net in a warning (three
+  lines on `make ihp-small` of 7ab41f8, which passed with `brotula check`). The channel
   table still lists closed row pieces along a core edge, the report's logic
   centroid follows the annealer's cluster places, and `brotula check` takes
   a 2 um halo without `--settings`.
