@@ -254,7 +254,7 @@ in `runs/00-history.md`.
   unedited rerun is zero.
 - The replay fails signoff's dbg_clk port skew on 3 of 179 port registers
   (37.0 ps against 31.75), because the far-leaf split put one of them on a
-  copy with four loads, which arrives earlier than its leaf
+  copy with three loads near its driver, which arrives earlier than its leaf
   (`runs/22-calibration-1300-635.md`).
 - The replay fails signoff's slew item on 44 pins of the debug unit, up to
   0.3597 ns against 0.32, with a slew margin of 25%. Not traced

@@ -65,11 +65,14 @@ BUFx3 placement buffer driving 42 loads in 216 ps:
       u_debug/resp_data[34]$_SDFFCE_PN0P_/CLK at 0.3166, mean 0.3536
 
 `u_debug/resp_data[34]` sits on `clkbuf_4_12_0_dbg_clk_regs_split0`, a
-copy with four loads. A copy drives fewer loads than its leaf, so it arrives
-earlier, and a port register on it pulls the port skew over its limit. The
-split must match the leaf's arrival, or leave port registers alone. Whether
-the leaf that launches the worst path was one of the six moved leaves, whose
-input wire the move lengthens, was not traced. The slew misses sit on the
+copy with three loads that stands 4.0 um from the buffer driving it, where
+its leaf has 13 loads and stands 25.0 um away (`4_cts.odb`). The copy
+therefore arrives earlier than its leaf, and a port register on it pulls the
+port skew over its limit. The
+split must match the leaf's arrival, or leave port registers alone. The launch
+leaf of the worst path (`clkbuf_4_1_0_dbg_clk_regs`) stands 10.4 um from its
+loads' centre, under the move's 15 um, so it was not moved, and why it
+arrives 57 ps after the capture leaf on the same branch was not traced. The slew misses sit on the
 same debug unit (`u_debug/_5173_/A`) and were not traced either.
 
 ## The stock placer at 1.5 um
