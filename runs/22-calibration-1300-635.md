@@ -72,7 +72,7 @@ port skew over its limit. The
 split must match the leaf's arrival, or leave port registers alone. The launch
 leaf of the worst path (`clkbuf_4_1_0_dbg_clk_regs`) stands 10.4 um from its
 loads' centre, under the move's 15 um, so it was not moved, and why it
-arrives 57 ps after the capture leaf on the same branch was not traced. The slew misses are sinks of one 126-load net,
+arrives 57 ps after the capture leaf on the same branch was not traced. The five worst slew misses that we looked up are sinks of one 126-load net,
 `u_debug/net17387`, which the placement buffer `u_debug/place17388`
 (BUFx10) drives on that same select path from `u_debug/array[0]`, and no
 repair split it. Why design repair with its 25% margin left that net was not
