@@ -258,9 +258,8 @@ in `runs/00-history.md`.
   (`runs/22-calibration-1300-635.md`).
 - The replay fails signoff's slew item on 44 pins, up to 0.3597 ns against
   0.32. The five worst are sinks of one 126-load net behind a placement
-  buffer in the debug
-  unit, which design repair with its 25% margin left unsplit. Why was not
-  traced (`runs/22-calibration-1300-635.md`).
+  buffer in the debug unit, which design repair with its 25% margin left
+  unsplit. Why was not traced (`runs/22-calibration-1300-635.md`).
 - The array clock buffers of the stock placement stand up to 42 um from
   their pins, since its abutting banks leave no row near them
   (`runs/16-tree-step-trace.md`).
