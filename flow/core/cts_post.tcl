@@ -111,6 +111,30 @@ puts "moved $moved leaf buffers beside their loads"
 # onto a copy of the leaf driven by the leaf's own input net and placed at the
 # group's centre, so they keep the leaf's depth in the tree. The detailed
 # placement below legalizes the copies.
+#
+# A copy drives fewer loads over a shorter wire than its leaf, so it arrives
+# earlier. On the replay at 1300 and 635 ps a copy with three loads 4.0 um
+# from its driver, where its leaf had 13 loads 25.0 um away, clocked the port
+# register u_debug/resp_data[34] 37.0 ps before the mean of dbg_clk's port
+# registers, against a limit of 31.75 (runs/22). Registers that end a timed
+# path from an input port or start one to an output port therefore stay on
+# their leaf. Only paths the SDC times count, so that a reset or select port
+# that reaches most registers untimed does not hold them all.
+set port_registers [dict create]
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+                -endpoint_path_count 1 -slack_max 1e30] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} { continue }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst ne "NULL"} { dict set port_registers [$inst getName] 1 }
+}
+# The start of a path end crashes the timer here (Path::prevArc), so the
+# registers that reach an output port come from its fan-in.
+foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} { dict set port_registers [$inst getName] 1 }
+}
+puts "[dict size $port_registers] registers at ports stay on their leaves"
 proc signal_iterm {inst output} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} { continue }
@@ -155,6 +179,7 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set far {}
   foreach iterm $loads {
+    if {[dict exists $port_registers [[$iterm getInst] getName]]} { continue }
     lassign [iterm_centre $iterm] load_x load_y
     set distance [expr {hypot($load_x - $x, $load_y - $y)}]
     if {$distance > 15 * $dbu} { lappend far [list $distance $iterm] }
@@ -244,6 +269,15 @@ detailed_placement
 # worst path. Ties within 1 ps go to the tap nearest the mean-latency match.
 # The slacks are those of the SDC after the tree, with propagated clocks on
 # placement parasitics.
+#
+# A move changes what the prediction holds fixed: the old branch goes, which
+# unloads the root net of both trees, and the new tap's wire loads the net it
+# joins. On the fifth attempt one move left the arrays 29.5 ps before the
+# registers, where the same measure on the slacks after the move put the
+# least loss 60 to 70 ps later, 8.9 ns of endpoint TNS better
+# (runs/24). The choice is therefore made again on the slacks after each
+# move, for at most three rounds, and stops once no clock's tap moves or a
+# move gains less than 1 ns of predicted loss.
 proc pin_slack {pin property} {
   set value [get_property $pin $property]
   if {![string is double -strict $value] || abs($value) > 1e6} { return {} }
@@ -255,16 +289,37 @@ proc path_loss {setup hold margin} {
   return [expr {min(0.0, $setup - $hold_fix)}]
 }
 
-set ::clock_tree_built 1
-source $::env(SDC_FILE_FLOW)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
-set array_cells [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
-set mux [[ord::get_db_block] findInst u_clock_mux/u_mux]
-set taps [open $::env(REPORTS_DIR)/4_array_taps.rpt w]
-puts $taps "hold margin $hold_margin ps; loss = sum over array data pins of min(0, setup - max(0, margin - hold))"
-foreach {input port select} {A1 clk 0 B1 dbg_clk 1} {
+# Buffers left without a load by a moved tap.
+proc remove_dead_tree_buffers {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_tree_buffer $inst]} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)} {
+          set net [$output getNet]
+          odb::dbInst_destroy $inst
+          if {$net ne "NULL"} { odb::dbNet_destroy $net }
+          set removed 1
+          break
+        }
+      }
+    }
+  }
+}
+
+proc time_tree {} {
+  set ::clock_tree_built 1
+  source $::env(SDC_FILE_FLOW)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# One round of the choice for one clock; returns 1 if the tap moved.
+proc choose_tap {taps round input port select hold_margin min_gain} {
+  set array_cells [get_cells -hierarchical -filter "ref_name =~ fakeram7_*"]
+  set mux [[ord::get_db_block] findInst u_clock_mux/u_mux]
   set_case_analysis $select [get_ports debug_mode]
   set array_pins {}
   set register_pins {}
@@ -328,37 +383,45 @@ foreach {input port select} {A1 clk 0 B1 dbg_clk 1} {
       set best_error $error
     }
   }
-  if {$best ne $old} {
-    $iterm disconnect
-    $iterm connect $best
+  if {$present_loss eq {}} {
+    # The present tap is not a net of this clock's tree; score it at no shift.
+    set present_loss 0.0
+    foreach slack $slacks {
+      lassign $slack sign setup hold
+      set present_loss [expr {$present_loss + [path_loss $setup $hold $hold_margin]}]
+    }
   }
   foreach entry $scored {
     if {[lindex $entry 0] eq $best} { lassign $entry - best_arrival best_delta best_loss }
   }
-  puts $taps "$port: [llength $slacks] array data pins, registers [format %.1f $registers] ps, arrays [format %.1f $arrays] ps, mean-match target arrival [format %.1f $target] ps"
-  puts $taps "$port: tap [$old getName] (driver arrival [format %.1f $old_arrival] ps, predicted loss [format %.1f $present_loss] ps) -> [$best getName] (driver arrival [format %.1f $best_arrival] ps, shift [format %+.1f $best_delta] ps, predicted loss [format %.1f $best_loss] ps)"
-  unset_case_analysis [get_ports debug_mode]
-}
-
-# Buffers left without a load by a moved tap.
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_tree_buffer $inst]} { continue }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && ([$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] == 1)} {
-        set net [$output getNet]
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} { odb::dbNet_destroy $net }
-        set removed 1
-        break
-      }
-    }
+  set moved [expr {$best ne $old && $best_loss - $present_loss >= $min_gain}]
+  if {$moved} {
+    $iterm disconnect
+    $iterm connect $best
   }
+  puts $taps "round $round, $port: [llength $slacks] array data pins, registers [format %.1f $registers] ps, arrays [format %.1f $arrays] ps, mean-match target arrival [format %.1f $target] ps"
+  puts $taps "round $round, $port: tap [$old getName] (driver arrival [format %.1f $old_arrival] ps, predicted loss [format %.1f $present_loss] ps) -> [$best getName] (driver arrival [format %.1f $best_arrival] ps, shift [format %+.1f $best_delta] ps, predicted loss [format %.1f $best_loss] ps)[expr {$moved ? {} : {, kept}}]"
+  unset_case_analysis [get_ports debug_mode]
+  return $moved
 }
 
-estimate_parasitics -placement
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+set taps [open $::env(REPORTS_DIR)/4_array_taps.rpt w]
+puts $taps "hold margin $hold_margin ps; loss = sum over array data pins of min(0, setup - max(0, margin - hold))"
+time_tree
+for {set round 1} {$round <= 3} {incr round} {
+  # The first round moves to the chosen tap as before; later rounds only when
+  # the move gains at least 1 ns.
+  set min_gain [expr {$round == 1 ? -1e30 : 1000.0}]
+  set any 0
+  foreach {input port select} {A1 clk 0 B1 dbg_clk 1} {
+    if {[choose_tap $taps $round $input $port $select $hold_margin $min_gain]} { set any 1 }
+  }
+  if {!$any} { break }
+  remove_dead_tree_buffers
+  time_tree
+}
+
 foreach {port select} {clk 0 dbg_clk 1} {
   set_case_analysis $select [get_ports debug_mode]
   set array_pins {}
