@@ -767,8 +767,7 @@ def build_dataflow(netlist, library, snapshot, settings, slacks):
                 entry = link(key, "macro-macro", macro_group=key[1], peer=key[2])
             add(entry, macro, pin, 0.5 ** stage, pin_slack, end, end_leaf)
 
-    # Links between clusters, and from I/O pins
-    pair_bits = defaultdict(int)
+    # Links between clusters, each net weighted by the slack of its driver pin
     for net in range(len(netlist.net_name)):
         if not graph.walkable[net]:
             continue
@@ -781,16 +780,25 @@ def build_dataflow(netlist, library, snapshot, settings, slacks):
         targets = {int(cluster_of_leaf[leaf]) for leaf, _ in graph.sinks[net] if leaf is not None}
         targets.discard(int(source))
         targets.discard(-1)
-        for target in targets:
-            pair_bits[tuple(sorted((int(source), target)))] += 1
-    for (first, second), bits in sorted(pair_bits.items()):
-        a = cluster_list[first]["name"]
-        b = cluster_list[second]["name"]
-        first_name, second_name = sorted((a, b))
-        entry = link(("cc", first_name, second_name), "cluster-cluster",
-                     cluster=first_name, peer=second_name)
-        entry["bits"] += bits
-        entry["weight"] += float(bits)
+        if not targets:
+            continue
+        slacks = [timing.slack(mode, driver[0], driver[1]) for mode in modes]
+        crits = [timing.criticality(slack, timing.period(mode, driver[0]), margin)
+                 for mode, slack in zip(modes, slacks)]
+        weight = 1.0 + timing_weight * max(crits, default=0.0)
+        for target in sorted(targets):
+            a = cluster_list[int(source)]["name"]
+            b = cluster_list[target]["name"]
+            first_name, second_name = sorted((a, b))
+            entry = link(("cc", first_name, second_name), "cluster-cluster",
+                         cluster=first_name, peer=second_name)
+            entry["bits"] += 1
+            entry["weight"] += weight
+            for mode, slack, crit in zip(modes, slacks, crits):
+                entry["_slack"][mode] = min(entry["_slack"][mode], slack)
+                entry["criticality"][mode] = max(entry["criticality"][mode], crit)
+
+    # Links from I/O pins
 
     for port in netlist.ports:
         io_name = port_group.get(port["name"])
@@ -812,7 +820,7 @@ def build_dataflow(netlist, library, snapshot, settings, slacks):
         # The mode of a link is its most critical one, or the one nearest to
         # critical when no mode is.
         worst_slack = entry.pop("_slack")
-        if modes and entry["kind"].startswith("macro"):
+        if modes and (entry["kind"].startswith("macro") or entry["kind"] == "cluster-cluster"):
             entry["mode"] = max(modes, key=lambda m: (entry["criticality"][m], -worst_slack[m]))
         entry["weight"] = round(entry["weight"], 6)
         entry["criticality"] = {m: round(v, 6) for m, v in entry["criticality"].items()}

@@ -315,6 +315,18 @@ The worst array clock slew at the slow corner fell from 527 to 101 ps. The
 registers gain too, because the branch that fed the mux input loaded the root
 of their tree.
 
+The mean-latency match was later replaced by a predicted loss on the arrays'
+own data pins, and that choice is now made again on the slacks after each
+move, for up to three rounds, until a round moves no tap or gains less than
+1 ns (``reports/4_array_taps.rpt`` has one pair of lines per clock and
+round). The tree builder puts a chain of delay buffers at the root of each
+register tree, to balance it against its own array tree, so the register
+trees are 4 to 11 buffers deep before their first branch, and the tap can
+land on any net of that chain. On the fifth attempt's placed database one
+move left the arrays 29.5 ps before the registers, and the rounds took the
+setup TNS at the start of the repair from -74.9 to -54.5 ns, and on the
+replay's from -55.5 to -50.0 ns (``runs/24-tap-rounds.md``).
+
 The arrays' own clock pins stay on the tree below the mux. Taking them off the
 tree before the tree is built, as one would for arrays on a port clock, would
 leave the mux output with nothing to build a tree for, so the arrays are
@@ -594,3 +606,15 @@ Status
   arrival before the periods are set again. The tree step took 1 h 29 min,
   global route 39 min and detailed route 1 h 7 min, with five threads
   beside two other runs.
+- A rehearsal of the tree step on the replay's and the fifth attempt's
+  placed databases found why the fifth attempt's register tree was 72 to
+  87 ps deeper: the tree builder's chain of delay buffers, which balances the
+  register tree against its own array tree, had 7 and 11 buffers there
+  against 4 and 7 on the replay. Under common path pessimism removal the
+  chain costs register-to-register paths nothing; it moves where the array
+  tap has to go, and the tap's single prediction left the attempt's arrays
+  10 to 66 ps before the registers that feed them. The tap choice is now
+  repeated on the slacks after each move, and registers with a timed path to
+  or from a port stay on their leaf instead of moving to a split copy
+  (``runs/24-tap-rounds.md``). The replay and the sixth attempt run under
+  that flow.

@@ -230,11 +230,13 @@ the pin name. Slack is in ps. A pin missing from a mode is unconstrained in
 that mode (infinite slack). A name may keep the database's escapes
 (``u_lsu/q\[3\]$_DFF_P_/D``), and a name without ``/`` is a port. The
 pins that the engine reads are the signal pins of the macros, the data and
-output pins of registers, and the ports.
+output pins of registers, the output pin that drives each net between two
+clusters (see `Timing weights`_), and the ports.
 
 The timing step writes the worst setup slack of each pin with ideal clocks
 and no wire parasitics. Without a pin list it writes every data and output
-pin of every register and memory and every port other than a clock source.
+pin of every register and memory, the output pins of every other leaf cell
+off the clock network, and every port other than a clock source.
 OpenSTA reads the SDC in the time unit of the first Liberty file, as the flow
 does, so the Liberty files are given in the flow's order. Slacks and periods
 are then reported in ps whatever that unit is.
@@ -617,6 +619,22 @@ clock of r is the clock of the mode whose port reaches r's clock pin; when
 none or several do, the shortest period of the mode is used. The mode of a
 connection is its most critical mode, or when no mode is critical the mode
 with the smallest slack.
+
+A link between two clusters counts each walkable net whose driver is in one
+of them and a sink in the other, once for each other cluster it reaches. The
+net weighs ``1 + timing_weight * crit``, with crit from the worst setup slack
+of its driver's output pin in each mode, the period of the clock that times
+the driver (the shortest period of the mode when none or several do, as
+above), and the worse of the modes. A net whose driver pin has no slack in a
+mode, or whose driver is not a leaf cell of the netlist, has no criticality
+in that mode. Each mode's criticality of the link is the largest of its nets',
+and its mode is chosen as for the macro links. Before this rule each such net
+weighed one whatever its slack, while the arrays' links carried their timing
+weights. On the full core's fifth attempt the fetch unit then sat 89 um from
+the pipeline's centre, between its arrays at the core edge, where the stock
+placement leaves it 49 um away, and with ideal clocks the register paths
+from the pipeline's write-back stage into the fetch unit lost 7.8 ns of TNS
+against 5.0 on the stock placement.
 
 Area and shape check
 ~~~~~~~~~~~~~~~~~~~~
@@ -1525,7 +1543,9 @@ kind                   ends                              weight
 ``macro-io``           ``macro_group``, ``io_group``     the same, with the port as the endpoint
 ``macro-macro``        ``macro_group``, ``peer``         the same, from output pins to another
                                                          group's macros
-``cluster-cluster``    ``cluster``, ``peer``             one for each walkable net between them
+``cluster-cluster``    ``cluster``, ``peer``             ``1 + timing_weight * crit`` for each
+                                                         walkable net between them, see
+                                                         `Timing weights`_
 ``cluster-io``         ``cluster``, ``io_group``         one for each port bit that reaches the
                                                          cluster at stage 0
 =====================  ================================  ==========================================
@@ -1534,4 +1554,6 @@ kind                   ends                              weight
 ``pins`` gives, for every macro of the group, the weight that each of its pins
 adds to the link, so that the arrangement can turn the pin edge towards the
 heaviest link. Without slacks, ``criticality`` is empty and ``mode`` None.
+``cluster-io`` links carry no criticality: each mode's value is 0 and
+``mode`` is None.
 The rows of plan.json's ``dataflow`` are the ``macro-cluster`` links.

@@ -80,8 +80,8 @@ proc brotula_read_sdc { path { clocks ideal } } {
 }
 
 # SLACKS
-# Without a pin list every data and output pin of every register and memory is written, and every
-# port other than a clock.
+# Without a pin list every data and output pin of every register and memory is written, the output
+# pins of every other leaf cell off the clock network, and every port other than a clock.
 proc brotula_write_slacks { pins_file out } {
   # The SDC was read in the time unit of the first Liberty file, as the flow reads it. Reports
   # switch to ps only now, because a second read of the SDC would take its numbers in ps too.
@@ -96,8 +96,20 @@ proc brotula_write_slacks { pins_file out } {
   set pins {}
   if { $pins_file == "" } {
     set ports [concat [all_inputs -no_clocks] [all_outputs]]
-    foreach pin [concat [all_registers -data_pins] [all_registers -output_pins] $ports] {
-      lappend pins [get_full_name $pin] $pin
+    set leaves [get_cells -hierarchical -filter "is_hierarchical == 0"]
+    set outputs {}
+    foreach pin [get_pins -quiet -of_objects $leaves -filter "direction == output"] {
+      if { [llength [get_property $pin clocks]] == 0 } {
+        lappend outputs $pin
+      }
+    }
+    set seen [dict create]
+    foreach pin [concat [all_registers -data_pins] [all_registers -output_pins] $outputs $ports] {
+      set name [get_full_name $pin]
+      if { ![dict exists $seen $name] } {
+        dict set seen $name 1
+        lappend pins $name $pin
+      }
     }
   } else {
     set missing {}
