@@ -83,6 +83,7 @@ class _Graph:
         self.forward = [[n for n, _ in pins if walkable[n]] for pins in self.outputs]
         self.backward = [[n for n, _ in pins if walkable[n]] for pins in self.inputs]
         self.cones = ({}, {})
+        self._launch = None
 
     def _clock_nets(self):
         # Clock nets are traced back from every clock pin through combinational
@@ -107,6 +108,33 @@ class _Graph:
                     clock[source] = True
                     queue.append(source)
         return clock
+
+    def launch_ports(self, leaf):
+        """Clock ports of the registers that reach a combinational leaf through combinational cells."""
+        if self._launch is None:
+            self._launch = self._launch_ports()
+        return self._launch[leaf]
+
+    def _launch_ports(self):
+        found = [frozenset()] * len(self.kind)
+        pending = []
+        for leaf, kind in enumerate(self.kind):
+            if kind == REGISTER:
+                found[leaf] = frozenset(self.clock_ports(leaf))
+                pending.append(leaf)
+        while pending:
+            leaf = pending.pop()
+            for net, _ in self.outputs[leaf]:
+                if self.clock[net]:
+                    continue
+                for sink, _ in self.sinks[net]:
+                    if sink is None or self.kind[sink] != COMBINATIONAL:
+                        continue
+                    merged = found[sink] | found[leaf]
+                    if merged != found[sink]:
+                        found[sink] = merged
+                        pending.append(sink)
+        return found
 
     def clock_ports(self, leaf):
         """Top ports that reach a leaf's clock pins through combinational cells."""
@@ -369,6 +397,15 @@ class _Timing:
             names = self.graph.clock_ports(leaf) & set(periods)
             self.clock_cache[key] = min(periods[n] for n in names) if names else min(periods.values())
         return self.clock_cache[key]
+
+    def launch_period(self, mode, leaf):
+        """The period of the clock that launches into a leaf: a register's own, a combinational
+        cell's from the registers behind it."""
+        if self.graph.kind[leaf] != COMBINATIONAL:
+            return self.period(mode, leaf)
+        periods = self.periods[mode]
+        names = self.graph.launch_ports(leaf) & set(periods)
+        return min(periods[n] for n in names) if names else min(periods.values())
 
     def criticality(self, slack, period, margin):
         if slack == INFINITE:
@@ -767,34 +804,45 @@ def build_dataflow(netlist, library, snapshot, settings, slacks):
                 entry = link(key, "macro-macro", macro_group=key[1], peer=key[2])
             add(entry, macro, pin, 0.5 ** stage, pin_slack, end, end_leaf)
 
-    # Links between clusters, each net weighted by the slack of its driver pin
+    # Links between clusters, each net weighted by its slack toward the other cluster
+    def sink_slack(mode, leaf, pin):
+        if graph.kind[leaf] == COMBINATIONAL:
+            return min((timing.slack(mode, leaf, name) for _, name in graph.outputs[leaf]), default=INFINITE)
+        return timing.slack(mode, leaf, pin)
+
     for net in range(len(netlist.net_name)):
         if not graph.walkable[net]:
             continue
         driver = graph.driver[net]
         if driver is None or driver[0] is None:
             continue
-        source = cluster_of_leaf[driver[0]]
+        source = int(cluster_of_leaf[driver[0]])
         if source < 0:
             continue
-        targets = {int(cluster_of_leaf[leaf]) for leaf, _ in graph.sinks[net] if leaf is not None}
-        targets.discard(int(source))
-        targets.discard(-1)
-        if not targets:
-            continue
-        slacks = [timing.slack(mode, driver[0], driver[1]) for mode in modes]
-        crits = [timing.criticality(slack, timing.period(mode, driver[0]), margin)
-                 for mode, slack in zip(modes, slacks)]
-        weight = 1.0 + timing_weight * max(crits, default=0.0)
-        for target in sorted(targets):
-            a = cluster_list[int(source)]["name"]
-            b = cluster_list[target]["name"]
-            first_name, second_name = sorted((a, b))
+        branches = defaultdict(list)
+        for leaf, pin in graph.sinks[net]:
+            if leaf is None:
+                continue
+            target = int(cluster_of_leaf[leaf])
+            if target >= 0 and target != source:
+                branches[target].append((leaf, pin))
+        for target in sorted(branches):
+            branch_slacks = []
+            crits = []
+            for mode in modes:
+                driver_slack = timing.slack(mode, driver[0], driver[1])
+                timed = [value for value in (sink_slack(mode, leaf, pin) for leaf, pin in branches[target])
+                         if value != INFINITE]
+                slack = max(driver_slack, min(timed)) if timed else driver_slack
+                branch_slacks.append(slack)
+                crits.append(timing.criticality(slack, timing.launch_period(mode, driver[0]), margin))
+            weight = 1.0 + timing_weight * max(crits, default=0.0)
+            first_name, second_name = sorted((cluster_list[source]["name"], cluster_list[target]["name"]))
             entry = link(("cc", first_name, second_name), "cluster-cluster",
                          cluster=first_name, peer=second_name)
             entry["bits"] += 1
             entry["weight"] += weight
-            for mode, slack, crit in zip(modes, slacks, crits):
+            for mode, slack, crit in zip(modes, branch_slacks, crits):
                 entry["_slack"][mode] = min(entry["_slack"][mode], slack)
                 entry["criticality"][mode] = max(entry["criticality"][mode], crit)
 

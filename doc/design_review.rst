@@ -403,3 +403,87 @@ Full-size runs
      - Not done.
      - none yet
      - open
+
+Timing weights between clusters
+-------------------------------
+
+Rows 36 to 43 come from a review of the first version of the timing weights
+on links between clusters, by a reviewer who had only the specification and
+the change. The reviewer ran the old and new engines on the full core's
+netlist and floorplan in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - 36
+     - 3,576 of the core's 3,866 nets between clusters are driven by gates, which have no clock
+       pin, so they took the mode's shortest period (dbg_clk's 635 ps) in the functional mode
+       too: a pipeline gate at -102.6 ps got crit 1.81 where clk's 1300 ps gives 1.39.
+     - high
+     - A combinational driver takes the period of the clock of the registers that reach it through
+       combinational cells, the shortest when none or several do.
+     - ``test_cluster_link_branches.py``
+     - closed
+   * - 37
+     - A driver's slack is that of its worst fanout path, so a gate at -17.8 ps whose sinks in the
+       divider are at +620.8 ps made the pipeline's link to the divider critical (133 such cases on
+       the core).
+     - high
+     - A net's slack toward a cluster is the larger of its driver's slack and the worst slack of its
+       sinks in that cluster; untimed sinks are left out, and a branch with none takes the driver's.
+     - ``test_cluster_link_branches.py``
+     - closed
+   * - 38
+     - The first round times the netlist without wires, and 66 of the 68 nets from the pipeline into
+       the fetch unit sit at +200 to +290 ps there, so the rule moves that link by 6%, while the
+       pipeline's links to the divider, multiplier and ALU grow threefold. On a placed database 25
+       of the 68 become critical.
+     - medium
+     - The specification says that the rule acts on the fetch unit's nets through the refinement
+       round's trial, which times placed wires.
+     - the seventh attempt (``runs/25-seventh-attempt.md``)
+     - open
+   * - 39
+     - The macro-only annealing keeps the links between clusters, which are fixed terminals there,
+       as a constant that swells the wirelength normaliser (5.6% to 8.9% of its initial value) and
+       weakens the macro links against the other terms.
+     - medium
+     - Links between two terminals are left out of the macro-only annealing.
+     - ``test_anneal.py``, ``test_cluster_link_branches.py``
+     - closed
+   * - 40
+     - The text named drivers that are not leaf cells, but the engine skips nets driven by a port or
+       a macro altogether.
+     - low
+     - The text says that such nets belong to no link between clusters.
+     - ``test_cluster_link_branches.py``
+     - closed
+   * - 41
+     - A three-state or bidirectional driver's pin was left out of the slack file by the filter on
+       output pins, so its nets weighed one without notice.
+     - low
+     - The timing step writes every pin of a leaf cell that is not an input and is off the clock
+       network.
+     - ``test_cluster_link_branches.py`` where a Liberty file on the machine has such a cell
+     - open
+   * - 42
+     - A slack file from the earlier timing step has no gate outputs, and the nets that gates drive
+       then fall back to weight one without notice.
+     - low
+     - The text says what such a file gives: the sinks' and drivers' register slacks.
+     - none
+     - open
+   * - 43
+     - When no mode of a link has a finite slack, its mode is the first mode in sorted order
+       instead of None, for macro links as for links between clusters.
+     - low
+     - Not changed; no such link exists on the core.
+     - none
+     - open

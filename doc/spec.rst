@@ -230,13 +230,14 @@ the pin name. Slack is in ps. A pin missing from a mode is unconstrained in
 that mode (infinite slack). A name may keep the database's escapes
 (``u_lsu/q\[3\]$_DFF_P_/D``), and a name without ``/`` is a port. The
 pins that the engine reads are the signal pins of the macros, the data and
-output pins of registers, the output pin that drives each net between two
-clusters (see `Timing weights`_), and the ports.
+output pins of registers, the output pins of the cells on each net between
+two clusters (see `Timing weights`_), and the ports.
 
 The timing step writes the worst setup slack of each pin with ideal clocks
 and no wire parasitics. Without a pin list it writes every data and output
-pin of every register and memory, the output pins of every other leaf cell
-off the clock network, and every port other than a clock source.
+pin of every register and memory, every pin of every other leaf cell that
+is not an input and is off the clock network, and every port other than a
+clock source.
 OpenSTA reads the SDC in the time unit of the first Liberty file, as the flow
 does, so the Liberty files are given in the flow's order. Slacks and periods
 are then reported in ps whatever that unit is.
@@ -621,20 +622,33 @@ connection is its most critical mode, or when no mode is critical the mode
 with the smallest slack.
 
 A link between two clusters counts each walkable net whose driver is in one
-of them and a sink in the other, once for each other cluster it reaches. The
-net weighs ``1 + timing_weight * crit``, with crit from the worst setup slack
-of its driver's output pin in each mode, the period of the clock that times
-the driver (the shortest period of the mode when none or several do, as
-above), and the worse of the modes. A net whose driver pin has no slack in a
-mode, or whose driver is not a leaf cell of the netlist, has no criticality
-in that mode. Each mode's criticality of the link is the largest of its nets',
-and its mode is chosen as for the macro links. Before this rule each such net
-weighed one whatever its slack, while the arrays' links carried their timing
-weights. On the full core's fifth attempt the fetch unit then sat 89 um from
-the pipeline's centre, between its arrays at the core edge, where the stock
-placement leaves it 49 um away, and with ideal clocks the register paths
-from the pipeline's write-back stage into the fetch unit lost 7.8 ns of TNS
-against 5.0 on the stock placement.
+of them and a sink in the other, once for each other cluster it reaches.
+Nets driven by a port or a macro belong to no link between clusters. The
+net weighs ``1 + timing_weight * crit`` toward each cluster it reaches. Its
+slack toward a cluster is, in each mode, the larger of its driver pin's
+slack and the worst slack of its sinks in that cluster (a register's data
+pin, a combinational cell's worst output pin), so that a driver whose worst
+path leads elsewhere does not make the link critical. Sinks without a slack
+are left out, and a branch whose sinks have none takes the driver pin's
+slack. A driver pin without a slack is unconstrained in that mode, whatever
+its sinks, as in `Pin slacks`_. The period is that of the clock that
+launches into the driver: a register's own clock, and for a combinational
+cell the clock of the registers that reach it through combinational cells,
+with the shortest period of the mode when none or several do. The net's
+crit is the worse of the modes. Each mode's criticality of the link is the
+largest of its nets', and its mode is chosen as for the macro links. A slack
+file from a timing step that wrote no combinational output pins leaves every
+net that a combinational cell drives unconstrained, so such nets weigh one.
+
+Before this rule each such net weighed one whatever its slack, while the
+arrays' links carried their timing weights. On the full core's fifth attempt
+the fetch unit sat 89 um from the pipeline's centre, between its arrays at
+the core edge, where the stock placement leaves it 49 um away, and with ideal
+clocks on the placed database the register paths from the pipeline's
+write-back stage into the fetch unit lost 7.8 ns of TNS against 5.0. The
+first round times the netlist without wires, where almost none of those nets
+is critical, so the rule acts on them through the refinement round, whose
+trial times the placed wires (see `Refinement`_).
 
 Area and shape check
 ~~~~~~~~~~~~~~~~~~~~
@@ -693,9 +707,12 @@ going to the lower k.
 The soft clusters only guide the macros, so a second annealing packs the
 macro groups alone. Each cluster is then a fixed terminal at the centre that
 the first annealing gave it, and each I/O keep-out is an obstacle (RTL-MP
-slides, section "Pin Alignment Engine"). It starts from the sequence pair of
-the first annealing's places with the same group tilings, and runs a quarter
-as many moves at a low temperature, with the same restarts and seeds.
+slides, section "Pin Alignment Engine"). Links between two terminals are
+left out of its wirelength, since no move changes them and they would only
+weaken the macro links against the other terms once normalised. It starts
+from the sequence pair of the first annealing's places with the same group
+tilings, and runs a quarter as many moves at a low temperature, with the same
+restarts and seeds.
 
 This packing is two-sided. On each axis a block sits against whichever end
 of its chain of neighbours is nearer, so the macros gather at the core edges
@@ -1153,8 +1170,8 @@ memory bus inputs 375 ps early, since the registers' mean clock arrival was
 375 ps. Both reads go through the clock guard of the timing step and use the
 time unit of the first Liberty file, and the slacks are reported in ps
 after the second. The TNS and the pin slacks are written as in the ideal
-trial, for the same pins. The tree's buffers are not registers, so they add
-none.
+trial, for the same pins. The tree's buffers are on the clock network, so
+they add none.
 
 Incremental run
 ~~~~~~~~~~~~~~~

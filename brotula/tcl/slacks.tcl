@@ -98,7 +98,7 @@ proc brotula_write_slacks { pins_file out } {
     set ports [concat [all_inputs -no_clocks] [all_outputs]]
     set leaves [get_cells -hierarchical -filter "is_hierarchical == 0"]
     set outputs {}
-    foreach pin [get_pins -quiet -of_objects $leaves -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects $leaves -filter "direction != input"] {
       if { [llength [get_property $pin clocks]] == 0 } {
         lappend outputs $pin
       }

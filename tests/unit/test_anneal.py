@@ -180,7 +180,10 @@ def test_macro_packing_holds_the_clusters_as_terminals():
     assert len(reduced.blocks) == problem.group_count + len(problem.obstacles) + len(problem.keepouts)
     for cluster in table["clusters"]:
         assert reduced.node_of[cluster["name"]] >= len(reduced.blocks)
-    assert sum(weight for _, weight in reduced.links) == pytest.approx(sum(weight for _, weight in problem.links))
+    # links between two clusters are left out, since both ends are terminals there
+    assert all(min(pair) < len(reduced.blocks) for pair, _ in reduced.links)
+    assert sum(weight for _, weight in reduced.links) == pytest.approx(
+        sum(weight for (a, b), weight in problem.links if min(a, b) < problem.group_count))
     assert start.shape[:problem.group_count] == state.shape[:problem.group_count]
 
     # every group sits clear of the others in the packing
