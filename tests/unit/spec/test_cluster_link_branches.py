@@ -11,6 +11,7 @@ from brotula import anneal
 import engine_cases as cases
 
 from .conftest import DFF, INV, LIBERTY, NAND2, Design, settings_text, snapshot_for, um
+from .test_cluster_link_weights import launcher, receiver, register, slack_file
 
 TOP = "branch_top"
 CORE = (um(27.0), um(27.0))
@@ -64,20 +65,6 @@ class AdderDesign(Design):
 
 # DESIGN
 
-def register(design, path, clock, data, out):
-    design.cell(path, DFF, {"CLK": clock, "D": data, "QN": out})
-
-
-def launcher(design, module, tag, clock="clk"):
-    net = f"{module}_{tag}_q"
-    register(design, f"{module}/_{tag}_", clock, design.port(f"{module}_{tag}_in", "input"), net)
-    return net
-
-
-def receiver(design, module, tag, net, clock="clk"):
-    register(design, f"{module}/_{tag}_", clock, net, design.port(f"{module}_{tag}_out", "output"))
-
-
 def inverter_sink(design, module, tag, net):
     """An inverter of module on net, whose output a register of the same module takes."""
     inverted = f"{module}_{tag}_y"
@@ -103,12 +90,6 @@ DRIVER = "a/_n0_/QN"
 
 
 # INPUTS
-
-def slack_file(pins_by_mode, periods=None):
-    periods = periods or {"clk": 800}
-    return {"schema": "brotula-slacks", "version": 1,
-            "modes": {mode: {"period_ps": dict(periods), "pins": dict(pins)} for mode, pins in pins_by_mode.items()}}
-
 
 def dataflow_of(folder, design, slacks, libraries=(), **overrides):
     from brotula.dataflow import build_dataflow
