@@ -257,9 +257,15 @@ in `runs/00-history.md`.
   copy with three loads near its driver, which arrives earlier than its leaf
   (`runs/22-calibration-1300-635.md`).
 - The replay fails signoff's slew item on 44 pins, up to 0.3597 ns against
-  0.32. The five worst are sinks of one 126-load net behind a placement
-  buffer in the debug unit, which design repair with its 25% margin left
-  unsplit. Why was not traced (`runs/22-calibration-1300-635.md`).
+  0.32 (`runs/22-calibration-1300-635.md`). The five worst are far sinks of
+  one 126-load net in the debug unit, `u_debug/net17387`, driven by the
+  placement buffer `u_debug/place17388` (BUFx10). In signoff's extraction
+  the buffer's output slew is 118 ps at SS and the far sink's 354 ps, over
+  39.7 fF of wire, where the global route step's own estimate gave the same
+  sink 142 ps over 36.0 fF of wire. The estimate thus misses most of the
+  wire's resistance on this net, and design repair, which acts on the
+  estimate at 75% of the limit, saw no miss. A fanout limit for design repair
+  would split such nets but has not been run.
 - The array clock buffers of the stock placement stand up to 42 um from
   their pins, since its abutting banks leave no row near them
   (`runs/16-tree-step-trace.md`).

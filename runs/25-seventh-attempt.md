@@ -60,5 +60,38 @@ The replay's tree step took 1 h 2 min and ended its setup repair at zero TNS
 in the flow's view (the previous flow ended at -0.905 ns after 1 h 29 min),
 with hold left 11.3 ps inside its 20 ps margin (RSZ-0064).
 
-Not run yet when this was written: the routed results and signoff of the
-three runs.
+## The replay under the tap rounds
+
+`build/core/cal4-replay` routed in 2 h 30 min with seven threads beside two
+other runs (tree step 1:02, global route 0:36, detailed route 0:44), and
+signoff ran the routing, DRC, LVS, placement, macro, grid, timing and
+equivalence groups (`build/signoff/core-cal4-replay`):
+
+| replay, signoff | 1300 / 635 ps, flow c8b1ecb (`runs/22`) | 1300 / 635 ps, tap rounds (7266ca9) |
+|---|---|---|
+| func, clk endpoints: WNS (share of 1300 ps), TNS | -71.7 ps (5.5%), TNS not in the record | -52.4 ps (4.0%), -1.900 ns |
+| func, all endpoints: TNS | -7.115 ns | -5.460 ns |
+| debug, all endpoints: TNS | -5.420 ns | -4.786 ns |
+| debug, dbg_clk endpoints: WNS (share of 635 ps), TNS | -120.8 ps (19.0%), -5.290 ns | -107.9 ps (17.0%), -3.622 ns |
+| hold WNS at FF, func / debug | +0.6 / +0.6 ps | +6.2 / +11.9 ps |
+| hold buffers | 682 | 1,865 |
+| dbg_clk port skew | 37.0 ps on 3 of 179 (fail) | 20.6 ps (pass) |
+| clock slew at TT | 27.4 ps (pass) | 83.8 ps on 2 of 3,229 pins (fail) |
+| slew | 44 pins, up to 0.3597 ns | 29 pins, up to 0.3567 ns |
+| routed DRC, LVS, equivalence | pass | pass |
+| detailed-route wirelength, cell area | 432,723 um, 6,140.5 um2 | 434,915 um, 6,218.0 um2 |
+
+The rounds move the arrays later (+108.6 ps after the registers on clk),
+which trades setup on the array inputs for 1,183 more hold buffers. The
+worst path is still the debug unit's `u_debug/array[0]` to
+`u_debug/resp_data[20]`.
+
+The port skew passes. The two clock slew misses are the dbg_clk reset
+synchronizer's stages, which the split of `runs/21` moved beside their
+registers. They end a path from `dbg_rst_n` that the SDC bounds by
+`set_max_delay` alone, so the new port rule kept them on their far leaf:
+signoff counts 179 + 71 = 250 port registers, the flow kept 254. The rule
+should take only ports with an input or output delay; this was not run.
+
+The baseline is still not calibrated: the clk endpoints fell below the
+window (4.0%) and the dbg_clk endpoints stay above it (17.0%).
