@@ -447,7 +447,8 @@ netlist and floorplan in both modes.
        of the 68 become critical.
      - medium
      - The specification says that the rule acts on the fetch unit's nets through the refinement
-       round's trial, which times placed wires.
+       round's trial, which times placed wires. The seventh attempt's trials dropped that round,
+       so its plan came from the first round alone.
      - the seventh attempt (``runs/25-seventh-attempt.md``)
      - open
    * - 39

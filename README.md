@@ -161,9 +161,20 @@ the runs are listed under Status with their records and commits.
 | hold WNS at FF | fixed flow | +12.6 ps | misses on array inputs by up to 24 ps | 0 or more | missed |
 | `brotula check` on the routed layout | fixed flow | | passes | every rule | met |
 | endpoint TNS in the flow's view during the repair after the tree | fifth attempt | -5.82 ns (iteration 2,440) | -42.0 ns (iteration 3,240) | | not routed |
+| setup TNS in the flow's view at the start of the tree step's repair | tap rounds | -50.0 ns | -54.5 ns (sixth), -39.0 ns (seventh) | | not a bar |
+| setup TNS at SS, func | tap rounds | -5.460 ns | -3.534 ns (seventh) | -4.368 ns or better | met, baseline not calibrated |
+| setup TNS at SS, debug | tap rounds | -4.786 ns | -2.921 ns (seventh) | -3.829 ns or better | met, baseline not calibrated |
+| setup TNS at SS, debug, dbg_clk endpoints | tap rounds | -3.622 ns | -1.849 ns (seventh) | -2.898 ns or better | met, baseline not calibrated |
+| detailed-route wirelength | tap rounds | 434,915 um | 470,595 um (seventh) | 443,613 um at most | missed |
+| standard-cell area | tap rounds | 6,218.0 um2 | 6,266.7 um2 (seventh) | 6,342.4 um2 at most | met |
+| hold WNS at FF, func / debug | tap rounds | +6.2 / +11.9 ps | +15.5 / +17.1 ps (seventh) | 0 or more | met |
+| routed DRC violations, `brotula check` | tap rounds | 0 | 0, every rule passes (seventh) | 0, every rule | met |
 
 The fixed flow's TNS rows are not judged, because its baseline is not
-calibrated.
+calibrated. The tap rounds' rows compare against a baseline that is not
+calibrated either (clk endpoints at 4.0%, dbg_clk endpoints at 17.0% of
+their periods, `runs/25-seventh-attempt.md`), so they are given but not
+judged as the bar.
 
 ## Status
 
@@ -174,7 +185,10 @@ commit comes from the old flow. The manifest holds clk 1300 ps and dbg_clk
 (Core flow notes, Status), frozen at commit 5ad3528 with a parasitics
 estimate added at c8b1ecb. The replay and an unedited rerun went through the
 whole flow at these periods (`runs/22-calibration-1300-635.md`), and the
-fifth attempt through its tree step (`runs/23-fifth-attempt.md`). How the
+fifth attempt through its tree step (`runs/23-fifth-attempt.md`). The flow
+now chooses the array clock taps again after each move (commit 7266ca9,
+`runs/24-tap-rounds.md`), re-frozen at that commit, and the replay and the
+sixth and seventh attempts ran under it (`runs/25-seventh-attempt.md`). How the
 earlier attempts, the calibration and CI went is in `runs/00-history.md`.
 
 These runs give the figures above and below. A new run adds its row.
@@ -191,6 +205,9 @@ These runs give the figures above and below. A new run adds its row.
 | calibration, replay and rerun | `runs/22-calibration-1300-635.md` | c8b1ecb | | 1300 / 635 ps | rerun byte-identical; func clk endpoints 5.5%, dbg_clk endpoints 19.0%, above the window |
 | fifth attempt | `runs/23-fifth-attempt.md` | c8b1ecb | engine of commit 528c758, same plan from 7f040b2 | 1300 / 635 ps | seven times behind at the tree step, stopped there |
 | stock placer at 1.5 um | `runs/22-calibration-1300-635.md` | c8b1ecb | | 1300 / 635 ps | PDN-0179 in the PDN step |
+| tap rounds, replay | `runs/25-seventh-attempt.md` | 7266ca9 | | 1300 / 635 ps | port skew passes; clk endpoints 4.0%, dbg_clk endpoints 17.0% |
+| tap rounds, sixth attempt | `runs/25-seventh-attempt.md` | 7266ca9 | fifth attempt's plan, engine of commit 7266ca9 | 1300 / 635 ps | routed; debug 51% ahead, func 2.2 times behind, hold at FF -41.8 ps, 8.8% more wire |
+| tap rounds, seventh attempt | `runs/25-seventh-attempt.md` | 7266ca9 | engine of commit e944a46 | 1300 / 635 ps | routed; TNS 35%, 39% and 49% less than the replay, hold passes, 8.2% more wire, reset synchronizer clock items fail |
 
 ### Met
 
@@ -218,16 +235,25 @@ These runs give the figures above and below. A new run adds its row.
 - The small IHP SG13G2 case routes with no open macro pin and passes
   signoff's layout checks (`runs/14-ihp-small.md`). `make ihp-small` passed
   again, `brotula check` included, with the engine of commit 8d2f8cd.
-- CI (`.ci/run` on a clean clone, empty HOME) passed on 7ab41f8 in 9 min
+- Under the tap rounds (commit 7266ca9) the seventh attempt, planned by the
+  engine of commit e944a46, routes with zero DRC, passes `brotula check`,
+  LVS, equivalence and hold at FF, and has 35%, 39% and 49% less setup TNS
+  than the replay in func, debug and on the dbg_clk endpoints
+  (`runs/25-seventh-attempt.md`); the wirelength bar and the calibration are
+  open (Known issues).
+- CI (`.ci/run` on a clean clone, empty HOME) passed on e99afcb in about
+  11 min beside three flow runs. It passed on 7ab41f8 in 9 min
   44 s beside `make ihp-small`, the unit suite in 5 min 22 s, with the four
   planted faults caught, and on d1dd347 in 11 min 49 s beside a signoff run.
   Earlier CI runs are in `runs/00-history.md`.
 
 ### Open
 
-- The TNS bar on the full core, after five attempts, and hold at FF.
-- The calibration: the dbg_clk endpoints are at 19.0% of their period.
-- The slew and dbg_clk port-skew items on the replay.
+- The TNS bar on the full core, after seven attempts (the seventh attempt meets it against a baseline that is not calibrated, with 8.2% more wire than the 2% allowed).
+- The calibration: under the tap rounds the replay's clk endpoints are at
+  4.0% and its dbg_clk endpoints at 17.0% of their periods.
+- The slew item and, under the tap rounds, clock slew at TT on two reset
+  synchronizer stages of the replay.
 - The L2 slice on IHP SG13G2 and the routed netlist drop (second release).
 
 ## Known issues
@@ -235,29 +261,36 @@ These runs give the figures above and below. A new run adds its row.
 Each entry gives the reason in short. The detail is in the record named, or
 in `runs/00-history.md`.
 
-- The TNS bar is missed by the fourth attempt, the only one routed, and by
-  the fifth at its tree step, where it is seven times behind the replay
-  (-42.0 against -5.8 ns of endpoint TNS in the repair's view). The flow's
-  array taps now follow the feeding registers, but on the fifth attempt's
-  placement the register tree is 72 to 87 ps deeper than on the replay's
-  (`runs/23-fifth-attempt.md`). The plan's trials time ideal clocks and
-  cannot see the tree. Best routed figures are the fourth attempt's under
-  the fixed flow (`runs/20-fourth-attempt-fixed-flow.md`).
+- The seventh attempt meets the TNS bar against the replay under the same
+  flow (func -3.534 against -5.460 ns, debug -2.921 against -4.786 ns,
+  dbg_clk endpoints -1.849 against -3.622 ns) and holds at FF, but that
+  replay is not calibrated, the attempt uses 8.2% more wire than the 2%
+  allowed, and no rerun gave its noise (`runs/25-seventh-attempt.md`). The
+  wire was not traced. The sixth attempt (the fifth's plan under the tap
+  rounds) is 2.2 times behind in func and misses hold at FF on array enable
+  inputs by 41.8 ps. The trials that choose among plans still time ideal
+  clocks (`runs/17-trial-ranking.md`).
 - Hold at FF is missed on array inputs by the fourth attempt under the fixed
   flow, by up to 24 ps. The flow repairs hold before the detailed route step
   routes every net again, and what that route took from these inputs was not
   traced (`runs/20-fourth-attempt-fixed-flow.md`).
-- The core is not calibrated. At 1300 and 635 ps the replay's dbg_clk
-  endpoints are at -120.8 ps, 19.0% of the period, because a capture leaf
-  inside the debug unit arrives 57 ps before its launch leaf, and the clk
-  endpoints at 5.5% (`runs/22-calibration-1300-635.md`). The noise of an
-  unedited rerun is zero.
-- The replay fails signoff's dbg_clk port skew on 3 of 179 port registers
-  (37.0 ps against 31.75), because the far-leaf split put one of them on a
-  copy with three loads near its driver, which arrives earlier than its leaf
-  (`runs/22-calibration-1300-635.md`).
-- The replay fails signoff's slew item on 44 pins, up to 0.3597 ns against
-  0.32 (`runs/22-calibration-1300-635.md`). The five worst are far sinks of
+- The core is not calibrated. Under the tap rounds (commit 7266ca9) the
+  replay's clk endpoints are at -52.4 ps, 4.0% of 1300 ps, below the window,
+  and its dbg_clk endpoints at -107.9 ps, 17.0% of 635 ps, above it, on the
+  same debug-unit path whose capture leaf arrives before its launch leaf
+  (`runs/22-calibration-1300-635.md`, `runs/25-seventh-attempt.md`). Why
+  that leaf arrives 57 ps early was not traced. The noise of an unedited
+  rerun under the previous flow was zero.
+- Under the tap rounds the replay fails clock slew at TT on the two stages
+  of the dbg_clk reset synchronizer (83.8 ps against 60). The split that
+  cleared them in `runs/22` now keeps registers at ports on their leaf, and
+  these end a path from `dbg_rst_n`, which the SDC bounds by `set_max_delay`
+  alone. On the seventh attempt the same stages fail clock slew at TT
+  (135.1 ps) and dbg_clk's port skew (40.4 ps against 31.75). The split
+  must give such registers a copy that arrives with its leaf; that change
+  has not been made. The replay's dbg_clk port skew passes (20.6 ps).
+- The replay fails signoff's slew item, on 44 pins up to 0.3597 ns against
+  0.32 (`runs/22-calibration-1300-635.md`) and on 29 under the tap rounds. The five worst are far sinks of
   one 126-load net in the debug unit, `u_debug/net17387`, driven by the
   placement buffer `u_debug/place17388` (BUFx10). In signoff's extraction
   the buffer's output slew is 118 ps at SS and the far sink's 354 ps, over

@@ -95,3 +95,43 @@ should take only ports with an input or output delay; this was not run.
 
 The baseline is still not calibrated: the clk endpoints fell below the
 window (4.0%) and the dbg_clk endpoints stay above it (17.0%).
+
+## Routed results
+
+Signoff ran the same groups on each run. `brotula check` judged each routed
+database with its global route step's congestion report and the database
+that step read (`4_cts.odb`).
+
+| signoff, SS unless named | replay | sixth attempt | seventh attempt | bar |
+|---|---|---|---|---|
+| setup TNS, func | -5.460 ns | -12.094 ns | -3.534 ns (35.3% less) | -4.368 ns or better |
+| setup TNS, debug | -4.786 ns | -2.363 ns | -2.921 ns (39.0% less) | -3.829 ns or better |
+| setup TNS, debug, dbg_clk endpoints | -3.622 ns | -0.493 ns | -1.849 ns (49.0% less) | -2.898 ns or better |
+| setup WNS, func / debug | -107.9 / -107.9 ps | -73.9 / -67.2 ps | -55.8 / -55.8 ps | |
+| hold WNS at FF, func / debug | +6.2 / +11.9 ps | -40.0 / -41.8 ps | +15.5 / +17.1 ps | 0 or more |
+| detailed-route wirelength | 434,915 um | 473,325 um (+8.8%) | 470,595 um (+8.2%) | 443,613 um at most |
+| standard-cell area | 6,218.0 um2 | 6,304.4 um2 (+1.4%) | 6,266.7 um2 (+0.8%) | 6,342.4 um2 at most |
+| hold buffers | 1,865 | 2,126 | 1,759 | |
+| routed DRC, LVS, equivalence, routing, macros, grid | pass | pass | pass | |
+| slew | 29 pins, up to 0.3567 ns | 8 pins, up to 0.3955 ns | pass | |
+| clock slew at TT, port skew | slew fails on 2 pins | pass | slew 135.1 ps on 5 pins; dbg_clk port skew 40.4 ps on 1 of 179 | |
+| `brotula check` | | every rule passes | every rule passes | every rule |
+| tree step / global route / detailed route | 1:02 / 0:36 / 0:44 | 1:30 / 0:51 / 0:48 | 1:06 / 1:27 / 0:54 | |
+
+The sixth attempt gains the debug mode (51% less TNS than the replay, 86%
+less on the dbg_clk endpoints) and loses the functional mode by a factor of
+2.2, with 9% more wire. Its worst functional path runs from the pipeline's
+`dtlb_compare_va` registers into a data-cache bank's address, and 566 of its
+585 failing functional endpoints are on clk; the endpoints were not grouped
+further. Its hold misses at FF are on array enable inputs (`ce_in` of a
+data-cache tag), as on the fourth attempt.
+
+The seventh attempt meets the TNS bar in both modes and on the dbg_clk
+endpoints against this replay, and holds at FF, but it uses 8.2% more wire
+than the replay (the bar allows 2%), and it fails clock slew at TT and
+dbg_clk's port skew on the reset synchronizer's stages, which the port rule
+keeps on their far leaf. The baseline is not calibrated (clk endpoints at
+4.0%, dbg_clk endpoints at 17.0% of their periods), so these figures are
+not the release bars. Its worst path now starts at the port `dbg_req_valid`.
+Not run: a rerun of either layout for noise, and a recalibration under the
+tap rounds.
