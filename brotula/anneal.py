@@ -942,15 +942,14 @@ def macro_problem(problem, state):
     reduced.terminals = terminals
     reduced.compact = True
     reduced.node_of = {name: remap(node) for name, node in problem.node_of.items()}
-    # Links between two terminals cannot change, and would only swell the wirelength normaliser
-    def kept(pairs):
-        ends = [(tuple(sorted((remap(a), remap(b)))), value) for (a, b), value in pairs]
-        return sorted((key, value) for key, value in ends if key[0] < len(blocks))
+    def remapped(pairs):
+        return sorted((tuple(sorted((remap(a), remap(b)))), value) for (a, b), value in pairs)
 
-    reduced.links = kept(problem.links)
-    reduced.link_bits = sorted(((tuple(sorted((remap(a), remap(b)))), bits) for (a, b), bits in problem.link_bits))
+    # Links between two terminals cannot change, and would only swell the wirelength normaliser
+    reduced.links = [(pair, weight) for pair, weight in remapped(problem.links) if pair[0] < len(blocks)]
+    reduced.link_bits = remapped(problem.link_bits)
     reduced.clocks = [sorted(remap(node) for node in nodes) for nodes in problem.clocks]
-    reduced.cohesion = sorted(((tuple(sorted((remap(a), remap(b)))), weight) for (a, b), weight in problem.cohesion))
+    reduced.cohesion = remapped(problem.cohesion)
     _arrays(reduced)
 
     positions = {problem.blocks[index]["name"]: (xs[index], ys[index], widths[index], heights[index])

@@ -339,6 +339,12 @@ def _walk(graph, start_net, forward, stages, endpoint_slack, modes):
 
 # TIMING
 
+def _shortest_period(periods, names):
+    # None or several clocks: the shortest period of the mode among them, or of all
+    known = names & set(periods)
+    return min(periods[n] for n in known) if known else min(periods.values())
+
+
 class _Timing:
     def __init__(self, slacks, netlist, twins, graph):
         self.modes = []
@@ -394,8 +400,7 @@ class _Timing:
             return min(periods.values())
         key = (mode, leaf)
         if key not in self.clock_cache:
-            names = self.graph.clock_ports(leaf) & set(periods)
-            self.clock_cache[key] = min(periods[n] for n in names) if names else min(periods.values())
+            self.clock_cache[key] = _shortest_period(periods, self.graph.clock_ports(leaf))
         return self.clock_cache[key]
 
     def launch_period(self, mode, leaf):
@@ -403,9 +408,7 @@ class _Timing:
         cell's from the registers behind it."""
         if self.graph.kind[leaf] != COMBINATIONAL:
             return self.period(mode, leaf)
-        periods = self.periods[mode]
-        names = self.graph.launch_ports(leaf) & set(periods)
-        return min(periods[n] for n in names) if names else min(periods.values())
+        return _shortest_period(self.periods[mode], self.graph.launch_ports(leaf))
 
     def criticality(self, slack, period, margin):
         if slack == INFINITE:
@@ -826,16 +829,19 @@ def build_dataflow(netlist, library, snapshot, settings, slacks):
             target = int(cluster_of_leaf[leaf])
             if target >= 0 and target != source:
                 branches[target].append((leaf, pin))
+        if not branches:
+            continue
+        driver_slacks = [timing.slack(mode, driver[0], driver[1]) for mode in modes]
+        driver_periods = [timing.launch_period(mode, driver[0]) for mode in modes]
         for target in sorted(branches):
             branch_slacks = []
             crits = []
-            for mode in modes:
-                driver_slack = timing.slack(mode, driver[0], driver[1])
+            for mode, driver_slack, period in zip(modes, driver_slacks, driver_periods):
                 timed = [value for value in (sink_slack(mode, leaf, pin) for leaf, pin in branches[target])
                          if value != INFINITE]
                 slack = max(driver_slack, min(timed)) if timed else driver_slack
                 branch_slacks.append(slack)
-                crits.append(timing.criticality(slack, timing.launch_period(mode, driver[0]), margin))
+                crits.append(timing.criticality(slack, period, margin))
             weight = 1.0 + timing_weight * max(crits, default=0.0)
             first_name, second_name = sorted((cluster_list[source]["name"], cluster_list[target]["name"]))
             entry = link(("cc", first_name, second_name), "cluster-cluster",
