@@ -46,7 +46,14 @@ def run_grid(odb, plan_tcl, pdn, row_halo_um=0.0, workdir=None, timeout=600, run
         log = folder / "grid.log"
         env = {"BROTULA_ODB": scratch_copy(odb, scratch), "BROTULA_PLAN": Path(plan_tcl).resolve(),
                "BROTULA_PDN": Path(pdn).resolve(), "BROTULA_ROW_HALO": repr(float(row_halo_um))}
-        process = start_tool("openroad", script_path("grid.tcl"), log, env=env, cwd=scratch)
+        try:
+            process = start_tool("openroad", script_path("grid.tcl"), log, env=env, cwd=scratch)
+        except ToolError:
+            raise
+        except PlanError as error:
+            # A tool that cannot start gives no verdict either: the log keeps the reason.
+            log.write_text(f"{error}\n", encoding="utf-8")
+            raise ToolError(f"the grid check could not start: {error}", log) from None
         try:
             finish_tool(process, timeout)
         except ToolTimeout as error:

@@ -601,5 +601,6 @@ flow's PDN step.
        is not kept, and the verdict is kept in plan.json's ``rounds`` and in the report. A
        run from a snapshot records the check as not run.
      - ``tests/unit/spec/test_grid_check.py``, with a PDN-0179 channel on the mini block
-     - closed: 28 of its 29 cases pass on the change and 26 fail on the engine before it;
-       the missing-tool case expects ``ToolError`` and is a strict xfail
+     - closed: 26 of its 29 cases fail on the engine before the change; 28 passed on it, and
+       the missing-tool case, which expects ``ToolError``, passes since ``run_grid`` turns the
+       launcher's error into one (all 29 pass)

@@ -489,8 +489,6 @@ def test_run_grid_missing_tool_is_an_error(work, mini_plan_tcl, monkeypatch):
     assert "no-such-openroad" in str(missing_tool_error(work, mini_plan_tcl, monkeypatch))
 
 
-@pytest.mark.xfail(strict=True, reason="a missing openroad raises the PlanError of the shared tool "
-                   "launcher, while run_grid is to raise ToolError for every check without a verdict")
 def test_run_grid_missing_tool_is_a_tool_error(work, mini_plan_tcl, monkeypatch):
     from brotula.errors import ToolError
 

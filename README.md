@@ -383,10 +383,6 @@ in `runs/00-history.md`.
   plan and drops that candidate, and the plan kept in its place passes the
   flow's PDN step (`runs/31-grid-check.md`), but no release has been made
   since.
-- A grid check whose `openroad` is missing raises the tool launcher's
-  `PlanError` from `run_grid`, where the specification asks for `ToolError`
-  for every check without a verdict. The run still fails with exit 2. The
-  case is a strict xfail in `tests/unit/spec/test_grid_check.py`.
 - Rows 28 to 30 and 34 of the Design review (Full-size runs), from the review
   of the tree trial, stay open with no fix, among them the parasitics script
   given to the plan. Rows 31 to 33 and 35 (the time left under the runtime
@@ -453,8 +449,7 @@ in `runs/00-history.md`.
 - The grid check runs `pdngen` after a row cut alone. The flow's tapcell
   step also inserts taps and endcaps, which the check leaves out, and a plan
   made from a snapshot is not checked at all. The grid check starts no release
-  in an incremental run, so a drop whose candidates all fail it stops. Its
-  cases from the specification (Design review, row 46) are not yet written.
+  in an incremental run, so a drop whose candidates all fail it stops.
 - The hard check refuses a pin edge within two halos of the core edge it
   faces, but the solver and the fallback do not steer away from it. Such a
   plan is refused rather than mended.
@@ -494,7 +489,7 @@ in `runs/00-history.md`.
   failed on the engine before the change), among them that of row 44 of the
   Design review (a notch that made its two macros neighbours), which the
   channel change mends. `make ihp-small` passed with them, `brotula check`
-  included; no core run has used them yet.
+  included, and the release runs of commit 76351d9 use them.
 - The eighth, the IHP SRAMs' supply pins (`VDD!`, `VDDARRAY!`, `VSS!`)
   that the power-grid rule could not judge, is mended. The extract step now
   sources the PDN script once with every macro present, so the snapshot
@@ -511,8 +506,9 @@ in `runs/00-history.md`.
   grid's `add_pdn_connect` layers, and a macro grid stripe with
   `-snap_to_grid` or `-followpins`, or one that takes its nets from a
   voltage domain other than the core's, stops the extract step with an
-  error. No acceptance tests have been written from the new specification
-  text yet, and no core run has used the change.
+  error. The tests written from the specification text are in
+  `tests/unit/spec` (Design review, row 45); the release runs of commit
+  76351d9 are the first core runs with the change.
 - The core RTL has 16 registers (RV64E), no MULH instructions, and a clock
   mux that is not glitch-free, so `debug_mode` may change only with both
   clocks stopped.
