@@ -178,25 +178,33 @@ the runs are listed under Status with their records and commits.
 | detailed-route wirelength | 1255 / 690 ps | 438,320 um | 432,798 um (eighth) | 2% more at most | met |
 | hold WNS at FF, func / debug | 1255 / 690 ps | +3.2 / +11.3 ps | +15.7 / +17.2 ps (eighth) | 0 or more | met |
 | clock slew at TT, port skew | 1255 / 690 ps | 24.9 ps, passes | passes (eighth) | | met |
+| replay's routed WNS at SS: func clk endpoints / debug dbg_clk endpoints (share of the period) | 1255 / 729 ps | -82.5 ps (6.6%) / -34.6 ps (4.7%) | | 5 to 10% | clk inside the window, dbg_clk below it |
+| setup TNS at SS, func / debug / dbg_clk endpoints | 1255 / 729 ps | -9.473 / -2.224 / -0.110 ns | -6.156 / -1.702 / -0.762 ns (seventh) | 20% less | 35% and 23% less; dbg_clk endpoints missed (6.9 times), baseline below the window |
+| detailed-route wirelength | 1255 / 729 ps | 438,697 um | 465,460 um (seventh) | 2% more at most | missed (6.1% more) |
+| standard-cell area | 1255 / 729 ps | 6,257.6 um2 | 6,321.3 um2 (seventh) | 2% more at most | met |
+| hold WNS at FF, func / debug | 1255 / 729 ps | +1.7 / +8.9 ps | +11.5 / +11.5 ps (seventh) | 0 or more | met |
+| routed DRC violations, `brotula check`, signoff apart from setup | 1255 / 729 ps | 0, fails `stranded`, fails slew at FF (12 pins) | 0, every rule, every group (seventh) | 0, every rule | met |
 
 The tap rounds' rows compare against a baseline that is not calibrated
 (clk endpoints at 4.0%, dbg_clk endpoints at 17.0% of their periods,
 `runs/25-seventh-attempt.md`), so they are given but not judged as the bar.
 The rows at 1255 and 690 ps come from the runs of commit 5af0ef3
-(`runs/27-calibration-1255-690.md`). The rows of the earlier flows are in
-`runs/00-history.md`.
+(`runs/27-calibration-1255-690.md`). The rows at 1255 and 729 ps come from
+the replay of commit b435780 and the seventh attempt's plan under the flow
+of commit 5b5afba (`runs/32-routed-1255-729.md`). The rows of the earlier
+flows are in `runs/00-history.md`.
 
 ## Status
 
-The manifest holds clk 1255 ps and dbg_clk 729 ps, set by the calibration
-rule from the routed replay at 1255 and 690 ps (commit c9943b4,
-`runs/27-calibration-1255-690.md`), with the timing repair run without its
-progress table (commit adb70ee, byte-identical tree step), re-frozen at
-5b5afba for `VARIANT=plan`. No release has been made: the release run of
-commit b435780 lost three of its four flows to a parallel make and a PDN
-stop on the committed seed's plan (`runs/30-calibration-1255-729.md`). The
-earlier flows, runs, attempts and CI are in `runs/00-history.md` and the
-records it names.
+The manifest holds clk 1255 ps and dbg_clk 716 ps (commit 40b970e). The
+routed replay at 1255 and 729 ps put clk's endpoints at 6.6% of the period,
+inside the calibration window, and dbg_clk's at 4.7%, below it; 716 ps is
+where a line through the replay's dbg_clk endpoints at 690 and 729 ps
+meets 7.5% (`runs/32-routed-1255-729.md`). The replay at 716 ps has been
+started and not yet judged. The timing repair runs without its progress
+table (commit adb70ee, byte-identical tree step). The release runs of
+commit 76351d9 run at 1255 and 729 ps. The earlier flows, runs, attempts
+and CI are in `runs/00-history.md` and the records it names.
 
 These runs give the figures above and below. A new run adds its row.
 
@@ -214,6 +222,8 @@ These runs give the figures above and below. A new run adds its row.
 | release run | `runs/30-calibration-1255-729.md` | b435780 | engine of commit b435780, seeds 1, 2, 3 | 1255 / 729 ps | seed 1's plan stopped in PDN (PDN-0179); seeds 2 and 3 lost to a parallel make; the replay went on |
 | earlier plans at 729 ps | `runs/30-calibration-1255-729.md` | 5b5afba | fifth, seventh and eighth attempts' plans, seeds 2 and 3 of bff5e04 | 1255 / 729 ps | tree step; the ideal trial agrees on 11 of 14 pairs at its start |
 | grid check, seed 1 | `runs/31-grid-check.md` | 6d49db2 | the grid check on the engine of 6d49db2, seed 1 | 1255 / 729 ps | candidates 0 and 2 fail pdngen (PDN-0179) and drop out; the kept plan passes the flow's macro, tapcell and PDN steps; not run further |
+| replay at 729 ps | `runs/32-routed-1255-729.md` | b435780 | | 1255 / 729 ps | routed; clk endpoints 6.6%, dbg_clk endpoints 4.7%; fails slew at FF on 12 pins and `stranded` |
+| seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
 
 ### Met
 
@@ -264,13 +274,14 @@ These runs give the figures above and below. A new run adds its row.
 
 ### Open
 
-- The TNS bar against a calibrated baseline. dbg_clk is now 729 ps by the
-  rule. At the end of the tree step the seventh attempt's plan has 66% less
-  TNS than the replay in the flow's view and the eighth attempt's 4.5% more
-  (`runs/30-calibration-1255-729.md`), and at the end of the global route
-  step 76% less (-1.62 against -6.89 ns). The replay and the seventh attempt
-  were in detailed routing when this README was written, so the replay's
-  share of the period and the bars at 729 ps are not judged.
+- The TNS bar against a calibrated baseline. At 1255 and 729 ps the routed
+  replay's dbg_clk endpoints sit at 4.7% of the period, below the window,
+  with five failing endpoints (-0.110 ns). Against it the seventh attempt's
+  plan has 35% and 23% less TNS in func and debug but 6.9 times the TNS on
+  the dbg_clk endpoints, three quarters of it from the input port
+  `dbg_req_valid` to the debug unit's write-data registers, and 6.1% more
+  wire (`runs/32-routed-1255-729.md`). dbg_clk is now 716 ps; its replay
+  is not yet routed.
 - The release runs of `make core-release` from a clean checkout of commit
   76351d9 (baseline, committed seed, seeds 2 and 3) were in their tree steps
   when this session ended. They resume from their kept stages.
@@ -299,7 +310,10 @@ in `runs/00-history.md`.
   unit as one movable cluster and sizes clusters at a density of 0.80
   against the flow's 0.63. No planner change for it has been made. The
   sixth attempt (the fifth's plan under the tap rounds) is 2.2 times behind
-  in func and misses hold at FF on array enable inputs by 41.8 ps.
+  in func and misses hold at FF on array enable inputs by 41.8 ps. At 1255
+  and 729 ps the same plan used 6.1% more wire than the replay and lost the
+  dbg_clk endpoints to the debug unit's input port paths: the plan weighs
+  no port budget when it places a cluster (`runs/32-routed-1255-729.md`).
 - Hold at FF is missed on array inputs by the fourth attempt under the fixed
   flow, by up to 24 ps. The flow repairs hold before the detailed route step
   routes every net again, and what that route took from these inputs was not
@@ -309,9 +323,13 @@ in `runs/00-history.md`.
   and its dbg_clk endpoints at -93.7 ps (13.6% of 690 ps). The path that sets
   them runs from the debug unit's array-select register through three
   placement buffers to 122 read-back loads, the same net that fails slew at
-  FF, so every variant carries it. dbg_clk is now 729 ps by the rule, and
-  the routed replay at that period has not yet been judged
-  (`runs/27-calibration-1255-690.md`, `runs/30-calibration-1255-729.md`).
+  FF, so every variant carries it. At 729 ps, by the rule, the routed
+  replay's dbg_clk endpoints came to -34.6 ps, 4.7% of the period and below
+  the window, since the repair closed more of these paths than the period
+  gave (59 ps for 39). dbg_clk is now 716 ps, where a line through the two
+  points meets 7.5%; that replay has not yet been judged
+  (`runs/27-calibration-1255-690.md`, `runs/32-routed-1255-729.md`). The
+  release runs of commit 76351d9 are at 729 ps, against that replay.
 - Under the tap rounds the replay failed clock slew at TT on the two stages
   of the dbg_clk reset synchronizer (83.8 ps against 60), and the seventh
   attempt the same (135.1 ps) and dbg_clk's port skew (40.4 ps against
