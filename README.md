@@ -312,8 +312,8 @@ in `runs/00-history.md`.
   sixth attempt (the fifth's plan under the tap rounds) is 2.2 times behind
   in func and misses hold at FF on array enable inputs by 41.8 ps. At 1255
   and 729 ps the same plan used 6.1% more wire than the replay and lost the
-  dbg_clk endpoints to the debug unit's input port paths: the plan weighs
-  no port budget when it places a cluster (`runs/32-routed-1255-729.md`).
+  dbg_clk endpoints to the paths from the input port `dbg_req_valid` to
+  the debug unit's registers, not yet traced (`runs/32-routed-1255-729.md`).
 - Hold at FF is missed on array inputs by the fourth attempt under the fixed
   flow, by up to 24 ps. The flow repairs hold before the detailed route step
   routes every net again, and what that route took from these inputs was not

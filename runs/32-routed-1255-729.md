@@ -73,11 +73,13 @@ start point):
 | `u_debug/array` | input port `dbg_req_valid` | 3 / -0.043 ns | 0 |
 
 Three quarters of the seventh's dbg_clk TNS is one input port's fan-out to
-the debug unit's write-data registers. The plan places the debug unit's
-cluster by its links to the arrays and does not weigh the port's budget, so
-the unit sits further from its pins than in the replay; this matches the
-debug read-back wire found in `runs/26-wire-trace.md`. The select path that
-limits the replay costs the seventh about the same.
+the debug unit's write-data registers, which the replay meets. The plan
+links clusters to I/O groups as well as to arrays; why its arrangement
+leaves these registers further in time from `dbg_req_valid` than the
+replay's was not traced (where the registers sit, the port's input delay
+and the buffering were not read). The debug read-back wire of
+`runs/26-wire-trace.md` points the same way. The select path that limits
+the replay costs the seventh about the same.
 
 At 1255 / 690 ps the eighth attempt (engine of commit bff5e04) met every bar
 against the replay of that period (`runs/27-calibration-1255-690.md`); its
