@@ -73,12 +73,15 @@ start point):
 | `u_debug/array` | input port `dbg_req_valid` | 3 / -0.043 ns | 0 |
 
 Three quarters of the seventh's dbg_clk TNS is one input port's fan-out to
-the debug unit's write-data registers, which the replay meets. The plan
-links clusters to I/O groups as well as to arrays; why its arrangement
-leaves these registers further in time from `dbg_req_valid` than the
-replay's was not traced (where the registers sit, the port's input delay
-and the buffering were not read). The debug read-back wire of
-`runs/26-wire-trace.md` points the same way. The select path that limits
+the debug unit's write-data registers, which the replay meets. In the
+routed databases (read with OpenROAD: the port's pin and the mean location
+of the 64 `u_debug/array_wdata` registers) the port sits at (152.5, 77.7)
+on the right core edge in both; the registers' mean is at (105.3, 69.2),
+48 um away, in the seventh and at (145.1, 57.5), 22 um away, in the
+replay. The plan links clusters to I/O groups as well as to arrays; why
+its arrangement put the debug unit's registers that far from the port was
+not traced. The debug read-back wire of `runs/26-wire-trace.md` points the
+same way. The select path that limits
 the replay costs the seventh about the same.
 
 At 1255 / 690 ps the eighth attempt (engine of commit bff5e04) met every bar
