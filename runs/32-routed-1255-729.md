@@ -78,9 +78,12 @@ routed databases (read with OpenROAD: the port's pin and the mean location
 of the 64 `u_debug/array_wdata` registers) the port sits at (152.5, 77.7)
 on the right core edge in both; the registers' mean is at (105.3, 69.2),
 48 um away, in the seventh and at (145.1, 57.5), 22 um away, in the
-replay. The plan links clusters to I/O groups as well as to arrays; why
-its arrangement put the debug unit's registers that far from the port was
-not traced. The debug read-back wire of `runs/26-wire-trace.md` points the
+replay. The plan links clusters to I/O groups as well as to arrays, but
+its `cluster-io` links weigh one for each port bit and carry no
+criticality (Specification, the dataflow's link table), while the debug
+unit's links to the data-cache arrays weigh up to 1,095 each in the
+seventh's plan.json; whether that is what put the unit's registers so far
+from the port in the flow's placement was not traced. The debug read-back wire of `runs/26-wire-trace.md` points the
 same way. The select path that limits
 the replay costs the seventh about the same.
 
