@@ -83,7 +83,29 @@ its `cluster-io` links weigh one for each port bit and carry no
 criticality (Specification, the dataflow's link table), while the debug
 unit's links to the data-cache arrays weigh up to 1,095 each in the
 seventh's plan.json; whether that is what put the unit's registers so far
-from the port in the flow's placement was not traced. The debug read-back wire of `runs/26-wire-trace.md` points the
+from the port in the flow's placement was not traced.
+
+The worst path of each, from `report_checks -from dbg_req_valid` on
+signoff's SS parasitics and the debug SDC at 729 ps (signoff's own timing
+script up to its reads, with the report added), the seventh's to
+`array_wdata[39]` at -37.2 ps and the replay's to `array_wdata[4]` at
++21.6 ps:
+
+| part of the path | seventh (ps) | replay (ps) | difference |
+|---|---|---|---|
+| launch: dbg_clk's mean register arrival, which the port's input delay follows | 371.0 | 345.0 | +26.0 |
+| capture: the register's clock arrival | 305.4 | 301.8 | -3.6 |
+| input pin and input buffer | 33.6 | 62.6 | -29.0 |
+| hold buffer on the port's path | 33.7 | none | +33.7 |
+| inverter and OR3 | 40.2 | 80.8 | -40.6 |
+| fan-out to the 64 registers: placement buffers and the AO21 | 263.2 (BUFx3, BUFx5) | 190.4 (BUFx5) | +72.8 |
+
+The seventh loses 26 ps because its dbg_clk registers arrive later on
+average, which moves every debug port's budget, 34 ps to a hold buffer
+that the flow put on the port's path, and 36 ps net to a slower fan-out
+over the longer distance. The mean dbg_clk arrival is the tree's, as the
+eighth attempt's deeper register trees at 690 ps were
+(`runs/27-calibration-1255-690.md`). The debug read-back wire of `runs/26-wire-trace.md` points the
 same way. The select path that limits
 the replay costs the seventh about the same.
 
