@@ -100,12 +100,14 @@ script up to its reads, with the report added), the seventh's to
 | inverter and OR3 | 40.2 | 80.8 | -40.6 |
 | fan-out to the 64 registers: placement buffers and the AO21 | 263.2 (BUFx3, BUFx5) | 190.4 (BUFx5) | +72.8 |
 
-The seventh loses 26 ps because its dbg_clk registers arrive later on
-average, which moves every debug port's budget, 34 ps to a hold buffer
-that the flow put on the port's path, and 36 ps net to a slower fan-out
-over the longer distance. The mean dbg_clk arrival is the tree's, as the
-eighth attempt's deeper register trees at 690 ps were
-(`runs/27-calibration-1255-690.md`). The debug read-back wire of `runs/26-wire-trace.md` points the
+The port's input delay follows dbg_clk's mean register arrival, and the
+seventh's `array_wdata` registers are clocked 66 ps before that mean where
+the replay's are 43 ps before it: 22 ps of the loss. A hold buffer that the
+flow put on the port's path costs 34 ps, and the slower fan-out over the
+longer distance 36 ps net. A later mean arrival on a plan whose arrays are
+spread wider is the delay-buffer chain at the root of the register tree
+(`runs/24-tap-rounds.md`); its share here, against the spread of these
+registers' own arrivals, was not split. The debug read-back wire of `runs/26-wire-trace.md` points the
 same way. The select path that limits
 the replay costs the seventh about the same.
 
