@@ -91,10 +91,10 @@ script up to its reads, with the report added), the seventh's to
 `array_wdata[39]` at -37.2 ps and the replay's to `array_wdata[4]` at
 +21.6 ps:
 
-| part of the path | seventh (ps) | replay (ps) | difference |
+| part of the path | seventh (ps) | replay (ps) | seventh's loss (ps) |
 |---|---|---|---|
 | launch: dbg_clk's mean register arrival, which the port's input delay follows | 371.0 | 345.0 | +26.0 |
-| capture: the register's clock arrival | 305.4 | 301.8 | -3.6 |
+| capture: the register's clock arrival (later is a gain) | 305.4 | 301.8 | -3.6 |
 | input pin and input buffer | 33.6 | 62.6 | -29.0 |
 | hold buffer on the port's path | 33.7 | none | +33.7 |
 | inverter and OR3 | 40.2 | 80.8 | -40.6 |
@@ -107,9 +107,9 @@ flow put on the port's path costs 34 ps, and the slower fan-out over the
 longer distance 36 ps net. A later mean arrival on a plan whose arrays are
 spread wider is the delay-buffer chain at the root of the register tree
 (`runs/24-tap-rounds.md`); its share here, against the spread of these
-registers' own arrivals, was not split. The debug read-back wire of `runs/26-wire-trace.md` points the
-same way. The select path that limits
-the replay costs the seventh about the same.
+registers' own arrivals, was not split. The select path that limits the
+replay costs the seventh about the same, and the debug read-back wire of
+`runs/26-wire-trace.md` points the same way as the distance here.
 
 At 1255 / 690 ps the eighth attempt (engine of commit bff5e04) met every bar
 against the replay of that period (`runs/27-calibration-1255-690.md`); its
