@@ -1214,7 +1214,8 @@ Tools
      - cause
      - remedy
    * - ``openroad is not on the path and BROTULA_OPENROAD is not set`` (or
-       ``sta`` and ``BROTULA_STA``)
+       ``sta`` and ``BROTULA_STA``); from the grid check, ``the grid check
+       could not start:`` and the same words (log PATH)
      - the tool is not found
      - put it on the path or set the variable
    * - ``cannot start``, ``cannot read the version of``, ``NAME -version
