@@ -1,0 +1,61 @@
+# Release runs of commit 76351d9
+
+`make core-release RELEASE_CORES=3` from a clean clone of commit 76351d9,
+with `build` linked to an empty folder of the build cache: the baseline
+(the replay of the stock placement), brotula with its committed seed
+(seed 1), and seeds 2 and 3, each through the flow, signoff's routing, drc,
+lvs, placement, macros, grid, timing and equiv groups, `brotula check` and
+`tools/figures.py`, then the bars of each brotula run against the
+baseline. The periods are clk 1255 ps and dbg_clk 729 ps. The clone of
+commit 76351d9 passed `.ci/run` with an empty HOME (1,290 unit tests
+passed, one expected failure, every planted fault caught, 15 min 0 s
+beside six flow processes).
+
+The first session ran the plans and every flow to the placement step, then
+ended. A new clone of the same commit at the same path, with the same build
+folder, ran the same target again: synthesis, floorplan, the plans and the
+steps up to placement were kept by their stage hashes, and the flows went
+on from the tree step.
+
+## Plans
+
+Each plan read the same floorplan database and netlist, beside one another
+and other flow runs, at a load average of about 24 on 15 cores.
+Trial TNS is the plan's ideal-clock trial at SS in ns.
+
+| run | seed | candidates dropped by the grid check | kept | trial TNS func / debug | wall time |
+|---|---|---|---|---|---|
+| release-brotula | 1 | 0 and 2 (PDN-0179) | round 1, candidate 1 (seed 9) | -233.8 / -484.8 | 655 s |
+| release-seed2 | 2 | 1 (PDN-0179) | round 0, candidate 2 (seed 18) | -302.0 / -465.7 | 657 s |
+| release-seed3 | 3 | none | round 0, candidate 1 (seed 11) | -347.8 / -669.2 | 654 s |
+
+The plans took 654 to 657 s under that load, over the 600 s that the
+runtime budget gives 8 free cores; the committed seed's plan took 420 s
+with the machine to itself (`runs/31-grid-check.md`).
+
+## Tree step
+
+TNS in the flow's view (all endpoints, placement parasitics) before and
+after the tree step's repair:
+
+| run | start (ns) | end (ns) | against the replay's end |
+|---|---|---|---|
+| release-replay | -66.44 | -9.40 | |
+| release-brotula | -75.45 | -11.22 | 19% behind |
+| release-seed2 | -100.06 | not ended when this was written | |
+| release-seed3 | -99.48 | -6.70 | 29% ahead |
+
+The replay's tree-step database is byte-identical to that of the replay
+of commit b435780 (`4_1_cts.odb` sha1 41774b59d4eb0019c837), whose flow
+differs only in the Makefile's `VARIANT=plan` lines: the flow's noise up to
+that step is zero. Its routed figures are in `runs/32-routed-1255-729.md`.
+
+The ideal trial ranks the three plans as seed 2, seed 1, seed 3 by TNS at
+their own trials, and the tree step's start as seed 1, seed 3, seed 2; its
+end has seed 3 ahead of seed 1.
+
+## Routed
+
+Not yet: the runs were in their global route and detailed route steps when
+this record was written. The bars, signoff and `brotula check` of each run
+are added here when they end.
