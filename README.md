@@ -224,6 +224,7 @@ These runs give the figures above and below. A new run adds its row.
 | grid check, seed 1 | `runs/31-grid-check.md` | 6d49db2 | the grid check on the engine of 6d49db2, seed 1 | 1255 / 729 ps | candidates 0 and 2 fail pdngen (PDN-0179) and drop out; the kept plan passes the flow's macro, tapcell and PDN steps; not run further |
 | replay at 729 ps | `runs/32-routed-1255-729.md` | b435780 | | 1255 / 729 ps | routed; clk endpoints 6.6%, dbg_clk endpoints 4.7%; fails slew at FF on 12 pins and `stranded` |
 | seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
+| release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seed 3 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; routing in progress |
 
 ### Met
 
@@ -283,8 +284,12 @@ These runs give the figures above and below. A new run adds its row.
   wire (`runs/32-routed-1255-729.md`). dbg_clk is now 716 ps; its replay
   is not yet routed.
 - The release runs of `make core-release` from a clean checkout of commit
-  76351d9 (baseline, committed seed, seeds 2 and 3) were in their tree steps
-  when this session ended. They resume from their kept stages.
+  76351d9 (baseline, committed seed, seeds 2 and 3), at 1255 and 729 ps.
+  At the end of the tree step seed 3 is 29% ahead of the replay in the
+  flow's view and the committed seed 19% behind; the replay's tree step is
+  byte-identical to that of commit b435780 (`runs/33-release-76351d9.md`).
+  The routed runs, their bars and the v1.0 tag are not yet done; the runs
+  resume from their kept stages.
 - The wirelength bar on the seventh attempt, which used 8.2% more wire than
   the replay, on long logic nets of the debug read-back and of the execution
   units that its macro arrangement spread apart (`runs/26-wire-trace.md`).
