@@ -268,10 +268,11 @@ These runs give the figures above and below. A new run adds its row.
 - The small IHP SG13G2 case routes with no open macro pin and passes
   signoff's layout checks (`runs/14-ihp-small.md`). `make ihp-small` passed
   again, `brotula check` included, with the engine of commit 20b3bd5.
-- CI (`.ci/run` on a clean clone, empty HOME) passed on 8ff4bba in
-  10 min 44 s beside six flow processes, with 1,318 unit tests passed, two
-  expected failures, and every planted fault caught. Earlier CI runs are in
-  `runs/00-history.md`.
+- CI (`.ci/run` on a clean clone, empty HOME) passed on 73160d7 in
+  17 min 56 s beside six flow processes, with 1,319 unit tests passed, one
+  expected failure, and every planted fault caught, and on the release
+  candidate 76351d9 in 15 min 0 s (1,290 passed, one expected failure).
+  Earlier CI runs are in `runs/00-history.md`.
 
 ### Open
 

@@ -378,6 +378,7 @@ side.
 | 3938151 | | passed, the four planted faults caught | 8 min 41 s |
 | 5ad3528 | replaced machine | failed | unit suite 19 min 40 s |
 | fdce9f4 | replaced machine | passed, four faults caught | about 26 min, unit suite 20 min 38 s |
+| 8ff4bba | beside six flow processes | passed, 1,318 unit tests, two expected failures, every fault caught | 10 min 44 s |
 
 On the earlier machine the reduced core's flow with the checks that follow it
 set CI's time. The three candidate plans add two trial placements to the
