@@ -109,8 +109,11 @@ signoff/ihp_small.toml --only routing,drc,lvs,macros,grid,placement --out
 build/signoff/ihp_small` judges the routed database.
 
 Each stage's database is kept under `build/core/<run>/results`, and a stage is
-run again only when the content of its inputs changes. `build/` is best a
-link to a folder outside the checkout. `tools/figures.py` reads a run's
+run again only when the content of its inputs changes. The command that a
+stage's stamp hashes holds the checkout's absolute path, so a run stopped
+part-way resumes from its last stamp only in a checkout at the same path.
+`build/` is best a link to a folder outside the checkout. The `final` step
+writes no GDS, which signoff's drc and lvs read: use `gds` or `full`. `tools/figures.py` reads a run's
 figures from its logs and signoff output and compares them with the bars
 (OpenROAD and OpenSTA notes, Run figures).
 
