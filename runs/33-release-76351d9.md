@@ -50,9 +50,25 @@ of commit b435780 (`4_1_cts.odb` sha1 41774b59d4eb0019c837), whose flow
 differs only in the Makefile's `VARIANT=plan` lines: the flow's noise up to
 that step is zero. Its routed figures are in `runs/32-routed-1255-729.md`.
 
-The ideal trial ranks the three plans as seed 2, seed 1, seed 3 by TNS at
-their own trials, and the tree step's start as seed 1, seed 3, seed 2; its
-end has seed 3 ahead of seed 1.
+At the start of the global route step's repair (flow's view, after the
+router's parasitics) the replay stands at -25.08 ns, the committed seed at
+-33.91 ns (35% behind) and seed 3 at -23.95 ns (4.5% ahead): the order of
+the tree step's end.
+
+The ideal trial against the flow, by the specification's pick rule
+(dominance, then the worst mode's lag behind the better of the two), on the
+pairs that the flow separates by more than 5%. The replay's trial is the
+one of `runs/30-calibration-1255-729.md` (-348.0 / -471.8 ns):
+
+| pair | tree step's end: better | global route's start: better | trial picks |
+|---|---|---|---|
+| replay / committed seed | replay (19%) | replay (35%) | committed seed |
+| replay / seed 3 | seed 3 (29%) | within 5% | replay |
+| committed seed / seed 3 | seed 3 (40%) | seed 3 (29%) | committed seed (better in both modes) |
+
+The trial agrees on none of the five judged pairs. Seed 3's plan, whose
+trial is worse than the committed seed's in both modes, leads both other
+placements in the flow. Seed 2's tree step had not ended.
 
 ## Routed
 
