@@ -400,7 +400,11 @@ in `runs/00-history.md`.
   and with its end on 5 of 9 (`runs/30-calibration-1255-729.md`). The start
   of the repair does not predict its end either: seed 3 of bff5e04 starts
   26% behind the replay and ends 42% ahead. The plans of attempts one to
-  four are no longer kept, so they were not run again. The core's plans are
+  four are no longer kept, so they were not run again. On the release plans
+  of commit 76351d9 it agrees on none of five judged pairs at the end of
+  the tree step and the start of global route: it prefers the committed
+  seed, which ends the tree step 19% behind the replay, over seed 3, which
+  ends it 29% ahead (`runs/33-release-76351d9.md`). The core's plans are
   still chosen on the ideal trial.
 - The committed seed's plan of the engine at commit b435780 passed the hard
   check but stopped the flow's PDN step with PDN-0179 on a 1.1 um strip of
