@@ -70,6 +70,29 @@ The trial agrees on none of the five judged pairs. Seed 3's plan, whose
 trial is worse than the committed seed's in both modes, leads both other
 placements in the flow. Seed 2's tree step had not ended.
 
+The flow's own placement does not predict the end of the tree step either.
+Each run's `3_place.odb` with its `3_place.sdc`, the flow's parasitics
+script, `estimate_parasitics -placement` and ideal clocks, at SS (one
+OpenROAD run each, script in the build cache), against the tree step's end
+in the flow's view (`runs/30-calibration-1255-729.md` for the kept plans):
+
+| placement | ideal TNS after placement (ns) | tree step's end (ns) |
+|---|---|---|
+| replay | -59.4 | -9.40 |
+| committed seed (76351d9) | -59.2 | -11.22 |
+| seed 2 (76351d9) | -54.0 | not ended |
+| seed 3 (76351d9) | -70.7 | -6.70 |
+| fifth attempt's plan | -67.0 | -24.62 |
+| seventh attempt's plan | -45.3 | -3.18 |
+| eighth attempt's plan | -66.5 | -9.83 |
+| seed 3 of bff5e04 | -67.4 | -5.44 |
+| seed 2 of bff5e04 | -43.8 | not ended |
+
+Both seeds 3 are among the worst after placement and among the best at the
+end of the tree step; the fifth attempt's plan is as bad as they are after
+placement and the worst at the end. What the tree step's repair and the
+array taps gain on one arrangement and not on another has not been traced.
+
 ## Routed
 
 Not yet: the runs were in their global route and detailed route steps when
