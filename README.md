@@ -392,6 +392,13 @@ in `runs/00-history.md`.
   took 2 to 2.5 hours, so a full run still barely fits one session
   (`runs/30-calibration-1255-729.md`). A run stopped by a session's end
   resumes from its last kept stage.
+- The tree step's array tap moves in its first round whatever the
+  predicted gain. On the committed seed's plan of commit 76351d9 that moved
+  dbg_clk's arrays to a tap predicted to lose 35.7 ns against 3.1 ns, and
+  they ended 152 ps before the registers. A first round that moves only on
+  a predicted gain or tie starts the repair at -67.81 ns against -75.45 ns
+  on that database; it is not yet on main, re-frozen or judged at the end of
+  the step (`runs/33-release-76351d9.md`).
 - Neither trial is shown fit to choose among the core's plans. On the five
   placements of the older flows both ranked pairs unlike the flow's tree
   step (3 and 6 of 9 pairs agree, `runs/17-trial-ranking.md`). At 1255 and

@@ -93,6 +93,29 @@ end of the tree step; the fifth attempt's plan is as bad as they are after
 placement and the worst at the end. What the tree step's repair and the
 array taps gain on one arrangement and not on another has not been traced.
 
+## A forced array tap on the committed seed
+
+The tap report of each run at 729 ps (`4_array_taps.rpt`, nine placements
+and the two runs at 716 ps) shows one first-round move that its own
+prediction called worse: on the committed seed's plan, dbg_clk's arrays
+went from the tree builder's net (predicted loss -3,051.5 ps) to the
+register tree's root (-35,727.2 ps, shift -116.2 ps), and ended 152 ps
+before the registers (arrays 299.5 ps, registers 451.6 ps). The first
+round moves whatever the gain, and the present tap is not a net of the
+register tree, so no candidate can match it. In every other report the
+first move gains or ties.
+
+A first round that moves only when the chosen net is predicted to lose no
+more than the present tap (`flow/core/cts_post.tcl`, kept on its own
+branch, not on main, and not re-frozen) was run on the committed seed's
+placed database, outside the make target (ORFS's `do-4_1_cts` on a copy of
+the run's results, the checkout of 76351d9 with that one change): dbg_clk's
+arrays stay at 343.7 ps against the registers' 438.8 ps, clk's taps move as
+before, and the flow's view at the start of the repair is -67.81 ns against
+-75.45 ns. The repair had not ended when this record was written. The
+change would leave every other run seen here as it is, since their first
+moves are predicted gains or ties.
+
 ## Routed
 
 Not yet: the runs were in their global route and detailed route steps when
