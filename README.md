@@ -227,7 +227,7 @@ These runs give the figures above and below. A new run adds its row.
 | grid check, seed 1 | `runs/31-grid-check.md` | 6d49db2 | the grid check on the engine of 6d49db2, seed 1 | 1255 / 729 ps | candidates 0 and 2 fail pdngen (PDN-0179) and drop out; the kept plan passes the flow's macro, tapcell and PDN steps; not run further |
 | replay at 729 ps | `runs/32-routed-1255-729.md` | b435780 | | 1255 / 729 ps | routed; clk endpoints 6.6%, dbg_clk endpoints 4.7%; fails slew at FF on 12 pins and `stranded` |
 | seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
-| release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seed 3 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; routing in progress |
+| release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; routing in progress |
 
 ### Met
 
@@ -289,8 +289,8 @@ These runs give the figures above and below. A new run adds its row.
   is not yet routed.
 - The release runs of `make core-release` from a clean checkout of commit
   76351d9 (baseline, committed seed, seeds 2 and 3), at 1255 and 729 ps.
-  At the end of the tree step seed 3 is 29% ahead of the replay in the
-  flow's view and the committed seed 19% behind; the replay's tree step is
+  At the end of the tree step seed 2 is 87% and seed 3 29% ahead of the
+  replay in the flow's view and the committed seed 19% behind; the replay's tree step is
   byte-identical to that of commit b435780 (`runs/33-release-76351d9.md`).
   The routed runs, their bars and the v1.0 tag are not yet done; the runs
   resume from their kept stages.
@@ -408,10 +408,10 @@ in `runs/00-history.md`.
   of the repair does not predict its end either: seed 3 of bff5e04 starts
   26% behind the replay and ends 42% ahead. The plans of attempts one to
   four are no longer kept, so they were not run again. On the release plans
-  of commit 76351d9 it agrees on none of five judged pairs at the end of
-  the tree step and the start of global route: it prefers the committed
-  seed, which ends the tree step 19% behind the replay, over seed 3, which
-  ends it 29% ahead (`runs/33-release-76351d9.md`). The core's plans are
+  of commit 76351d9 it agrees on 2 of 6 pairs at the end of the tree step
+  and 1 of 4 at the start of global route: it prefers the committed seed,
+  which ends the tree step 19% behind the replay, to seeds 2 and 3, which
+  end it 87% and 29% ahead (`runs/33-release-76351d9.md`). The core's plans are
   still chosen on the ideal trial.
 - The committed seed's plan of the engine at commit b435780 passed the hard
   check but stopped the flow's PDN step with PDN-0179 on a 1.1 um strip of

@@ -42,7 +42,7 @@ after the tree step's repair:
 |---|---|---|---|
 | release-replay | -66.44 | -9.40 | |
 | release-brotula | -75.45 | -11.22 | 19% behind |
-| release-seed2 | -100.06 | not ended when this was written | |
+| release-seed2 | -100.06 | -1.18 | 87% ahead |
 | release-seed3 | -99.48 | -6.70 | 29% ahead |
 
 The replay's tree-step database is byte-identical to that of the replay
@@ -52,8 +52,8 @@ that step is zero. Its routed figures are in `runs/32-routed-1255-729.md`.
 
 At the start of the global route step's repair (flow's view, after the
 router's parasitics) the replay stands at -25.08 ns, the committed seed at
--33.91 ns (35% behind) and seed 3 at -23.95 ns (4.5% ahead): the order of
-the tree step's end.
+-33.91 ns (35% behind), seed 2 at -23.23 ns (7.4% ahead) and seed 3 at
+-23.95 ns (4.5% ahead).
 
 The ideal trial against the flow, by the specification's pick rule
 (dominance, then the worst mode's lag behind the better of the two), on the
@@ -65,10 +65,13 @@ one of `runs/30-calibration-1255-729.md` (-348.0 / -471.8 ns):
 | replay / committed seed | replay (19%) | replay (35%) | committed seed |
 | replay / seed 3 | seed 3 (29%) | within 5% | replay |
 | committed seed / seed 3 | seed 3 (40%) | seed 3 (29%) | committed seed (better in both modes) |
+| replay / seed 2 | seed 2 (87%) | seed 2 (7.4%) | seed 2 (better in both modes) |
+| committed seed / seed 2 | seed 2 (89%) | seed 2 (31%) | committed seed |
+| seed 2 / seed 3 | seed 2 (82%) | within 5% | seed 2 (better in both modes) |
 
-The trial agrees on none of the five judged pairs. Seed 3's plan, whose
-trial is worse than the committed seed's in both modes, leads both other
-placements in the flow. Seed 2's tree step had not ended.
+The trial agrees on 2 of the 6 pairs at the end of the tree step and on 1
+of the 4 judged at the start of global route. It prefers the committed
+seed to every other plan, and the committed seed is last at both points.
 
 The flow's own placement does not predict the end of the tree step either.
 Each run's `3_place.odb` with its `3_place.sdc`, the flow's parasitics
@@ -80,7 +83,7 @@ in the flow's view (`runs/30-calibration-1255-729.md` for the kept plans):
 |---|---|---|
 | replay | -59.4 | -9.40 |
 | committed seed (76351d9) | -59.2 | -11.22 |
-| seed 2 (76351d9) | -54.0 | not ended |
+| seed 2 (76351d9) | -54.0 | -1.18 |
 | seed 3 (76351d9) | -70.7 | -6.70 |
 | fifth attempt's plan | -67.0 | -24.62 |
 | seventh attempt's plan | -45.3 | -3.18 |
