@@ -113,9 +113,9 @@ run again only when the content of its inputs changes. The command that a
 stage's stamp hashes holds the checkout's absolute path, so a run stopped
 part-way resumes from its last stamp only in a checkout at the same path.
 `build/` is best a link to a folder outside the checkout. The `final` step
-writes no GDS, which signoff's drc and lvs read: use `gds` or `full`. `tools/figures.py` reads a run's
-figures from its logs and signoff output and compares them with the bars
-(OpenROAD and OpenSTA notes, Run figures).
+writes no GDS, which signoff's drc and lvs read: use `gds` or `full`.
+`tools/figures.py` reads a run's figures from its logs and signoff output
+and compares them with the bars (OpenROAD and OpenSTA notes, Run figures).
 
 ### Tests
 
@@ -290,8 +290,9 @@ These runs give the figures above and below. A new run adds its row.
 - The release runs of `make core-release` from a clean checkout of commit
   76351d9 (baseline, committed seed, seeds 2 and 3), at 1255 and 729 ps.
   At the end of the tree step seed 2 is 87% and seed 3 29% ahead of the
-  replay in the flow's view and the committed seed 19% behind; the replay's tree step is
-  byte-identical to that of commit b435780 (`runs/33-release-76351d9.md`).
+  replay in the flow's view and the committed seed 19% behind; the
+  replay's tree step is byte-identical to that of commit b435780
+  (`runs/33-release-76351d9.md`).
   The routed runs, their bars and the v1.0 tag are not yet done; the runs
   resume from their kept stages.
 - The wirelength bar on the seventh attempt, which used 8.2% more wire than
@@ -322,7 +323,11 @@ in `runs/00-history.md`.
   in func and misses hold at FF on array enable inputs by 41.8 ps. At 1255
   and 729 ps the same plan used 6.1% more wire than the replay and lost the
   dbg_clk endpoints to the paths from the input port `dbg_req_valid` to
-  the debug unit's registers, not yet traced (`runs/32-routed-1255-729.md`).
+  the debug unit's write-data registers. The worst such path is traced
+  part by part (the registers' clock against dbg_clk's mean arrival, a hold
+  buffer, a longer fan-out), but why the placement puts these registers
+  48 um from the port against the replay's 22 um is not
+  (`runs/32-routed-1255-729.md`).
 - Hold at FF is missed on array inputs by the fourth attempt under the fixed
   flow, by up to 24 ps. The flow repairs hold before the detailed route step
   routes every net again, and what that route took from these inputs was not
@@ -411,8 +416,8 @@ in `runs/00-history.md`.
   of commit 76351d9 it agrees on 2 of 6 pairs at the end of the tree step
   and 1 of 4 at the start of global route: it prefers the committed seed,
   which ends the tree step 19% behind the replay, to seeds 2 and 3, which
-  end it 87% and 29% ahead (`runs/33-release-76351d9.md`). The core's plans are
-  still chosen on the ideal trial.
+  end it 87% and 29% ahead (`runs/33-release-76351d9.md`). The core's
+  plans are still chosen on the ideal trial.
 - The committed seed's plan of the engine at commit b435780 passed the hard
   check but stopped the flow's PDN step with PDN-0179 on a 1.1 um strip of
   rows under two data-cache banks (`runs/30-calibration-1255-729.md`). The
