@@ -293,6 +293,7 @@ detailed_placement
 # (runs/24). The choice is therefore made again on the slacks after each
 # move, for at most three rounds, and stops once no clock's tap moves or a
 # move gains less than 1 ns of predicted loss.
+# No move is made that its own prediction calls worse than the present tap.
 proc pin_slack {pin property} {
   set value [get_property $pin $property]
   if {![string is double -strict $value] || abs($value) > 1e6} { return {} }
@@ -425,9 +426,13 @@ set taps [open $::env(REPORTS_DIR)/4_array_taps.rpt w]
 puts $taps "hold margin $hold_margin ps; loss = sum over array data pins of min(0, setup - max(0, margin - hold))"
 time_tree
 for {set round 1} {$round <= 3} {incr round} {
-  # The first round moves to the chosen tap as before; later rounds only when
-  # the move gains at least 1 ns.
-  set min_gain [expr {$round == 1 ? -1e30 : 1000.0}]
+  # The first round moves to the chosen tap only when its predicted loss is no
+  # worse than the present tap's; later rounds only when the move gains at
+  # least 1 ns. A first round that moved whatever the prediction could move
+  # a clock's arrays to a tap predicted far worse than the one the tree
+  # builder gave them, where the present tap is not a net of the register
+  # tree and so no candidate matches it (runs/33).
+  set min_gain [expr {$round == 1 ? 0.0 : 1000.0}]
   set any 0
   foreach {input port select} {A1 clk 0 B1 dbg_clk 1} {
     if {[choose_tap $taps $round $input $port $select $hold_margin $min_gain]} { set any 1 }
