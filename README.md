@@ -206,7 +206,11 @@ where a line through the replay's dbg_clk endpoints at 690 and 729 ps
 meets 7.5% (`runs/32-routed-1255-729.md`). The replay at 716 ps has been
 started and not yet judged. The timing repair runs without its progress
 table (commit adb70ee, byte-identical tree step). The release runs of
-commit 76351d9 run at 1255 and 729 ps. The earlier flows, runs, attempts
+commit 76351d9 (1255 and 729 ps) were lost in global route when the
+machine that held their build cache was replaced. The release runs of
+commit 8e77ab1 (1255 and 716 ps, with the tree step's first-round tap
+rule) started again from synthesis; their replay is the calibration run
+at 716 ps. The earlier flows, runs, attempts
 and CI are in `runs/00-history.md` and the records it names.
 
 These runs give the figures above and below. A new run adds its row.
@@ -227,7 +231,8 @@ These runs give the figures above and below. A new run adds its row.
 | grid check, seed 1 | `runs/31-grid-check.md` | 6d49db2 | the grid check on the engine of 6d49db2, seed 1 | 1255 / 729 ps | candidates 0 and 2 fail pdngen (PDN-0179) and drop out; the kept plan passes the flow's macro, tapcell and PDN steps; not run further |
 | replay at 729 ps | `runs/32-routed-1255-729.md` | b435780 | | 1255 / 729 ps | routed; clk endpoints 6.6%, dbg_clk endpoints 4.7%; fails slew at FF on 12 pins and `stranded` |
 | seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
-| release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; routing in progress |
+| release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
+| release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | in progress |
 
 ### Met
 
@@ -274,7 +279,10 @@ These runs give the figures above and below. A new run adds its row.
 - CI (`.ci/run` on a clean clone, empty HOME) passed on 73160d7 in
   17 min 56 s beside six flow processes, with 1,319 unit tests passed, one
   expected failure, and every planted fault caught, and on the release
-  candidate 76351d9 in 15 min 0 s (1,290 passed, one expected failure).
+  candidate 76351d9 in 15 min 0 s (1,290 passed, one expected failure),
+  and on the release candidate 8e77ab1 in 10 min 36 s beside the four
+  release runs' plans and placements (1,319 passed, one expected failure,
+  every planted fault caught).
   Earlier CI runs are in `runs/00-history.md`.
 
 ### Open
@@ -288,13 +296,13 @@ These runs give the figures above and below. A new run adds its row.
   wire (`runs/32-routed-1255-729.md`). dbg_clk is now 716 ps; its replay
   is not yet routed.
 - The release runs of `make core-release` from a clean checkout of commit
-  76351d9 (baseline, committed seed, seeds 2 and 3), at 1255 and 729 ps.
-  At the end of the tree step seed 2 is 87% and seed 3 29% ahead of the
-  replay in the flow's view and the committed seed 19% behind; the
-  replay's tree step is byte-identical to that of commit b435780
+  8e77ab1 (baseline, committed seed, seeds 2 and 3), at 1255 and 716 ps
+  (`runs/34-release-8e77ab1.md`). The routed runs, their bars and the
+  v1.0 tag are not yet done; the runs resume from their kept stages. The
+  release runs of commit 76351d9 at 729 ps reached global route and were
+  lost with the machine; at the end of their tree step seed 2 was 87% and
+  seed 3 29% ahead of the replay and the committed seed 19% behind
   (`runs/33-release-76351d9.md`).
-  The routed runs, their bars and the v1.0 tag are not yet done; the runs
-  resume from their kept stages.
 - The wirelength bar on the seventh attempt, which used 8.2% more wire than
   the replay, on long logic nets of the debug read-back and of the execution
   units that its macro arrangement spread apart (`runs/26-wire-trace.md`).
@@ -343,7 +351,8 @@ in `runs/00-history.md`.
   gave (59 ps for 39). dbg_clk is now 716 ps, where a line through the two
   points meets 7.5%; that replay has not yet been judged
   (`runs/27-calibration-1255-690.md`, `runs/32-routed-1255-729.md`). The
-  release runs of commit 76351d9 are at 729 ps, against that replay.
+  release runs of commit 8e77ab1 are at 716 ps, and their replay judges
+  it.
 - Under the tap rounds the replay failed clock slew at TT on the two stages
   of the dbg_clk reset synchronizer (83.8 ps against 60), and the seventh
   attempt the same (135.1 ps) and dbg_clk's port skew (40.4 ps against
@@ -397,13 +406,15 @@ in `runs/00-history.md`.
   took 2 to 2.5 hours, so a full run still barely fits one session
   (`runs/30-calibration-1255-729.md`). A run stopped by a session's end
   resumes from its last kept stage.
-- The tree step's array tap moves in its first round whatever the
+- The tree step's array tap moved in its first round whatever the
   predicted gain. On the committed seed's plan of commit 76351d9 that moved
   dbg_clk's arrays to a tap predicted to lose 35.7 ns against 3.1 ns, and
-  they ended 152 ps before the registers. A first round that moves only on
-  a predicted gain or tie starts the repair at -67.81 ns against -75.45 ns
-  on that database; it is not yet on main, re-frozen or judged at the end of
-  the step (`runs/33-release-76351d9.md`).
+  they ended 152 ps before the registers. Since commit 8e77ab1 the first
+  round moves only on a predicted gain or tie; on that database it started
+  the repair at -67.81 ns against -75.45 ns, and the run was lost before
+  the repair ended (`runs/33-release-76351d9.md`). Its effect at the end of
+  a tree step is judged only in the release runs of 8e77ab1, whose plans
+  differ from those of 76351d9 since the period differs.
 - Neither trial is shown fit to choose among the core's plans. On the five
   placements of the older flows both ranked pairs unlike the flow's tree
   step (3 and 6 of 9 pairs agree, `runs/17-trial-ranking.md`). At 1255 and

@@ -379,6 +379,9 @@ side.
 | 5ad3528 | replaced machine | failed | unit suite 19 min 40 s |
 | fdce9f4 | replaced machine | passed, four faults caught | about 26 min, unit suite 20 min 38 s |
 | 8ff4bba | beside six flow processes | passed, 1,318 unit tests, two expected failures, every fault caught | 10 min 44 s |
+| 73160d7 | beside six flow processes | passed, 1,319 unit tests, one expected failure, every fault caught | 17 min 56 s |
+| 76351d9 | beside six flow processes | passed, 1,290 unit tests, one expected failure | 15 min 0 s |
+| 8e77ab1 | replaced machine, beside the four release runs' synthesis, plans and placements | passed, 1,319 unit tests, one expected failure, every fault caught | 10 min 36 s |
 
 On the earlier machine the reduced core's flow with the checks that follow it
 set CI's time. The three candidate plans add two trial placements to the

@@ -115,12 +115,20 @@ placed database, outside the make target (ORFS's `do-4_1_cts` on a copy of
 the run's results, the checkout of 76351d9 with that one change): dbg_clk's
 arrays stay at 343.7 ps against the registers' 438.8 ps, clk's taps move as
 before, and the flow's view at the start of the repair is -67.81 ns against
--75.45 ns. The repair had not ended when this record was written. The
+-75.45 ns. The repair never ended: the machine was replaced first. The
 change would leave every other run seen here as it is, since their first
 moves are predicted gains or ties.
 
 ## Routed
 
-Not yet: the runs were in their global route and detailed route steps when
-this record was written. The bars, signoff and `brotula check` of each run
-are added here when they end.
+None. The machine that held the build cache was replaced between two
+sessions while the four runs were in their global route steps, and the
+cache, the clone and the probe's database went with it. Nothing of these
+runs past the figures above remains, and they were not run again.
+
+The release moved to commit 8e77ab1 (`runs/34-release-8e77ab1.md`),
+since every run had to start again from synthesis in any case: it carries
+the periods of the calibration rule (dbg_clk 716 ps, where the baseline of
+this record sits below the window) and the first-round tap rule above, which
+acts alike on every variant. The committed seed and every planner setting
+are those of this commit.
