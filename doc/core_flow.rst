@@ -332,6 +332,14 @@ move left the arrays 29.5 ps before the registers, and the rounds took the
 setup TNS at the start of the repair from -74.9 to -54.5 ns, and on the
 replay's from -55.5 to -50.0 ns (``runs/24-tap-rounds.md``).
 
+Since commit 8e77ab1 the first round, like the later ones, moves a tap only
+when the chosen net's predicted loss is no worse than the present tap's. The
+first round used to move whatever the prediction: on one plan at 1255 and
+729 ps the tree builder had fed dbg_clk's mux input from a net that is not on
+the register tree, and the round moved the arrays to a net predicted to lose
+35.7 ns against 3.1 ns, which left them 152 ps before the registers
+(``runs/33-release-76351d9.md``).
+
 The arrays' own clock pins stay on the tree below the mux. Taking them off the
 tree before the tree is built, as one would for arrays on a port clock, would
 leave the mux output with nothing to build a tree for, so the arrays are
