@@ -232,7 +232,7 @@ These runs give the figures above and below. A new run adds its row.
 | replay at 729 ps | `runs/32-routed-1255-729.md` | b435780 | | 1255 / 729 ps | routed; clk endpoints 6.6%, dbg_clk endpoints 4.7%; fails slew at FF on 12 pins and `stranded` |
 | seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
 | release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
-| release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | in progress |
+| release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level; the ideal trial orders the three plans in reverse; routing in progress |
 
 ### Met
 
@@ -297,7 +297,10 @@ These runs give the figures above and below. A new run adds its row.
   is not yet routed.
 - The release runs of `make core-release` from a clean checkout of commit
   8e77ab1 (baseline, committed seed, seeds 2 and 3), at 1255 and 716 ps
-  (`runs/34-release-8e77ab1.md`). The routed runs, their bars and the
+  (`runs/34-release-8e77ab1.md`). At the end of the tree step, in the
+  flow's view, the committed seed is 76% and seed 3 98% ahead of the
+  replay (-2.51 and -0.25 against -10.55 ns) and seed 2 level with it.
+  The routed runs, their bars and the
   v1.0 tag are not yet done; the runs resume from their kept stages. The
   release runs of commit 76351d9 at 729 ps reached global route and were
   lost with the machine; at the end of their tree step seed 2 was 87% and
@@ -427,7 +430,12 @@ in `runs/00-history.md`.
   of commit 76351d9 it agrees on 2 of 6 pairs at the end of the tree step
   and 1 of 4 at the start of global route: it prefers the committed seed,
   which ends the tree step 19% behind the replay, to seeds 2 and 3, which
-  end it 87% and 29% ahead (`runs/33-release-76351d9.md`). The core's
+  end it 87% and 29% ahead (`runs/33-release-76351d9.md`). On the release
+  plans of commit 8e77ab1 at 716 ps it orders the three plans in the
+  reverse of the flow's order at the end of the tree step, agreeing on none
+  of the three pairs (`runs/34-release-8e77ab1.md`). A tree step whose
+  repair ran only its last phase, tried as a quicker predictor, had not
+  ended after 90 minutes on any of the four placements. The core's
   plans are still chosen on the ideal trial.
 - The committed seed's plan of the engine at commit b435780 passed the hard
   check but stopped the flow's PDN step with PDN-0179 on a 1.1 um strip of

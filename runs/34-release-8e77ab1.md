@@ -47,8 +47,50 @@ The committed seed's plan (`runs/34-release-plan.png`, drawn by
 
 ## Tree step
 
-The four runs entered the tree step at about 00:40 UTC. Their figures are
-added here when the step ends.
+TNS in the flow's view (all endpoints, placement parasitics) before and
+after the tree step's repair, the repair's wall time on 3 threads beside the
+other three runs, the hold buffers that the repair inserted, and the mean
+clock arrivals after the array taps (`4_array_taps.rpt`):
+
+| run | start (ns) | end (ns) | against the replay's end | repair | hold buffers | clk registers / arrays (ps) | dbg_clk registers / arrays (ps) |
+|---|---|---|---|---|---|---|---|
+| release-replay | -63.40 | -10.55 | | 5,306 s | 525 | 352.3 / 417.2 | 346.2 / 360.8 |
+| release-brotula | -105.10 | -2.51 | 76% ahead | 8,639 s | 1,565 | 354.1 / 438.6 | 350.6 / 359.4 |
+| release-seed2 | -89.79 | -10.55 | level (0.1% behind) | 7,911 s | 930 | 348.2 / 400.2 | 351.4 / 363.5 |
+| release-seed3 | -71.50 | -0.25 | 98% ahead | 8,124 s | 51 | 324.9 / 418.4 | 334.5 / 337.6 |
+
+Every first-round tap move in the four reports is a predicted gain or tie,
+so the first-round rule of 8e77ab1 stopped no move here. On the committed
+seed's plan the tree builder fed dbg_clk's arrays from the register tree's
+leaf net this time, and the round moved them to a delay net of that tree
+(predicted loss 0.0 ps both). The replay ends its tree step 1.15 ns worse
+than at 729 ps (-9.40 ns, `runs/33-release-76351d9.md`).
+
+The ideal trial against the flow, by the specification's pick rule
+(dominance, then the worst mode's lag behind the better of the two), on the
+pairs of plans that the flow separates by more than 5% at the end of the
+tree step. No trial of the replay's placement was run at 716 ps, so the
+pairs with the replay are left out:
+
+| pair | tree step's end: better | trial picks |
+|---|---|---|
+| committed seed / seed 2 | committed seed (76%) | seed 2 (better in both modes) |
+| committed seed / seed 3 | seed 3 (90%) | committed seed (lag 3.2% in debug against 4.6% in func) |
+| seed 2 / seed 3 | seed 3 (98%) | seed 2 (better in both modes) |
+
+The trial agrees on none of the three pairs: its order (seed 2, committed
+seed, seed 3) is the reverse of the flow's. At 729 ps it agreed on 2 of 6
+pairs (`runs/33-release-76351d9.md`).
+
+A tree step whose setup repair ran only its last phase
+(`repair_timing -phases LAST_GASP`, the flow's other settings unchanged) was
+tried as a quicker predictor on copies of the four placed databases, at a
+lower priority beside the release runs (a copy of `cts_post.tcl` outside the
+repository, ORFS's `do-4_1_cts`). Up to the repair each copy's log gave the
+same flow view as its release run. None had ended after 90 minutes of CPU,
+and they were stopped, since they took cores from the release runs. That
+phase alone is therefore no quick substitute on this core; its result was
+not seen.
 
 ## Routed
 
