@@ -433,7 +433,10 @@ in `runs/00-history.md`.
   end it 87% and 29% ahead (`runs/33-release-76351d9.md`). On the release
   plans of commit 8e77ab1 at 716 ps it orders the three plans in the
   reverse of the flow's order at the end of the tree step, agreeing on none
-  of the three pairs (`runs/34-release-8e77ab1.md`). A tree step whose
+  of the three pairs (`runs/34-release-8e77ab1.md`). There, the arrays'
+  mean clock lead over the registers that launch into them, after the
+  taps, falls in the flow's order on all four placements; it has not been
+  tried as a predictor. A tree step whose
   repair ran only its last phase, tried as a quicker predictor, had not
   ended after 90 minutes on any of the four placements. The core's
   plans are still chosen on the ideal trial.

@@ -82,6 +82,35 @@ The trial agrees on none of the three pairs: its order (seed 2, committed
 seed, seed 3) is the reverse of the flow's. At 729 ps it agreed on 2 of 6
 pairs (`runs/33-release-76351d9.md`).
 
+`tools/tree_trace.tcl` on the four tree-step databases (`4_cts.odb`), one
+mode at a time at the slow corner with placement parasitics and propagated
+clocks (TNS in ns, failing endpoints; an endpoint counts once by its own
+pin, and paths that start at an array are counted again on their own line).
+The arrays' lead is each array's clock arrival less the mean clock arrival
+of the registers that launch its 20 worst input paths, averaged over the 31
+arrays, in func:
+
+| group | replay | committed seed | seed 2 | seed 3 |
+|---|---|---|---|---|
+| func: into the arrays | -4.829, 121 | -0.396, 38 | -4.818, 108 | -0.113, 16 |
+| func: register endpoints | -6.384, 221 | -2.387, 183 | -6.263, 222 | -0.171, 32 |
+| func: paths from the arrays | -0.085, 5 | -0.365, 42 | -0.258, 19 | -0.0001, 1 |
+| debug: register endpoints | -4.551, 124 | -1.265, 89 | -2.547, 115 | -0.120, 14 |
+| debug: into and from the arrays, ports | 0 | 0 | 0 | 0 |
+| func: arrays' lead over their launching registers, mean (least, largest) | 60.4 (8.2, 114.6) ps | 72.8 (30.1, 105.9) ps | 43.0 (0.0, 70.7) ps | 79.7 (28.2, 118.7) ps |
+| array clock buffers, mean / largest distance from the pin | 18.0 / 42.1 um | 12.2 / 30.9 um | 11.0 / 30.9 um | 9.4 / 45.1 um |
+| instances named hold*, all / within six cells of an array input | 1,033 / 757 | 1,565 / 870 | 930 / 641 | 1,554 / 921 |
+
+The two runs that end the step at -10.55 ns lose alike: about 4.8 ns on
+paths into the arrays and 6.3 ns on register endpoints in func. On these
+four placements the arrays' mean lead over their launching registers falls
+in the same order as the step's end (seed 3, the committed seed, then the
+replay and seed 2). The arrays' clock comes from the tap that the rounds
+chose on each register tree, so the lead follows that choice as well as the
+registers' own leaves. This is one observation on four placements; it has not
+been tried as a predictor, and the register endpoints, which are most of the
+loss, were not traced further.
+
 A tree step whose setup repair ran only its last phase
 (`repair_timing -phases LAST_GASP`, the flow's other settings unchanged) was
 tried as a quicker predictor on copies of the four placed databases, at a
