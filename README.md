@@ -415,9 +415,11 @@ in `runs/00-history.md`.
   they ended 152 ps before the registers. Since commit 8e77ab1 the first
   round moves only on a predicted gain or tie; on that database it started
   the repair at -67.81 ns against -75.45 ns, and the run was lost before
-  the repair ended (`runs/33-release-76351d9.md`). Its effect at the end of
-  a tree step is judged only in the release runs of 8e77ab1, whose plans
-  differ from those of 76351d9 since the period differs.
+  the repair ended (`runs/33-release-76351d9.md`). In the release runs of
+  8e77ab1, whose plans differ from those of 76351d9 since the period
+  differs, every first-round move was a predicted gain or tie, so the rule
+  changed nothing there, and its effect at the end of a tree step has not
+  been seen (`runs/34-release-8e77ab1.md`).
 - Neither trial is shown fit to choose among the core's plans. On the five
   placements of the older flows both ranked pairs unlike the flow's tree
   step (3 and 6 of 9 pairs agree, `runs/17-trial-ranking.md`). At 1255 and
