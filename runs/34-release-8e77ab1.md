@@ -121,6 +121,22 @@ and they were stopped, since they took cores from the release runs. That
 phase alone is therefore no quick substitute on this core; its result was
 not seen.
 
+## Global route step
+
+TNS in the flow's view (after the router's parasitics) before and after the
+global route step's repair, its wall time and the hold buffers it inserted:
+
+| run | start (ns) | end (ns) | against the replay's end | repair | hold buffers |
+|---|---|---|---|---|---|
+| release-replay | -26.92 | -6.34 | | 4,963 s | 74 |
+| release-brotula | -17.00 | not yet ended | | | |
+| release-seed2 | -26.55 | -9.11 | 44% behind | 4,983 s | 644 |
+| release-seed3 | -15.66 | -1.69 | 73% ahead | 3,379 s | 15 |
+
+Detailed route holds about 15 to 17.5 GB a run; with three in that step
+and the fourth in global route, seed 2's detailed route was stopped
+(SIGSTOP) at 10.6 GB and let go on when the replay's ended.
+
 ## Routed
 
 Not yet.
