@@ -59,6 +59,18 @@ clock arrivals after the array taps (`4_array_taps.rpt`):
 | release-seed2 | -89.79 | -10.55 | level (0.1% behind) | 7,911 s | 930 | 348.2 / 400.2 | 351.4 / 363.5 |
 | release-seed3 | -71.50 | -0.25 | 98% ahead | 8,124 s | 51 | 324.9 / 418.4 | 334.5 / 337.6 |
 
+The repair's hold pass found 544 (replay), 952 (committed seed), 711
+(seed 2) and 1,048 (seed 3) endpoints below the 20 ps hold margin. The
+first three ended with every hold slack at the margin (+20.0 ps). Seed 3's
+stopped after 51 buffers with RSZ-0064 ("Unable to repair all hold checks
+within margin"), its worst hold slack at -35.8 ps and the sum of its hold
+misses at -267.6 ps, in the flow's view; its global route step's hold pass
+found 167 endpoints, inserted 15 buffers and stopped the same way at
+-4.5 ps (sum -11.3 ps). Why the repair stopped, and whether hold at FF
+fails at signoff, was not traced; signoff's hold items judge it when the
+run is routed. Seed 3's lead in setup at this step thus comes with hold
+that the flow did not close.
+
 Every first-round tap move in the four reports is a predicted gain or tie,
 so the first-round rule of 8e77ab1 stopped no move here. On the committed
 seed's plan the tree builder fed dbg_clk's arrays from the register tree's
@@ -99,7 +111,7 @@ arrays, in func:
 | debug: into and from the arrays, ports | 0 | 0 | 0 | 0 |
 | func: arrays' lead over their launching registers, mean (least, largest) | 60.4 (8.2, 114.6) ps | 72.8 (30.1, 105.9) ps | 43.0 (0.0, 70.7) ps | 79.7 (28.2, 118.7) ps |
 | array clock buffers, mean / largest distance from the pin | 18.0 / 42.1 um | 12.2 / 30.9 um | 11.0 / 30.9 um | 9.4 / 45.1 um |
-| instances named hold*, all / within six cells of an array input | 1,033 / 757 | 1,565 / 870 | 930 / 641 | 1,554 / 921 |
+| instances whose name starts with hold, all / within six cells of an array input (the tree step's repair inserted 525, 1,565, 930 and 51; where the others come from was not traced) | 1,033 / 757 | 1,565 / 870 | 930 / 641 | 1,554 / 921 |
 
 The two runs that end the step at -10.55 ns lose alike: about 4.8 ns on
 paths into the arrays and 6.3 ns on register endpoints in func. On these
