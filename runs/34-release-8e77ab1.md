@@ -141,7 +141,7 @@ global route step's repair, its wall time and the hold buffers it inserted:
 | run | start (ns) | end (ns) | against the replay's end | repair | hold buffers |
 |---|---|---|---|---|---|
 | release-replay | -26.92 | -6.34 | | 4,963 s | 74 |
-| release-brotula | -17.00 | not yet ended | | | |
+| release-brotula | -17.00 | -3.32 | 48% ahead | 7,060 s | 121 |
 | release-seed2 | -26.55 | -9.11 | 44% behind | 4,983 s | 644 |
 | release-seed3 | -15.66 | -1.69 | 73% ahead | 3,379 s | 15 |
 
