@@ -187,6 +187,11 @@ the runs are listed under Status with their records and commits.
 | standard-cell area | 1255 / 729 ps | 6,257.6 um2 | 6,321.3 um2 (seventh) | 2% more at most | met |
 | hold WNS at FF, func / debug | 1255 / 729 ps | +1.7 / +8.9 ps | +11.5 / +11.5 ps (seventh) | 0 or more | met |
 | routed DRC violations, `brotula check`, signoff apart from setup | 1255 / 729 ps | 0, fails `stranded`, fails slew at FF (12 pins) | 0, every rule, every group (seventh) | 0, every rule | met |
+| replay's routed WNS at SS: func clk endpoints / debug dbg_clk endpoints (share of the period) | 1255 / 716 ps | -83.6 ps (6.7%) / -59.2 ps (8.3%) | | 5 to 10% | both inside the window |
+| setup TNS at SS, func / debug / dbg_clk endpoints | 1255 / 716 ps | -10.395 / -2.995 / -0.603 ns | in detailed route | 20% less | not yet judged |
+| detailed-route wirelength, standard-cell area | 1255 / 716 ps | 437,676 um, 6,258.6 um2 | in detailed route | 2% more at most | not yet judged |
+| hold WNS at FF, func / debug | 1255 / 716 ps | +11.2 / +7.6 ps | in detailed route | 0 or more | not yet judged |
+| routed DRC violations, `brotula check`, signoff apart from setup | 1255 / 716 ps | 0, fails `stranded`, fails dbg_clk port skew (39.2 ps against 35.8) | in detailed route | 0, every rule | not yet judged |
 
 The tap rounds' rows compare against a baseline that is not calibrated
 (clk endpoints at 4.0%, dbg_clk endpoints at 17.0% of their periods,
@@ -194,7 +199,9 @@ The tap rounds' rows compare against a baseline that is not calibrated
 The rows at 1255 and 690 ps come from the runs of commit 5af0ef3
 (`runs/27-calibration-1255-690.md`). The rows at 1255 and 729 ps come from
 the replay of commit b435780 and the seventh attempt's plan under the flow
-of commit 5b5afba (`runs/32-routed-1255-729.md`). The rows of the earlier
+of commit 5b5afba (`runs/32-routed-1255-729.md`). The rows at 1255 and
+716 ps come from the release runs of commit 8e77ab1
+(`runs/34-release-8e77ab1.md`). The rows of the earlier
 flows are in `runs/00-history.md`.
 
 ## Status
@@ -203,8 +210,10 @@ The manifest holds clk 1255 ps and dbg_clk 716 ps (commit 40b970e). The
 routed replay at 1255 and 729 ps put clk's endpoints at 6.6% of the period,
 inside the calibration window, and dbg_clk's at 4.7%, below it; 716 ps is
 where a line through the replay's dbg_clk endpoints at 690 and 729 ps
-meets 7.5% (`runs/32-routed-1255-729.md`). The replay at 716 ps has been
-started and not yet judged. The timing repair runs without its progress
+meets 7.5% (`runs/32-routed-1255-729.md`). The routed replay at 1255
+and 716 ps, the baseline of the release runs of commit 8e77ab1, puts
+clk's endpoints at -83.6 ps (6.7%) and dbg_clk's at -59.2 ps (8.3%), both
+inside the window (`runs/34-release-8e77ab1.md`). The timing repair runs without its progress
 table (commit adb70ee, byte-identical tree step). The release runs of
 commit 76351d9 (1255 and 729 ps) were lost in global route when the
 machine that held their build cache was replaced. The release runs of
@@ -293,8 +302,10 @@ These runs give the figures above and below. A new run adds its row.
   plan has 35% and 23% less TNS in func and debug but 6.9 times the TNS on
   the dbg_clk endpoints, three quarters of it from the input port
   `dbg_req_valid` to the debug unit's write-data registers, and 6.1% more
-  wire (`runs/32-routed-1255-729.md`). dbg_clk is now 716 ps; its replay
-  is not yet routed.
+  wire (`runs/32-routed-1255-729.md`). At 1255 and 716 ps the routed
+  replay sits inside the window (func -10.395 ns, debug -2.995 ns, dbg_clk
+  endpoints -0.603 ns, `runs/34-release-8e77ab1.md`); the brotula runs
+  against it were in detailed route when this was written.
 - The release runs of `make core-release` from a clean checkout of commit
   8e77ab1 (baseline, committed seed, seeds 2 and 3), at 1255 and 716 ps
   (`runs/34-release-8e77ab1.md`). At the end of the tree step, in the
@@ -313,8 +324,10 @@ These runs give the figures above and below. A new run adds its row.
   units that its macro arrangement spread apart (`runs/26-wire-trace.md`).
   The eighth attempt's routed wire is 1.3% under its replay's, so the miss
   comes with some of the engine's arrangements and not with all.
-- The slew item on the replay's 126-load debug net (20 pins at FF at 1255
-  and 690 ps).
+- The replay's clock item at 1255 and 716 ps: dbg_clk's port skew, 39.2 ps
+  against 35.8 at the debug reset synchronizer's second stage (Known
+  issues). Its slew item, which failed at FF at 690 and 729 ps, passes at
+  716 ps.
 - The L2 slice on IHP SG13G2 and the routed netlist drop (second release).
 
 ## Known issues
@@ -345,7 +358,7 @@ in `runs/00-history.md`.
   flow, by up to 24 ps. The flow repairs hold before the detailed route step
   routes every net again, and what that route took from these inputs was not
   traced (`runs/20-fourth-attempt-fixed-flow.md`).
-- The core is not yet shown calibrated for dbg_clk. At 1255 and 690 ps the
+- The core's dbg_clk calibration took three routed replays. At 1255 and 690 ps the
   routed replay's clk endpoints were at -95.0 ps (7.6%), inside the window,
   and its dbg_clk endpoints at -93.7 ps (13.6% of 690 ps). The path that sets
   them runs from the debug unit's array-select register through three
@@ -354,10 +367,17 @@ in `runs/00-history.md`.
   replay's dbg_clk endpoints came to -34.6 ps, 4.7% of the period and below
   the window, since the repair closed more of these paths than the period
   gave (59 ps for 39). dbg_clk is now 716 ps, where a line through the two
-  points meets 7.5%; that replay has not yet been judged
-  (`runs/27-calibration-1255-690.md`, `runs/32-routed-1255-729.md`). The
-  release runs of commit 8e77ab1 are at 716 ps, and their replay judges
-  it.
+  points meets 7.5%; there the routed replay's clk endpoints are at
+  6.7% and dbg_clk's at 8.3%, inside the window 1.7 points below its upper
+  edge (`runs/27-calibration-1255-690.md`, `runs/32-routed-1255-729.md`,
+  `runs/34-release-8e77ab1.md`). No unedited rerun of the replay at 716 ps
+  was made; reruns at earlier periods were byte-identical.
+- The replay at 1255 and 716 ps fails signoff's port skew on dbg_clk in
+  both modes: the debug reset synchronizer's second stage is clocked
+  39.2 ps after the mean of dbg_clk's 179 port registers, against at most
+  35.8 ps (5% of the period). The same item passed at 729 ps, where the
+  limit is 36.45 ps. The placement of that stage's clock copy was not
+  traced (`runs/34-release-8e77ab1.md`).
 - Under the tap rounds the replay failed clock slew at TT on the two stages
   of the dbg_clk reset synchronizer (83.8 ps against 60), and the seventh
   attempt the same (135.1 ps) and dbg_clk's port skew (40.4 ps against

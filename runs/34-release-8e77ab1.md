@@ -151,4 +151,47 @@ and the fourth in global route, seed 2's detailed route was stopped
 
 ## Routed
 
-Not yet.
+### The replay (baseline and calibration at 716 ps)
+
+Signoff (`build/signoff/core-release-replay`, signoff 1.6d), figures from
+`tools/figures.py`:
+
+| figure | replay at 716 ps | replay at 729 ps (`runs/32-routed-1255-729.md`) |
+|---|---|---|
+| WNS at SS, func, clk endpoints (share of 1255 ps) | -83.6 ps (6.7%) | -82.5 ps (6.6%) |
+| WNS at SS, debug, dbg_clk endpoints (share of the period) | -59.2 ps (8.3% of 716) | -34.6 ps (4.7% of 729) |
+| setup TNS at SS, func / debug / debug's dbg_clk endpoints | -10.395 / -2.995 / -0.603 ns | -9.473 / -2.224 / -0.110 ns |
+| hold WNS at FF, func / debug | +11.2 / +7.6 ps | +1.7 / +8.9 ps |
+| routed DRC violations | 0 | 0 |
+| detailed-route wirelength | 437,676 um | 438,697 um |
+| standard-cell area | 6,258.6 um2 | 6,257.6 um2 |
+| global-route overflow | 0 | 0 |
+
+Both calibration figures now lie inside the window of 5 to 10% of the
+period: clk's endpoints at 6.7% and dbg_clk's at 8.3%, 1.7 points below
+the upper edge (the aim was 7.5%). The manifest was frozen at 716 ps with
+commit 40b970e and again for the tap rule with 8e77ab1, so no period
+changes.
+
+Signoff passes the routing, drc, lvs, placement, macros, grid, equiv,
+electrical, parasitics, corners, constrained, exceptions and sdc groups;
+setup stays open by calibration. It fails one clock item in each mode:
+dbg_clk's port skew, where the second stage of the debug reset
+synchronizer (`u_dbg_reset_sync/stages[1]`) is clocked 39.2 ps after the
+mean of dbg_clk's 179 port registers, against at most 35.8 ps (5% of
+716 ps). At 729 ps the same item passed. The slew item that failed at FF at
+729 ps (12 pins) passes here. `brotula check` fails its `stranded` rule on
+one macro, as at 729 ps; the stock placement is not held to it.
+
+Stage times on 3 threads beside the other runs: tree step 6,181 s, global
+route 5,304 s, detailed route 5,668 s (peak 20.3 GB), signoff 1,088 s.
+
+No unedited rerun of this replay was made. The flow up to the tree step
+gave byte-identical databases on reruns at 690 and 729 ps
+(`runs/27-calibration-1255-690.md`, `runs/33-release-76351d9.md`), and
+the routed database at 1300 / 635 ps (`runs/22-calibration-1300-635.md`).
+
+### brotula runs
+
+Not yet: at 05:45 UTC the committed seed and seeds 2 and 3 were in their
+detailed route steps.
