@@ -291,7 +291,9 @@ These runs give the figures above and below. A new run adds its row.
   candidate 76351d9 in 15 min 0 s (1,290 passed, one expected failure),
   and on the release candidate 8e77ab1 in 10 min 36 s beside the four
   release runs' plans and placements (1,319 passed, one expected failure,
-  every planted fault caught).
+  every planted fault caught), and on 4c61159, whose changes since
+  8e77ab1 are records and docs, in 11 min 0 s beside three detailed routes
+  (the same counts).
   Earlier CI runs are in `runs/00-history.md`.
 
 ### Open

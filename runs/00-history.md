@@ -382,6 +382,7 @@ side.
 | 73160d7 | beside six flow processes | passed, 1,319 unit tests, one expected failure, every fault caught | 17 min 56 s |
 | 76351d9 | beside six flow processes | passed, 1,290 unit tests, one expected failure | 15 min 0 s |
 | 8e77ab1 | replaced machine, beside the four release runs' synthesis, plans and placements | passed, 1,319 unit tests, one expected failure, every fault caught | 10 min 36 s |
+| 4c61159 | beside three detailed routes and a signoff run | passed, 1,319 unit tests, one expected failure, every fault caught | 11 min 0 s |
 
 On the earlier machine the reduced core's flow with the checks that follow it
 set CI's time. The three candidate plans add two trial placements to the
