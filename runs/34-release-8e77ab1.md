@@ -191,7 +191,46 @@ gave byte-identical databases on reruns at 690 and 729 ps
 (`runs/27-calibration-1255-690.md`, `runs/33-release-76351d9.md`), and
 the routed database at 1300 / 635 ps (`runs/22-calibration-1300-635.md`).
 
-### brotula runs
+### Seed 3
 
-Not yet: at 05:45 UTC the committed seed and seeds 2 and 3 were in their
-detailed route steps.
+Signoff (`build/signoff/core-release-seed3`) and the bars against the
+replay (`tools/figures.py compare`, the command of `make core-release`,
+run by hand on the two runs' figures since the target compares only once
+all four runs end):
+
+| bar | limit | replay | seed 3 | result |
+|---|---|---|---|---|
+| routed DRC violations | 0 | 0 | 0 | pass |
+| setup TNS at SS, func (ns) | -8.316 or better | -10.395 | -7.630 | pass, 27% less |
+| setup TNS at SS, debug (ns) | -2.396 or better | -2.995 | -6.722 | fail, 2.2 times |
+| setup TNS at SS, debug, dbg_clk endpoints (ns) | -0.483 or better | -0.603 | -1.481 | fail, 2.5 times |
+| wirelength, detailed route (um) | at most 446,429.5 | 437,676 | 462,169 | fail, 5.6% more |
+| standard-cell area (um2) | at most 6,383.7 | 6,258.56 | 6,314.14 | pass, 0.9% more |
+| hold WNS at FF, func (ps) | 0 or more | 11.2 | -7.3 | fail |
+| hold WNS at FF, debug (ps) | 0 or more | 7.6 | -6.4 | fail |
+| brotula plan (s) | under 900 | | 558 | pass |
+
+Signoff fails two groups besides open setup. Slack: hold at FF, five
+endpoints in each mode (worst -7.3 ps into the branch predictor's BHT
+address, -6.4 ps into an instruction-cache array's enable), the hold that
+the flow's repair left short of its margin at the tree and global route
+steps. Clocks: dbg_clk's port skew at SS, TT and FF in both modes, the
+debug unit's write-data registers clocked up to 38.4 ps before dbg_clk's
+mean over its port registers (19 of 179 over at SS), against at most
+35.8 ps. `brotula check` passes every rule; global route had no overflow.
+
+Seed 3 was 98% ahead of the replay at the end of the tree step and 73% at
+the end of the global route step in the flow's view, and ends the route
+27% ahead in func and 2.2 times behind in debug: in debug mode its clk
+endpoints lose -5.242 ns against the replay's -2.392 ns (worst path from
+the refill controller's counter to a pipeline result register, -159.2 ps),
+and its dbg_clk endpoints -1.481 against -0.603 ns. Where the flow's view,
+which times both modes and both corners at once, hid that loss was not
+traced.
+
+Stage times: tree step 9,172 s, global route 3,791 s, detailed route
+5,982 s.
+
+### Committed seed and seed 2
+
+Not yet: at 06:20 UTC both were in their detailed route steps.
