@@ -241,7 +241,7 @@ These runs give the figures above and below. A new run adds its row.
 | replay at 729 ps | `runs/32-routed-1255-729.md` | b435780 | | 1255 / 729 ps | routed; clk endpoints 6.6%, dbg_clk endpoints 4.7%; fails slew at FF on 12 pins and `stranded` |
 | seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
 | release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
-| release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; routing in progress |
+| release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; replay routed inside the window; seed 3 routed: 27% less func TNS, debug 2.2 times and dbg_clk endpoints 2.5 times the replay's, 5.6% more wire, hold at FF missed; committed seed and seed 2 in detailed route |
 
 ### Met
 
@@ -314,8 +314,11 @@ These runs give the figures above and below. A new run adds its row.
   flow's view, the committed seed is 76% and seed 3 98% ahead of the
   replay (-2.51 and -0.25 against -10.55 ns) and seed 2 level with it;
   seed 3's hold repair stopped short of the 20 ps margin there (worst
-  -35.8 ps) and at global route (-4.5 ps).
-  The routed runs, their bars and the
+  -35.8 ps) and at global route (-4.5 ps). Routed, seed 3 has 27% less
+  func TNS than the replay but 2.2 times its debug TNS and 2.5 times its
+  dbg_clk endpoints' TNS, 5.6% more wire, and misses hold at FF by 7.3 ps;
+  it fails the TNS, wirelength and hold bars.
+  The committed seed's and seed 2's routed runs, their bars and the
   v1.0 tag are not yet done; the runs resume from their kept stages. The
   release runs of commit 76351d9 at 729 ps reached global route and were
   lost with the machine; at the end of their tree step seed 2 was 87% and

@@ -224,9 +224,8 @@ the end of the global route step in the flow's view, and ends the route
 27% ahead in func and 2.2 times behind in debug: in debug mode its clk
 endpoints lose -5.242 ns against the replay's -2.392 ns (worst path from
 the refill controller's counter to a pipeline result register, -159.2 ps),
-and its dbg_clk endpoints -1.481 against -0.603 ns. Where the flow's view,
-which times both modes and both corners at once, hid that loss was not
-traced.
+and its dbg_clk endpoints -1.481 against -0.603 ns. Why the flow's view
+did not show that loss was not traced.
 
 Stage times: tree step 9,172 s, global route 3,791 s, detailed route
 5,982 s.
