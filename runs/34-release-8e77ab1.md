@@ -230,6 +230,28 @@ did not show that loss was not traced.
 Stage times: tree step 9,172 s, global route 3,791 s, detailed route
 5,982 s.
 
-### Committed seed and seed 2
+### Seed 2
 
-Not yet: at 06:20 UTC both were in their detailed route steps.
+| bar | limit | replay | seed 2 | result |
+|---|---|---|---|---|
+| routed DRC violations | 0 | 0 | 0 | pass |
+| setup TNS at SS, func (ns) | -8.316 or better | -10.395 | -13.355 | fail, 28% more |
+| setup TNS at SS, debug (ns) | -2.396 or better | -2.995 | -3.532 | fail, 18% more |
+| setup TNS at SS, debug, dbg_clk endpoints (ns) | -0.483 or better | -0.603 | -1.169 | fail, 1.9 times |
+| wirelength, detailed route (um) | at most 446,429.5 | 437,676 | 453,873 | fail, 3.7% more |
+| standard-cell area (um2) | at most 6,383.7 | 6,258.56 | 6,300.44 | pass, 0.7% more |
+| hold WNS at FF, func (ps) | 0 or more | 11.2 | 7.0 | pass |
+| hold WNS at FF, debug (ps) | 0 or more | 7.6 | 15.0 | pass |
+| brotula plan (s) | under 900 | | 512 | pass |
+
+Signoff fails one group besides open setup: electrical, slew at SS on
+three pins in each mode (worst `place19020/A` at 0.3349 ns and
+`u_icache/_287_/B` at 0.3274 ns, against 0.32). `brotula check` passes every
+rule; global route had no overflow. Seed 2 was level with the replay at the
+end of the tree step and 44% behind at the end of global route, and ends
+the route behind it in every mode. Stage times: tree step 8,731 s, global
+route 5,332 s, detailed route 8,000 s (35 minutes of it held by SIGSTOP).
+
+### Committed seed
+
+Not yet: at 07:06 UTC its signoff was running.
