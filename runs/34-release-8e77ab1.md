@@ -254,4 +254,43 @@ route 5,332 s, detailed route 8,000 s (35 minutes of it held by SIGSTOP).
 
 ### Committed seed
 
-Not yet: at 07:06 UTC its signoff was running.
+| bar | limit | replay | committed seed | result |
+|---|---|---|---|---|
+| routed DRC violations | 0 | 0 | 0 | pass |
+| setup TNS at SS, func (ns) | -8.316 or better | -10.395 | -6.382 | pass, 39% less |
+| setup TNS at SS, debug (ns) | -2.396 or better | -2.995 | -0.998 | pass, 67% less |
+| setup TNS at SS, debug, dbg_clk endpoints (ns) | -0.483 or better | -0.603 | -0.049 | pass, 92% less |
+| wirelength, detailed route (um) | at most 446,429.5 | 437,676 | 447,740 | fail, 2.3% more |
+| standard-cell area (um2) | at most 6,383.7 | 6,258.56 | 6,302.53 | pass, 0.7% more |
+| hold WNS at FF, func (ps) | 0 or more | 11.2 | 6.5 | pass |
+| hold WNS at FF, debug (ps) | 0 or more | 7.6 | 10.7 | pass |
+| brotula plan (s) | under 900 | | 560 | pass |
+
+The committed seed meets the TNS bar in both modes and on dbg_clk's
+endpoints against the calibrated replay, and misses the wirelength bar by
+1,310 um (2.3% more wire against 2% allowed). `brotula check` passes every
+rule and global route had no overflow.
+
+Signoff fails two groups besides open setup. Electrical: slew at every
+corner in both modes, 26 pins at SS, 16 at TT and 29 at FF, worst
+`u_pipeline/u_csr/_2581_/A2` at 0.3313, 0.3278 and 0.3403 ns against
+0.32. Clocks: dbg_clk's port skew at SS in both modes at the debug reset
+synchronizer's second stage, 36.4 ps against 35.8, the item the replay
+fails by 39.2 ps. Neither was traced.
+
+Stage times: tree step 9,461 s, global route 7,403 s, detailed route
+5,890 s.
+
+## The release
+
+| run | TNS func / debug / dbg_clk endpoints (ns) | wire | hold at FF | signoff besides setup | `brotula check` |
+|---|---|---|---|---|---|
+| replay (baseline) | -10.395 / -2.995 / -0.603 | 437,676 um | +11.2 / +7.6 ps | fails dbg_clk port skew | fails `stranded`, not held |
+| committed seed | -6.382 / -0.998 / -0.049: bar met | +2.3%: missed | +6.5 / +10.7 ps | fails slew (29 pins), dbg_clk port skew | passes |
+| seed 2 | -13.355 / -3.532 / -1.169: missed | +3.7%: missed | +7.0 / +15.0 ps | fails slew (3 pins) | passes |
+| seed 3 | -7.630 / -6.722 / -1.481: missed in debug | +5.6%: missed | -7.3 / -6.4 ps: missed | fails hold, dbg_clk port skew | passes |
+
+The committed seed meets the TNS bar and every bar but wirelength; neither
+of the two other seeds meets the TNS bar. The seeds' spread is wide: at the
+tree step's end the flow's view ranked seed 3 first, and routed it is the
+worst in debug. The baseline itself fails one clock item.
