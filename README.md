@@ -188,10 +188,14 @@ the runs are listed under Status with their records and commits.
 | hold WNS at FF, func / debug | 1255 / 729 ps | +1.7 / +8.9 ps | +11.5 / +11.5 ps (seventh) | 0 or more | met |
 | routed DRC violations, `brotula check`, signoff apart from setup | 1255 / 729 ps | 0, fails `stranded`, fails slew at FF (12 pins) | 0, every rule, every group (seventh) | 0, every rule | met |
 | replay's routed WNS at SS: func clk endpoints / debug dbg_clk endpoints (share of the period) | 1255 / 716 ps | -83.6 ps (6.7%) / -59.2 ps (8.3%) | | 5 to 10% | both inside the window |
-| setup TNS at SS, func / debug / dbg_clk endpoints | 1255 / 716 ps | -10.395 / -2.995 / -0.603 ns | in detailed route | 20% less | not yet judged |
-| detailed-route wirelength, standard-cell area | 1255 / 716 ps | 437,676 um, 6,258.6 um2 | in detailed route | 2% more at most | not yet judged |
-| hold WNS at FF, func / debug | 1255 / 716 ps | +11.2 / +7.6 ps | in detailed route | 0 or more | not yet judged |
-| routed DRC violations, `brotula check`, signoff apart from setup | 1255 / 716 ps | 0, fails `stranded`, fails dbg_clk port skew (39.2 ps against 35.8) | in detailed route | 0, every rule | not yet judged |
+| setup TNS at SS, func / debug / dbg_clk endpoints | release 1.0, 1255 / 716 ps | -10.395 / -2.995 / -0.603 ns | -6.382 / -0.998 / -0.049 ns (committed seed) | 20% less | met: 39%, 67%, 92% less |
+| detailed-route wirelength | release 1.0, 1255 / 716 ps | 437,676 um | 447,740 um (committed seed) | 2% more at most | missed (2.3% more) |
+| standard-cell area | release 1.0, 1255 / 716 ps | 6,258.6 um2 | 6,302.5 um2 (committed seed) | 2% more at most | met (0.7% more) |
+| hold WNS at FF, func / debug | release 1.0, 1255 / 716 ps | +11.2 / +7.6 ps | +6.5 / +10.7 ps (committed seed) | 0 or more | met |
+| routed DRC violations, global-route overflow, `brotula check` | release 1.0, 1255 / 716 ps | 0, 0, fails `stranded` (not held) | 0, 0, every rule (committed seed) | 0, every rule | met |
+| signoff apart from setup | release 1.0, 1255 / 716 ps | fails dbg_clk port skew (39.2 ps against 35.8) | fails slew (29 pins, 0.340 ns against 0.32) and dbg_clk port skew (36.4 ps) (committed seed) | every group | missed |
+| `brotula plan` run time | release 1.0, 1255 / 716 ps | | 560 s beside three other plans and CI (committed seed) | under 15 min | met |
+| seeds 2 and 3, TNS func / debug / dbg_clk endpoints | release 1.0, 1255 / 716 ps | -10.395 / -2.995 / -0.603 ns | -13.355 / -3.532 / -1.169 ns (seed 2), -7.630 / -6.722 / -1.481 ns (seed 3) | 20% less | missed by both; seed 3 also misses hold at FF (-7.3 ps) |
 
 The tap rounds' rows compare against a baseline that is not calibrated
 (clk endpoints at 4.0%, dbg_clk endpoints at 17.0% of their periods,
@@ -201,10 +205,21 @@ The rows at 1255 and 690 ps come from the runs of commit 5af0ef3
 the replay of commit b435780 and the seventh attempt's plan under the flow
 of commit 5b5afba (`runs/32-routed-1255-729.md`). The rows at 1255 and
 716 ps come from the release runs of commit 8e77ab1
-(`runs/34-release-8e77ab1.md`). The rows of the earlier
+(`runs/34-release-8e77ab1.md`); they are the bars of release 1.0. The
+rows of the earlier
 flows are in `runs/00-history.md`.
 
 ## Status
+
+Release 1.0 is commit 8e77ab1 (tag `v1.0`). Its release runs, from a
+clean clone of that commit with `make core-release`, are recorded in
+`runs/34-release-8e77ab1.md`: against the calibrated replay at 1255 and
+716 ps the committed seed meets the TNS bar in both modes and on dbg_clk's
+endpoints (39%, 67% and 92% less), hold at FF, cell area, DRC and every
+`brotula check` rule, and misses the wirelength bar (2.3% more wire against
+2%) and signoff's slew and dbg_clk port-skew items. Neither other seed
+meets the TNS bar. The figures in this README come from commit 8e77ab1's
+runs unless a row names another.
 
 The manifest holds clk 1255 ps and dbg_clk 716 ps (commit 40b970e). The
 routed replay at 1255 and 729 ps put clk's endpoints at 6.6% of the period,
@@ -241,10 +256,18 @@ These runs give the figures above and below. A new run adds its row.
 | replay at 729 ps | `runs/32-routed-1255-729.md` | b435780 | | 1255 / 729 ps | routed; clk endpoints 6.6%, dbg_clk endpoints 4.7%; fails slew at FF on 12 pins and `stranded` |
 | seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
 | release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
-| release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; replay routed inside the window; seed 3 routed: 27% less func TNS, debug 2.2 times and dbg_clk endpoints 2.5 times the replay's, 5.6% more wire, hold at FF missed; committed seed and seed 2 in detailed route |
+| release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; replay routed inside the window; committed seed routed: TNS bar met (39%, 67%, 92% less), 2.3% more wire, slew and port skew fail at signoff; seed 2 behind in every mode; seed 3 27% less func TNS but debug 2.2 times, hold at FF missed |
 
 ### Met
 
+- Release 1.0 (commit 8e77ab1, `runs/34-release-8e77ab1.md`): against the
+  replay at 1255 and 716 ps, whose clk and dbg_clk endpoints sit at 6.7%
+  and 8.3% of their periods inside the calibration window, the committed
+  seed's routed layout has 39%, 67% and 92% less setup TNS at SS in func,
+  in debug and on dbg_clk's endpoints, 0.7% more cell area, hold at FF of
+  +6.5 / +10.7 ps, no DRC violation, no global-route overflow, and passes
+  every `brotula check` rule; its plan took 560 s beside three other plans.
+  It misses the wirelength bar and two signoff items (Open).
 - Under the tap rounds (commit 7266ca9, 1300 and 635 ps) the seventh
   attempt, planned by the engine of commit e944a46, routes with zero DRC,
   passes `brotula check`, LVS, equivalence and hold at FF, stays within the
@@ -306,8 +329,8 @@ These runs give the figures above and below. A new run adds its row.
   `dbg_req_valid` to the debug unit's write-data registers, and 6.1% more
   wire (`runs/32-routed-1255-729.md`). At 1255 and 716 ps the routed
   replay sits inside the window (func -10.395 ns, debug -2.995 ns, dbg_clk
-  endpoints -0.603 ns, `runs/34-release-8e77ab1.md`); the brotula runs
-  against it were in detailed route when this was written.
+  endpoints -0.603 ns, `runs/34-release-8e77ab1.md`), and the release's
+  committed seed meets the TNS bar against it (Met); seeds 2 and 3 miss it.
 - The release runs of `make core-release` from a clean checkout of commit
   8e77ab1 (baseline, committed seed, seeds 2 and 3), at 1255 and 716 ps
   (`runs/34-release-8e77ab1.md`). At the end of the tree step, in the
@@ -317,9 +340,12 @@ These runs give the figures above and below. A new run adds its row.
   -35.8 ps) and at global route (-4.5 ps). Routed, seed 3 has 27% less
   func TNS than the replay but 2.2 times its debug TNS and 2.5 times its
   dbg_clk endpoints' TNS, 5.6% more wire, and misses hold at FF by 7.3 ps;
-  it fails the TNS, wirelength and hold bars.
-  The committed seed's and seed 2's routed runs, their bars and the
-  v1.0 tag are not yet done; the runs resume from their kept stages. The
+  it fails the TNS, wirelength and hold bars. Seed 2 is behind the replay
+  in every mode (func 28% more TNS) with 3.7% more wire. The committed
+  seed misses the wirelength bar by 0.3 points (447,740 against at most
+  446,429.5 um) and fails signoff's slew item on 29 pins of the CSR unit
+  (0.340 ns against 0.32 at FF) and dbg_clk's port skew (36.4 ps against
+  35.8), neither traced. The
   release runs of commit 76351d9 at 729 ps reached global route and were
   lost with the machine; at the end of their tree step seed 2 was 87% and
   seed 3 29% ahead of the replay and the committed seed 19% behind
