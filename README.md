@@ -321,7 +321,7 @@ These runs give the figures above and below. A new run adds its row.
 
 ### Open
 
-- The TNS bar against a calibrated baseline. At 1255 and 729 ps the routed
+- The TNS bar on the other seeds, and its history. At 1255 and 729 ps the routed
   replay's dbg_clk endpoints sit at 4.7% of the period, below the window,
   with five failing endpoints (-0.110 ns). Against it the seventh attempt's
   plan has 35% and 23% less TNS in func and debug but 6.9 times the TNS on
@@ -331,9 +331,9 @@ These runs give the figures above and below. A new run adds its row.
   replay sits inside the window (func -10.395 ns, debug -2.995 ns, dbg_clk
   endpoints -0.603 ns, `runs/34-release-8e77ab1.md`), and the release's
   committed seed meets the TNS bar against it (Met); seeds 2 and 3 miss it.
-- The release runs of `make core-release` from a clean checkout of commit
-  8e77ab1 (baseline, committed seed, seeds 2 and 3), at 1255 and 716 ps
-  (`runs/34-release-8e77ab1.md`). At the end of the tree step, in the
+- Release 1.0's misses, from its runs of `make core-release` on a clean
+  checkout of commit 8e77ab1 (baseline, committed seed, seeds 2 and 3), at
+  1255 and 716 ps (`runs/34-release-8e77ab1.md`). At the end of the tree step, in the
   flow's view, the committed seed is 76% and seed 3 98% ahead of the
   replay (-2.51 and -0.25 against -10.55 ns) and seed 2 level with it;
   seed 3's hold repair stopped short of the 20 ps margin there (worst
@@ -366,6 +366,15 @@ These runs give the figures above and below. A new run adds its row.
 Each entry gives the reason in short. The detail is in the record named, or
 in `runs/00-history.md`.
 
+- Release 1.0's committed seed misses the wirelength bar: 447,740 um of
+  detailed-route wire against the replay's 437,676 um, 2.3% more where 2%
+  is allowed. Its signoff fails slew at every corner on up to 29 pins of the
+  CSR unit (worst 0.340 ns at FF against 0.32) and dbg_clk's port skew at
+  the debug reset synchronizer's second stage (36.4 ps against 35.8), an
+  item the baseline also fails (39.2 ps). None of the three was traced.
+  Seeds 2 and 3 miss the TNS bar, and seed 3 misses hold at FF by 7.3 ps,
+  where the flow's hold repair stopped short of its margin (RSZ-0064)
+  (`runs/34-release-8e77ab1.md`).
 - The seventh attempt meets the TNS bar against the replay under the same
   flow (func -3.534 against -5.460 ns, debug -2.921 against -4.786 ns,
   dbg_clk endpoints -1.849 against -3.622 ns) and holds at FF, but that
