@@ -290,6 +290,10 @@ Stage times: tree step 9,461 s, global route 7,403 s, detailed route
 | seed 2 | -13.355 / -3.532 / -1.169: missed | +3.7%: missed | +7.0 / +15.0 ps | fails slew (3 pins) | passes |
 | seed 3 | -7.630 / -6.722 / -1.481: missed in debug | +5.6%: missed | -7.3 / -6.4 ps: missed | fails hold, dbg_clk port skew | passes |
 
+`make core-release` then ended on its own: its `bars.txt` for each brotula
+run holds the same rows as the tables above, made by hand from the same
+figures, and its `brotula check` lines pass for the three brotula runs.
+
 The committed seed meets the TNS bar and every bar but wirelength; neither
 of the two other seeds meets the TNS bar. The seeds' spread is wide: at the
 tree step's end the flow's view ranked seed 3 first, and routed it is the
