@@ -469,8 +469,10 @@ in `runs/00-history.md`.
   gave a byte-identical tree step, and at 729 ps the replay's tree step took
   1 h 39 min beside nine other flow processes, but the brotula placements'
   took 2 to 2.5 hours, so a full run still barely fits one session
-  (`runs/30-calibration-1255-729.md`). A run stopped by a session's end
-  resumes from its last kept stage.
+  (`runs/30-calibration-1255-729.md`). In release 1.0's runs a full run
+  took 5 h 22 min (replay) to about 7 h (committed seed) from synthesis to
+  signoff, on 3 threads beside three others (`runs/34-release-8e77ab1.md`).
+  A run stopped by a session's end resumes from its last kept stage.
 - The tree step's array tap moved in its first round whatever the
   predicted gain. On the committed seed's plan of commit 76351d9 that moved
   dbg_clk's arrays to a tap predicted to lose 35.7 ns against 3.1 ns, and
