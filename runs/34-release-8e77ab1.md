@@ -66,9 +66,8 @@ stopped after 51 buffers with RSZ-0064 ("Unable to repair all hold checks
 within margin"), its worst hold slack at -35.8 ps and the sum of its hold
 misses at -267.6 ps, in the flow's view; its global route step's hold pass
 found 167 endpoints, inserted 15 buffers and stopped the same way at
--4.5 ps (sum -11.3 ps). Why the repair stopped, and whether hold at FF
-fails at signoff, was not traced; signoff's hold items judge it when the
-run is routed. Seed 3's lead in setup at this step thus comes with hold
+-4.5 ps (sum -11.3 ps). Why the repair stopped was not traced; routed,
+seed 3 misses hold at FF at signoff (below). Seed 3's lead in setup at this step thus comes with hold
 that the flow did not close.
 
 Every first-round tap move in the four reports is a predicted gain or tie,
@@ -92,7 +91,13 @@ pairs with the replay are left out:
 
 The trial agrees on none of the three pairs: its order (seed 2, committed
 seed, seed 3) is the reverse of the flow's. At 729 ps it agreed on 2 of 6
-pairs (`runs/33-release-76351d9.md`).
+pairs (`runs/33-release-76351d9.md`). Against the routed signoff TNS
+(below) by the same rule, the trial agrees on 2 of the 3 pairs: the
+committed seed over seed 3 (better in both modes routed) and seed 2 over
+seed 3 (seed 2's worst lag 75% in func against seed 3's 90% in debug); it
+disagrees on the committed seed against seed 2, which the committed seed
+beats in every mode. The tree step's end thus did not predict the routed
+order either.
 
 `tools/tree_trace.tcl` on the four tree-step databases (`4_cts.odb`), one
 mode at a time at the slow corner with placement parasitics and propagated
