@@ -499,7 +499,9 @@ in `runs/00-history.md`.
   end it 87% and 29% ahead (`runs/33-release-76351d9.md`). On the release
   plans of commit 8e77ab1 at 716 ps it orders the three plans in the
   reverse of the flow's order at the end of the tree step, agreeing on none
-  of the three pairs (`runs/34-release-8e77ab1.md`). There, the arrays'
+  of the three pairs, and with the routed signoff TNS on 2 of 3, where the
+  tree step's end put routed seed 3 first and it ended behind the committed
+  seed in both modes (`runs/34-release-8e77ab1.md`). There, the arrays'
   mean clock lead over the registers that launch into them, after the
   taps, falls in the flow's order on all four placements; it has not been
   tried as a predictor. A tree step whose
