@@ -221,7 +221,8 @@ endpoints (39%, 67% and 92% less), hold at FF, cell area, DRC and every
 meets the TNS bar. The figures in this README come from commit 8e77ab1's
 runs unless a row names another.
 
-The manifest holds clk 1255 ps and dbg_clk 716 ps (commit 40b970e). The
+The manifest holds clk 1255 ps and dbg_clk 716 ps (commit 40b970e, frozen
+again for the tree step's tap rule with 8e77ab1). The
 routed replay at 1255 and 729 ps put clk's endpoints at 6.6% of the period,
 inside the calibration window, and dbg_clk's at 4.7%, below it; 716 ps is
 where a line through the replay's dbg_clk endpoints at 690 and 729 ps
