@@ -383,6 +383,7 @@ side.
 | 76351d9 | beside six flow processes | passed, 1,290 unit tests, one expected failure | 15 min 0 s |
 | 8e77ab1 | replaced machine, beside the four release runs' synthesis, plans and placements | passed, 1,319 unit tests, one expected failure, every fault caught | 10 min 36 s |
 | 4c61159 | beside three detailed routes and a signoff run | passed, 1,319 unit tests, one expected failure, every fault caught | 11 min 0 s |
+| 6b649dd | idle | passed, 1,319 unit tests, one expected failure, every fault caught | 7 min 44 s |
 
 On the earlier machine the reduced core's flow with the checks that follow it
 set CI's time. The three candidate plans add two trial placements to the
