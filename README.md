@@ -334,8 +334,8 @@ These runs give the figures above and below. A new run adds its row.
   committed seed meets the TNS bar against it (Met); seeds 2 and 3 miss it.
 - Release 1.0's misses, from its runs of `make core-release` on a clean
   checkout of commit 8e77ab1 (baseline, committed seed, seeds 2 and 3), at
-  1255 and 716 ps (`runs/34-release-8e77ab1.md`). At the end of the tree step, in the
-  flow's view, the committed seed is 76% and seed 3 98% ahead of the
+  1255 and 716 ps (`runs/34-release-8e77ab1.md`). At the end of the tree
+  step, in the flow's view, the committed seed is 76% and seed 3 98% ahead of the
   replay (-2.51 and -0.25 against -10.55 ns) and seed 2 level with it;
   seed 3's hold repair stopped short of the 20 ps margin there (worst
   -35.8 ps) and at global route (-4.5 ps). Routed, seed 3 has 27% less
@@ -343,11 +343,8 @@ These runs give the figures above and below. A new run adds its row.
   dbg_clk endpoints' TNS, 5.6% more wire, and misses hold at FF by 7.3 ps;
   it fails the TNS, wirelength and hold bars. Seed 2 is behind the replay
   in every mode (func 28% more TNS) with 3.7% more wire. The committed
-  seed misses the wirelength bar by 0.3 points (447,740 against at most
-  446,429.5 um) and fails signoff's slew item on 29 pins of the CSR unit
-  (0.340 ns against 0.32 at FF) and dbg_clk's port skew (36.4 ps against
-  35.8), neither traced. The
-  release runs of commit 76351d9 at 729 ps reached global route and were
+  seed's misses (wirelength, slew, dbg_clk port skew) are in the known
+  issues. The release runs of commit 76351d9 at 729 ps reached global route and were
   lost with the machine; at the end of their tree step seed 2 was 87% and
   seed 3 29% ahead of the replay and the committed seed 19% behind
   (`runs/33-release-76351d9.md`).

@@ -67,8 +67,8 @@ within margin"), its worst hold slack at -35.8 ps and the sum of its hold
 misses at -267.6 ps, in the flow's view; its global route step's hold pass
 found 167 endpoints, inserted 15 buffers and stopped the same way at
 -4.5 ps (sum -11.3 ps). Why the repair stopped was not traced; routed,
-seed 3 misses hold at FF at signoff (below). Seed 3's lead in setup at this step thus comes with hold
-that the flow did not close.
+seed 3 misses hold at FF at signoff (below). Seed 3's lead in setup at
+this step thus comes with hold that the flow did not close.
 
 Every first-round tap move in the four reports is a predicted gain or tie,
 so the first-round rule of 8e77ab1 stopped no move here. On the committed
@@ -150,7 +150,8 @@ global route step's repair, its wall time and the hold buffers it inserted:
 | release-seed2 | -26.55 | -9.11 | 44% behind | 4,983 s | 644 |
 | release-seed3 | -15.66 | -1.69 | 73% ahead | 3,379 s | 15 |
 
-Detailed route holds about 15 to 17.5 GB a run; with three in that step
+Detailed route holds about 15 to 20 GB a run (the replay's peaked at
+20.3 GB); with three in that step
 and the fourth in global route, seed 2's detailed route was stopped
 (SIGSTOP) at 10.6 GB and let go on when the replay's ended.
 
@@ -299,7 +300,8 @@ Stage times: tree step 9,461 s, global route 7,403 s, detailed route
 run holds the same rows as the tables above, made by hand from the same
 figures, and its `brotula check` lines pass for the three brotula runs.
 
-The committed seed meets the TNS bar and every bar but wirelength; neither
-of the two other seeds meets the TNS bar. The seeds' spread is wide: at the
+The committed seed meets the TNS bar and every bar but wirelength and
+signoff's slew and dbg_clk port-skew items; neither of the two other seeds
+meets the TNS bar. The seeds' spread is wide: at the
 tree step's end the flow's view ranked seed 3 first, and routed it is the
 worst in debug. The baseline itself fails one clock item.
