@@ -156,17 +156,26 @@ SIGNOFF_GROUPS := routing,drc,lvs,placement,macros,grid,timing,equiv
 .PHONY: core-release release-run-$(RELEASE_BASELINE) release-run-release-brotula
 core-release:
 	$(MAKE) --no-print-directory -j $(words $(RELEASE_RUNS)) $(addprefix release-run-,$(RELEASE_RUNS))
+	failed=0; \
 	for run in $(RELEASE_CANDIDATES); do \
 	  seconds=$$(sed -nE 's/^brotula: plan: .* done at ([0-9]+) s$$/\1/p' build/core/$$run/plan.log | tail -n 1); \
 	  python3 tools/figures.py compare --baseline build/signoff/core-$(RELEASE_BASELINE)/figures.json \
 	    --candidate build/signoff/core-$$run/figures.json --plan-seconds $$seconds \
-	    | tee build/signoff/core-$$run/bars.txt; \
-	done
-	echo "brotula check, $(RELEASE_BASELINE) (stock placement, not held to it): $$(cat build/signoff/core-$(RELEASE_BASELINE)/brotula-check.status)"
-	failed=0; for run in $(RELEASE_CANDIDATES); do \
+	    > build/signoff/core-$$run/bars.txt || { echo "bars, $$run: FAIL (figures.py compare exit $$?)"; failed=1; }; \
+	  cat build/signoff/core-$$run/bars.txt; \
+	done; \
+	for run in $(RELEASE_RUNS); do \
+	  status=$$(cat build/signoff/core-$$run/signoff.status 2>/dev/null || echo "missing"); \
+	  echo "signoff, $$run: $$status"; [ "$$status" = pass ] || failed=1; \
+	  if [ -e build/signoff/core-$$run/figures.status ]; then cat build/signoff/core-$$run/figures.status; failed=1; fi; \
+	done; \
+	echo "brotula check, $(RELEASE_BASELINE) (stock placement, not held to it): $$(cat build/signoff/core-$(RELEASE_BASELINE)/brotula-check.status)"; \
+	for run in $(RELEASE_CANDIDATES); do \
 	  echo "brotula check, $$run: $$(cat build/signoff/core-$$run/brotula-check.status)"; \
 	  grep -qx pass build/signoff/core-$$run/brotula-check.status || failed=1; \
-	done; exit $$failed
+	done; \
+	if [ $$failed = 0 ]; then echo "core-release: every bar and check passed"; else echo "core-release: FAIL"; fi; \
+	exit $$failed
 
 release-run-$(RELEASE_BASELINE):
 	$(FLOW) DESIGN=core VARIANT=replay PLACEMENT=tests/cases/core/placements/stock-h1.5.tcl \
@@ -181,17 +190,27 @@ release-run-release-seed%:
 	$(FLOW) DESIGN=core VARIANT=brotula RUN=release-seed$* SEED=$* NUM_CORES=$(RELEASE_CORES) full
 	$(call release_judge,release-seed$*)
 
-# Signoff's checks that bear on a routed layout, whose verdict the figures carry, brotula check
-# with the congestion report of the global route that started from the tree step's database, and the
-# run's figures.
+# The congestion reports of every route whose result the flow keeps: the global route step's first
+# route, its three incremental routes after repair (flow/core/grt_pre.tcl) and the full route before
+# detailed routing, whose guides detailed routing takes (flow/core/drt_pre.tcl).
+KEPT_ROUTES := congestion congestion_post_repair_design congestion_post_repair_timing \
+  congestion_post_recover_power congestion_route
+
+# Signoff's checks that bear on a routed layout, whose verdict the figures carry and whose exit status
+# is kept (signoff/pending is its only waiver), brotula check with the congestion reports of the
+# kept routes, dated by the tree step's database that the routes started from, and the run's figures.
+# Each status is written down and judged by core-release, so that one run's failure still leaves the
+# others judged.
 release_judge = \
-	signoff run signoff/core.toml -j $(RELEASE_CORES) --only $(SIGNOFF_GROUPS) -D design=core -D variant=$(1) \
-	  --out build/signoff/core-$(1) || true; \
+	if signoff run signoff/core.toml -j $(RELEASE_CORES) --only $(SIGNOFF_GROUPS) -D design=core -D variant=$(1) \
+	  --out build/signoff/core-$(1); then status=pass; else status="fail (exit $$?)"; fi; \
+	echo "$$status" > build/signoff/core-$(1)/signoff.status; \
 	if python3 -m brotula check --odb build/core/$(1)/results/6_final.odb --placed build/core/$(1)/results/4_cts.odb \
-	  --congestion build/core/$(1)/reports/congestion.rpt --settings flow/core/brotula.toml \
+	  $(foreach report,$(KEPT_ROUTES),--congestion build/core/$(1)/reports/$(report).rpt) --settings flow/core/brotula.toml \
 	  --out build/signoff/core-$(1)/brotula-check; then echo pass; else echo fail; fi > build/signoff/core-$(1)/brotula-check.status; \
 	python3 tools/figures.py run --run build/core/$(1) --signoff build/signoff/core-$(1) \
-	  --json build/signoff/core-$(1)/figures.json
+	  --check build/signoff/core-$(1)/brotula-check/check.json --json build/signoff/core-$(1)/figures.json \
+	  || echo "figures.py run failed (exit $$?)" > build/signoff/core-$(1)/figures.status
 
 # SIGNOFF
 SIGNOFF_DESIGN ?= core_small

@@ -9,7 +9,7 @@ from brotula.extract import TCL, plain_name, run_tool, scratch_copy, scratch_fol
 from brotula.geometry import EDGE_NAMES, OPPOSITE, centre, edge_of_pins, edge_position, edge_span, pin_facing_faults
 
 SCHEMA = "brotula-check"
-VERSION = 1
+VERSION = 2
 RULES = ("mirror", "pin_facing", "halo", "stranded", "channel_overflow")
 QUARTER_TURNS = ("R90", "R270", "MXR90", "MYR90")
 OUTWARD = {"L": (-1, 0), "R": (1, 0), "B": (0, -1), "T": (0, 1)}
@@ -252,7 +252,7 @@ def read_congestion(path, dbu):
         if kind:
             if current is not None:
                 raise PlanError(f"{path} line {number}: entry {current['kind']!r} has no bbox")
-            current = {"kind": kind.group(1), "overflow": None, "line": number}
+            current = {"kind": kind.group(1), "overflow": None, "line": number, "report": str(path)}
         elif current is not None and re.match(r"^\s+srcs:", line):
             continue
         elif current is not None and re.match(r"^\s+comment:", line):
@@ -303,9 +303,12 @@ def rule_channel_overflow(markers, channels, dbu):
                 left, bottom, right, top = (um(value, dbu) for value in marker["rect"])
                 violations.append({"channel": channel["name"], "gcell": marker["rect"], "kind": marker["kind"],
                                    "overflow": marker["overflow"], "line": marker["line"],
+                                   "report": marker.get("report"),
                                    "message": f"{marker['kind']} (overflow {marker['overflow']}) at "
-                                              f"({left}, {bottom}) - ({right}, {top}) in {channel['name']}"})
-    remark = None if markers else "the report lists no congested gcell"
+                                              f"({left}, {bottom}) - ({right}, {top}) in {channel['name']}"
+                                              + (f" ({Path(marker['report']).name} line {marker['line']})"
+                                                 if marker.get("report") else "")})
+    remark = None if markers else "the reports list no congested gcell"
     return {"checked": len(markers), "violations": violations, "remark": remark}
 
 
@@ -393,6 +396,8 @@ def read_database(odb, workdir=None, timeout=600):
 
 
 def judge(data, halo_um, markers=None, stale=None):
+    """markers: the congested gcells of every report given, or None when none was; stale: a message for
+    each report that is older than the placed database (a string or a list of them)."""
     halo = round(halo_um * data["dbu"])
     channels = find_channels(data["macros"], data["core"])
     results = {
@@ -401,10 +406,14 @@ def judge(data, halo_um, markers=None, stale=None):
         "halo": rule_halo(data, halo),
         "stranded": rule_stranded(data, channels),
     }
-    if stale is not None:
-        results["channel_overflow"] = {"checked": 0, "violations": [{"kind": "stale report", "message": stale}],
-                                       "notes": ["no gcell was judged, since the report is stale"],
-                                       "remark": "the report is stale"}
+    stale = [stale] if isinstance(stale, str) else list(stale or [])
+    if stale:
+        results["channel_overflow"] = {"checked": 0,
+                                       "violations": [{"kind": "stale report", "message": message}
+                                                      for message in stale],
+                                       "notes": ["no gcell was judged, since a report is stale"],
+                                       "remark": "the report is stale" if len(stale) == 1
+                                       else f"{len(stale)} reports are stale"}
     elif markers is None:
         results["channel_overflow"] = {"checked": 0, "violations": [], "judged": False,
                                        "notes": ["not judged: no congestion report was given"],
@@ -456,24 +465,32 @@ def write_reports(document, out):
 
 
 def run_check(odb, congestion=None, placed=None, settings=None, plan=None, out=None, workdir=None, timeout=600):
+    """congestion: one congestion report or a list of them, each from a route whose result the flow keeps;
+    the overflow rule judges the gcells of all of them."""
     if not Path(odb).is_file():
         raise PlanError(f"the database {odb} does not exist")
-    if congestion is not None and placed is None:
-        raise PlanError(f"the congestion report {congestion} needs the placed database that its route started "
+    reports = [] if congestion is None else [congestion] if isinstance(congestion, (str, os.PathLike)) \
+        else list(congestion)
+    if len({str(Path(report)) for report in reports}) != len(reports):
+        raise PlanError("a congestion report is given twice")
+    if reports and placed is None:
+        raise PlanError(f"the congestion report {reports[0]} needs the placed database that its route started "
                         "from (--placed), by which its age is judged")
-    if placed is not None and congestion is None:
+    if placed is not None and not reports:
         raise PlanError(f"the placed database {placed} only dates a congestion report, and none was given "
                         "(--congestion)")
-    if congestion is not None and not Path(congestion).is_file():
-        raise PlanError(f"the congestion report {congestion} does not exist")
+    for report in reports:
+        if not Path(report).is_file():
+            raise PlanError(f"the congestion report {report} does not exist")
     if placed is not None and not Path(placed).is_file():
         raise PlanError(f"the placed database {placed} does not exist")
     halo_um, halo_from = check_halo(settings, plan)
     digest = sha256_file(odb)
-    age = report_age(congestion, placed) if congestion is not None else None
+    ages = [report_age(report, placed) for report in reports]
+    stale = [age.pop("message") for age in ages if "message" in age]
     data = read_database(odb, workdir=workdir, timeout=timeout)
-    markers = read_congestion(congestion, data["dbu"]) if congestion is not None else None
-    results, channels = judge(data, halo_um, markers, stale=age.pop("message", None) if age else None)
+    markers = [marker for report in reports for marker in read_congestion(report, data["dbu"])] if reports else None
+    results, channels = judge(data, halo_um, markers, stale=stale)
     if sha256_file(odb) != digest:
         raise PlanError(f"the database {odb} changed while it was read")
     passed = not any(result["status"] == "fail" for result in results.values())
@@ -482,7 +499,7 @@ def run_check(odb, congestion=None, placed=None, settings=None, plan=None, out=N
         "version": VERSION,
         "block": data["block"],
         "database": {"path": str(odb), "sha256": digest},
-        "congestion": age,
+        "congestion": ages if reports else None,
         "settings": {"halo_um": halo_um, "halo_from": halo_from},
         "channels": channels,
         "rules": results,

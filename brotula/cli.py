@@ -62,9 +62,10 @@ def build_parser():
 
     check = commands.add_parser("check", help="judge the macro rules on a placed or routed database")
     check.add_argument("--odb", metavar="FILE", required=True, help="placed or routed database, read only")
-    check.add_argument("--congestion", metavar="FILE", help="global router congestion report")
-    check.add_argument("--placed", metavar="FILE", help="placed database that the global route started from, "
-                                                        "by which the report is dated")
+    check.add_argument("--congestion", metavar="FILE", action="append",
+                       help="global router congestion report; once for each route whose result the flow keeps")
+    check.add_argument("--placed", metavar="FILE", help="placed database that the global routes started from, "
+                                                        "by which the reports are dated")
     check.add_argument("--plan", metavar="FILE", help="plan.json or plan.tcl of the plan, which gives the halo")
     check.add_argument("--settings", metavar="FILE", help="settings (TOML) of the plan, which give the halo")
     check.add_argument("--out", metavar="DIR", required=True, help="output folder")

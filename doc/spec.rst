@@ -1727,7 +1727,7 @@ way can still change the plan while plan.json records the same inputs.
 brotula check
 -------------
 
-``brotula check --odb FILE [--congestion FILE --placed FILE] [--plan FILE]
+``brotula check --odb FILE [--congestion FILE ... --placed FILE] [--plan FILE]
 [--settings FILE] --out DIR`` reads a placed or routed database in a fresh
 OpenROAD process and writes ``check.json`` and ``check.md``. It exits 0 when
 every rule holds, 1 when one fails, and 2 when it cannot run.
@@ -1741,8 +1741,8 @@ rule                  fails when
 ``halo``              a standard cell other than a tap, endcap or filler overlaps a macro's halo
 ``stranded``          the free rows of a channel hold less cell area than half the core's
                       average occupancy, or a channel has free rows and a cell is not placed
-``channel_overflow``  a congested gcell of the global router's report has its centre in a
-                      channel, or the report is stale
+``channel_overflow``  a congested gcell of any of the global router's reports has its centre in
+                      a channel, or a report is stale
 ====================  ============================================================================
 
 The rules use the halo of the plan that placed the database. With
@@ -1817,8 +1817,14 @@ The congestion report is the file that ``global_route
 in micrometres). The router writes it only when it finds congestion, so the
 flow creates it empty before global routing, and an empty report that is not
 stale means no overflow. A missing report, when asked for, is an error, and
-so is a line of it that cannot be read. Without ``--congestion`` the rule is
-written down as not judged and does not fail.
+so is a line of it that cannot be read. ``--congestion`` is given once for each
+route whose result the flow keeps, since the router writes each route's report
+to the file that route names: the core flow passes the global route step's
+first route's report, those of its three incremental routes after repair and
+that of the full route before detailed routing, whose guides detailed routing
+takes. The rule judges the gcells of every report given, and a violation names
+its report and line. A report given twice is an error. Without
+``--congestion`` the rule is written down as not judged and does not fail.
 
 ``--placed FILE`` names the database that the flow had placed before the
 global route step began (the flow's ``3_place.odb``), and only its
@@ -1832,12 +1838,12 @@ database, while one left from an earlier route is older than the placement
 that followed it. The routed database cannot serve as the reference, because
 the route step writes it after the report.
 
-A stale report fails ``channel_overflow`` with one violation, whose message
-names both files and gives their modification times, and none of its gcells
-is judged. The other rules are judged as usual, both reports are written, and
-the check exits 1. check.json gives ``congestion`` as ``{"path", "sha256",
-"mtime_ns", "placed": {"path", "mtime_ns"}, "stale": bool}``, or null
-without ``--congestion``.
+Each stale report fails ``channel_overflow`` with one violation, whose message
+names both files and gives their modification times, and then no report's
+gcells are judged. The other rules are judged as usual, both reports are written, and
+the check exits 1. check.json gives ``congestion`` as a list with one
+``{"path", "sha256", "mtime_ns", "placed": {"path", "mtime_ns"}, "stale": bool}``
+for each report, in the order given, or null without ``--congestion``.
 
 A rule that judged nothing says why, in the ``remark`` column of check.md's
 table and in the rule's ``remark`` in check.json, so that a pass with nothing
@@ -1923,7 +1929,8 @@ module                     interface
                            out as plan.json and ``inputs`` the ``{name: sha256}`` of the header
 ``brotula.check``          ``run_check(odb, congestion=None, placed=None, settings=None, plan=None,
                            out=None, workdir=None, timeout=600) -> bool``, true when no rule fails;
-                           ``settings`` and ``plan`` are the files of ``--settings`` and ``--plan``
+                           ``settings`` and ``plan`` are the files of ``--settings`` and ``--plan``,
+                           ``congestion`` one report's path or a list of them
 ``brotula.precheck``       ``check_fit(snapshot, dataflow, settings) -> dict`` (the area budget),
                            raising ``PlanError``; ``io_keepouts(snapshot, settings,
                            clock_ports=()) -> list``, with a clock entry (``"clock": true``) for

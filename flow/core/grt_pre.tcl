@@ -2,12 +2,21 @@
 # The step's detailed_placement calls get the reach of the whole core (see dpl_reach.tcl).
 source [file join [file dirname [info script]] dpl_reach.tcl]
 
-# CONGESTION REPORT
-# The router writes its congestion report only when a route ends with overflow, and every later
-# route of the step writes to the same file. The file is made empty here, before the step's first
-# route, so that after the step it exists, is this step's, and is empty only if no route of the
-# step kept overflow. brotula check's overflow rule and tools/figures.py read it.
-close [open $::global_route_congestion_report w]
+# CONGESTION REPORTS
+# The router writes a congestion report only when a route ends with overflow, to the file that the
+# last -congestion_report_file named: the installed global_route sets that file before it starts or
+# ends an incremental route, and keeps it for later calls. The installed step's script names
+# congestion.rpt for the step's first route and a file of its own for each incremental route after a
+# repair (congestion_post_repair_design.rpt, congestion_post_repair_timing.rpt and
+# congestion_post_recover_power.rpt; the antenna repair's routes that follow name no file, so any
+# report of theirs goes to the last). Each is made empty here, before the step's first route, so that after the step every one
+# exists, is this step's, and is empty only if its route kept no overflow. The detailed-route
+# step's full route writes congestion_route.rpt (drt_pre.tcl). brotula check's overflow rule and
+# tools/figures.py read all five.
+foreach report {congestion.rpt congestion_post_repair_design.rpt congestion_post_repair_timing.rpt
+  congestion_post_recover_power.rpt} {
+  close [open [file join $::env(REPORTS_DIR) $report] w]
+}
 
 # INCREMENTAL ROUTES MAY END WITH OVERFLOW
 # After each repair the step routes the changed nets again with global_route -end_incremental,
@@ -15,7 +24,7 @@ close [open $::global_route_congestion_report w]
 # -allow_congestion. On the stock placement (the replay of the placer at a 1.5 um halo) the route
 # after timing repair kept one track of overflow in 30 tiles over one data-cache bank, where the
 # step's first route had none. Those incremental calls therefore allow congestion: each writes its
-# overflow to the step's congestion report, detailed routing gets the guides, and the routed DRC
+# overflow to its own congestion report (above), detailed routing gets the guides, and the routed DRC
 # check judges the result. The step's first route is left as it is, so a placement whose first
 # route overflows still stops here. The same hook serves every variant.
 # The antenna repair that follows sets the router's allowance again from its own flags, and with

@@ -125,7 +125,9 @@ module core_refill
         rb_wdata = dc_rdata;
       end
       REFILL_FILL: begin
-        rb_ce  = mem_resp_valid && mem_resp_ready;
+        // The sequencer's count condition, not the port's ready: the ready falls as soon as the
+        // synchronized reset asserts, between clock edges, and no array pin may change there
+        rb_ce  = mem_resp_valid && received != sent;
         rb_we  = 1'b1;
         rb_row = {1'b0, received[2:0]};
       end
