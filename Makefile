@@ -59,6 +59,25 @@ lint:
 	$(MAKE) -C tests/cases/core lint
 	$(MAKE) -C tests/cases/ihp_small lint
 
+# RESET PATHS INTO ARRAY PINS
+# No array pin may change between clock edges because a reset was asserted, so no combinational
+# path may run from an asynchronously asserted reset into one (tools/reset_paths.py).
+CORE_CASE := tests/cases/core
+CORE_SOURCES = $(CORE_CASE)/rtl/core_pkg.sv $(filter-out %/core_pkg.sv,$(sort $(wildcard $(CORE_CASE)/rtl/*.sv)))
+CORE_PARAMS_full := XLEN=64 NREGS=16 DC_WAYS=4 DC_BANKS=4 IC_WAYS=2 IC_BANKS=2 BHT_ENABLE=1
+CORE_PARAMS_small := XLEN=32 NREGS=16 DC_WAYS=1 DC_BANKS=1 IC_WAYS=1 IC_BANKS=1 BHT_ENABLE=0
+IHP_CASE := tests/cases/ihp_small
+
+core_reset_paths = python3 tools/reset_paths.py --top core --no-synthesis-define $(addprefix --param ,$(1)) \
+  $(addprefix --model ,$(sort $(wildcard $(CORE_CASE)/models/*.sv))) $(CORE_SOURCES)
+
+.PHONY: reset-paths
+reset-paths:
+	$(call core_reset_paths,$(CORE_PARAMS_full))
+	$(call core_reset_paths,$(CORE_PARAMS_small))
+	python3 tools/reset_paths.py --top ihp_small $(addprefix --model ,$(sort $(wildcard $(IHP_CASE)/models/*.sv))) \
+	  $(IHP_CASE)/rtl/ihp_small_code_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(IHP_CASE)/rtl/*.sv)))
+
 # UNIT TESTS
 # The suite runs four test files at a time (tests/unit/file_jobs.py), here and in every check of
 # the fault runner, which passes its environment on.
@@ -115,6 +134,7 @@ lane = started=$$(date +%s); $(1); echo "$@: $$(( $$(date +%s) - started )) s"
 ci: mini
 	$(MAKE) freeze-check
 	$(MAKE) lint
+	$(MAKE) reset-paths
 	$(MAKE) -j 4 --output-sync=target ci-lanes
 
 ci-lanes: ci-unit ci-unit-faults ci-smoke ci-constraints ci-core-faults
@@ -156,25 +176,37 @@ SIGNOFF_GROUPS := routing,drc,lvs,placement,macros,grid,timing,equiv
 .PHONY: core-release release-run-$(RELEASE_BASELINE) release-run-release-brotula
 core-release:
 	$(MAKE) --no-print-directory -j $(words $(RELEASE_RUNS)) $(addprefix release-run-,$(RELEASE_RUNS))
-	failed=0; \
+	$(MAKE) --no-print-directory release-bars
+
+# The verdict of the release runs, from what each run's judge wrote: the bars of each brotula run
+# against the baseline, signoff's status of every run and brotula check of each brotula run.
+# It fails on any of them, after all are printed.
+RELEASE_SIGNOFF ?= build/signoff
+RELEASE_FLOW ?= build/core
+.PHONY: release-bars
+release-bars:
+	set +e; failed=0; \
 	for run in $(RELEASE_CANDIDATES); do \
-	  seconds=$$(sed -nE 's/^brotula: plan: .* done at ([0-9]+) s$$/\1/p' build/core/$$run/plan.log | tail -n 1); \
-	  python3 tools/figures.py compare --baseline build/signoff/core-$(RELEASE_BASELINE)/figures.json \
-	    --candidate build/signoff/core-$$run/figures.json --plan-seconds $$seconds \
-	    > build/signoff/core-$$run/bars.txt || { echo "bars, $$run: FAIL (figures.py compare exit $$?)"; failed=1; }; \
-	  cat build/signoff/core-$$run/bars.txt; \
+	  folder=$(RELEASE_SIGNOFF)/core-$$run; \
+	  if [ ! -d $$folder ]; then echo "bars, $$run: FAIL ($$folder is missing)"; failed=1; continue; fi; \
+	  seconds=$$(sed -nE 's/^brotula: plan: .* done at ([0-9]+) s$$/\1/p' $(RELEASE_FLOW)/$$run/plan.log 2>/dev/null | tail -n 1); \
+	  [ -n "$$seconds" ] || { echo "bars, $$run: FAIL (no plan time in $(RELEASE_FLOW)/$$run/plan.log)"; failed=1; }; \
+	  python3 tools/figures.py compare --baseline $(RELEASE_SIGNOFF)/core-$(RELEASE_BASELINE)/figures.json \
+	    --candidate $$folder/figures.json $${seconds:+--plan-seconds $$seconds} > $$folder/bars.txt; \
+	  status=$$?; cat $$folder/bars.txt; \
+	  [ $$status = 0 ] || { echo "bars, $$run: FAIL (figures.py compare exit $$status)"; failed=1; }; \
 	done; \
 	for run in $(RELEASE_RUNS); do \
-	  status=$$(cat build/signoff/core-$$run/signoff.status 2>/dev/null || echo "missing"); \
+	  status=$$(cat $(RELEASE_SIGNOFF)/core-$$run/signoff.status 2>/dev/null || echo missing); \
 	  echo "signoff, $$run: $$status"; [ "$$status" = pass ] || failed=1; \
-	  if [ -e build/signoff/core-$$run/figures.status ]; then cat build/signoff/core-$$run/figures.status; failed=1; fi; \
+	  if [ -e $(RELEASE_SIGNOFF)/core-$$run/figures.status ]; then cat $(RELEASE_SIGNOFF)/core-$$run/figures.status; failed=1; fi; \
 	done; \
-	echo "brotula check, $(RELEASE_BASELINE) (stock placement, not held to it): $$(cat build/signoff/core-$(RELEASE_BASELINE)/brotula-check.status)"; \
+	echo "brotula check, $(RELEASE_BASELINE) (stock placement, not held to it): $$(cat $(RELEASE_SIGNOFF)/core-$(RELEASE_BASELINE)/brotula-check.status 2>/dev/null || echo missing)"; \
 	for run in $(RELEASE_CANDIDATES); do \
-	  echo "brotula check, $$run: $$(cat build/signoff/core-$$run/brotula-check.status)"; \
-	  grep -qx pass build/signoff/core-$$run/brotula-check.status || failed=1; \
+	  status=$$(cat $(RELEASE_SIGNOFF)/core-$$run/brotula-check.status 2>/dev/null || echo missing); \
+	  echo "brotula check, $$run: $$status"; [ "$$status" = pass ] || failed=1; \
 	done; \
-	if [ $$failed = 0 ]; then echo "core-release: every bar and check passed"; else echo "core-release: FAIL"; fi; \
+	if [ $$failed = 0 ]; then echo "release: every bar and check passed"; else echo "release: FAIL"; fi; \
 	exit $$failed
 
 release-run-$(RELEASE_BASELINE):

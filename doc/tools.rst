@@ -131,15 +131,22 @@ With a layer adjustment of 0.95 on M2 to M7 the mini block gave 577 such
 entries, 62 of them in its two channels. At 0.3 the router found no
 congestion and wrote nothing.
 
-The incremental routes of the flow's global route step (``global_route
--end_incremental``, after each repair) write to the file that the step's
-first route was given, not to the one named in their own call: on the
-replay of the stock placement, whose first route kept no overflow and whose
-route after timing repair kept 30 tiles, ``congestion.rpt`` held those 30
-tiles and no ``congestion_post_repair_timing.rpt`` was written. The core
-flow's global route hook (``flow/core/grt_pre.tcl``) therefore makes
-``congestion.rpt`` empty before the first route, so that after the step it
-always exists and holds only this step's overflow.
+The installed ORFS global route step names a report of its own for each
+incremental route after a repair (``congestion_post_repair_design.rpt``,
+``congestion_post_repair_timing.rpt`` and
+``congestion_post_recover_power.rpt``), and the installed ``global_route``
+takes ``-congestion_report_file`` before it starts or ends an incremental
+route. On an earlier replay of the stock placement, whose first route kept no
+overflow and whose route after timing repair kept 30 tiles,
+``congestion.rpt`` held those 30 tiles and no
+``congestion_post_repair_timing.rpt`` was written, so which file an
+incremental route's overflow reaches has not been settled on the installed
+tools. The core flow's global route hook (``flow/core/grt_pre.tcl``)
+therefore makes all four of the step's reports empty before the first route,
+and the detailed-route hook makes ``congestion_route.rpt`` empty before the
+full route whose guides detailed routing takes. ``brotula check`` and
+``tools/figures.py`` read all five, so overflow kept by any of those routes is
+judged whichever file it reaches.
 
 OpenSTA
 -------
@@ -221,11 +228,18 @@ detailed-route wirelength       ``Total wire length =`` in ``logs/5_2_route.log`
 global-route wirelength         GRT-0018 in ``logs/5_1_grt.log``
 overflow of the first route     the Total line of the last GRT-0096 table, which
                                 only the step's first route prints
-overflow after repair           ``reports/congestion.rpt``: its entries (tiles)
-                                and the sum of their overflow. The core flow
-                                makes the file empty before the step's first
-                                route; a missing file or a line that is not
-                                part of an entry stops the command
+overflow of the kept routes     ``reports/<route>.rpt`` of each kept route
+                                (``congestion``, ``congestion_post_repair_design``,
+                                ``congestion_post_repair_timing``,
+                                ``congestion_post_recover_power``,
+                                ``congestion_route``): its entries (tiles) and
+                                the sum of their overflow. The core flow makes
+                                each file empty before its route; a missing
+                                file or a line that is not part of an entry
+                                stops the command
+overflow in macro channels      ``rules.channel_overflow`` of brotula check's
+                                ``check.json`` (``--check``) on the same
+                                reports: its status and violations (gcells)
 standard-cell area              the cell type report in ``logs/6_report.log``
 design area and utilization     the ``Design area`` line of ``logs/6_report.log``,
                                 or else of ``logs/5_3_fillcell.log``

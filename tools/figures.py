@@ -23,6 +23,11 @@ GROWTH = 1.02
 PLAN_LIMIT_SECONDS = 900
 TNS_BARS = [("func", None), ("debug", None), ("debug", "dbg_clk")]
 
+# The congestion reports of every route whose result the core flow keeps: the global route step's
+# first route, its incremental routes after each repair, and the full route before detailed routing.
+KEPT_ROUTES = ["congestion", "congestion_post_repair_design", "congestion_post_repair_timing",
+               "congestion_post_recover_power", "congestion_route"]
+
 
 class FiguresError(Exception):
     pass
@@ -218,14 +223,12 @@ def congestion_total(path):
     raise FiguresError(f"{path}: the last GRT-0096 table has no Total line")
 
 
-def congestion_after_repair(path):
-    # The core flow makes the router's congestion report empty before the step's first route, and
-    # every route of the step that keeps overflow writes its congested tiles there, so the file holds
-    # what the incremental routes after repair left, which the GRT-0096 table of the first route
-    # does not show.
+def congestion_tiles(path):
+    # The core flow makes each kept route's report empty before the route, and the router writes the
+    # congested tiles of a route that keeps overflow, so an empty report means none.
     if not path.is_file():
-        raise FiguresError(f"{path} is missing; the core flow makes it before global route, so the run "
-                           "predates that or did not reach the step")
+        raise FiguresError(f"{path} is missing; the core flow makes it before its route, so the run "
+                           "predates that or did not reach the route")
     kinds = [r"violation type: \S", r"\s+srcs:", r"\s+comment:.*\boverflow:(\d+)\b", r"\s+bbox = \("]
     tiles, overflow, position, start = 0, 0, 0, 0
     for number, line in enumerate(read_text(path).splitlines(), 1):
@@ -245,6 +248,34 @@ def congestion_after_repair(path):
     if position:
         raise FiguresError(f"{path}: the entry of line {start} is cut short")
     return {"tiles": tiles, "overflow": overflow}
+
+
+def channel_overflow(path):
+    # brotula check's channel_overflow rule on the kept routes' reports (check.json)
+    if path is None:
+        return None
+    try:
+        document = json.loads(read_text(path))
+    except json.JSONDecodeError as error:
+        raise FiguresError(f"{path} is not valid JSON ({error})") from None
+    if not isinstance(document, dict) or document.get("schema") != "brotula-check":
+        document = {}
+    rules = document.get("rules")
+    rule = rules.get("channel_overflow") if isinstance(rules, dict) else None
+    if not isinstance(rule, dict) or rule.get("status") not in ("pass", "fail", "not judged") \
+            or not isinstance(rule.get("violations", []), list):
+        raise FiguresError(f"{path} has no channel_overflow rule, so it was not written by brotula check")
+    entries = document.get("congestion") or []
+    if not isinstance(entries, list) or not all(isinstance(entry, dict) and "path" in entry for entry in entries):
+        raise FiguresError(f"{path}: its congestion list cannot be read")
+    return {"status": rule["status"], "gcells": len(rule.get("violations", [])),
+            "reports": [entry["path"] for entry in entries]}
+
+
+def channel_text(overflow):
+    if overflow is None:
+        return "not judged (no brotula check given)"
+    return f"{overflow['gcells']} ({overflow['status']}, {len(overflow['reports'])} reports)"
 
 
 def cell_usage(path):
@@ -317,7 +348,7 @@ def physical(run):
         "grt_wirelength_um": int(last_match(grt, r"\[INFO GRT-0018\] Total wirelength: (\d+) um", "GRT-0018")
                                  .group(1)),
         "grt_overflow": congestion_total(grt),
-        "grt_overflow_after_repair": congestion_after_repair(run / "reports" / "congestion.rpt"),
+        "grt_overflow_kept": {name: congestion_tiles(run / "reports" / f"{name}.rpt") for name in KEPT_ROUTES},
         "cell_area_um2": round(cells["Total"] - cells["Macro"] - cells.get("Fill cell", 0.0), 2),
         "macro_area_um2": cells["Macro"],
         "fill_area_um2": cells.get("Fill cell", 0.0),
@@ -358,8 +389,9 @@ def run_tables(figures):
         ["wirelength, global route", f"{figures['grt_wirelength_um']:,} um"],
         ["global-route overflow, first route (max H / max V / total)",
          f"{overflow['max_horizontal']} / {overflow['max_vertical']} / {overflow['total']}"],
-        ["global-route overflow after repair (tiles / total)",
-         f"{figures['grt_overflow_after_repair']['tiles']} / {figures['grt_overflow_after_repair']['overflow']}"],
+        *[[f"global-route overflow, {name}.rpt (tiles / total)", f"{kept['tiles']} / {kept['overflow']}"]
+          for name, kept in figures["grt_overflow_kept"].items()],
+        ["global-route overflow in macro channels, kept routes (gcells)", channel_text(figures["channel_overflow"])],
         ["standard-cell area", f"{figures['cell_area_um2']:,.1f} um2"],
         ["arrays", f"{figures['macro_area_um2']:,.1f} um2"],
         ["design area and utilization",
@@ -397,6 +429,7 @@ def run_command(args):
                "array_clocks": {mode: array_clocks[mode] for mode in setup if mode in array_clocks},
                "setup": setup, "hold": hold}
     figures.update(physical(args.run))
+    figures["channel_overflow"] = channel_overflow(args.check)
 
     if args.json:
         args.json.write_text(json.dumps(figures, indent=1) + "\n")
@@ -441,6 +474,19 @@ def compare_rows(baseline, candidate, plan_seconds, paths):
         rows.append([label, f"{TNS_SHARE * base:.3f} or better", f"{base:.3f}", f"{cand:.3f}",
                      abs(cand) <= TNS_SHARE * abs(base)])
 
+    # Bar 1 of the requirements: no global-route overflow in any macro channel. Only a judged rule
+    # with no violation passes.
+    overflow = candidate.get("channel_overflow")
+    if overflow is None:
+        raise FiguresError(f"{paths[1]} has no channel overflow (figures.py run --check), so bar 1 cannot be judged")
+    unjudged = [name for name in KEPT_ROUTES if name not in {Path(report).stem for report in overflow["reports"]}]
+    base = baseline.get("channel_overflow")
+    rows.append(["global-route overflow in macro channels, kept routes (gcells)", "0",
+                 base["gcells"] if base else "",
+                 f"{overflow['gcells']} ({overflow['status']}" + (f", {', '.join(unjudged)} not judged)" if unjudged
+                                                                  else ")"),
+                 overflow["status"] == "pass" and not unjudged])
+
     for label, key, unit in [("wirelength, detailed route", "route_wirelength_um", "um"),
                              ("standard-cell area", "cell_area_um2", "um2")]:
         base, cand = baseline[key], candidate[key]
@@ -470,6 +516,11 @@ def compare_command(args):
         row[-1] = "pass" if row[-1] else "FAIL"
     print(f"Baseline {baseline.get('run', args.baseline)}, candidate {candidate.get('run', args.candidate)}.\n")
     print(table(["bar", "limit", "baseline", "candidate", "result"], rows))
+    failed = [row[0] for row in rows if row[-1] != "pass"]
+    if failed:
+        print(f"\n{len(failed)} of {len(rows)} bars fail: " + "; ".join(failed))
+        return 1
+    print(f"\nEvery one of {len(rows)} bars passes.")
     return 0
 
 
@@ -480,6 +531,8 @@ def main():
     run.add_argument("--run", type=Path, required=True, help="ORFS run folder (logs/, results/)")
     run.add_argument("--signoff", type=Path, required=True, help="signoff output folder (report.json, timing/)")
     run.add_argument("--json", type=Path, help="also write the figures here")
+    run.add_argument("--check", type=Path, help="check.json of brotula check on the run, with the kept routes' "
+                                                "congestion reports")
     run.add_argument("--array-clock", action="append", default=[], metavar="MODE=CLOCK",
                      help="clock that a mode passes to the arrays (default: func=clk, debug=dbg_clk)")
     compare = commands.add_parser("compare", help="release bars of a candidate against the baseline")

@@ -1,19 +1,4 @@
 #!/usr/bin/env python3
-"""Paths from an asynchronously asserted reset into an array's pins.
-
-An array's enable, write enable, address and data are synchronous pins with setup and hold to its
-clock, so none of them may change between clock edges because a reset was asserted. The design is
-read with yosys (read_slang), the arrays are kept as black boxes and the hierarchy is flattened.
-A reset source is a net that drives the asynchronous reset or set pin of a flip-flop, or the output
-of such a flip-flop, since both change at the reset's assertion and not at a clock edge (a reset
-synchronizer's output is one). Every combinational path from a source to an input pin of a black box
-is listed, with the nets along it, and the check fails if there is one. A flip-flop's data pin ends a
-path, since what it samples changes only at its clock's edge.
-
-    tools/reset_paths.py --top core [--no-synthesis-define] [--param XLEN=64 ...] [--model FILE ...] FILE.sv ...
-
-Exit 0: no path. Exit 1: paths, listed. Exit 2: the design could not be read.
-"""
 import argparse
 import json
 import subprocess
@@ -22,15 +7,22 @@ import tempfile
 from collections import deque
 from pathlib import Path
 
+# A reset source is a net that drives an asynchronous reset or set pin, or the output of a flip-flop
+# with one, since both change when the reset asserts and not at a clock edge. A flip-flop's data pin
+# ends a path.
+
 # Cells whose outputs change only at a clock edge, or at an asynchronous reset (their own sources).
 SEQUENTIAL = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce", "$adff", "$adffe", "$aldff", "$aldffe",
               "$dffsr", "$dffsre", "$dlatch", "$adlatch", "$dlatchsr", "$sr", "$ff", "$mem", "$mem_v2",
               "$memwr", "$memwr_v2", "$memrd", "$memrd_v2", "$meminit", "$meminit_v2"}
 # Pins of those cells that assert asynchronously.
-ASYNC_PINS = {"$adff": ["ARST"], "$adffe": ["ARST"], "$aldff": ["AD", "ALOAD"], "$aldffe": ["AD", "ALOAD"],
+ASYNC_PINS = {"$adff": ["ARST"], "$adffe": ["ARST"], "$aldff": ["ALOAD"], "$aldffe": ["ALOAD"],
               "$dffsr": ["SET", "CLR"], "$dffsre": ["SET", "CLR"], "$adlatch": ["ARST"],
               "$dlatchsr": ["SET", "CLR"], "$sr": ["SET", "CLR"]}
 LISTED = 20
+
+# Cells whose output bit i depends only on bit i of each data input (and on every bit of S).
+BITWISE = {"$and", "$or", "$xor", "$xnor", "$not", "$pos", "$buf", "$mux", "$bwmux", "$pmux"}
 
 
 class ReadError(Exception):
@@ -75,6 +67,33 @@ def net_names(module):
     return {bit: name for bit, (name, _) in names.items()}
 
 
+def cell_arcs(kind, cell, directions, connections):
+    """(input bit, output bits it reaches) of a combinational cell."""
+    outputs = [bit for pin, bits in connections.items() if directions.get(pin) == "output" for bit in bits]
+    wires = [bit for bit in outputs if isinstance(bit, int)]
+    if kind not in BITWISE or list(connections.get("Y", [])) != outputs:
+        return [(bit, wires) for pin, bits in connections.items() if directions.get(pin) == "input"
+                for bit in bits if isinstance(bit, int)]
+    width = len(outputs)
+    arcs = []
+    for pin, bits in connections.items():
+        if directions.get(pin) != "input":
+            continue
+        if pin == "S" and kind != "$bwmux":
+            arcs += [(bit, wires) for bit in bits if isinstance(bit, int)]
+            continue
+        signed = int(str(cell.get("parameters", {}).get(f"{pin}_SIGNED", "0")), 2)
+        for index, bit in enumerate(bits):
+            if not isinstance(bit, int):
+                continue
+            position = index % width     # $pmux's B holds one word for each case
+            reached = [outputs[position]]
+            if signed and index == len(bits) - 1:
+                reached = outputs[position:]     # the sign bit extends over the wider output
+            arcs.append((bit, [out for out in reached if isinstance(out, int)]))
+    return arcs
+
+
 def find_paths(design, top):
     modules = design["modules"]
     if top not in modules:
@@ -96,6 +115,8 @@ def find_paths(design, top):
                         if isinstance(bit, int):
                             sinks.setdefault(bit, []).append((cell_name, pin))
             continue
+        if kind in ("$memrd", "$memrd_v2") and not int(str(cell.get("parameters", {}).get("CLK_ENABLE", "1")), 2):
+            kind = "$memrd_async"     # an asynchronous read port passes its address through
         if kind in SEQUENTIAL:
             pins = ASYNC_PINS.get(kind, [])
             for pin in pins:
@@ -109,13 +130,8 @@ def find_paths(design, top):
             continue
         if not kind.startswith("$"):
             raise ReadError(f"cell {cell_name} is of module {kind}, which is neither a black box nor flattened")
-        outputs = [bit for pin, bits in connections.items() if directions.get(pin) == "output"
-                   for bit in bits if isinstance(bit, int)]
-        for pin, bits in connections.items():
-            if directions.get(pin) == "input":
-                for bit in bits:
-                    if isinstance(bit, int):
-                        drives.setdefault(bit, []).append((cell_name, outputs))
+        for bit, outputs in cell_arcs(kind, cell, directions, connections):
+            drives.setdefault(bit, []).append((cell_name, outputs))
     parent = {bit: None for bit in sources}
     queue = deque(sources)
     while queue:
@@ -142,7 +158,11 @@ def find_paths(design, top):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(
+        prog="reset_paths",
+        description="List every combinational path from an asynchronously asserted reset into an input pin "
+                    "of an array (a black box). Exit 0 with none, 1 with paths, 2 when the design cannot "
+                    "be read or judged.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--param", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--no-synthesis-define", action="store_true",

@@ -11,6 +11,9 @@ import pytest
 ROOT = Path(__file__).resolve().parents[2]
 TOOL = ROOT / "tools" / "figures.py"
 CASE = ROOT / "tests" / "cases" / "figures"
+KEPT_ROUTES = ["congestion", "congestion_post_repair_design", "congestion_post_repair_timing",
+               "congestion_post_recover_power", "congestion_route"]
+CHANNEL_ROW = "global-route overflow in macro channels, kept routes (gcells)"
 
 
 def figures(*args):
@@ -34,6 +37,12 @@ def run_figures(case, *extra):
     result = figures("run", "--run", case / "run", "--signoff", case / "signoff", "--json", out, *extra)
     assert result.returncode == 0, result.stderr
     return json.loads(out.read_text()), result.stdout
+
+
+def table_row(text, label):
+    rows = [line for line in text.splitlines() if line.startswith(f"| {label} |")]
+    assert len(rows) == 1, text
+    return rows[0]
 
 
 # RUN FIGURES
@@ -129,7 +138,8 @@ BROKEN = {
                           "no Total row"),
     "cell report macro": (remove("run/logs/6_report.log", "Macro", "Block"), "no Macro row"),
     "design area": (remove("run/logs/5_3_fillcell.log", "Design area"), "Design area"),
-    "congestion report": (delete("run/reports/congestion.rpt"), "congestion.rpt is missing"),
+    **{f"{name} report": (delete(f"run/reports/{name}.rpt"), f"reports/{name}.rpt is missing")
+       for name in KEPT_ROUTES},
     "netlist": (delete("run/results/6_final.v"), "6_final.v is missing"),
     "cut netlist": (remove("run/results/6_final.v", "endmodule"), "endmodule"),
     "report": (delete("signoff/report.json"), "report.json is missing"),
@@ -155,9 +165,7 @@ def test_broken_input_is_an_error(case, name):
     assert result.stdout == ""
 
 
-# OVERFLOW AFTER REPAIR
-AFTER_REPAIR_ROW = "global-route overflow after repair (tiles / total)"
-
+# OVERFLOW OF THE KEPT ROUTES
 ENTRIES = [
     "violation type: Horizontal congestion\n"
     "\tsrcs: net:u_dcache/tag_addr[3] net:u_dcache/wdata[17] net:u_dcache/wdata[18]\n"
@@ -174,30 +182,50 @@ ENTRIES = [
 ]
 REPORT = "".join(ENTRIES)
 
+# The case's reports: one congested tile after the design repair, none elsewhere
+CASE_KEPT = {name: {"tiles": 0, "overflow": 0} for name in KEPT_ROUTES}
+CASE_KEPT["congestion_post_repair_design"] = {"tiles": 1, "overflow": 2}
 
-def write_report(case, text):
-    (case / "run" / "reports" / "congestion.rpt").write_text(text)
+
+def kept_row(name):
+    return f"global-route overflow, {name}.rpt (tiles / total)"
 
 
-def test_empty_congestion_report_gives_no_overflow_after_repair(case):
-    assert (case / "run" / "reports" / "congestion.rpt").stat().st_size == 0
+def write_report(case, text, name="congestion"):
+    (case / "run" / "reports" / f"{name}.rpt").write_text(text)
+
+
+def test_every_kept_route_has_its_own_figures_and_row(case):
     data, text = run_figures(case)
-    assert data["grt_overflow_after_repair"] == {"tiles": 0, "overflow": 0}
-    assert f"| {AFTER_REPAIR_ROW} | 0 / 0 |" in text.splitlines()
+    assert "grt_overflow_after_repair" not in data
+    assert list(data["grt_overflow_kept"]) == KEPT_ROUTES
+    assert data["grt_overflow_kept"] == CASE_KEPT
+    lines = text.splitlines()
+    rows = [lines.index(f"| {kept_row(name)} | {counts['tiles']} / {counts['overflow']} |")
+            for name, counts in CASE_KEPT.items()]
+    assert rows == sorted(rows)
 
 
-def test_overflow_after_repair_counts_entries_and_sums_overflow(case):
-    write_report(case, REPORT)
+def test_empty_congestion_report_gives_no_overflow(case):
+    write_report(case, "", "congestion_post_repair_design")
     data, text = run_figures(case)
-    assert data["grt_overflow_after_repair"] == {"tiles": 3, "overflow": 6}
-    assert f"| {AFTER_REPAIR_ROW} | 3 / 6 |" in text.splitlines()
+    assert data["grt_overflow_kept"]["congestion_post_repair_design"] == {"tiles": 0, "overflow": 0}
+    assert f"| {kept_row('congestion_post_repair_design')} | 0 / 0 |" in text.splitlines()
+
+
+@pytest.mark.parametrize("name", KEPT_ROUTES)
+def test_overflow_counts_entries_and_sums_overflow(case, name):
+    write_report(case, REPORT, name)
+    data, text = run_figures(case)
+    assert data["grt_overflow_kept"] == dict(CASE_KEPT, **{name: {"tiles": 3, "overflow": 6}})
+    assert f"| {kept_row(name)} | 3 / 6 |" in text.splitlines()
     assert data["grt_overflow"]["total"] == 3
 
 
 def test_blank_lines_between_entries_are_accepted(case):
     write_report(case, "\n\n".join(ENTRIES))
     data, _ = run_figures(case)
-    assert data["grt_overflow_after_repair"] == {"tiles": 3, "overflow": 6}
+    assert data["grt_overflow_kept"]["congestion"] == {"tiles": 3, "overflow": 6}
 
 
 FAULTY_REPORTS = {
@@ -211,23 +239,119 @@ FAULTY_REPORTS = {
 }
 
 
+@pytest.mark.parametrize("report", ["congestion", "congestion_post_recover_power"])
 @pytest.mark.parametrize("name", FAULTY_REPORTS)
-def test_faulty_congestion_report_is_an_error(case, name):
+def test_faulty_congestion_report_is_an_error(case, name, report):
     text = FAULTY_REPORTS[name]
     assert text != REPORT
-    write_report(case, text)
+    write_report(case, text, report)
     result = figures("run", "--run", case / "run", "--signoff", case / "signoff")
     assert result.returncode == 2, result.stdout
     assert result.stdout == ""
     lines = result.stderr.splitlines()
     assert len(lines) == 1 and lines[0].startswith("figures: error:")
-    assert "congestion.rpt" in lines[0]
+    assert f"reports/{report}.rpt" in lines[0]
+
+
+# CHANNEL OVERFLOW FROM BROTULA CHECK
+CASE_REPORTS = [f"run/reports/{name}.rpt" for name in KEPT_ROUTES]
+
+
+def run_checked(case):
+    return run_figures(case, "--check", case / "check.json")
+
+
+def edit_check(case, change):
+    path = case / "check.json"
+    document = json.loads(path.read_text())
+    change(document)
+    path.write_text(json.dumps(document, sort_keys=True, indent=2) + "\n")
+
+
+def test_channel_overflow_is_taken_from_brotula_check(case):
+    data, text = run_checked(case)
+    assert data["channel_overflow"] == {"status": "pass", "gcells": 0, "reports": CASE_REPORTS}
+    row = table_row(text, CHANNEL_ROW)
+    assert "pass" in row and "not judged" not in row
+
+
+def congested_channel(document):
+    rule = document["rules"]["channel_overflow"]
+    rule["status"] = "fail"
+    rule["checked"] = 3
+    for x in [60540, 61110]:
+        rule["violations"].append({
+            "channel": "u_dcache/ram0:R|u_dcache/ram1:L", "gcell": [x, 124260, x + 570, 124830],
+            "kind": "Horizontal congestion", "overflow": 2, "line": 1,
+            "report": "run/reports/congestion_route.rpt",
+            "message": f"Horizontal congestion (overflow 2) at ({x / 1000:g}, 124.26) - ({(x + 570) / 1000:g}, "
+                       "124.83) in u_dcache/ram0:R|u_dcache/ram1:L (congestion_route.rpt line 1)"})
+    document["passed"] = False
+
+
+def test_channel_overflow_counts_the_rule_violations(case):
+    edit_check(case, congested_channel)
+    data, text = run_checked(case)
+    assert data["channel_overflow"] == {"status": "fail", "gcells": 2, "reports": CASE_REPORTS}
+    assert "fail" in table_row(text, CHANNEL_ROW)
+
+
+def unjudged_channels(document):
+    document["congestion"] = None
+    document["rules"]["channel_overflow"] = {"checked": 0, "judged": False, "notes": [
+        "not judged: no congestion report was given"], "remark": "no congestion report was given",
+        "status": "not judged", "violations": []}
+
+
+def test_channel_overflow_not_judged_by_brotula_check(case):
+    edit_check(case, unjudged_channels)
+    data, text = run_checked(case)
+    assert data["channel_overflow"] == {"status": "not judged", "gcells": 0, "reports": []}
+    assert "not judged" in table_row(text, CHANNEL_ROW)
+
+
+def test_without_brotula_check_the_channels_are_not_judged(case):
+    data, text = run_figures(case)
+    assert "channel_overflow" in data and data["channel_overflow"] is None
+    assert "not judged" in table_row(text, CHANNEL_ROW)
+
+
+def rewrite(text):
+    return lambda case: (case / "check.json").write_text(text)
+
+
+BROKEN_CHECKS = {
+    "missing": lambda case: (case / "check.json").unlink(),
+    "not JSON": rewrite('{"schema": "brotula-check", "rules": {'),
+    "empty": rewrite(""),
+    "no schema": lambda case: edit_check(case, lambda document: document.pop("schema")),
+    "another schema": lambda case: edit_check(case, lambda document: document.update(schema="signoff-report")),
+    "no rules": lambda case: edit_check(case, lambda document: document.pop("rules")),
+    "no channel_overflow rule": lambda case: edit_check(case, lambda document: document["rules"].pop(
+        "channel_overflow")),
+    "no status": lambda case: edit_check(case, lambda document: document["rules"]["channel_overflow"].pop(
+        "status")),
+    "rules not an object": lambda case: edit_check(case, lambda document: document.update(rules=["channel_overflow"])),
+    "a list": rewrite('[{"schema": "brotula-check"}]\n'),
+}
+
+
+@pytest.mark.parametrize("name", BROKEN_CHECKS)
+def test_broken_check_is_an_error(case, name):
+    BROKEN_CHECKS[name](case)
+    result = figures("run", "--run", case / "run", "--signoff", case / "signoff", "--check", case / "check.json",
+                     "--json", case / "figures.json")
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert result.stdout == ""
+    lines = result.stderr.splitlines()
+    assert len(lines) == 1 and lines[0].startswith("figures: error:") and "check.json" in lines[0]
+    assert not (case / "figures.json").exists()
 
 
 # COMPARE
 @pytest.fixture
 def baseline(case):
-    data, _ = run_figures(case)
+    data, _ = run_checked(case)
     return data
 
 
@@ -239,9 +363,22 @@ def compare(tmp_path, baseline, candidate, *extra):
     return figures("compare", "--baseline", paths[0], "--candidate", paths[1], *extra)
 
 
-def results(output):
+def table_cells(output):
     rows = [line.split("|")[1:-1] for line in output.splitlines() if line.startswith("| ") and "---" not in line]
-    return {cells[0].strip(): cells[-1].strip() for cells in rows[1:]}
+    return {cells[0].strip(): [cell.strip() for cell in cells[1:]] for cells in rows[1:]}
+
+
+def results(result):
+    # Every compare is also held to its exit status, and a failing one to naming its failing bars
+    # below the table.
+    table = {bar: cells[-1] for bar, cells in table_cells(result.stdout).items()}
+    assert table, result.stdout + result.stderr
+    failed = [bar for bar, verdict in table.items() if verdict != "pass"]
+    assert result.returncode == (1 if failed else 0), result.stdout + result.stderr
+    lines = result.stdout.splitlines()
+    below = "\n".join(lines[max(index for index, line in enumerate(lines) if line.startswith("|")) + 1:])
+    assert all(bar in below for bar in failed), result.stdout
+    return table
 
 
 def improved(baseline, share=0.75):
@@ -256,13 +393,15 @@ def improved(baseline, share=0.75):
 def test_candidate_meeting_every_bar(tmp_path, baseline):
     result = compare(tmp_path, baseline, improved(baseline), "--plan-seconds", "412")
     assert result.returncode == 0, result.stderr
-    table = results(result.stdout)
-    assert len(table) == 9
+    table = results(result)
+    assert len(table) == 10
     assert set(table.values()) == {"pass"}
 
 
 def test_unchanged_candidate_fails_the_tns_bars_only(tmp_path, baseline):
-    table = results(compare(tmp_path, baseline, baseline).stdout)
+    result = compare(tmp_path, baseline, baseline)
+    assert result.returncode == 1
+    table = results(result)
     failed = sorted(bar for bar, result in table.items() if result == "FAIL")
     assert failed == ["setup TNS at SS, debug (ns)", "setup TNS at SS, debug, dbg_clk endpoints (ns)",
                       "setup TNS at SS, func (ns)"]
@@ -273,14 +412,14 @@ def test_unchanged_candidate_fails_the_tns_bars_only(tmp_path, baseline):
 def test_tns_bar_is_a_fifth_below_the_baseline(tmp_path, baseline, tns, expected):
     candidate = improved(baseline)
     candidate["setup"]["func"]["tns_ns"] = tns
-    table = results(compare(tmp_path, baseline, candidate).stdout)
+    table = results(compare(tmp_path, baseline, candidate))
     assert table["setup TNS at SS, func (ns)"] == expected
 
 
 def test_debug_clock_bar_is_judged_on_its_own(tmp_path, baseline):
     candidate = improved(baseline)
     candidate["setup"]["debug"]["clocks"]["dbg_clk"]["tns_ns"] = -0.085
-    table = results(compare(tmp_path, baseline, candidate).stdout)
+    table = results(compare(tmp_path, baseline, candidate))
     assert table["setup TNS at SS, debug, dbg_clk endpoints (ns)"] == "FAIL"
     assert table["setup TNS at SS, debug (ns)"] == "pass"
 
@@ -293,7 +432,7 @@ def test_debug_clock_bar_is_judged_on_its_own(tmp_path, baseline):
 def test_growth_and_drc_bars(tmp_path, baseline, key, value, expected):
     candidate = improved(baseline)
     candidate[key] = value
-    table = results(compare(tmp_path, baseline, candidate).stdout)
+    table = results(compare(tmp_path, baseline, candidate))
     bar = {"route_wirelength_um": "wirelength, detailed route (um)", "cell_area_um2": "standard-cell area (um2)",
            "drc": "routed DRC violations"}[key]
     assert table[bar] == expected
@@ -304,17 +443,87 @@ def test_growth_and_drc_bars(tmp_path, baseline, key, value, expected):
 def test_hold_bar(tmp_path, baseline, key, value, expected):
     candidate = improved(baseline)
     candidate["hold"]["debug"][key] = value
-    table = results(compare(tmp_path, baseline, candidate).stdout)
+    table = results(compare(tmp_path, baseline, candidate))
     assert table["hold WNS at FF, debug (ps)"] == expected
     assert table["hold WNS at FF, func (ps)"] == "pass"
 
 
 @pytest.mark.parametrize("seconds, expected", [("899", "pass"), ("900", "FAIL")])
 def test_plan_time_bar(tmp_path, baseline, seconds, expected):
-    table = results(compare(tmp_path, baseline, improved(baseline), "--plan-seconds", seconds).stdout)
+    table = results(compare(tmp_path, baseline, improved(baseline), "--plan-seconds", seconds))
     assert table["brotula plan (s)"] == expected
 
 
+# CHANNEL OVERFLOW BAR
+def channel_cells(result):
+    return table_cells(result.stdout)[CHANNEL_ROW]
+
+
+def test_channel_bar_passes_on_a_clean_check_of_every_kept_route(tmp_path, baseline):
+    result = compare(tmp_path, baseline, improved(baseline))
+    limit, _, _, verdict = channel_cells(result)
+    assert (limit, verdict) == ("0", "pass")
+    assert results(result)[CHANNEL_ROW] == "pass"
+
+
+def test_channel_bar_matches_reports_by_file_stem(tmp_path, baseline):
+    candidate = improved(baseline)
+    candidate["channel_overflow"]["reports"] = [f"/work/build/core/release-brotula/reports/{name}.rpt"
+                                                for name in reversed(KEPT_ROUTES)]
+    assert results(compare(tmp_path, baseline, candidate))[CHANNEL_ROW] == "pass"
+
+
+def test_channel_bar_fails_on_congested_channels(tmp_path, baseline):
+    candidate = improved(baseline)
+    candidate["channel_overflow"].update(status="fail", gcells=2)
+    result = compare(tmp_path, baseline, candidate)
+    table = results(result)
+    assert result.returncode == 1
+    assert [bar for bar, verdict in table.items() if verdict == "FAIL"] == [CHANNEL_ROW]
+    assert "2" in channel_cells(result)[2]
+
+
+def test_channel_bar_fails_when_not_judged(tmp_path, baseline):
+    candidate = improved(baseline)
+    candidate["channel_overflow"] = {"status": "not judged", "gcells": 0, "reports": []}
+    result = compare(tmp_path, baseline, candidate)
+    assert results(result)[CHANNEL_ROW] == "FAIL"
+    assert result.returncode == 1
+
+
+@pytest.mark.parametrize("missing", [["congestion_route"], ["congestion_post_repair_timing", "congestion_route"],
+                                     ["congestion"]])
+def test_channel_bar_fails_when_a_kept_route_was_not_checked(tmp_path, baseline, missing):
+    candidate = improved(baseline)
+    candidate["channel_overflow"]["reports"] = [f"run/reports/{name}.rpt" for name in KEPT_ROUTES
+                                                if name not in missing]
+    result = compare(tmp_path, baseline, candidate)
+    assert results(result)[CHANNEL_ROW] == "FAIL"
+    assert result.returncode == 1
+    named = channel_cells(result)[2]
+    assert [name for name in KEPT_ROUTES if re.search(rf"\b{name}\b", named)] == missing
+
+
+def test_baseline_needs_no_brotula_check(tmp_path, case):
+    unchecked, _ = run_figures(case)
+    checked, _ = run_checked(case)
+    result = compare(tmp_path, unchecked, improved(checked))
+    assert results(result)[CHANNEL_ROW] == "pass"
+    assert result.returncode == 0
+
+
+@pytest.mark.parametrize("change", [lambda data: data.pop("channel_overflow"),
+                                    lambda data: data.update(channel_overflow=None)])
+def test_candidate_without_channel_overflow_cannot_be_judged(tmp_path, baseline, change):
+    candidate = improved(baseline)
+    change(candidate)
+    result = compare(tmp_path, baseline, candidate)
+    assert result.returncode == 2
+    assert "candidate.json" in result.stderr
+    assert result.stdout == ""
+
+
+# UNREADABLE FIGURES
 def test_zero_baseline_tns_cannot_be_judged(tmp_path, baseline):
     baseline["setup"]["debug"]["tns_ns"] = 0.0
     result = compare(tmp_path, baseline, improved(baseline))
@@ -334,3 +543,18 @@ def test_incomplete_figures_are_an_error(tmp_path, baseline, change, message):
     result = compare(tmp_path, baseline, candidate)
     assert result.returncode == 2
     assert message in result.stderr
+
+
+@pytest.mark.parametrize("role", ["baseline", "candidate"])
+def test_unreadable_figures_are_an_error(tmp_path, baseline, role):
+    paths = {"baseline": tmp_path / "baseline.json", "candidate": tmp_path / "candidate.json"}
+    paths["baseline"].write_text(json.dumps(baseline))
+    paths["candidate"].write_text(json.dumps(improved(baseline)))
+    paths[role].write_text(paths[role].read_text()[:200])
+    result = figures("compare", "--baseline", paths["baseline"], "--candidate", paths["candidate"])
+    assert result.returncode == 2
+    assert f"{role}.json is not valid JSON" in result.stderr
+    paths[role].unlink()
+    result = figures("compare", "--baseline", paths["baseline"], "--candidate", paths["candidate"])
+    assert result.returncode == 2
+    assert f"{role}.json is missing" in result.stderr
