@@ -471,7 +471,7 @@ def run_check(odb, congestion=None, placed=None, settings=None, plan=None, out=N
         raise PlanError(f"the database {odb} does not exist")
     reports = [] if congestion is None else [congestion] if isinstance(congestion, (str, os.PathLike)) \
         else list(congestion)
-    if len({str(Path(report)) for report in reports}) != len(reports):
+    if len({Path(report).resolve() for report in reports}) != len(reports):
         raise PlanError("a congestion report is given twice")
     if reports and placed is None:
         raise PlanError(f"the congestion report {reports[0]} needs the placed database that its route started "

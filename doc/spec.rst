@@ -1823,7 +1823,8 @@ to the file that route names: the core flow passes the global route step's
 first route's report, those of its three incremental routes after repair and
 that of the full route before detailed routing, whose guides detailed routing
 takes. The rule judges the gcells of every report given, and a violation names
-its report and line. A report given twice is an error. Without
+its report and line. A report given twice, under any spelling of its path, is
+an error. Without
 ``--congestion`` the rule is written down as not judged and does not fail.
 
 ``--placed FILE`` names the database that the flow had placed before the
@@ -1861,9 +1862,10 @@ rule                  remark                                            status
 ``stranded``          ``all N channels are closed``, or                 pass
                       ``the one channel is closed``
 ``stranded``          the message of its one violation                  fail
-``channel_overflow``  ``the report lists no congested gcell``           pass
+``channel_overflow``  ``the reports list no congested gcell``          pass
 ``channel_overflow``  ``no congestion report was given``                not judged
-``channel_overflow``  ``the report is stale``                           fail
+``channel_overflow``  ``the report is stale``, or                       fail
+                      ``N reports are stale``
 ====================  ================================================  ==============
 
 Each rule's entry in check.json holds ``status`` (``pass``, ``fail`` or ``not

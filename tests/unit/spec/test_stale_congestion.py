@@ -90,15 +90,15 @@ def test_congested_report_older_than_the_placement_fails_with_one_violation(tmp_
         assert str(path) in message or path.name in message, f"{path.name} is not named in: {message}"
     assert gives_time(message, PLACED_NS - SECOND_NS) and gives_time(message, PLACED_NS), (
         f"the modification times are not given in: {message}")
-    assert document["congestion"] == {"path": str(report), "sha256": sha256(report),
-                                      "mtime_ns": PLACED_NS - SECOND_NS,
-                                      "placed": {"path": str(placed), "mtime_ns": PLACED_NS}, "stale": True}
+    assert document["congestion"] == [{"path": str(report), "sha256": sha256(report),
+                                       "mtime_ns": PLACED_NS - SECOND_NS,
+                                       "placed": {"path": str(placed), "mtime_ns": PLACED_NS}, "stale": True}]
     assert (tmp_path / "out" / "check.md").is_file()
 
     # the other rules are judged as on a report of this route
     fresh = stamped(tmp_path / "fresh" / "congestion.rpt", report, PLACED_NS + SECOND_NS)
     _, current = check(tmp_path, odb, fresh, placed, out="fresh_out")
-    assert current["congestion"]["stale"] is False
+    assert [entry["stale"] for entry in current["congestion"]] == [False]
     assert len(current["rules"]["channel_overflow"]["violations"]) > 1, "the 0.95 route shows no congestion"
     for name in RULES[:-1]:
         assert document["rules"][name] == current["rules"][name], name
@@ -111,7 +111,7 @@ def test_empty_report_older_than_the_placement_fails(tmp_path):
     assert status == 1
     assert statuses(document) == {"mirror": "pass", "pin_facing": "pass", "halo": "pass", "stranded": "pass",
                                   "channel_overflow": "fail"}
-    assert document["congestion"]["stale"] is True
+    assert [entry["stale"] for entry in document["congestion"]] == [True]
     assert "channel_overflow" in (tmp_path / "out" / "check.md").read_text()
 
 
@@ -122,9 +122,10 @@ def test_empty_report_older_than_the_placement_fails(tmp_path):
 def test_report_is_stale_only_when_older_in_nanoseconds(tmp_path, offset_ns, stale, empty):
     odb, report, placed = inputs(tmp_path, offset_ns=offset_ns, empty=empty)
     status, document = check(tmp_path, odb, report, placed)
-    assert document["congestion"]["stale"] is stale
-    assert document["congestion"]["mtime_ns"] == PLACED_NS + offset_ns
-    assert document["congestion"]["placed"]["mtime_ns"] == PLACED_NS
+    [entry] = document["congestion"]
+    assert entry["stale"] is stale
+    assert entry["mtime_ns"] == PLACED_NS + offset_ns
+    assert entry["placed"]["mtime_ns"] == PLACED_NS
     assert status == (1 if stale else 0)
     assert document["rules"]["channel_overflow"]["status"] == ("fail" if stale else "pass")
 
