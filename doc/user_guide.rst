@@ -163,7 +163,11 @@ Worked example
 ~~~~~~~~~~~~~~
 
 The mini block in ``tests/cases/mini`` has four fakeram7_64x21 arrays behind
-input registers and a registered bank mux. Its ``config.mk`` already keeps the
+input registers and a registered bank mux. A request is taken at each rising
+edge with ``en`` high. With ``we`` high it writes ``wdata`` XOR ``wdata``
+rotated right by one bit into row ``addr`` of bank ``bank_sel``, and with
+``we`` low it reads that row, returning the stored word plus the row on
+``rdata`` after the fourth rising edge, counting the one that takes it. Its ``config.mk`` already keeps the
 hierarchy and places the pins with ``FOOTPRINT_TCL``. We take it to its
 floorplan, plan it, and run the ORFS flow on with the plan:
 
@@ -186,8 +190,10 @@ floorplan, plan it, and run the ORFS flow on with the plan:
     $orfs MACRO_PLACEMENT_TCL=$PWD/build/mini/plan/plan.tcl place
 
 ``make mini`` runs ORFS to ``2_1_floorplan.odb`` in ``build/mini`` (about
-15 s). The plan takes about 20 s with the default settings, prints nothing and
-exits 0, since the mini block gives it nothing to warn about. The macro step's log,
+15 s). The plan took 76 s with the default settings beside other flow runs,
+printed one progress line for each step (``brotula: plan: ... done at N s``)
+and no warning, and exited 0, since the mini block gives it nothing to warn
+about. The macro step's log,
 ``build/mini/logs/asap7/mini/base/2_2_floorplan_macro.log``, shows
 ``place_macro`` placing the four arrays (MPL-0035) and the stock placer
 skipping them. The mini block is set up with
@@ -701,7 +707,7 @@ brotula check
 
 .. code-block:: bash
 
-    python3 -m brotula check --odb FILE [--congestion FILE --placed FILE] [--plan FILE] [--settings FILE] --out DIR
+    python3 -m brotula check --odb FILE [--congestion FILE ... --placed FILE] [--plan FILE] [--settings FILE] --out DIR
 
 ``brotula check`` reads a placed or routed database in a fresh OpenROAD
 process and writes ``check.json`` and ``check.md``. It judges the database
@@ -722,8 +728,8 @@ rule                  fails when
 ``halo``              a standard cell other than a tap, endcap or filler overlaps a macro's halo
 ``stranded``          the free rows of a channel hold less cell area than half the core's average
                       occupancy, or a channel has free rows and a cell is not placed
-``channel_overflow``  a congested gcell of the global router's report has its centre in a channel,
-                      or the report is older than the placed database
+``channel_overflow``  a congested gcell of any of the global router's reports has its centre in a
+                      channel, or a report is older than the placed database
 ====================  ============================================================================
 
 Channels are found from the database alone, as the gaps in front of macro
@@ -766,12 +772,13 @@ exit  meaning
 ====  ====================================================================================
 
 The congestion report is the file that ``global_route
--congestion_report_file`` writes, ``reports/.../congestion.rpt`` in ORFS. The
-router writes it only when a route keeps overflow and leaves any older file in
-place otherwise, and its incremental routes after repair write to the first
-route's file. We therefore make the report empty before global routing, as
-``flow/ihp_small/Makefile`` and the core's ``grt_pre.tcl`` do, and an empty
-report means no overflow.
+-congestion_report_file`` writes, ``reports/.../congestion.rpt`` in ORFS for
+the global route step's first route. The router writes it only when a route
+keeps overflow and leaves any older file in place otherwise, and ORFS names a
+file of its own for each incremental route after a repair. Give
+``--congestion`` once for each route whose result the flow keeps. We make
+every such report empty before global routing, as ``flow/ihp_small/Makefile``
+and the core's ``grt_pre.tcl`` do, and an empty report means no overflow.
 
 An empty report does not show which route it came from, so ``--congestion``
 must come with ``--placed``, the database that the route started from
@@ -786,17 +793,20 @@ worked example in the same shell:
 
 .. code-block:: bash
 
-    : > build/mini/reports/asap7/mini/base/congestion.rpt
+    reports=build/mini/reports/asap7/mini/base
+    routes="congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power"
+    mkdir -p $reports
+    for route in $routes; do : > $reports/$route.rpt; done
     $orfs MACRO_PLACEMENT_TCL=$PWD/build/mini/plan/plan.tcl grt
     python3 -m brotula check --odb $results/5_1_grt.odb \
-      --congestion build/mini/reports/asap7/mini/base/congestion.rpt \
+      $(for route in $routes; do echo --congestion $reports/$route.rpt; done) \
       --placed $results/3_place.odb --plan build/mini/plan/plan.json --out build/mini/check
     echo "exit $?"
 
 The check takes about a second and exits 0. ``check.md`` gives mirror and
-pin_facing 4 macros judged, halo 844 cells, and stranded and
-channel_overflow nothing judged, with the remarks ``all 3 channels are
-closed`` and ``the report lists no congested gcell``. The same report dated
+pin_facing 4 macros judged, halo 863 cells, and stranded and
+channel_overflow nothing judged, with the remarks ``all 6 channels are
+closed`` and ``the reports list no congested gcell``. The same report dated
 before ``3_place.odb`` fails ``channel_overflow`` with the line:
 
 .. code-block:: text

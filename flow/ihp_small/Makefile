@@ -72,11 +72,14 @@ place: macro
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 	    do-3_place do-3_place.sdc)
 
-# The router writes its congestion report only when a route ends with overflow,
-# so the report is made empty first, and brotula check reads an empty one as none.
+# The router writes a congestion report only when a route ends with overflow, to the file that the
+# route names: the installed global route step names congestion.rpt for its first route and a file of
+# its own for each incremental route after a repair. Each is made empty first, brotula check reads
+# all of them, and an empty one as none.
+KEPT_ROUTES := congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power
 route: place
 	$(STAGE) $(WORK)/route.stamp ihp_small $(RESULTS)/3_place.odb $(SETTINGS_FILES) -- \
-	  bash -c 'mkdir -p $(WORK)/reports && : > $(WORK)/reports/congestion.rpt && \
+	  bash -c 'mkdir -p $(WORK)/reports && $(foreach report,$(KEPT_ROUTES),: > $(WORK)/reports/$(report).rpt &&) \
 	  $(call orfs,do-4_1_cts do-4_cts do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)'
 
 final: route
@@ -85,5 +88,5 @@ final: route
 
 # MACRO RULES ON THE ROUTED DATABASE
 check: final
-	python3 -m brotula check --odb $(RESULTS)/6_final.odb --congestion $(WORK)/reports/congestion.rpt \
+	python3 -m brotula check --odb $(RESULTS)/6_final.odb $(foreach report,$(KEPT_ROUTES),--congestion $(WORK)/reports/$(report).rpt) \
 	  --placed $(RESULTS)/3_place.odb --settings $(SETTINGS_TOML) --out $(WORK)/check

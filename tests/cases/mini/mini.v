@@ -27,7 +27,7 @@ module mini_bank (
   output reg [20:0] rdata
 );
   reg        en_q, we_q;
-  reg [5:0]  addr_q;
+  reg [5:0]  addr_q, addr_qq;
   reg [20:0] wdata_q;
   wire [20:0] rd_out;
 
@@ -35,8 +35,10 @@ module mini_bank (
     en_q    <= en;
     we_q    <= we;
     addr_q  <= addr;
+    addr_qq <= addr_q;
     wdata_q <= wdata ^ {wdata[0], wdata[20:1]};
-    rdata   <= rd_out + {15'd0, addr_q};
+    // The array's output belongs to the row taken a cycle earlier, now in addr_qq
+    rdata   <= rd_out + {15'd0, addr_qq};
   end
 
   fakeram7_64x21 ram (.clk(clk), .ce_in(en_q), .we_in(we_q), .addr_in(addr_q), .wd_in(wdata_q), .rd_out(rd_out));
@@ -48,12 +50,14 @@ module mini_mux (
   input      [20:0] in0, in1, in2, in3,
   output reg [20:0] out
 );
-  reg [1:0] sel_q, sel_qq;
+  reg [1:0] sel_q, sel_qq, sel_qqq;
 
+  // in0 to in3 hold a read three edges after its request was taken, so the select waits as long
   always @(posedge clk) begin
-    sel_q  <= sel;
-    sel_qq <= sel_q;
-    case (sel_qq)
+    sel_q   <= sel;
+    sel_qq  <= sel_q;
+    sel_qqq <= sel_qq;
+    case (sel_qqq)
       2'd0: out <= in0;
       2'd1: out <= in1;
       2'd2: out <= in2;

@@ -193,9 +193,10 @@ def test_mini_notch_along_the_core_edge_joins_no_macros(tmp_path):
     core = core_of((out / "plan.tcl").read_text())
     row_height = 270
 
-    # the plan of seed 1 closes one row piece along the bottom core edge between two arrays
-    along_edge = [rect for rect in closed_regions(plan) if rect[1] == core[1] and rect[3] - rect[1] <= row_height]
-    assert along_edge, f"no one-row closed region along the bottom core edge: {closed_regions(plan)}"
+    # the plan of seed 1 closes one row piece along the top or bottom core edge between two arrays
+    along_edge = [rect for rect in closed_regions(plan)
+                  if (rect[1] == core[1] or rect[3] == core[3]) and rect[3] - rect[1] <= row_height]
+    assert along_edge, f"no one-row closed region along a core edge: {closed_regions(plan)}"
 
     for channel in plan["channels"]:
         assert channel["rect"] not in along_edge, f"{channel['name']} between {channel['sides']} is a closed row piece"

@@ -36,14 +36,28 @@ module ihp_small #(
   wire [BANK_BITS-1:0] write_bank = write_addr[BANK_BITS-1:0];
   wire [BANK_BITS-1:0] read_bank  = read_addr[BANK_BITS-1:0];
 
+  // RESET
+  // rst_n asserts at any moment. The request registers drive the banks' pins, which have setup and
+  // hold to clk, so they reset synchronously, from rst_n taken through two flip-flops that assert
+  // with it and release on the second edge. Both ports close as soon as the reset asserts, and open
+  // when the request registers have left it.
+  logic [1:0] reset_stages;
+  logic       reset_n;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_stages <= 2'b00;
+    else reset_stages <= {reset_stages[0], 1'b1};
+
+  assign reset_n = reset_stages[1];
+
   assign conflict = write_pending && read_pending && write_bank == read_bank;
   assign write_go = write_pending && !(conflict && read_first);
   assign read_go  = read_pending && !(conflict && !read_first);
-  assign wr_ready = !write_pending || write_go;
-  assign rd_ready = !read_pending || read_go;
+  assign wr_ready = reset_n && (!write_pending || write_go);
+  assign rd_ready = reset_n && (!read_pending || read_go);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       write_pending <= 1'b0;
       read_pending  <= 1'b0;
       read_first    <= 1'b0;

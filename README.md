@@ -102,7 +102,15 @@ clock tree as well (`--tree`), and so does the plan of `make core-full
 VARIANT=brotula`.
 
 `tests/cases/ihp_small` is a four-bank buffer of IHP SG13G2 kit SRAMs (1,506
-cells). `make ihp-small` takes it through synthesis, floorplan, `brotula
+cells). Both ports are valid/ready handshakes, and the bank is addr[1:0]. A
+read is answered in request order with rd_data_valid high for one cycle, after
+the third rising edge that follows the one accepting it, or the fourth when it
+waits a cycle for a write to its bank. rd_corrected marks a word with one bit
+corrected and rd_uncorrectable one with two bits wrong. A read and a write of
+one address accepted at the same edge return the old or the new word. rst_n is
+asynchronous. While it is low both readies are low and no response is given,
+and the contents survive it. The readies open after the second rising edge
+that follows its release. `make ihp-small` takes it through synthesis, floorplan, `brotula
 plan`, the rest of the ORFS flow and `brotula check` in about six minutes
 (`flow/ihp_small`, `runs/14-ihp-small.md`), and `signoff run
 signoff/ihp_small.toml --only routing,drc,lvs,macros,grid,placement --out
