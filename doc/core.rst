@@ -46,7 +46,8 @@ halted             out        1      clk        the core is halted and quiet
 =================  =========  =====  =========  ==================================================
 
 A transfer takes place on a rising edge where valid and ready are both high.
-Every bus request carries one word. A read is answered by exactly one response,
+Once valid is high it stays high, with its payload unchanged, until the
+transfer, on every port. Every bus request carries one word. A read is answered by exactly one response,
 in request order. A write has no response. The memory must keep the order of
 requests, so that a read returns the data of every earlier write.
 
@@ -74,30 +75,35 @@ Instruction set
 
 The core runs RV64I (RV32I when ``XLEN`` is 32) and the M extension without
 MULH, MULHSU and MULHU. Registers x16 to x31 do not exist, and an instruction
-that names one is illegal. FENCE does nothing. Every instruction is four bytes,
+that names one is illegal. Every MISC-MEM encoding, FENCE.I included, does
+nothing. Every other encoding that the text and tables do not define is illegal
+(cause 2), among them the CSR immediate forms, CSR numbers not in the table,
+SYSTEM encodings with other fields, and custom-0 with funct3 above 1 or a
+nonzero funct7. Every instruction is four bytes,
 and the two low bits of every jump, branch and MRET target are dropped rather
 than trapped.
 
 The upper half of the virtual address space (address bit XLEN-1 set) is
 untranslated: its physical address is the low 31 bits. The lower half is
 translated through the TLBs, and its unused upper address bits must be zero.
-The core starts at the untranslated address 0 (physical 0) and traps to
-physical 0x100.
+The core starts at the address with only bit XLEN-1 set (physical 0) and
+traps to that address plus 0x100.
 
-================  ==========================================================
+================  ========================================================================
 instruction       effect
-================  ==========================================================
-TLBWI rs1, rs2    custom-0, funct3 0: write the ITLB entry of the page at rs1
-TLBWD rs1, rs2    custom-0, funct3 1: write the DTLB entry of the page at rs1
+================  ========================================================================
+TLBWI rs1, rs2    custom-0, funct3 0: write the ITLB entry of the page at rs1 (rd ignored)
+TLBWD rs1, rs2    custom-0, funct3 1: write the DTLB entry of the page at rs1 (rd ignored)
 ECALL             trap with cause 11
 EBREAK            halt, resume at the next instruction
 MRET              jump to mepc
 CSRRW/S/C         read and write the registers below (register forms only)
-================  ==========================================================
+================  ========================================================================
 
 The entry operand ``rs2`` holds the valid bit (0), the write permission (1,
-DTLB only) and the physical page number (30:12). Writes to a TLB take effect
-for fetches after the next control transfer, so a handler should end with MRET.
+DTLB only) and the physical page number (30:12). A TLBWI takes effect for
+fetches after the next control transfer, so a handler should end with MRET. A
+TLBWD takes effect for the next load or store.
 
 ==========  ========  ==========================================================
 CSR         address   contents
@@ -109,11 +115,13 @@ mtval       0x343     fault address, pc, instruction bits or zero
 minstret    0xB02     completed instructions, read only (writes are ignored)
 ==========  ========  ==========================================================
 
+Every CSR resets to 0.
+
 ===========  =======================================================  ============
 cause        event                                                    mtval
 ===========  =======================================================  ============
 2            illegal instruction                                      instruction
-4, 6         misaligned load or store                                 address
+4, 6         misaligned load or store, whatever its TLB entry         address
 11           ECALL                                                    0
 12           instruction TLB miss                                     pc
 13, 15       data TLB miss, or a store to a page without permission   address
@@ -128,21 +136,25 @@ Pipeline
 There are five stages: fetch, decode, execute, memory and write-back. Fetch
 addresses the instruction arrays, the ITLB and the predictor arrays with the
 next pc, and checks tags, TLB and prediction in the cycle after. A predicted
-taken branch costs one bubble, a mispredict resolved in execute costs three.
+taken branch costs one bubble, a mispredict resolved in execute costs two. A
+taken branch or jump whose target the buffer lacked or got wrong writes its
+entry when it resolves, and an entry that predicted taken for an instruction
+that is not a branch is cleared.
 
 Execute forwards from the memory and write-back stages. Loads, products and CSR
 reads are ready only in write-back, so an instruction that needs one waits one
 cycle in execute. The multiplier has two stages (four partial products in
 execute, their sum in memory) and gives the low product. The divider is
-radix 2 and holds execute for 64 cycles.
+radix 2 and holds execute for 66 cycles (a start cycle, 64 iterations and a
+result cycle).
 
 Loads and stores address the data arrays and the DTLB from the execute
 stage's adder, and the memory stage compares the tags with the physical page,
 selects the way and aligns the data. A store hit merges its bytes into the word
 it read and goes to a one-entry store buffer, which writes the word and sets the
 line's dirty bit when execute leaves the port free. A load that meets the
-buffered word, a store while the buffer is full, and a miss while it is full
-wait for the buffer to drain and read again. Traps, MRET, EBREAK and halts are
+buffered word, or a store to it, waits one cycle. A store while the buffer is
+full, and a miss while it is full, wait for the buffer to drain and read again. Traps, MRET, EBREAK and halts are
 taken in the memory stage, which is the commit point.
 
 Caches and refill
@@ -156,27 +168,48 @@ line                          64 bytes (8 words)    32 bytes (8 instr.)
 way                           4 KB                  2 KB
 total                         16 KB                 4 KB
 tag entry                     tag, dirty, valid     tag, valid
-replacement                   first invalid way,    round robin
-                              then round robin
+replacement                   lowest-numbered       round robin, one
+                              invalid way, then     pointer for the
+                              round robin, one      cache, advanced on
+                              pointer for the       every refill
+                              cache, advanced on
+                              every refill
 ============================  ====================  ====================
 
 Both caches are virtually indexed and physically tagged: set and word come
 from the page offset, so no alias can arise. Word ``i`` of a line lives in bank
 ``i mod DC_BANKS`` of its way, at row ``set * 2 + i / DC_BANKS`` in the full
-configuration. The
+configuration. Instruction ``i`` of an instruction-cache line lives in bank
+``i mod IC_BANKS`` at row ``set * 4 + i / IC_BANKS``. The
 caches are not kept coherent with each other, so code must not be written
 through the data cache.
+
+Every tag, TLB and target-buffer row keeps its valid bit at bit 0, with the
+other fields above it in this order:
+
+=====================  ===============================================
+array                  fields from bit 1 up
+=====================  ===============================================
+data-cache tag         dirty, tag
+instruction-cache tag  tag
+ITLB                   tag, page number
+DTLB                   write, tag, page number
+target buffer          conditional, tag, target bits 25:2
+=====================  ===============================================
 
 The refill sequencer serves one miss at a time, data before instructions. For a
 data miss with a dirty victim it first copies the victim into rows 8 to 15 of
 the refill buffer. It then reads the line from the bus into rows 0 to 7, writes
 it into the cache with its tag, and releases the pipeline. The victim is
 written back from the buffer afterwards, while the pipeline runs, and the next
-miss waits for it.
+miss waits for it. Refills and write-backs move a line's words in address order
+from word 0, and an instruction miss passes its line through rows 0 to 3 of the
+refill buffer in the same way.
 
-After a functional reset, the sequencer ``core_init`` clears every tag, TLB and
-target buffer entry and sets every history counter to weakly not taken, one row
-a cycle for 256 cycles. The data arrays and the refill buffer keep their
+After a functional reset, the sequencer ``core_init`` writes zero to every tag,
+TLB and target-buffer row and 0x5555_5555 to every history row (each 2-bit
+counter at 01, weakly not taken), one row a cycle for 256 cycles, and
+``halted`` stays low while it runs. The data arrays and the refill buffer keep their
 contents.
 
 Debug unit
@@ -185,7 +218,9 @@ Debug unit
 The debug unit accepts one request at a time. It enables the addressed array
 from its own registers in the cycle after acceptance, captures the array's
 output into the response register one cycle later, and then offers the
-response. Row numbers above an array's depth wrap. Arrays are numbered as below, with ``W`` data-cache ways,
+response. A control-register access, or a refused one, is answered after the
+edge that accepts it. Row numbers above an array's depth wrap, and read data
+above a narrow array's width is zero. Arrays are numbered as below, with ``W`` data-cache ways,
 ``B`` data-cache banks and so on.
 
 ==================================  ====================================
@@ -212,11 +247,19 @@ STATUS     1      bit 0: halted, bit 1: debug_mode, bit 2: halt request
 ARRAYS     2      number of arrays
 =========  =====  ==========================================================
 
+Writes to STATUS, ARRAYS and rows 3 to 255 are ignored, and rows 3 to 255
+read 0.
+
 A control register access works in both modes. An array access in the
 functional mode, or an access to an array number that does not exist, gets
 ``dbg_resp_error`` and changes nothing. The core halts at the instruction in
 its memory stage when the halt request is set, and resumes on the falling edge
-of the request, whether it halted on the request or on EBREAK. STATUS shows
+of the request, whether it halted on the request or on EBREAK. A halt request
+set while the core is already halted must stay set for at least three clk
+cycles before it is cleared. In the debug mode the core does not watch the
+halt request. When the functional mode returns, a request that was set on
+entry and is clear now resumes the core, and a set and clear within the mode
+is not seen. STATUS shows
 halted only when no refill, write-back or buffered store is left.
 
 Clocks and modes
@@ -244,7 +287,10 @@ Resets
 
 Each domain has its own reset, asserted asynchronously and released on the
 second rising edge of its clock (``core_reset_sync``). Every other register
-resets synchronously from the synchronized reset. The port handshake outputs
+resets synchronously from the synchronized reset, so each clock must give at
+least two rising edges while its reset is asserted, power-up included. Until
+dbg_clk has done so, the halt request is undefined and can hold the core
+halted. The port handshake outputs
 (``mem_req_valid``, ``mem_resp_ready``, ``dbg_req_ready``, ``dbg_resp_valid``)
 are gated by the synchronized reset, so a port closes as soon as its reset is
 asserted and opens no earlier than the second edge after release.
@@ -256,8 +302,9 @@ asserted and opens no earlier than the second edge after release.
   first instruction. In the debug mode the clearing waits for the functional
   mode.
 - dbg_rst_n alone resets the debug unit and abandons the access in flight,
-  without a response. The halt request falls to 0, so a halted core resumes.
-  The functional domain runs on.
+  without a response. The halt request falls to 0, so a core halted on request
+  resumes, and one halted with the request already clear stays halted. The
+  functional domain runs on.
 
 Clock crossings
 ---------------
@@ -268,7 +315,9 @@ signal                 from       to         synchronizer               bound
 rst_n release          async      clk        ``u_reset_sync``, 2 flops  second clk edge
 dbg_rst_n release      async      dbg_clk    ``u_dbg_reset_sync``       second dbg_clk edge
 halt request           dbg_clk    clk        ``u_halt_sync``, 2 flops   level from a register, seen within 3 clk
-                                                                        cycles and held until STATUS shows the result
+                                                                        cycles and held until STATUS shows the result,
+                                                                        or for at least 3 clk cycles when the core is
+                                                                        already halted
 halted                 clk        dbg_clk    ``u_halted_sync``, 2       level from a register, seen within 3 dbg_clk
                                              flops                      cycles
 debug_mode             static     both       none                       changes only with both clocks stopped

@@ -16,12 +16,11 @@ clock    port     period   uncertainty   reaches
 =======  =======  =======  ============  =======================================
 clk      clk      1255 ps  25 ps setup,  pipeline, caches, refill, arrays in the
                            10 ps hold    functional mode
-dbg_clk  dbg_clk  690 ps   25 ps setup,  debug unit, arrays in the debug mode
+dbg_clk  dbg_clk  716 ps   25 ps setup,  debug unit, arrays in the debug mode
                            10 ps hold
 =======  =======  =======  ============  =======================================
 
-The periods are set by the calibration in `Baseline`_, which is not finished.
-Times are in ps and
+The periods are set by the calibration in `Baseline`_. Times are in ps and
 capacitances in fF, the units of the ASAP7 libraries. Every SDC derates cells
 and nets by 5% early and late. The fakeram views have a single table that
 serves both corners, so the arrays' cell delays are derated by 10%.
@@ -113,11 +112,11 @@ covers each crossing of the specification's table:
 =========================  ================  =========  =========================================
 crossing                   from, to          bound      why the bound is enough
 =========================  ================  =========  =========================================
-halt request               dbg_clk, clk      1400 ps    level into ``u_halt_sync``
-halted                     clk, dbg_clk      620 ps     level into ``u_halted_sync``
-array outputs, functional  clk, dbg_clk      620 ps     the debug unit captures no array data
+halt request               dbg_clk, clk      1255 ps    level into ``u_halt_sync``
+halted                     clk, dbg_clk      716 ps     level into ``u_halted_sync``
+array outputs, functional  clk, dbg_clk      716 ps     the debug unit captures no array data
                                                         in this mode
-array outputs, debug       dbg_clk, clk      1400 ps    the functional domain captures nothing
+array outputs, debug       dbg_clk, clk      1255 ps    the functional domain captures nothing
                                                         in this mode
 =========================  ================  =========  =========================================
 
