@@ -1,3 +1,4 @@
+import math
 import signal
 import time
 
@@ -104,11 +105,14 @@ def test_hanging_timing_names_its_mode(mini, tmp_path, log_folder):
 
 
 def test_trial_timeout_covers_placement_and_timing_together(mini, tmp_path, log_folder):
-    # The placement and tree take about 10 s here, so a time-out given to each tool run alone
-    # would let the trial run past 34 s.
-    timeout_s = 24
-    stalled = write_script(tmp_path, START + HANG, "func.sdc")
+    # The timeout is twice what the whole trial takes on this machine, so that the placement and tree
+    # end inside it and the timing hangs there. They take over 6 s (the tree waits 5 s), so a time-out
+    # given to each tool run alone would let the trial run past the bound below.
     tree = write_script(tmp_path, READ_SDC + "after 5000\n" + CTS)
+    start = time.monotonic()
+    tree_trial(mini, tree)
+    timeout_s = math.ceil(2 * (time.monotonic() - start)) + 5
+    stalled = write_script(tmp_path, START + HANG, "func.sdc")
     start = time.monotonic()
     message = trial_error(mini, tree, modes={"func": stalled}, timeout=timeout_s)
     elapsed = time.monotonic() - start
