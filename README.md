@@ -87,11 +87,14 @@ make core-release                              # baseline and three brotula seed
 committed seed and brotula with each of `RELEASE_SEEDS` (2 and 3) through the
 whole flow side by side, with `RELEASE_CORES` threads each (4). Each run is
 then judged by signoff's routing, drc, lvs, placement, macros, grid, timing
-and equiv groups and by `brotula check`, and each brotula run is held to the
-bars against the replay (`build/signoff/core-<run>/bars.txt`). `brotula
-check` is reported on the replay too, but the target fails only when it fails
-on a brotula run, since the stock placement is not held to the planner's
-rules. A brotula run of the flow takes another seed with `SEED=N`, and
+and equiv groups and by `brotula check` on the congestion reports of every
+route whose result the flow keeps, and each brotula run is held to the bars
+against the replay (`build/signoff/core-<run>/bars.txt`). `make
+release-bars`, the target's last step, fails when a bar row fails, when
+signoff fails on any run (`signoff/pending` is the only waiver) or when
+`brotula check` fails on a brotula run, after printing every verdict.
+`brotula check` is reported on the replay too but not held, since the stock
+placement is not held to the planner's rules. A brotula run of the flow takes another seed with `SEED=N`, and
 `VARIANT=plan PLAN_TCL=<plan.tcl> RUN=<name>` takes a kept plan through the
 flow as it is, with no plan stage.
 
@@ -136,8 +139,13 @@ make ci
 It first takes the small ASAP7 block in `tests/cases/mini` to its floorplan,
 because the replay and check tests read that database, and runs `make
 freeze-check` (the core's sources, constraints, flow settings, periods and
-brotula's seed against the manifest `flow/core/freeze.json`) and `make lint`
-(Verilator on the core and on the IHP case).
+brotula's seed against the manifest `flow/core/freeze.json`), `make lint`
+(Verilator on the core and on the IHP case) and `make reset-paths`
+(`tools/reset_paths.py`: no combinational path from an asynchronously
+asserted reset into an array pin, on the core in both configurations and on
+the IHP case). The unit tests include the self-checking benches of the IHP
+case and the mini block (`make -C tests/cases/ihp_small test`, `make -C
+tests/cases/mini test`), so they need Verilator.
 These parts then run side by side, and each prints its time:
 
 | part | what it runs | after |
@@ -229,8 +237,18 @@ endpoints (39%, 67% and 92% less), hold at FF, cell area, DRC and every
 meets the TNS bar. The figures in this README come from commit 8e77ab1's
 runs unless a row names another.
 
+Those figures are of the core before commit 33b17bf, whose refill-buffer
+enable change alters the netlist. The layouts of the present core (the
+replay and the three seeds) are being run again with the mended release
+judge (`make release-bars`), and none has been routed yet
+(`runs/35-release-refill-enable.md`), so no bar has been judged on the
+present core. Only the committed seed's plan ended within the planner's
+900 s runtime limit on this machine; seeds 2 and 3 stopped at it
+(Known issues).
+
 The manifest holds clk 1255 ps and dbg_clk 716 ps (commit 40b970e, frozen
-again for the tree step's tap rule with 8e77ab1). The
+again for the tree step's tap rule with 8e77ab1, and for the refill-buffer
+enable and the congestion reports with 33b17bf). The
 routed replay at 1255 and 729 ps put clk's endpoints at 6.6% of the period,
 inside the calibration window, and dbg_clk's at 4.7%, below it; 716 ps is
 where a line through the replay's dbg_clk endpoints at 690 and 729 ps
@@ -266,6 +284,7 @@ These runs give the figures above and below. A new run adds its row.
 | seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
 | release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
 | release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; replay routed inside the window; committed seed routed: TNS bar met (39%, 67%, 92% less), 2.3% more wire, slew and port skew fail at signoff; seed 2 behind in every mode; seed 3 27% less func TNS but debug 2.2 times, hold at FF missed |
+| release runs of the present core | `runs/35-release-refill-enable.md` | 33b17bf, 0c8b7ea | engine of commit 0c8b7ea, seeds 1, 2, 3 | 1255 / 716 ps | plans side by side stopped at the 900 s limit twice; committed seed planned alone in 750 s; seeds 2 and 3 stopped at the limit again alone; replay and committed seed in the tree step when these notes were written, not routed |
 
 ### Met
 
@@ -316,7 +335,16 @@ These runs give the figures above and below. A new run adds its row.
   (`runs/28-netlist-drop-seventh.md`).
 - The small IHP SG13G2 case routes with no open macro pin and passes
   signoff's layout checks (`runs/14-ihp-small.md`). `make ihp-small` passed
-  again, `brotula check` included, with the engine of commit 20b3bd5.
+  again, `brotula check` included, with the engine of commit 20b3bd5, and
+  with the port and request-register reset changes of commit 2398166,
+  after which signoff's placement, grid, macros, routing and lvs groups
+  pass and its drc group did not end (`runs/35-release-refill-enable.md`,
+  Known issues).
+- No combinational path runs from an asynchronously asserted reset into an
+  array pin of the core, in either configuration, or of the IHP case
+  (`make reset-paths`, in CI). The IHP case's and the mini block's
+  self-checking benches pass (`tests/unit/test_block_benches.py`), and
+  fail on the RTL before the reset and read-alignment changes.
 - CI (`.ci/run` on a clean clone, empty HOME) passed on 73160d7 in
   17 min 56 s beside six flow processes, with 1,319 unit tests passed, one
   expected failure, and every planted fault caught, and on the release
@@ -325,11 +353,18 @@ These runs give the figures above and below. A new run adds its row.
   release runs' plans and placements (1,319 passed, one expected failure,
   every planted fault caught), and on 4c61159, whose changes since
   8e77ab1 are records and docs, in 11 min 0 s beside three detailed routes
-  (the same counts).
+  (the same counts), and on 52e2689, the code of this session's changes,
+  in 19 min 16 s on a replaced machine beside the IHP case's drc (1,412
+  passed, one expected failure, every planted fault caught).
   Earlier CI runs are in `runs/00-history.md`.
 
 ### Open
 
+- The release runs of the present core (`runs/35-release-refill-enable.md`):
+  the replay's and the committed seed's flows were in their tree step when
+  these notes were written, and seeds 2 and 3 have no plan within the
+  runtime limit on this machine. None has been judged by `make
+  release-bars`.
 - The TNS bar on the other seeds, and its history. At 1255 and 729 ps the routed
   replay's dbg_clk endpoints sit at 4.7% of the period, below the window,
   with five failing endpoints (-0.110 ns). Against it the seventh attempt's
@@ -371,6 +406,34 @@ These runs give the figures above and below. A new run adds its row.
 
 Each entry gives the reason in short. The detail is in the record named, or
 in `runs/00-history.md`.
+
+- The present core (after the refill-buffer enable change of commit
+  33b17bf) has no routed layout yet. Its release runs were started on this
+  machine and had not ended when these notes were written; the bars,
+  signoff and `brotula check` of release 1.0 are of the earlier netlist
+  (`runs/35-release-refill-enable.md`).
+- `brotula plan` on the full core ran out of its 900 s runtime limit on
+  this machine whenever two or three plans ran side by side with other
+  flows (all three seeds twice), and for seeds 2 and 3 also when each ran
+  alone, with the two flows beside it stopped. The committed seed's plan
+  alone beside the replay's flow took 750 s, under 15 minutes but not well
+  under, and the same step took up to 1.8 times as long from one run to the
+  next. Seeds 2 and 3 of the present core therefore have no plan. The
+  dataflow steps take about three times as long as in the fifth attempt's
+  plan on an earlier machine, and the mini block's plan 60 s against 20.
+  A profile puts most of the dataflow step in the walks from the 3,514
+  macro pin bits; running them in worker processes did not shorten it, and
+  the cause of the machine's slowness was not traced
+  (`runs/35-release-refill-enable.md`).
+- The IHP case's drc group did not end after the changes of commit
+  2398166: the kit's deck `extra4.drc` wrote nothing to its log in more
+  than 90 minutes, twice, while the other five decks ended within 41
+  minutes. Whether it needs longer on this machine or hangs was not traced,
+  so that layout's DRC is unjudged (`runs/35-release-refill-enable.md`).
+- `tools/reset_paths.py` treats a latch as a register that ends a path,
+  although a transparent latch passes its data; neither test block has a
+  latch. A path line names its nets without bit indices, so a bus gives one
+  identical line for each bit.
 
 - Release 1.0's committed seed misses the wirelength bar: 447,740 um of
   detailed-route wire against the replay's 437,676 um, 2.3% more where 2%

@@ -384,6 +384,8 @@ side.
 | 8e77ab1 | replaced machine, beside the four release runs' synthesis, plans and placements | passed, 1,319 unit tests, one expected failure, every fault caught | 10 min 36 s |
 | 4c61159 | beside three detailed routes and a signoff run | passed, 1,319 unit tests, one expected failure, every fault caught | 11 min 0 s |
 | 6b649dd | idle | passed, 1,319 unit tests, one expected failure, every fault caught | 7 min 44 s |
+| 0c8b7ea | replaced machine, beside two core flows in their tree step and the IHP case's signoff | failed: `test_trial_timeout_covers_placement_and_timing_together` (its fixed 24 s timeout ran out before the timing started); the unit faults lane passed | unit suite 18 min 24 s, reduced core 21 min 29 s |
+| 52e2689 | replaced machine, the two core flows stopped, the IHP case's drc beside | passed, 1,412 unit tests, one expected failure, every fault caught | 19 min 16 s (unit suite 894 s, reduced core 1,033 s) |
 
 On the earlier machine the reduced core's flow with the checks that follow it
 set CI's time. The three candidate plans add two trial placements to the

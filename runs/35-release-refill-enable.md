@@ -1,0 +1,139 @@
+# Release runs after the refill-buffer enable change
+
+The refill buffer's enable in the fill phase now takes the sequencer's
+count condition instead of the port's ready (commit 33b17bf), since the
+ready is gated by the synchronized reset, whose assertion is asynchronous,
+and so reached the macro's `ce_in` between clock edges. The change alters
+the core's netlist, so every layout whose figures the README gave (the
+replay and the three seeds of `runs/34-release-8e77ab1.md`) had to be run
+again from synthesis. The same commit made every kept route's congestion
+report empty before its route (`flow/core/grt_pre.tcl`) and froze the
+manifest again for both files.
+
+`make core-release RELEASE_CORES=4` was started from a clean clone of
+commit 33b17bf at `/work/rel-33b17bf`, with `build` linked to an empty
+folder of the build cache, on a machine that had again replaced the one of
+`runs/34-release-8e77ab1.md`. The clone was later moved forward to commit
+0c8b7ea for the mended release judge (`make release-bars`) and the
+brotula runs' plans. Between the two commits no file that a flow stage
+reads changed, apart from `brotula/check.py`, which the plan stage hashes
+with the rest of the package and the plan does not run.
+
+## Plans
+
+The three plans ran side by side beside the replay's flow, the IHP case's
+flow and signoff, the unit suite and the test-bench builds, at a load
+of up to 27 on 15 cores. All three stopped at the planner's runtime limit
+(900 s): two while their last trial was still placing, one while it timed
+the debug mode. They were started again together, beside the replay's flow
+alone, and all three stopped at the limit again, after their trials
+(747 to 801 s) and before the refinement round ended:
+
+    brotula: plan: dataflow done at 312 s
+    brotula: plan: trials of the candidates done at 801 s
+    brotula: error: the run took longer than runtime_limit_s (900 s)
+
+Run one at a time, the committed seed's plan ended at 750 s beside the
+replay's flow. Seeds 2 and 3 were then run one at a time, seed 2 beside the
+replay's and the committed seed's flows, seed 3 with both flows stopped
+(SIGSTOP) for the length of its plan, and seed 2 again with both flows
+stopped; all three stopped at the limit:
+
+| run | flows beside it | dataflow done (s) | trials done (s) | end |
+|---|---|---|---|---|
+| release-brotula | replay | 202 | 468 | refinement round done at 750 s |
+| release-seed2 | replay, committed seed | 287 | 583 | limit, in the refinement round's trial |
+| release-seed3 | none (both stopped) | 367 | 721 | limit, after the trials |
+| release-seed2 | none (both stopped) | 348 | 718 | limit, after the trials |
+
+The IHP case's signoff (two KLayout DRC processes) ran beside every one of
+these. The step times vary by almost a factor of two between runs of the
+same inputs on a machine with idle cores, which was not traced.
+
+The committed seed's plan against an earlier machine:
+
+| step | committed seed alone (s) | fifth attempt, `runs/23-fifth-attempt.md` (s) |
+|---|---|---|
+| dataflow | 202 | 74 |
+| trials of the candidates | 468 | 170 |
+| refined dataflow | 659 | 228 |
+| refinement round | 750 | |
+
+The dataflow steps take about three times as long as in the fifth
+attempt's plan on an earlier machine. The mini block's plan, alone on this
+machine, took 60 s against the 20 s that the user guide gave. Why this
+machine is slower was not traced; numpy is 2.4.6 here, and the version of
+the earlier runs is not recorded.
+
+| run | seed | candidates dropped by the grid check | kept | trial TNS func / debug (ns) | wall time |
+|---|---|---|---|---|---|
+| release-brotula | 1 | candidate 2 (seed 17, PDN-0179) | round 0, candidate 1 (seed 9) | -377.4 / -580.3 | 750 s |
+
+Release 1.0's committed seed kept candidate 2 (seed 17), which passed the
+grid check on the earlier netlist. On this netlist the same candidate fails
+it, so the committed seed's arrays are placed differently from release
+1.0's:
+
+![committed seed's plan](35-release-plan.png)
+
+A profile of seed 2's plan (`python3 -m cProfile`, beside the two flows;
+it stopped at the limit after its first candidate) put 552 of its 900 s in
+`build_dataflow`, 512 s of them in `_walk`, the walk from each of the
+3,514 macro pin bits (358 s in the function itself). Running the walks in
+eight forked workers, in chunks of consecutive pin bits, did not shorten
+the step (190 s against 149 s for the serial walks of the committed seed's
+plan; the parallel run had the IHP case's signoff and a unit test beside
+the same two flows); each walk returns arrays over every cell it
+reached, and passing those back from the workers is the likely cost. The
+change was dropped and is not in the tree.
+
+
+## Test blocks
+
+ihp_small now closes both ports while rst_n is low, and its request
+registers, which drive the bank pins, reset synchronously from rst_n taken
+through two flip-flops. mini takes a read's bank select and row from the
+read's own cycle. Both went through their flows again with the RTL and flow
+files of commit 2398166, run from the working tree before that commit with
+the same content, beside the core's runs.
+
+`make ihp-small` ended with exit 0 (about 33 minutes beside the core's
+synthesis, plans and placement). The plan took 115 s; the detailed route
+ended with no violation; every kept route's congestion report was empty,
+and `brotula check` passed every rule (mirror 4, pin_facing 4, halo 3,045
+cells, stranded 2 channels, channel_overflow 0 with four reports). The
+synthesized netlist has 1,510 cells, the four arrays among them.
+
+`signoff run signoff/ihp_small.toml --only
+routing,drc,lvs,macros,grid,placement --out build/signoff/ihp_small`:
+
+    PASS  placement    3 of 3 items passed, 15 s
+    PASS  grid         7 of 7 items passed, 21 s
+    PASS  macros       7 of 7 items passed, 41 s
+    PASS  routing      4 of 4 items passed, 149 s
+    PASS  lvs          10 of 10 items passed, 283 s
+
+The drc group did not end. Of the kit's six extra KLayout decks, five
+ended within 41 minutes, and `extra4.drc` had written nothing to its log
+after more than 90 minutes, in this run and in a first one that an outer
+time-out of 50 minutes stopped. Whether that deck needs longer on this
+machine or hangs was not traced, so the layout's DRC is unjudged.
+
+`make mini` took the mini block to its floorplan again, and the worked
+example of the user guide (plan, placement, global route and `brotula
+check` on the four kept routes' reports) ran on it: the plan took 76 s
+beside the core's runs, and the check exited 0 with 863 halo cells judged
+and all 6 channels closed.
+
+## Flows
+
+The replay's flow (started 16:19 UTC) and the committed seed's (its plan
+ended 17:48 UTC) were both still in the tree step (`4_1_cts`) at 20:30 UTC,
+after about an hour in all of stops (SIGSTOP) for the plans of seeds 2 and
+3 and for CI. In release 1.0 the tree step's repair alone took 5,306 s on
+the replay. Neither run had reached global route when these notes were
+written, so no routed figure, signoff group, `brotula check` on the kept
+routes or bar row of the present core exists yet, and `make release-bars`
+has not run on it. The stages' databases stay in the build cache
+(`/var/cache/brotula/rel-33b17bf/build`), and a stage is run again only when
+its inputs' content changes.
