@@ -338,8 +338,9 @@ These runs give the figures above and below. A new run adds its row.
   again, `brotula check` included, with the engine of commit 20b3bd5, and
   with the port and request-register reset changes of commit 2398166,
   after which signoff's placement, grid, macros, routing and lvs groups
-  pass and its drc group did not end (`runs/35-release-refill-enable.md`,
-  Known issues).
+  pass and its drc group fails as an error run, one KLayout deck not
+  finished in 90 minutes (`runs/35-release-refill-enable.md`, Known
+  issues).
 - No combinational path runs from an asynchronously asserted reset into an
   array pin of the core, in either configuration, or of the IHP case
   (`make reset-paths`, in CI). The IHP case's and the mini block's
@@ -353,7 +354,8 @@ These runs give the figures above and below. A new run adds its row.
   release runs' plans and placements (1,319 passed, one expected failure,
   every planted fault caught), and on 4c61159, whose changes since
   8e77ab1 are records and docs, in 11 min 0 s beside three detailed routes
-  (the same counts), and on 52e2689, the code of this session's changes,
+  (the same counts), and on 52e2689 (the reset-path check, the block
+  benches and the mended release judge),
   in 19 min 16 s on a replaced machine beside the IHP case's drc (1,412
   passed, one expected failure, every planted fault caught).
   Earlier CI runs are in `runs/00-history.md`.
@@ -425,11 +427,12 @@ in `runs/00-history.md`.
   macro pin bits; running them in worker processes did not shorten it, and
   the cause of the machine's slowness was not traced
   (`runs/35-release-refill-enable.md`).
-- The IHP case's drc group did not end after the changes of commit
-  2398166: the kit's deck `extra4.drc` wrote nothing to its log in more
-  than 90 minutes, twice, while the other five decks ended within 41
-  minutes. Whether it needs longer on this machine or hangs was not traced,
-  so that layout's DRC is unjudged (`runs/35-release-refill-enable.md`).
+- The IHP case's signoff drc group fails as an error run after the changes
+  of commit 2398166: the kit's deck `extra4.drc` had not finished after
+  signoff's 90 minutes and wrote nothing to its log, while the other five
+  decks ended within 41 minutes. Whether it needs longer on this machine or
+  hangs on this layout was not traced, so that layout's DRC is unjudged
+  (`runs/35-release-refill-enable.md`).
 - `tools/reset_paths.py` treats a latch as a register that ends a path,
   although a transparent latch passes its data; neither test block has a
   latch. A path line names its nets without bit indices, so a bus gives one

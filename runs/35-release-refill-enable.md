@@ -113,11 +113,18 @@ routing,drc,lvs,macros,grid,placement --out build/signoff/ihp_small`:
     PASS  routing      4 of 4 items passed, 149 s
     PASS  lvs          10 of 10 items passed, 283 s
 
-The drc group did not end. Of the kit's six extra KLayout decks, five
-ended within 41 minutes, and `extra4.drc` had written nothing to its log
-after more than 90 minutes, in this run and in a first one that an outer
-time-out of 50 minutes stopped. Whether that deck needs longer on this
-machine or hangs was not traced, so the layout's DRC is unjudged.
+and the drc group failed as an error run after 5,545 s, with 2 of its 3
+items passed:
+
+    ERROR drc          2 of 3 items passed, 5545 s
+            error run: klayout had not finished after 90 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
+
+Of the kit's six extra KLayout decks, five ended within 41 minutes, and
+`extra4.drc` wrote nothing to its log before signoff's time-out, in this
+run and in a first one that an outer time-out of 50 minutes stopped.
+Whether that deck needs longer on this machine or hangs on this layout was
+not traced, so the layout's DRC is unjudged. The routed database's own
+check (detailed route) ended with no violation.
 
 `make mini` took the mini block to its floorplan again, and the worked
 example of the user guide (plan, placement, global route and `brotula
