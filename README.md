@@ -428,7 +428,7 @@ in `runs/00-history.md`.
   the cause of the machine's slowness was not traced
   (`runs/35-release-refill-enable.md`).
 - The IHP case's signoff drc group fails as an error run after the changes
-  of commit 2398166: the kit's deck `extra4.drc` had not finished after
+  of commit 2398166: the kit's maximal rule set (`extra4.drc`) had not finished after
   signoff's 90 minutes and wrote nothing to its log, while the other five
   decks ended within 41 minutes. Whether it needs longer on this machine or
   hangs on this layout was not traced, so that layout's DRC is unjudged

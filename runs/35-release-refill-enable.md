@@ -120,7 +120,8 @@ items passed:
             error run: klayout had not finished after 90 minutes (patience = 3 triples every time-out); see .../drc/extra4.log
 
 Of the kit's six extra KLayout decks, five ended within 41 minutes, and
-`extra4.drc` wrote nothing to its log before signoff's time-out, in this
+`extra4.drc` (the kit's maximal rule set, `sg13g2_maximal`) wrote nothing
+to its log before signoff's time-out, in this
 run and in a first one that an outer time-out of 50 minutes stopped.
 Whether that deck needs longer on this machine or hangs on this layout was
 not traced, so the layout's DRC is unjudged. The routed database's own
