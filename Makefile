@@ -62,21 +62,11 @@ lint:
 # RESET PATHS INTO ARRAY PINS
 # No array pin may change between clock edges because a reset was asserted, so no combinational
 # path may run from an asynchronously asserted reset into one (tools/reset_paths.py).
-CORE_CASE := tests/cases/core
-CORE_SOURCES = $(CORE_CASE)/rtl/core_pkg.sv $(filter-out %/core_pkg.sv,$(sort $(wildcard $(CORE_CASE)/rtl/*.sv)))
-CORE_PARAMS_full := XLEN=64 NREGS=16 DC_WAYS=4 DC_BANKS=4 IC_WAYS=2 IC_BANKS=2 BHT_ENABLE=1
-CORE_PARAMS_small := XLEN=32 NREGS=16 DC_WAYS=1 DC_BANKS=1 IC_WAYS=1 IC_BANKS=1 BHT_ENABLE=0
-IHP_CASE := tests/cases/ihp_small
-
-core_reset_paths = python3 tools/reset_paths.py --top core --no-synthesis-define $(addprefix --param ,$(1)) \
-  $(addprefix --model ,$(sort $(wildcard $(CORE_CASE)/models/*.sv))) $(CORE_SOURCES)
-
 .PHONY: reset-paths
 reset-paths:
-	$(call core_reset_paths,$(CORE_PARAMS_full))
-	$(call core_reset_paths,$(CORE_PARAMS_small))
-	python3 tools/reset_paths.py --top ihp_small $(addprefix --model ,$(sort $(wildcard $(IHP_CASE)/models/*.sv))) \
-	  $(IHP_CASE)/rtl/ihp_small_code_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildcard $(IHP_CASE)/rtl/*.sv)))
+	$(MAKE) -C tests/cases/core reset-paths CONFIG=full
+	$(MAKE) -C tests/cases/core reset-paths CONFIG=small
+	$(MAKE) -C tests/cases/ihp_small reset-paths
 
 # UNIT TESTS
 # The suite runs four test files at a time (tests/unit/file_jobs.py), here and in every check of

@@ -20,7 +20,7 @@ MODELS      := $(wildcard models/*.sv)
 POKE_ADDR   := 80100
 POKE_VALUE  := 5a5a5a5a12345678
 
-.PHONY: smoke lint program clean
+.PHONY: smoke lint reset-paths program clean
 
 smoke: $(BUILD)/obj/Vtb_core program
 	cd $(BUILD) && ./obj/Vtb_core +verilator+seed+$(SEED) +verilator+rand+reset+2 +stall=$(STALL) \
@@ -47,6 +47,10 @@ $(BUILD)/obj/Vtb_core: $(RTL) $(MODELS) tb/tb_core.sv
 # UNUSEDSIGNAL is waived: address and entry buses are passed whole and each unit takes its own fields
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module core $(addprefix -G,$(PARAMS)) $(RTL) $(MODELS)
+
+reset-paths:
+	python3 $(ROOT)/tools/reset_paths.py --top core --no-synthesis-define $(addprefix --param ,$(PARAMS)) \
+	  $(addprefix --model ,$(MODELS)) $(RTL)
 
 clean:
 	rm -rf $(BUILD)

@@ -8,7 +8,7 @@ RTL     := $(RTL_DIR)/ihp_small_code_pkg.sv $(filter-out %_pkg.sv,$(sort $(wildc
 MODELS  := $(wildcard models/*.sv)
 SOURCES := $(abspath $(RTL) $(MODELS) tb/tb_ihp_small.sv)
 
-.PHONY: lint test clean FORCE
+.PHONY: lint test reset-paths clean FORCE
 
 lint:
 	verilator --lint-only -Wall --top-module ihp_small rtl/*.sv models/*.sv
@@ -27,6 +27,9 @@ $(BUILD)/obj/Vtb_ihp_small: $(RTL) $(MODELS) tb/tb_ihp_small.sv $(BUILD)/sources
 	  --x-assign unique --x-initial unique --top-module tb_ihp_small \
 	  --Mdir $(BUILD)/obj $(SOURCES) > $(BUILD)/verilate.log 2>&1 \
 	  || (tail -n 30 $(BUILD)/verilate.log; exit 1)
+
+reset-paths:
+	python3 $(ROOT)/tools/reset_paths.py --top ihp_small $(addprefix --model ,$(MODELS)) $(RTL)
 
 clean:
 	rm -rf $(BUILD)

@@ -299,6 +299,6 @@ def test_make_target_fails_on_a_reset_path(tmp_path):
     sources = [package] + [path for path in sorted((CORE / "rtl").glob("*.sv"))
                            if path not in (package, CORE / "rtl" / "core_refill.sv")]
     sources.append(refill_enabled_by_ready(tmp_path))
-    result = make_reset_paths("CORE_SOURCES=" + " ".join(str(path) for path in sources))
+    result = make_reset_paths("RTL=" + " ".join(str(path) for path in sources))
     assert result.returncode != 0, result.stdout
     assert "reset_paths: core: " in result.stdout and ", 1 paths" in result.stdout, result.stdout + result.stderr
