@@ -82,6 +82,7 @@ class _Graph:
         walkable = self.walkable
         self.forward = [[n for n, _ in pins if walkable[n]] for pins in self.outputs]
         self.backward = [[n for n, _ in pins if walkable[n]] for pins in self.inputs]
+        self.drivers = [() if driver is None else (driver,) for driver in self.driver]
         self.cones = ({}, {})
         self._launch = None
 
@@ -156,6 +157,12 @@ class _Graph:
         return ports
 
 
+class _Cone:
+    """One register stage beyond a register, as arrays that a walk can filter at once."""
+
+    __slots__ = ("cells", "ports", "registers", "register_pins", "macros", "macro_pins")
+
+
 def _cone(self, register, forward):
     # One register stage beyond a register: the combinational cells up to the next registers, macros
     # and ports, in walk order. Every pin bit whose walk passes the register reuses it, which keeps the
@@ -165,28 +172,42 @@ def _cone(self, register, forward):
     if found is not None:
         return found
     following = self.forward if forward else self.backward
+    targets = self.sinks if forward else self.drivers
+    kind = self.kind
     seen = {register}
-    found = []
+    cells = []
+    ports = {}
+    registers = []
+    register_pins = []
+    macros = []
+    macro_pins = []
     queue = list(reversed(following[register]))
     while queue:
-        net = queue.pop()
-        if forward:
-            targets = self.sinks[net]
-        else:
-            target = self.driver[net]
-            if target is None:
-                continue
-            targets = (target,)
-        for leaf, pin in targets:
+        for leaf, pin in targets[queue.pop()]:
             if leaf is None:
-                found.append((None, pin))
+                ports.setdefault(pin)
                 continue
             if leaf in seen:
                 continue
             seen.add(leaf)
-            found.append((leaf, pin))
-            if self.kind[leaf] == COMBINATIONAL:
+            leaf_kind = kind[leaf]
+            if leaf_kind == COMBINATIONAL:
                 queue.extend(reversed(following[leaf]))
+            elif leaf_kind == REGISTER:
+                registers.append(len(cells))
+                register_pins.append((leaf, pin))
+            elif leaf_kind == MACRO:
+                macros.append(len(cells))
+                macro_pins.append((leaf, pin))
+            cells.append(leaf)
+
+    found = _Cone()
+    found.cells = numpy.array(cells, dtype=numpy.int64)
+    found.ports = tuple(ports)
+    found.registers = numpy.array(registers, dtype=numpy.int64)
+    found.register_pins = register_pins
+    found.macros = numpy.array(macros, dtype=numpy.int64)
+    found.macro_pins = macro_pins
     cache[register] = found
     return found
 
@@ -203,87 +224,90 @@ class _Reach:
 def _walk(graph, start_net, forward, stages, endpoint_slack, modes):
     """Cells reached from one pin bit, with their stage and, per mode, the slack
     of the worst first register on the way (the walk's endpoint)."""
-    sinks = graph.sinks
-    driver = graph.driver
     kind = graph.kind
 
-    stage_of = {}
+    position = {}  # leaf: its index in order
     order = []
-    parents = {}
-    endpoints = []  # (leaf or None for a port, pin, parent leaf)
+    parents = []  # positions of the cells that lead to each cell of the first stage
+    endpoints = []  # (leaf or None for a port, pin, position of the parent)
     ports = {}
     macros = {}
     registers = []
     following = graph.forward if forward else graph.backward
-
-    def expand(queue, stage, collect):
-        while queue:
-            net, parent = queue.pop()
-            if forward:
-                targets = sinks[net]
-            else:
-                target = driver[net]
-                if target is None:
-                    continue
-                targets = (target,)
-            for leaf, pin in targets:
-                if leaf is None:
-                    if pin not in ports:
-                        ports[pin] = stage
-                        if collect is not None:
-                            collect.append((None, pin, parent))
-                    continue
-                if collect is not None and parent is not None:
-                    parents.setdefault(leaf, []).append(parent)
-                if leaf in stage_of:
-                    continue
-                stage_of[leaf] = stage
-                order.append(leaf)
-                leaf_kind = kind[leaf]
-                if leaf_kind == COMBINATIONAL:
-                    queue.extend([(next_net, leaf) for next_net in following[leaf]])
-                    continue
-                if leaf_kind == REGISTER:
-                    registers.append((leaf, pin))
-                elif leaf_kind == MACRO:
-                    macros[(leaf, pin)] = stage
-                if collect is not None:
-                    collect.append((leaf, pin, parent))
+    targets = graph.sinks if forward else graph.drivers
 
     # Stage 0 follows the pin's own net whatever its fanout.
-    expand([(start_net, None)], 0, endpoints)
+    nets = [start_net]
+    owners = [None]
+    while nets:
+        parent = owners.pop()
+        for leaf, pin in targets[nets.pop()]:
+            if leaf is None:
+                if pin not in ports:
+                    ports[pin] = 0
+                    endpoints.append((None, pin, parent))
+                continue
+            index = position.get(leaf)
+            if index is not None:
+                if parent is not None:
+                    parents[index].append(parent)
+                continue
+            index = position[leaf] = len(order)
+            order.append(leaf)
+            parents.append([] if parent is None else [parent])
+            leaf_kind = kind[leaf]
+            if leaf_kind == COMBINATIONAL:
+                following_nets = following[leaf]
+                nets.extend(following_nets)
+                owners.extend([index] * len(following_nets))
+                continue
+            if leaf_kind == REGISTER:
+                registers.append((leaf, pin))
+            elif leaf_kind == MACRO:
+                macros[(leaf, pin)] = 0
+            endpoints.append((leaf, pin, parent))
+    first = len(order)
 
+    # Each mode gives every cell of the first stage the slack of the worst endpoint it leads to.
     count = len(modes)
     slack_of = {}
     end_of = {}
     if count:
-        cone = [leaf for leaf, stage in stage_of.items() if stage == 0]
-        values = {leaf: [INFINITE] * count for leaf in cone}
-        for index, mode in enumerate(modes):
-            ordered = sorted(endpoints, key=lambda e: endpoint_slack(mode, e[0], e[1]))
-            assigned = set()
-            for leaf, pin, parent in ordered:
-                slack = endpoint_slack(mode, leaf, pin)
+        columns = []
+        ends = [-1] * first
+        for mode_index, mode in enumerate(modes):
+            slacks = [endpoint_slack(mode, leaf, pin) for leaf, pin, _ in endpoints]
+            column = [INFINITE] * first
+            assigned = bytearray(first)
+            for endpoint in sorted(range(len(endpoints)), key=slacks.__getitem__):
+                leaf, pin, parent = endpoints[endpoint]
+                slack = slacks[endpoint]
                 queue = []
                 if leaf is not None:
-                    if leaf not in assigned:
-                        assigned.add(leaf)
-                        values[leaf][index] = slack
-                        if index == 0:
-                            end_of[leaf] = leaf
-                    queue.extend(parents.get(leaf, ()))
+                    index = position[leaf]
+                    if not assigned[index]:
+                        assigned[index] = 1
+                        column[index] = slack
+                        if mode_index == 0:
+                            ends[index] = leaf
+                    queue.extend(parents[index])
                 elif parent is not None:
                     queue.append(parent)
                 while queue:
-                    cell = queue.pop()
-                    if cell in assigned:
+                    index = queue.pop()
+                    if assigned[index]:
                         continue
-                    assigned.add(cell)
-                    values[cell][index] = slack
-                    if index == 0 and leaf is not None:
-                        end_of[cell] = leaf
-                    queue.extend(parents.get(cell, ()))
-        slack_of = values
+                    assigned[index] = 1
+                    column[index] = slack
+                    if mode_index == 0 and leaf is not None:
+                        ends[index] = leaf
+                    queue.extend(parents[index])
+            columns.append(column)
+        for leaf, _ in registers:
+            index = position[leaf]
+            slack_of[leaf] = [column[index] for column in columns]
+            if ends[index] >= 0:
+                end_of[leaf] = ends[index]
         port_slack = {}
         for leaf, pin, parent in endpoints:
             if leaf is None:
@@ -291,47 +315,66 @@ def _walk(graph, start_net, forward, stages, endpoint_slack, modes):
 
     # Later stages start from the registers of the stage before, worst first,
     # so a cell reached from two registers keeps the worse one's slack.
+    unreached = numpy.ones(len(kind), dtype=bool)
+    unreached[order] = False
+    pieces = []  # cells first reached from one register
+    piece_stages = []
+    piece_slack = []
+    piece_ends = []
     for stage in range(1, stages + 1):
         sources = registers
         registers = []
         if not sources:
             break
         if count:
-            sources = sorted(sources, key=lambda r: (min(slack_of.get(r[0], [INFINITE])), r[0]))
+            keys = [(min(slack_of.get(leaf, [INFINITE])), leaf) for leaf, _ in sources]
+            sources = [sources[i] for i in sorted(range(len(sources)), key=keys.__getitem__)]
         for leaf, _ in sources:
-            before = len(order)
-            for cell, pin in graph.cone(leaf, forward):
-                if cell is None:
-                    ports.setdefault(pin, stage)
-                    continue
-                if cell in stage_of:
-                    continue
-                stage_of[cell] = stage
-                order.append(cell)
-                cell_kind = kind[cell]
-                if cell_kind == REGISTER:
-                    registers.append((cell, pin))
-                elif cell_kind == MACRO:
-                    macros[(cell, pin)] = stage
+            cone = graph.cone(leaf, forward)
+            for pin in cone.ports:
+                ports.setdefault(pin, stage)
+            fresh = unreached.take(cone.cells)
+            cells = cone.cells[fresh]
+            if not len(cells):
+                continue
+            unreached[cells] = False
+            found = []
+            if len(cone.registers):
+                found = [cone.register_pins[i] for i in fresh[cone.registers].nonzero()[0].tolist()]
+                registers.extend(found)
+            if len(cone.macros):
+                for i in fresh[cone.macros].nonzero()[0].tolist():
+                    macros[cone.macro_pins[i]] = stage
+            pieces.append(cells)
+            piece_stages.append(stage)
             if count:
                 inherited = slack_of.get(leaf) or [INFINITE] * count
                 origin = end_of.get(leaf, leaf)
-                for cell in order[before:]:
-                    slack_of[cell] = inherited
-                    end_of[cell] = origin
+                for register, _ in found:
+                    slack_of[register] = inherited
+                    end_of[register] = origin
+                piece_slack.append(inherited)
+                piece_ends.append(origin)
 
+    # Reach arrays, the first stage cell by cell and each later piece as one run
     reach = _Reach()
-    reach.leaves = numpy.array(order, dtype=numpy.int64)
-    reach.stages = numpy.array([stage_of[leaf] for leaf in order], dtype=numpy.int64)
-    reach.ends = numpy.array([end_of.get(leaf, -1) for leaf in order], dtype=numpy.int64)
+    lengths = numpy.array([len(cells) for cells in pieces], dtype=numpy.int64)
+    reach.leaves = numpy.concatenate([numpy.array(order, dtype=numpy.int64)] + pieces)
+    reach.stages = numpy.concatenate([numpy.zeros(first, dtype=numpy.int64),
+                                      numpy.repeat(numpy.array(piece_stages, dtype=numpy.int64), lengths)])
+    total = len(reach.leaves)
     if count:
-        missing = [INFINITE] * count
-        reach.slack = numpy.array([slack_of.get(leaf) or missing for leaf in order],
-                                  dtype=numpy.float64).reshape(len(order), count)
+        reach.ends = numpy.concatenate([numpy.array(ends, dtype=numpy.int64),
+                                        numpy.repeat(numpy.array(piece_ends, dtype=numpy.int64), lengths)])
+        reach.slack = numpy.concatenate([
+            numpy.array(columns, dtype=numpy.float64).reshape(count, first).T,
+            numpy.repeat(numpy.array(piece_slack, dtype=numpy.float64).reshape(len(pieces), count), lengths,
+                         axis=0)])
         reach.ports = {port: (stage, port_slack.get(port, [INFINITE] * count))
                        for port, stage in ports.items()}
     else:
-        reach.slack = numpy.zeros((len(stage_of), 0))
+        reach.ends = numpy.full(total, -1, dtype=numpy.int64)
+        reach.slack = numpy.zeros((total, 0))
         reach.ports = {port: (stage, []) for port, stage in ports.items()}
     reach.macros = macros
     return reach
@@ -608,6 +651,42 @@ def _module_clusters(netlist, cells, minimum, served=()):
     return owner
 
 
+def _cluster_ends(reach, cluster_of_leaf, timed):
+    """Each cluster that a walk reaches, with the lowest stage at which it does and, among its cells
+    at that stage, the worst slack of each mode and the endpoint of the first mode's worst."""
+    clusters = cluster_of_leaf[reach.leaves]
+    rows = numpy.flatnonzero(clusters >= 0)
+    if not len(rows):
+        return []
+
+    # Rows grouped by cluster, in walk order inside each group
+    order = numpy.lexsort((reach.stages[rows], clusters[rows]))
+    rows = rows[order]
+    clusters = clusters[rows]
+    stage_values = reach.stages[rows]
+    change = clusters[1:] != clusters[:-1]
+    starts = numpy.flatnonzero(numpy.concatenate(([True], change)))
+    segment = numpy.concatenate(([0], numpy.cumsum(change)))
+    lowest = stage_values[starts]
+    first = stage_values == lowest[segment]
+    if not timed:
+        return [(cluster, stage, [], None) for cluster, stage in zip(clusters[starts].tolist(), lowest.tolist())]
+
+    # Worst slack of the lowest stage, and the first row that holds the first mode's worst
+    rows = rows[first]
+    segment = segment[first]
+    row_starts = numpy.flatnonzero(numpy.concatenate(([True], segment[1:] != segment[:-1])))
+    slack = reach.slack.take(rows, axis=0)
+    ends = numpy.minimum.reduceat(slack, row_starts, axis=0)
+    column = slack[:, 0]
+    worst = ends[segment, 0]
+    # numpy.argmin stops at the first NaN, so a NaN counts as the worst row.
+    hits = numpy.flatnonzero((column == worst) | (numpy.isnan(column) & numpy.isnan(worst)))
+    end_leaves = reach.ends.take(rows[hits[numpy.searchsorted(hits, row_starts)]]).tolist()
+    return [(cluster, stage, end, leaf if leaf >= 0 else None)
+            for cluster, stage, end, leaf in zip(clusters[starts].tolist(), lowest.tolist(), ends, end_leaves)]
+
+
 def _keep_nearest(nearest, key, stage, end, end_leaf):
     current = nearest.get(key)
     if current is None or stage < current[0]:
@@ -661,9 +740,14 @@ def build_dataflow(netlist, library, snapshot, settings, slacks):
         for net, pin in graph.inputs[leaf]:
             if not graph.clock[net] and not graph.constant[net]:
                 walks.append((macro, leaf, pin, net, False))
+    # Pin bits of several macros on one net (a shared address or write data bus) share one walk.
     reaches = []
+    walked = {}
     for macro, leaf, pin, net, forward in walks:
-        reaches.append(_walk(graph, net, forward, stages, endpoint_slack, modes))
+        reach = walked.get((net, forward))
+        if reach is None:
+            reach = walked[(net, forward)] = _walk(graph, net, forward, stages, endpoint_slack, modes)
+        reaches.append(reach)
 
     # Split the large clusters by credit
     cell_of_leaf = numpy.full(len(netlist), -1, dtype=numpy.int64)
@@ -757,33 +841,17 @@ def build_dataflow(netlist, library, snapshot, settings, slacks):
             pins = entry["pins"].setdefault(macro, {})
             pins[pin] = pins.get(pin, 0.0) + weight
 
+    summaries = {}
     for (macro, leaf, pin, net, forward), reach in zip(walks, reaches):
         group = group_of_macro[macro]
         pin_slack = [timing.slack(mode, leaf, pin) for mode in modes]
-        if len(reach.leaves):
-            clusters = cluster_of_leaf[reach.leaves]
-            keep = clusters >= 0
-            clusters = clusters[keep]
-            stage_values = reach.stages[keep]
-            slack_values = reach.slack[keep]
-            ends = reach.ends[keep]
-            for cluster in numpy.unique(clusters):
-                mask = clusters == cluster
-                lowest = stage_values[mask].min()
-                first = mask.copy()
-                first[mask] = stage_values[mask] == lowest
-                if modes:
-                    end = slack_values[first].min(axis=0)
-                    worst_row = int(numpy.argmin(slack_values[first][:, 0]))
-                    end_leaf = int(ends[first][worst_row])
-                    if end_leaf < 0:
-                        end_leaf = None
-                else:
-                    end = []
-                    end_leaf = None
-                name = cluster_list[cluster]["name"]
-                entry = link(("mc", group, name), "macro-cluster", macro_group=group, cluster=name)
-                add(entry, macro, pin, 0.5 ** int(lowest), pin_slack, list(end), end_leaf)
+        reached = summaries.get((net, forward))
+        if reached is None:
+            reached = summaries[(net, forward)] = _cluster_ends(reach, cluster_of_leaf, bool(modes))
+        for cluster, lowest, end, end_leaf in reached:
+            name = cluster_list[cluster]["name"]
+            entry = link(("mc", group, name), "macro-cluster", macro_group=group, cluster=name)
+            add(entry, macro, pin, 0.5 ** lowest, pin_slack, list(end), end_leaf)
         # A pin bit counts once towards each I/O group and each other macro group
         nearest = {}
         for port, (stage, end) in reach.ports.items():
