@@ -242,9 +242,11 @@ enable change alters the netlist. The layouts of the present core (the
 replay and the three seeds) are being run again with the mended release
 judge (`make release-bars`), and none has been routed yet
 (`runs/35-release-refill-enable.md`), so no bar has been judged on the
-present core. Only the committed seed's plan ended within the planner's
-900 s runtime limit on this machine; seeds 2 and 3 stopped at it
-(Known issues).
+present core. With the earlier engine only the committed seed's plan
+ended within the planner's 900 s runtime limit on this machine; with the
+faster dataflow step of commit 0623ce9, which gives the same plans, all
+three plans end within it (525 to 668 s beside four flow runs), and seeds
+2 and 3 are in their flows.
 
 The manifest holds clk 1255 ps and dbg_clk 716 ps (commit 40b970e, frozen
 again for the tree step's tap rule with 8e77ab1, and for the refill-buffer
@@ -284,7 +286,7 @@ These runs give the figures above and below. A new run adds its row.
 | seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
 | release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
 | release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; replay routed inside the window; committed seed routed: TNS bar met (39%, 67%, 92% less), 2.3% more wire, slew and port skew fail at signoff; seed 2 behind in every mode; seed 3 27% less func TNS but debug 2.2 times, hold at FF missed |
-| release runs of the present core | `runs/35-release-refill-enable.md` | 33b17bf, 0c8b7ea | engine of commit 0c8b7ea, seeds 1, 2, 3 | 1255 / 716 ps | plans side by side stopped at the 900 s limit twice; committed seed planned alone in 750 s; seeds 2 and 3 stopped at the limit again alone; replay and committed seed in the tree step when these notes were written, not routed |
+| release runs of the present core | `runs/35-release-refill-enable.md` | 33b17bf, 0c8b7ea, 0623ce9 | engines of commits 0c8b7ea and 0623ce9 (same plans), seeds 1, 2, 3 | 1255 / 716 ps | plans side by side stopped at the 900 s limit twice, seeds 2 and 3 also alone; with the faster dataflow of 0623ce9 seeds 2, 3 and 1 planned in 525, 608 and 668 s, the committed seed's `plan.tcl` byte-identical; not routed when these notes were written |
 
 ### Met
 
@@ -363,10 +365,8 @@ These runs give the figures above and below. A new run adds its row.
 ### Open
 
 - The release runs of the present core (`runs/35-release-refill-enable.md`):
-  the replay's and the committed seed's flows were in their tree step when
-  these notes were written, and seeds 2 and 3 have no plan within the
-  runtime limit on this machine. None has been judged by `make
-  release-bars`.
+  none had been routed when these notes were written, and none has been
+  judged by `make release-bars`.
 - The TNS bar on the other seeds, and its history. At 1255 and 729 ps the routed
   replay's dbg_clk endpoints sit at 4.7% of the period, below the window,
   with five failing endpoints (-0.110 ns). Against it the seventh attempt's
@@ -414,19 +414,16 @@ in `runs/00-history.md`.
   machine and had not ended when these notes were written; the bars,
   signoff and `brotula check` of release 1.0 are of the earlier netlist
   (`runs/35-release-refill-enable.md`).
-- `brotula plan` on the full core ran out of its 900 s runtime limit on
-  this machine whenever two or three plans ran side by side with other
-  flows (all three seeds twice), and for seeds 2 and 3 also when each ran
-  alone, with the two flows beside it stopped. The committed seed's plan
-  alone beside the replay's flow took 750 s, under 15 minutes but not well
-  under, and the same step took up to 1.8 times as long from one run to the
-  next. Seeds 2 and 3 of the present core therefore have no plan. The
-  dataflow steps take about three times as long as in the fifth attempt's
-  plan on an earlier machine, and the mini block's plan 60 s against 20.
-  A profile puts most of the dataflow step in the walks from the 3,514
-  macro pin bits; running them in worker processes did not shorten it, and
-  the cause of the machine's slowness was not traced
-  (`runs/35-release-refill-enable.md`).
+- `brotula plan` on the full core takes 525 to 668 s on this machine
+  beside four flow runs with the faster dataflow step of commit 0623ce9,
+  under 15 minutes but not well under. With the earlier engine it ran out
+  of its 900 s limit whenever plans ran side by side, and for seeds 2 and 3
+  also alone. The same step takes up to 1.8 times as long from one run to
+  the next here, and the dataflow steps took about three times as long as
+  in the fifth attempt's plan on an earlier machine (the mini block's plan
+  60 s against 20); the cause of the machine's slowness was not traced.
+  Each candidate's anneal and trial now take most of the plan (75 to 115 s
+  a candidate) (`runs/35-release-refill-enable.md`).
 - The IHP case's signoff drc group fails as an error run after the changes
   of commit 2398166: the kit's maximal rule set (`extra4.drc`) had not finished after
   signoff's 90 minutes and wrote nothing to its log, while the other five
@@ -517,10 +514,11 @@ in `runs/00-history.md`.
   hold at FF on one endpoint each. The clock slew comes from dbg_clk leaf
   buffers across the arrays (`runs/12-clock-slew.md`). The fixed flow cleared
   clock slew and hold on the replay.
-- The stop of `brotula plan` at its 900 s limit on the replaced machine was
-  not seen again. The fifth attempt's plan took 4 min 24 s alone (dataflow
-  56 s, refined dataflow 58 s), and the plan now prints a line for each step,
-  so a stop names its step.
+- An earlier stop of `brotula plan` at its 900 s limit, on an earlier
+  replaced machine, was not seen again there: the fifth attempt's plan took
+  4 min 24 s alone (dataflow 56 s, refined dataflow 58 s). The plan prints
+  a line for each step, so a stop names its step; the stops on the present
+  machine are in the entry on plan time above.
 - The unit suite runs four test files at a time through a conftest hook
   (`tests/unit/file_jobs.py`), not a published plug-in. A test file that
   writes shared state outside the session's temporary folder would race.

@@ -88,6 +88,47 @@ reached, and passing those back from the workers is the likely cost. The
 change was dropped and is not in the tree.
 
 
+## Plans with the faster dataflow
+
+In a later session, on the same machine and build cache, seed 2's plan was
+run once more with the engine of commit 0ccbdef, beside the replay's global
+route and the committed seed's tree step, and stopped at the limit again
+while its refinement round's trial was placing (dataflow done at 252 s,
+trials at 595 s, refined dataflow at 853 s).
+
+Commit 0623ce9 then made the dataflow step faster without changing its
+result: the walks of pin bits on one net (3,199 macro pin bits on 1,938
+nets) are shared, each register's cone is kept as arrays, and the later
+stages record the cells first reached from one register as one run. On the
+committed seed's inputs, pickled once and timed side by side with the
+earlier code at a load of 9 to 11, the step took 42.3 and 40.6 s against
+230.0 and 217.9 s, with equal digests of its result and of every walk
+(also with slacks rounded to 20 ps so that many endpoints tie, with two
+walk stages and with no slacks). A full plan of seed 1 with each engine,
+both on three pinned cores with the runtime limit raised to 7,200 s in a
+copy of the settings, gave byte-identical `plan.json` and `plan.tcl`; the
+reports differed only in the name of the temporary folder of the grid
+check's log.
+
+With the clone moved to commit 0623ce9, seeds 2 and 3 were planned one
+after the other, then the committed seed again, each beside the replay's
+detailed route, the committed seed's tree step and the earlier seeds'
+flows (a load of 12 to 14 on 15 cores):
+
+| run | seed | dataflow done (s) | trials done (s) | refined dataflow done (s) | plan (s) | candidates dropped by the grid check | kept | trial TNS func / debug (ns) |
+|---|---|---|---|---|---|---|---|---|
+| release-seed2 | 2 | 96 | 412 | 442 | 525 | none | round 0, candidate 1 (seed 10) | -335.5 / -626.2 |
+| release-seed3 | 3 | 89 | 460 | 491 | 608 | candidates 0 and 2 (PDN-0179) | round 0, candidate 1 (seed 11) | -545.8 / -602.5 |
+| release-brotula | 1 | 94 | 520 | 557 | 668 | candidate 2 (PDN-0179) | round 0, candidate 1 (seed 9) | -377.4 / -580.3 |
+
+The committed seed's new `plan.tcl` is byte-identical to the one its flow
+was started from, so its flow stages stand. In every plan the refinement
+round's candidate was not kept.
+
+![seed 2's plan](35-release-seed2-plan.png)
+
+![seed 3's plan](35-release-seed3-plan.png)
+
 ## Test blocks
 
 ihp_small now closes both ports while rst_n is low, and its request
