@@ -2047,7 +2047,9 @@ kind                   ends                              weight
 ``bits`` counts the pin bits (or nets, or port bits) behind a link, each once.
 ``pins`` gives, for every macro of the group, the weight that each of its pins
 adds to the link, so that the arrangement can turn the pin edge towards the
-heaviest link. Without slacks, ``criticality`` is empty and ``mode`` None.
+heaviest link. A ``macro-macro`` link has no direction: its two groups stand
+in name order, whichever drives the other, and its ``pins`` hold the output
+pins of the macros of either end that feed it. Without slacks, ``criticality`` is empty and ``mode`` None.
 ``cluster-io`` links carry no criticality: each mode's value is 0 and
 ``mode`` is None.
 The rows of plan.json's ``dataflow`` are the ``macro-cluster`` links.
