@@ -430,6 +430,11 @@ in `runs/00-history.md`.
   decks ended within 41 minutes. Whether it needs longer on this machine or
   hangs on this layout was not traced, so that layout's DRC is unjudged
   (`runs/35-release-refill-enable.md`).
+- Two plans of the same inputs give byte-identical `plan.json` and
+  `plan.tcl`, but their `report.json` and `report.md` differ when a
+  candidate fails the grid check, since the report names the grid check's
+  log in a temporary folder with a random name
+  (`runs/35-release-refill-enable.md`).
 - `tools/reset_paths.py` treats a latch as a register that ends a path,
   although a transparent latch passes its data; neither test block has a
   latch. A path line names its nets without bit indices, so a bus gives one
