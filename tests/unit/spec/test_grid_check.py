@@ -1,7 +1,9 @@
 import json
+import math
 import re
 import shutil
 import tempfile
+import time
 from pathlib import Path
 
 import pytest
@@ -299,10 +301,16 @@ def test_incremental_run_is_checked(tmp_path, passing):
 
 
 def test_check_past_runtime_limit_is_an_error(work):
-    pdn = write_script(work, "pdn.tcl", flat_grid() + when_placed("after 300000"))
-    run = plan_mini(work, pdn, refine=False, runtime_limit_s=40)
+    # The limit is twice what a whole plan with a passing grid takes on this machine, plus 5 s, so
+    # that the plan reaches the grid check inside it however loaded the machine is (a fixed 40 s ran
+    # out earlier beside four flow runs). The grid script then hangs far past the limit.
+    start = time.monotonic()
+    assert_plan_ok(plan_mini(work / "passing", write_script(work, "flat.tcl", flat_grid()), refine=False))
+    limit = math.ceil(2 * (time.monotonic() - start)) + 5
+    pdn = write_script(work, "pdn.tcl", flat_grid() + when_placed("after 3600000"))
+    run = plan_mini(work, pdn, refine=False, runtime_limit_s=limit)
     line = assert_plan_error(run)
-    assert "the grid check was still running when runtime_limit_s (40 s) ran out" in line, line
+    assert f"the grid check was still running when runtime_limit_s ({limit} s) ran out" in line, line
     log = re.search(r"\(log (\S+)\)$", line)
     assert log and Path(log.group(1)).is_file(), line
 

@@ -1,6 +1,8 @@
+import math
+
 import pytest
 
-from .conftest import assert_plan_error
+from .conftest import assert_plan_error, assert_plan_ok
 from .test_tree_check import LONE_BUFFER, clock_pins, no_tree_text  # noqa: F401
 from .test_tree_floorplan import MACRO_TOOLS, MOVE, SPARES, moved, read_notes
 from .test_tree_trial import mini  # noqa: F401
@@ -9,8 +11,6 @@ from .tree_guard_cases import (CTS, HANG, NOTE_PID, READ_SDC, START, STARTED, TO
 
 pytestmark = pytest.mark.openroad
 
-# The trial starts about 8 s into the run, so the script hangs for most of the limit.
-RUNTIME_LIMIT_S = 37.5
 
 
 def test_plan_stops_on_a_script_that_exits(tmp_path, log_folder):
@@ -22,13 +22,21 @@ def test_plan_stops_on_a_script_that_exits(tmp_path, log_folder):
 
 
 def test_plan_stops_on_a_hanging_script_at_the_runtime_limit(tmp_path, log_folder):
+    # The limit is twice what a whole plan with a working script takes on this machine, plus 5 s, so
+    # that the trial reaches the script inside it however loaded the machine is (a fixed 37.5 s ran
+    # out in the trial's placement beside four flow runs).
+    write_script(tmp_path, READ_SDC + CTS, "working.tcl")
+    working, whole = plan_run(tmp_path, tree_name="working.tcl", out_name="working")
+    assert_plan_ok(working)
+    limit = math.ceil(2 * whole) + 5
+
     pid_file = tmp_path / "session.pid"
     write_script(tmp_path, START + NOTE_PID.format(path=pid_file) + HANG)
-    run, elapsed = plan_run(tmp_path, runtime_limit_s=RUNTIME_LIMIT_S)
+    run, elapsed = plan_run(tmp_path, runtime_limit_s=limit)
     assert_plan_error(run, "tree.tcl")
     body = kept_log(error_message(run), log_folder, STARTED)
-    assert body == "the clock tree script tree.tcl was still running when runtime_limit_s (37.5 s) ran out"
-    assert elapsed < RUNTIME_LIMIT_S + 15, f"the run took {elapsed:.1f} s"
+    assert body == f"the clock tree script tree.tcl was still running when runtime_limit_s ({limit} s) ran out"
+    assert elapsed < limit + 15, f"the run took {elapsed:.1f} s"
     assert_session_ended(pid_file)
 
 
