@@ -129,6 +129,58 @@ round's candidate was not kept.
 
 ![seed 3's plan](35-release-seed3-plan.png)
 
+## Replay, routed
+
+The replay's flow, resumed from its tree-step database, ended global
+route and detailed route in this session and was judged by its release
+target (`make release-run-release-replay RELEASE_CORES=6`, clone at
+commits 0ccbdef to 936f500, none of which changes a file that the flow
+reads after the plan). Detailed route ended with no violation. Every kept
+route's congestion report is empty.
+
+Signoff (`build/signoff/core-release-replay`, signoff 1.6d) passes
+placement, grid, parasitics, corners, lvs, equiv, exceptions, constrained,
+clocks (dbg_clk's port skew included), sdc, routing, macros and drc, and
+fails electrical on slew:
+
+    FAIL  electrical   7 of 13 items passed, 279 s
+            fail slew/func/SS: 28 pins over; worst u_dcache/_3107_/C 0.3373 ns (at most 0.32), u_dcache/_3109_/A1 0.3373 ns (at most 0.32)
+            fail slew/func/FF: 52 pins over; worst u_dcache/_3107_/C 0.3533 ns (at most 0.32), u_dcache/_3109_/A1 0.3532 ns (at most 0.32)
+    OPEN  slack        40 of 42 items passed, 284 s
+            fail setup/func/SS: -0.10149 ns (at least 0), u_pipeline/m_dec[26]$_DFFE_PP_/QN to u_predictor/g_bht.u_bht/g_256x32.u_macro/addr_in[6]; 390 of 4961 endpoints miss, by 14.15 ns in all
+            fail setup/debug/SS: -0.081084 ns (at least 0), u_pipeline/dtlb_compare_va[4]$_DFFE_PP_/QN to u_pipeline/w_result[37]$_DFFE_PP_/D; 175 of 4961 endpoints miss, by 6.1 ns in all
+    SIGNOFF FAIL core-release-replay (not signed off): 13 passed; failed: electrical; open: slack
+
+Figures (`tools/figures.py run`, setup at SS on signoff's parasitics):
+
+| mode | endpoints | WNS (ps) | share of the period | TNS (ns) | failing |
+|---|---|---|---|---|---|
+| func | all | -101.5 | 8.1% of 1255 | -14.153 | 390 |
+| func | on clk | -101.5 | 8.1% of 1255 | -13.904 | 364 |
+| debug | all | -81.1 | | -6.100 | 175 |
+| debug | on dbg_clk | -27.3 | 3.8% of 716 | -0.296 | 35 |
+
+| figure | value |
+|---|---|
+| routed DRC violations | 0 |
+| wirelength, detailed route | 438,551 um |
+| global-route overflow in macro channels, kept routes | 0 (5 reports) |
+| standard-cell area | 6,237.9 um2 |
+| hold WNS at FF, func / debug | +15.4 / +17.4 ps |
+| hold buffers | 1,251 |
+| stage times | tree step 4:07:35, global route 1:53:26, detailed route 1:58:32 (peak 17.5 GB) |
+
+clk's endpoints sit inside the calibration window (5 to 10% of the
+period). dbg_clk's endpoints sit at 3.8% of 716 ps, below it: on release
+1.0's netlist the same period put them at 8.3%. The TNS bar against this
+replay is therefore judged on clk in both modes with a calibrated
+baseline, and on dbg_clk's endpoints with one that is not.
+
+`brotula check`, run on the replay for the record and not held to it,
+fails `stranded` on one channel (between `u_dcache/g_way[2].u_tag` and
+`u_predictor/u_btb`, 5.4 um2 of rows at 0% against a core average of
+69.1%) and passes every other rule.
+
 ## Test blocks
 
 ihp_small now closes both ports while rst_n is low, and its request
@@ -186,3 +238,13 @@ routes or bar row of the present core exists yet, and `make release-bars`
 has not run on it. The stages' databases stay in the build cache
 (`/var/cache/brotula/rel-33b17bf/build`), and a stage is run again only when
 its inputs' content changes.
+
+The stop at the end of that session ended both flows. In the next
+session, on the same machine with the build cache kept, the replay resumed
+from its tree-step database at 21:22 UTC and was routed and judged
+(above). The committed seed's tree step, which had not ended, ran again
+from its start and ended at 00:38 UTC; its global route was running when
+these notes were written. Seeds 2 and 3, planned with the faster dataflow,
+ended placement at 00:17 and 00:28 UTC and were in their tree steps. None
+of the three brotula runs has a routed layout yet, so no bar of the
+present core is judged, and `make release-bars` has not run.
