@@ -367,7 +367,10 @@ These runs give the figures above and below. A new run adds its row.
   (the same counts), and on 52e2689 (the reset-path check, the block
   benches and the mended release judge),
   in 19 min 16 s on a replaced machine beside the IHP case's drc (1,412
-  passed, one expected failure, every planted fault caught).
+  passed, one expected failure, every planted fault caught), and on
+  b48e2cf (the faster dataflow step and its tests, the runtime-limit tests
+  that measure the machine) in 28 min 39 s beside three full-core flows
+  (1,440 passed, one expected failure, every planted fault caught).
   Earlier CI runs are in `runs/00-history.md`.
 
 ### Open
