@@ -2049,7 +2049,8 @@ kind                   ends                              weight
 adds to the link, so that the arrangement can turn the pin edge towards the
 heaviest link. A ``macro-macro`` link has no direction: its two groups stand
 in name order, whichever drives the other, and its ``pins`` hold the output
-pins of the macros of either end that feed it. Without slacks, ``criticality`` is empty and ``mode`` None.
+pins of the macros of either end that feed it. Without slacks,
+``criticality`` is empty and ``mode`` None.
 ``cluster-io`` links carry no criticality: each mode's value is 0 and
 ``mode`` is None.
 The rows of plan.json's ``dataflow`` are the ``macro-cluster`` links.

@@ -163,8 +163,8 @@ def test_macro_to_macro_link_beside_a_shared_address(library):
     dataflow = _plan(top, library)
     groups = {_group(dataflow, "u_source/ram"), _group(dataflow, "u_sink/ram")}
 
-    # Either end may be macro_group, so both directions are summed. Each side's output
-    # pin bits count once, and its input walk ends at the other macro.
+    # The two groups stand in name order whichever drives the other, so both directions are
+    # summed. Each side's output pin bits count once, and its input walk ends at the other macro.
     between = [link for link in dataflow["links"] if link["kind"] == "macro-macro"]
     assert all({link["macro_group"], link["peer"]} == groups for link in between)
     assert sum(link["bits"] for link in between) == 16

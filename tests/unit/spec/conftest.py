@@ -1,5 +1,6 @@
 import hashlib
 import json
+import math
 import os
 import re
 import shutil
@@ -645,6 +646,12 @@ def dataflow_in_python(folder, design, core_size, *, settings=None, edit=None, *
     netlist = read_verilog(str(inputs["netlist"]), design.top)
     library = read_liberty([str(LIBERTY)])
     return snapshot, build_dataflow(netlist, library, snapshot, loaded, slacks), loaded
+
+
+def measured_limit(seconds):
+    """A limit for a run that must reach a step that hangs: twice what the same work took on this
+    machine, plus 5 s, so that load on the machine does not end the run before that step."""
+    return math.ceil(2 * seconds) + 5
 
 
 def brotula(*arguments, cwd=None, timeout=PLAN_TIMEOUT_S):

@@ -1,5 +1,4 @@
 import json
-import math
 import re
 import shutil
 import tempfile
@@ -8,8 +7,8 @@ from pathlib import Path
 
 import pytest
 
-from .conftest import (PlanRun, assert_plan_error, assert_plan_ok, brotula, mini_file, platform,
-                       run_plan, settings_text, sha256, small_inputs, small_snapshot, stale_out)
+from .conftest import (PlanRun, assert_plan_error, assert_plan_ok, brotula, measured_limit, mini_file,
+                       platform, run_plan, settings_text, sha256, small_inputs, small_snapshot, stale_out)
 from .test_tree_trial import MINI_SDC, liberty, rc_script
 
 pytestmark = pytest.mark.openroad
@@ -301,12 +300,11 @@ def test_incremental_run_is_checked(tmp_path, passing):
 
 
 def test_check_past_runtime_limit_is_an_error(work):
-    # The limit is twice what a whole plan with a passing grid takes on this machine, plus 5 s, so
-    # that the plan reaches the grid check inside it however loaded the machine is (a fixed 40 s ran
-    # out earlier beside four flow runs). The grid script then hangs far past the limit.
+    # The limit is measured on a whole plan with a passing grid (a fixed 40 s ran out before the
+    # grid check beside four flow runs). The grid script then hangs far past the limit.
     start = time.monotonic()
     assert_plan_ok(plan_mini(work / "passing", write_script(work, "flat.tcl", flat_grid()), refine=False))
-    limit = math.ceil(2 * (time.monotonic() - start)) + 5
+    limit = measured_limit(time.monotonic() - start)
     pdn = write_script(work, "pdn.tcl", flat_grid() + when_placed("after 3600000"))
     run = plan_mini(work, pdn, refine=False, runtime_limit_s=limit)
     line = assert_plan_error(run)

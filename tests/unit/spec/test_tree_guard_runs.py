@@ -1,8 +1,6 @@
-import math
-
 import pytest
 
-from .conftest import assert_plan_error, assert_plan_ok
+from .conftest import assert_plan_error, assert_plan_ok, measured_limit
 from .test_tree_check import LONE_BUFFER, clock_pins, no_tree_text  # noqa: F401
 from .test_tree_floorplan import MACRO_TOOLS, MOVE, SPARES, moved, read_notes
 from .test_tree_trial import mini  # noqa: F401
@@ -10,7 +8,6 @@ from .tree_guard_cases import (CTS, HANG, NOTE_PID, READ_SDC, START, STARTED, TO
                                error_message, kept_log, log_folder, plan_run, temporary, write_script)
 
 pytestmark = pytest.mark.openroad
-
 
 
 def test_plan_stops_on_a_script_that_exits(tmp_path, log_folder):
@@ -22,13 +19,12 @@ def test_plan_stops_on_a_script_that_exits(tmp_path, log_folder):
 
 
 def test_plan_stops_on_a_hanging_script_at_the_runtime_limit(tmp_path, log_folder):
-    # The limit is twice what a whole plan with a working script takes on this machine, plus 5 s, so
-    # that the trial reaches the script inside it however loaded the machine is (a fixed 37.5 s ran
-    # out in the trial's placement beside four flow runs).
+    # The limit is measured on a whole plan with a working script (a fixed 37.5 s ran out in the
+    # trial's placement beside four flow runs).
     write_script(tmp_path, READ_SDC + CTS, "working.tcl")
     working, whole = plan_run(tmp_path, tree_name="working.tcl", out_name="working")
     assert_plan_ok(working)
-    limit = math.ceil(2 * whole) + 5
+    limit = measured_limit(whole)
 
     pid_file = tmp_path / "session.pid"
     write_script(tmp_path, START + NOTE_PID.format(path=pid_file) + HANG)

@@ -1,9 +1,9 @@
-import math
 import signal
 import time
 
 import pytest
 
+from .conftest import measured_limit
 from .test_tree_trial import MINI_SDC, mini  # noqa: F401
 from .tree_guard_cases import (CTS, HANG, NOTE_PID, READ_SDC, START, STARTED, assert_session_ended,  # noqa: F401
                                kept_log, log_folder, plan_copy, temporary, trial_error, tree_trial, write_script)
@@ -111,7 +111,7 @@ def test_trial_timeout_covers_placement_and_timing_together(mini, tmp_path, log_
     tree = write_script(tmp_path, READ_SDC + "after 5000\n" + CTS)
     start = time.monotonic()
     tree_trial(mini, tree)
-    timeout_s = math.ceil(2 * (time.monotonic() - start)) + 5
+    timeout_s = measured_limit(time.monotonic() - start)
     stalled = write_script(tmp_path, START + HANG, "func.sdc")
     start = time.monotonic()
     message = trial_error(mini, tree, modes={"func": stalled}, timeout=timeout_s)
