@@ -16,7 +16,7 @@ clock    port     period   uncertainty   reaches
 =======  =======  =======  ============  =======================================
 clk      clk      1255 ps  25 ps setup,  pipeline, caches, refill, arrays in the
                            10 ps hold    functional mode
-dbg_clk  dbg_clk  716 ps   25 ps setup,  debug unit, arrays in the debug mode
+dbg_clk  dbg_clk  695 ps   25 ps setup,  debug unit, arrays in the debug mode
                            10 ps hold
 =======  =======  =======  ============  =======================================
 
@@ -113,8 +113,8 @@ covers each crossing of the specification's table:
 crossing                   from, to          bound      why the bound is enough
 =========================  ================  =========  =========================================
 halt request               dbg_clk, clk      1255 ps    level into ``u_halt_sync``
-halted                     clk, dbg_clk      716 ps     level into ``u_halted_sync``
-array outputs, functional  clk, dbg_clk      716 ps     the debug unit captures no array data
+halted                     clk, dbg_clk      695 ps     level into ``u_halted_sync``
+array outputs, functional  clk, dbg_clk      695 ps     the debug unit captures no array data
                                                         in this mode
 array outputs, debug       dbg_clk, clk      1255 ps    the functional domain captures nothing
                                                         in this mode

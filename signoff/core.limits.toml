@@ -27,7 +27,7 @@ uncertainty_ns = [0.01, 0.025]
 
 [[timing.clock]]
 name = "dbg_clk"
-period_ns = 0.716
+period_ns = 0.695
 uncertainty_ns = [0.01, 0.025]
 
 [[timing.port]]

@@ -1,6 +1,6 @@
 # CLOCKS
 set clk_period 1255
-set dbg_clk_period 716
+set dbg_clk_period 695
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name dbg_clk -period $dbg_clk_period [get_ports dbg_clk]
