@@ -437,18 +437,22 @@ The clock periods are then calibrated so that the baseline's slow-corner WNS
 is negative and between 5 and 10% of the period, for clk in the functional
 mode and for the endpoints on dbg_clk in the debug mode. If a run's critical
 delay is D = T - WNS, the next period is D / 1.075, which aims at the middle of
-the window, and we repeat until both clocks are inside it. The periods so far came from
-the full netlist and the reduced core:
+the window, and this is repeated until both clocks are inside it.
 
-- clk: the full netlist's worst path at the floorplan step, with ideal clocks
-  and no wires, was 1254 ps (WNS -454 ps at 800 ps), and the reduced core lost
-  another 25 ps up to the tree, which gave 1200 ps. The first full run at
-  1200 ps then started repair after the tree at a WNS of -369 ps, with 2,637
-  failing endpoints, led by the fetch address into the ITLB. With about 100 ps
-  recovered by repair, D is about 1500 ps and the period is now 1400 ps.
-- dbg_clk: the full core's worst dbg_clk endpoint after placement, in the
-  debug mode, was the debug unit's response register at -49 ps on 620 ps
-  (7.9%), through the 31-way read select. 620 ps is kept.
+The periods are 1255 ps for clk and 695 ps for dbg_clk. clk has been at
+1255 ps since the routed replay at 1255 and 690 ps put its endpoints at
+7.6% of the period, and every later routed replay kept them inside the
+window. dbg_clk's endpoints follow D / 1.075 only loosely, because timing
+repair closes more of the debug unit's read-back paths, which set them, the
+shorter the period: on release 1.0's netlist the routed replay put them at
+13.6% of 690 ps, 4.7% of 729 ps and 8.3% of 716 ps, and on the present
+netlist, whose refill-buffer enable no longer sees the reset, at 3.8% of
+716 ps. 695 ps lies between the 691 ps that D / 1.075 gives from that run
+and the 699 ps that the slope of D against the period on the earlier netlist
+gives, and is inside the window under either. The routed replay at 1255 and
+695 ps is the calibration run of these periods
+(``runs/36-calibration-1255-695.md``). ``tools/figures.py compare`` fails
+every TNS bar against a baseline outside the window.
 
 When both clocks are inside the window, the RTL, constraints, floorplan and
 flow settings, the periods and brotula's seed are frozen, with a manifest of

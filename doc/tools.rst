@@ -284,23 +284,38 @@ a run in progress, is therefore an error.
 ``compare`` reads two files written by ``run --json`` and prints one row for
 each bar:
 
-===================================  ===============================================
-bar                                  passes when
-===================================  ===============================================
-routed DRC violations                the candidate has none
-setup TNS at SS, func                ``abs(candidate) <= 0.8 * abs(baseline)``
-setup TNS at SS, debug               the same
-setup TNS at SS, dbg_clk in debug    the same, on the dbg_clk endpoints
-detailed-route wirelength            ``candidate <= 1.02 * baseline``
-standard-cell area                   ``candidate <= 1.02 * baseline``
-hold WNS at FF, each mode            the worse of hold and output hold is >= 0
-``brotula plan``                     under 900 s, given by ``--plan-seconds``
-===================================  ===============================================
+=====================================  ===============================================
+bar                                    passes when
+=====================================  ===============================================
+routed DRC violations                  the candidate has none
+baseline's WNS at SS, func, clk        the baseline's WNS on the clk endpoints in func
+endpoints                              is negative and between 5 and 10% of clk's
+                                       period, both ends included
+baseline's WNS at SS, debug, dbg_clk   the same, on the dbg_clk endpoints in debug
+endpoints
+setup TNS at SS, func                  ``abs(candidate) <= 0.8 * abs(baseline)``, and
+                                       both rows above pass
+setup TNS at SS, debug                 the same
+setup TNS at SS, dbg_clk in debug      the same, on the dbg_clk endpoints
+global-route overflow in macro         the candidate's ``channel_overflow`` (from
+channels, kept routes                  ``run --check``) passed and names every kept
+                                       route's report
+detailed-route wirelength              ``candidate <= 1.02 * baseline``
+standard-cell area                     ``candidate <= 1.02 * baseline``
+hold WNS at FF, each mode              the worse of hold and output hold is >= 0
+``brotula plan``                       under 900 s, given by ``--plan-seconds``
+=====================================  ===============================================
 
-A baseline TNS of 0 is an error, because a reduction of a fifth cannot be
-judged from it. The exit status is 0 whenever the table is printed, whatever
-the results. Global-route overflow in the macro channels is judged by
-``brotula check`` and has no row here.
+The two rows of the baseline are the calibration window of the core flow
+notes (Baseline): the TNS bars hold only against a baseline that misses by 5
+to 10% of the period. Each clock's period is the ``clock`` row of its master
+in ``sta.tsv``, kept in the run's figures as ``period_ns``. A baseline outside
+the window, or figures without a WNS or period for one of the two clocks,
+fail those rows and every TNS row, and a line below the table gives the
+reason. A baseline TNS of 0 is an error, because a reduction of a fifth
+cannot be judged from it. A candidate without ``channel_overflow`` is an
+error too. The exit status is 1 when any row fails, and the failing rows are
+named below the table; it is 0 only when every row passes.
 
 Planted faults
 --------------

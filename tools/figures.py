@@ -22,6 +22,11 @@ TNS_SHARE = 0.8
 GROWTH = 1.02
 PLAN_LIMIT_SECONDS = 900
 TNS_BARS = [("func", None), ("debug", None), ("debug", "dbg_clk")]
+# The core flow notes (Baseline): the TNS bars are judged only against a baseline whose slow-corner
+# WNS is negative and between 5 and 10% of the period, on clk in func and on dbg_clk's endpoints in
+# debug.
+CALIBRATED = [("func", "clk"), ("debug", "dbg_clk")]
+WINDOW = (0.05, 0.10)
 
 # The congestion reports of every route whose result the core flow keeps: the global route step's
 # first route, its incremental routes after each repair, and the full route before detailed routing.
@@ -102,12 +107,16 @@ def field_count(path, number, fields, count):
 
 
 def read_endpoints(path):
-    masters, sinks, array_pins, slacks = {}, {}, set(), {}
+    masters, periods, sinks, array_pins, slacks = {}, {}, {}, set(), {}
     for number, fields in tsv_rows(path):
         kind = fields[0]
         if kind == "clock":
             field_count(path, number, fields, 4)
             masters[fields[1]] = fields[3]
+            try:
+                periods[fields[1]] = float(fields[2])
+            except ValueError:
+                raise FiguresError(f"{path}:{number}: period '{fields[2]}' is not a number") from None
         elif kind == "sink":
             field_count(path, number, fields, 3)
             instance = fields[2].rpartition("/")[0]
@@ -129,7 +138,7 @@ def read_endpoints(path):
         raise FiguresError(f"{path} has no clock rows")
     if not slacks:
         raise FiguresError(f"{path} has no setup slack rows")
-    return masters, sinks, array_pins, slacks
+    return masters, periods, sinks, array_pins, slacks
 
 
 def master_of(clock, masters, path):
@@ -145,7 +154,7 @@ def master_of(clock, masters, path):
 
 
 def split_by_clock(path, array_clock):
-    masters, sinks, array_pins, slacks = read_endpoints(path)
+    masters, periods, sinks, array_pins, slacks = read_endpoints(path)
     # Arrays get no sink row, and the modes pick the array clock by case
     # analysis, so an array pin is put on the clock that the mode passes.
     clocks = {}
@@ -159,8 +168,9 @@ def split_by_clock(path, array_clock):
             if instance not in sinks:
                 raise FiguresError(f"{path}: endpoint {endpoint} has no sink row, so its clock is unknown")
             clock = sinks[instance]
-        figures = clocks.setdefault(master_of(clock, masters, path),
-                                    {"wns_ns": slack, "tns_ns": 0.0, "failing": 0, "endpoints": 0})
+        master = master_of(clock, masters, path)
+        figures = clocks.setdefault(master, {"wns_ns": slack, "tns_ns": 0.0, "failing": 0, "endpoints": 0,
+                                             "period_ns": periods[master]})
         figures["wns_ns"] = min(figures["wns_ns"], slack)
         figures["endpoints"] += 1
         if slack < 0:
@@ -461,10 +471,38 @@ def setup_tns(figures, path, mode, clock):
     return group["tns_ns"]
 
 
+def calibration_rows(baseline):
+    """One row for each clock of the calibration window, and the reasons why the baseline is outside it."""
+    rows, reasons = [], []
+    low, high = WINDOW
+    for mode, clock in CALIBRATED:
+        label = f"baseline's WNS at {SLOW}, {mode}, {clock} endpoints (share of the period)"
+        group = baseline["setup"].get(mode, {}).get("clocks", {}).get(clock, {})
+        wns, period = group.get("wns_ns"), group.get("period_ns")
+        if not all(isinstance(value, (int, float)) for value in (wns, period)) or period <= 0:
+            rows.append([label, f"{low:.0%} to {high:.0%}", "no WNS or period", "", False])
+            reasons.append(f"the baseline's figures have no WNS or period of {clock} in {mode}")
+            continue
+
+        # Whole femtoseconds, so that a WNS of exactly 5 or 10% of the period is inside.
+        share = -wns / period
+        miss, edges = round(-wns * 1e6), [round(edge * period * 1e6) for edge in WINDOW]
+        inside = wns < 0 and edges[0] <= miss <= edges[1]
+        rows.append([label, f"{low:.0%} to {high:.0%}", f"{wns * 1000:.1f} ps ({share:.1%} of {period * 1000:g} ps)",
+                     "", inside])
+        if not inside:
+            reasons.append(f"the baseline's {clock} endpoints in {mode} are at {share:.1%} of the period")
+    return rows, reasons
+
+
 def compare_rows(baseline, candidate, plan_seconds, paths):
+    """The rows of the bars, and the reasons why the TNS rows cannot pass whatever the totals."""
     rows = [["routed DRC violations", "0", baseline["drc"], candidate["drc"], candidate["drc"] == 0]]
 
-    # Both totals are zero or negative, so the bar is |candidate| <= 0.8 |baseline|.
+    # Both totals are zero or negative, so the bar is |candidate| <= 0.8 |baseline|, and it holds only
+    # against a calibrated baseline.
+    calibration, reasons = calibration_rows(baseline)
+    rows += calibration
     for mode, clock in TNS_BARS:
         label = f"setup TNS at {SLOW}, {mode}" + (f", {clock} endpoints" if clock else "") + " (ns)"
         base = setup_tns(baseline, paths[0], mode, clock)
@@ -472,7 +510,7 @@ def compare_rows(baseline, candidate, plan_seconds, paths):
         if base == 0:
             raise FiguresError(f"the baseline's {label} is 0, so a reduction of {1 - TNS_SHARE:.0%} cannot be judged")
         rows.append([label, f"{TNS_SHARE * base:.3f} or better", f"{base:.3f}", f"{cand:.3f}",
-                     abs(cand) <= TNS_SHARE * abs(base)])
+                     abs(cand) <= TNS_SHARE * abs(base) and not reasons])
 
     # Bar 1 of the requirements: no global-route overflow in any macro channel. Only a judged rule
     # with no violation passes.
@@ -502,7 +540,7 @@ def compare_rows(baseline, candidate, plan_seconds, paths):
     if plan_seconds is not None:
         rows.append(["brotula plan (s)", f"under {PLAN_LIMIT_SECONDS}", "", f"{plan_seconds:g}",
                      plan_seconds < PLAN_LIMIT_SECONDS])
-    return rows
+    return rows, reasons
 
 
 def compare_command(args):
@@ -511,12 +549,15 @@ def compare_command(args):
     if sorted(baseline["setup"]) != sorted(candidate["setup"]):
         raise FiguresError(f"the modes differ: {sorted(baseline['setup'])} in {args.baseline}, "
                            f"{sorted(candidate['setup'])} in {args.candidate}")
-    rows = compare_rows(baseline, candidate, args.plan_seconds, (args.baseline, args.candidate))
+    rows, reasons = compare_rows(baseline, candidate, args.plan_seconds, (args.baseline, args.candidate))
     for row in rows:
         row[-1] = "pass" if row[-1] else "FAIL"
     print(f"Baseline {baseline.get('run', args.baseline)}, candidate {candidate.get('run', args.candidate)}.\n")
     print(table(["bar", "limit", "baseline", "candidate", "result"], rows))
     failed = [row[0] for row in rows if row[-1] != "pass"]
+    if reasons:
+        print(f"\nEvery setup TNS row fails: the baseline is outside the calibration window of "
+              f"{WINDOW[0]:.0%} to {WINDOW[1]:.0%} of the period, since " + "; ".join(reasons) + ".")
     if failed:
         print(f"\n{len(failed)} of {len(rows)} bars fail: " + "; ".join(failed))
         return 1

@@ -50,12 +50,30 @@ def test_setup_is_split_by_clock(case):
     data, text = run_figures(case)
     func, debug = data["setup"]["func"], data["setup"]["debug"]
     assert (func["wns_ns"], func["tns_ns"], func["failing"], func["endpoints"]) == (-0.04, -0.08, 3, 5)
-    assert func["clocks"]["clk"] == {"wns_ns": -0.04, "tns_ns": -0.07, "failing": 2, "endpoints": 4}
-    assert func["clocks"]["dbg_clk"] == {"wns_ns": -0.01, "tns_ns": -0.01, "failing": 1, "endpoints": 1}
-    assert debug["clocks"]["dbg_clk"] == {"wns_ns": -0.06, "tns_ns": -0.085, "failing": 3, "endpoints": 3}
-    assert debug["clocks"]["clk"] == {"wns_ns": -0.015, "tns_ns": -0.015, "failing": 1, "endpoints": 2}
+    assert func["clocks"]["clk"] == {"wns_ns": -0.04, "tns_ns": -0.07, "failing": 2, "endpoints": 4,
+                                     "period_ns": 0.5}
+    assert func["clocks"]["dbg_clk"] == {"wns_ns": -0.01, "tns_ns": -0.01, "failing": 1, "endpoints": 1,
+                                         "period_ns": 0.64}
+    assert debug["clocks"]["dbg_clk"] == {"wns_ns": -0.06, "tns_ns": -0.085, "failing": 3, "endpoints": 3,
+                                          "period_ns": 0.64}
+    assert debug["clocks"]["clk"] == {"wns_ns": -0.015, "tns_ns": -0.015, "failing": 1, "endpoints": 2,
+                                      "period_ns": 0.5}
     assert data["array_clocks"] == {"func": "clk", "debug": "dbg_clk"}
     assert "| debug | on dbg_clk | 3 | -60.0 | -0.085 | 3 |" in text.splitlines()
+
+
+def test_clock_takes_the_period_of_its_master(case):
+    # The masters' clock rows no longer match their create_clock rows, and the generated clocks run at
+    # twice their master's period
+    for mode, old, new in [("func", "clk\t0.500000\t\t", "clk\t0.550000\t\t"),
+                           ("func", "clk_array\t0.500000", "clk_array\t1.100000"),
+                           ("debug", "dbg_clk\t0.640000\t\t", "dbg_clk\t0.695000\t\t"),
+                           ("debug", "dbg_array\t0.640000", "dbg_array\t1.390000")]:
+        edit(case / "signoff" / "timing" / mode / "SS" / "sta.tsv", f"clock\t{old}", f"clock\t{new}")
+    data, _ = run_figures(case)
+    periods = {mode: {clock: group["period_ns"] for clock, group in figures["clocks"].items()}
+               for mode, figures in data["setup"].items()}
+    assert periods == {"func": {"clk": 0.55, "dbg_clk": 0.64}, "debug": {"clk": 0.5, "dbg_clk": 0.695}}
 
 
 def test_array_clock_can_be_given(case):
@@ -349,6 +367,14 @@ def test_broken_check_is_an_error(case, name):
 
 
 # COMPARE
+WINDOW_ROWS = {"func": "baseline's WNS at SS, func, clk endpoints (share of the period)",
+               "debug": "baseline's WNS at SS, debug, dbg_clk endpoints (share of the period)"}
+TNS_ROWS = ["setup TNS at SS, func (ns)", "setup TNS at SS, debug (ns)",
+            "setup TNS at SS, debug, dbg_clk endpoints (ns)"]
+
+
+# The case is inside the calibration window, its clk endpoints in func at 8.0% of the period and its
+# dbg_clk endpoints in debug at 9.4%.
 @pytest.fixture
 def baseline(case):
     data, _ = run_checked(case)
@@ -368,6 +394,11 @@ def table_cells(output):
     return {cells[0].strip(): [cell.strip() for cell in cells[1:]] for cells in rows[1:]}
 
 
+def below_table(output):
+    lines = output.splitlines()
+    return "\n".join(lines[max(index for index, line in enumerate(lines) if line.startswith("|")) + 1:])
+
+
 def results(result):
     # Every compare is also held to its exit status, and a failing one to naming its failing bars
     # below the table.
@@ -375,8 +406,7 @@ def results(result):
     assert table, result.stdout + result.stderr
     failed = [bar for bar, verdict in table.items() if verdict != "pass"]
     assert result.returncode == (1 if failed else 0), result.stdout + result.stderr
-    lines = result.stdout.splitlines()
-    below = "\n".join(lines[max(index for index, line in enumerate(lines) if line.startswith("|")) + 1:])
+    below = below_table(result.stdout)
     assert all(bar in below for bar in failed), result.stdout
     return table
 
@@ -394,7 +424,7 @@ def test_candidate_meeting_every_bar(tmp_path, baseline):
     result = compare(tmp_path, baseline, improved(baseline), "--plan-seconds", "412")
     assert result.returncode == 0, result.stderr
     table = results(result)
-    assert len(table) == 10
+    assert len(table) == 12
     assert set(table.values()) == {"pass"}
 
 
@@ -403,8 +433,7 @@ def test_unchanged_candidate_fails_the_tns_bars_only(tmp_path, baseline):
     assert result.returncode == 1
     table = results(result)
     failed = sorted(bar for bar, result in table.items() if result == "FAIL")
-    assert failed == ["setup TNS at SS, debug (ns)", "setup TNS at SS, debug, dbg_clk endpoints (ns)",
-                      "setup TNS at SS, func (ns)"]
+    assert failed == sorted(TNS_ROWS)
     assert not [bar for bar in table if bar.startswith("brotula plan")]
 
 
@@ -414,6 +443,65 @@ def test_tns_bar_is_a_fifth_below_the_baseline(tmp_path, baseline, tns, expected
     candidate["setup"]["func"]["tns_ns"] = tns
     table = results(compare(tmp_path, baseline, candidate))
     assert table["setup TNS at SS, func (ns)"] == expected
+
+
+@pytest.mark.parametrize("share, failed", [(0.038, [WINDOW_ROWS["debug"], *TNS_ROWS]), (0.075, [])])
+def test_tns_bars_need_a_calibrated_debug_clock(tmp_path, baseline, share, failed):
+    dbg_clk = baseline["setup"]["debug"]["clocks"]["dbg_clk"]
+    dbg_clk["wns_ns"] = -round(share * dbg_clk["period_ns"], 6)
+    result = compare(tmp_path, baseline, improved(baseline))
+    table = results(result)
+    assert [bar for bar, verdict in table.items() if verdict != "pass"] == failed
+    assert result.returncode == (1 if failed else 0)
+    reasons = [line for line in below_table(result.stdout).splitlines() if "calibration window" in line]
+    assert len(reasons) == (1 if failed else 0)
+    assert all("dbg_clk" in line for line in reasons)
+
+
+# The case's periods and the frozen periods of the core
+@pytest.mark.parametrize("mode, clock, period", [("func", "clk", 1.35), ("func", "clk", 1.255),
+                                                 ("debug", "dbg_clk", 0.64), ("debug", "dbg_clk", 0.695)])
+@pytest.mark.parametrize("share, offset, expected", [
+    (-0.05, 0, "pass"), (-0.05, 0.0001, "FAIL"), (-0.10, 0, "pass"), (-0.10, -0.0001, "FAIL"),
+    (0, 0, "FAIL"), (0.05, 0, "FAIL")])
+def test_calibration_window_includes_both_ends(tmp_path, baseline, mode, clock, period, share, offset, expected):
+    group = baseline["setup"][mode]["clocks"][clock]
+    group.update(period_ns=period, wns_ns=round(share * period + offset, 6))
+    table = results(compare(tmp_path, baseline, improved(baseline)))
+    other = "debug" if mode == "func" else "func"
+    assert (table[WINDOW_ROWS[mode]], table[WINDOW_ROWS[other]]) == (expected, "pass")
+    assert [table[bar] for bar in TNS_ROWS] == [expected] * 3
+
+
+def without(mode, clock, key):
+    return lambda figures: figures["setup"][mode]["clocks"][clock].pop(key)
+
+
+def setting(mode, clock, key, value):
+    return lambda figures: figures["setup"][mode]["clocks"][clock].update({key: value})
+
+
+def without_periods(figures):
+    for mode in figures["setup"].values():
+        for group in mode["clocks"].values():
+            group.pop("period_ns")
+
+
+@pytest.mark.parametrize("change, modes", [(without_periods, ["func", "debug"]),
+                                           (without("func", "clk", "period_ns"), ["func"]),
+                                           (without("debug", "dbg_clk", "wns_ns"), ["debug"]),
+                                           (setting("func", "clk", "period_ns", 0), ["func"]),
+                                           (setting("debug", "dbg_clk", "period_ns", None), ["debug"]),
+                                           (setting("debug", "dbg_clk", "wns_ns", "-0.05"), ["debug"])])
+def test_baseline_without_wns_or_period_fails_the_tns_bars(tmp_path, baseline, change, modes):
+    candidate = improved(baseline)
+    change(baseline)
+    result = compare(tmp_path, baseline, candidate)
+    table = results(result)
+    failed = [bar for bar, verdict in table.items() if verdict != "pass"]
+    assert failed == [WINDOW_ROWS[mode] for mode in modes] + TNS_ROWS
+    assert result.returncode == 1 and result.stderr == ""
+    assert "calibration window" in below_table(result.stdout)
 
 
 def test_debug_clock_bar_is_judged_on_its_own(tmp_path, baseline):

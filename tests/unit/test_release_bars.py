@@ -147,7 +147,7 @@ def test_every_bar_and_check_passing(tree):
         bars = tree.bars(run)
         assert bars in result.stdout
         rows = bar_rows(bars)
-        assert len(rows) == 10 and {cells[-1] for cells in rows.values()} == {"pass"}
+        assert len(rows) == 12 and {cells[-1] for cells in rows.values()} == {"pass"}
         assert rows["brotula plan (s)"][2] == str(PLAN_SECONDS[run])
         assert "global-route overflow in macro channels, kept routes (gcells)" in rows
     assert not (tree.folder(BASELINE) / "bars.txt").exists()

@@ -213,7 +213,7 @@ the runs are listed under Status with their records and commits.
 | `brotula plan` run time | release 1.0, 1255 / 716 ps | | 560 s beside three other plans and CI (committed seed) | under 15 min | met |
 | seeds 2 and 3, TNS func / debug / dbg_clk endpoints | release 1.0, 1255 / 716 ps | -10.395 / -2.995 / -0.603 ns | -13.355 / -3.532 / -1.169 ns (seed 2), -7.630 / -6.722 / -1.481 ns (seed 3) | 20% less | missed by both; seed 3 also misses hold at FF (-7.3 ps) |
 | replay's routed WNS at SS: func clk endpoints / debug dbg_clk endpoints (share of the period) | present core, 1255 / 716 ps | -101.5 ps (8.1%) / -27.3 ps (3.8%) | | 5 to 10% | clk inside the window, dbg_clk below it |
-| replay's setup TNS at SS, func / debug / dbg_clk endpoints; wire; cell area; hold at FF | present core, 1255 / 716 ps | -14.153 / -6.100 / -0.296 ns; 438,551 um; 6,237.9 um2; +15.4 / +17.4 ps | not routed yet | | baseline only |
+| replay's setup TNS at SS, func / debug / dbg_clk endpoints; wire; cell area; hold at FF | present core, 1255 / 716 ps | -14.153 / -6.100 / -0.296 ns; 438,551 um; 6,237.9 um2; +15.4 / +17.4 ps | not routed (runs at 716 ps left in global route; see the runs at 695 ps) | | none judged: dbg_clk endpoints below the window |
 
 The tap rounds' rows compare against a baseline that is not calibrated
 (clk endpoints at 4.0%, dbg_clk endpoints at 17.0% of their periods,
@@ -242,23 +242,25 @@ meets the TNS bar. The figures in this README come from commit 8e77ab1's
 runs unless a row names another.
 
 Those figures are of the core before commit 33b17bf, whose refill-buffer
-enable change alters the netlist. The layouts of the present core (the
-replay and the three seeds) are being run again with the mended release
-judge (`make release-bars`) (`runs/35-release-refill-enable.md`). The
-replay is routed: no DRC violation, no overflow in any kept route, hold at
-FF +15.4 / +17.4 ps, and signoff passes every group it ran but electrical
-(slew at 28 pins at SS, worst 0.337 ns against 0.32) and open setup. Its
-clk endpoints sit at 8.1% of the period, inside the calibration window,
-and its dbg_clk endpoints at 3.8%, below it. None of the three brotula
-runs is routed yet, so no bar has been judged on the present core. With the earlier engine only the committed seed's plan
-ended within the planner's 900 s runtime limit on this machine; with the
-faster dataflow step of commit 0623ce9, which gives the same plans, all
-three plans end within it (525 to 668 s beside four flow runs), and seeds
-2 and 3 are in their flows.
+enable change alters the netlist. The present core's replay at 1255 and
+716 ps, routed and judged by the mended release judge, puts clk's
+endpoints at 8.1% of the period, inside the calibration window, and
+dbg_clk's at 3.8%, below it (`runs/35-release-refill-enable.md`), so no
+bar is judged against it: `tools/figures.py compare` fails every TNS row
+against a baseline outside the window. The brotula runs at 716 ps were
+left in global route. dbg_clk is now 695 ps (commit 8ffc262), and the
+replay, which is the calibration run, and the three brotula runs were
+started again at 1255 and 695 ps from a clean clone of that commit
+(`runs/36-calibration-1255-695.md`). None of them is routed yet, so no
+bar of the present core has been judged and `make release-bars` has not
+run on it. With the faster dataflow step of commit 0623ce9, which gives
+the same plans, all three plans end within the planner's 900 s limit
+(525 to 668 s beside four flow runs at 716 ps).
 
-The manifest holds clk 1255 ps and dbg_clk 716 ps (commit 40b970e, frozen
-again for the tree step's tap rule with 8e77ab1, and for the refill-buffer
-enable and the congestion reports with 33b17bf). The
+The manifest holds clk 1255 ps and dbg_clk 695 ps (commit 8ffc262, frozen
+again for the new dbg_clk period; first frozen with 40b970e, and again for
+the tree step's tap rule with 8e77ab1, and for the refill-buffer enable and
+the congestion reports with 33b17bf). The
 routed replay at 1255 and 729 ps put clk's endpoints at 6.6% of the period,
 inside the calibration window, and dbg_clk's at 4.7%, below it; 716 ps is
 where a line through the replay's dbg_clk endpoints at 690 and 729 ps
@@ -294,7 +296,8 @@ These runs give the figures above and below. A new run adds its row.
 | seventh attempt at 729 ps | `runs/32-routed-1255-729.md` | 5b5afba | seventh attempt's plan, engine of commit e944a46 | 1255 / 729 ps | routed; 35% and 23% less TNS in func and debug, dbg_clk endpoints 6.9 times the replay's, 6.1% more wire; every signoff group but setup passes |
 | release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
 | release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; replay routed inside the window; committed seed routed: TNS bar met (39%, 67%, 92% less), 2.3% more wire, slew and port skew fail at signoff; seed 2 behind in every mode; seed 3 27% less func TNS but debug 2.2 times, hold at FF missed |
-| release runs of the present core | `runs/35-release-refill-enable.md` | 33b17bf, 0c8b7ea, 0623ce9 | engines of commits 0c8b7ea and 0623ce9 (same plans), seeds 1, 2, 3 | 1255 / 716 ps | plans side by side stopped at the 900 s limit twice, seeds 2 and 3 also alone; with the faster dataflow of 0623ce9 seeds 2, 3 and 1 planned in 525, 608 and 668 s, the committed seed's `plan.tcl` byte-identical; replay routed (clk endpoints 8.1%, dbg_clk endpoints 3.8%, slew fails at signoff); the brotula runs not routed when these notes were written |
+| release runs of the present core | `runs/35-release-refill-enable.md` | 33b17bf, 0c8b7ea, 0623ce9 | engines of commits 0c8b7ea and 0623ce9 (same plans), seeds 1, 2, 3 | 1255 / 716 ps | plans side by side stopped at the 900 s limit twice, seeds 2 and 3 also alone; with the faster dataflow of 0623ce9 seeds 2, 3 and 1 planned in 525, 608 and 668 s, the committed seed's `plan.tcl` byte-identical; replay routed (clk endpoints 8.1%, dbg_clk endpoints 3.8%, slew fails at signoff); the brotula runs left in global route for the runs at 695 ps |
+| calibration and release runs at 695 ps | `runs/36-calibration-1255-695.md` | 8ffc262 | engine of commit 8ffc262 (dataflow of 0623ce9), seeds 1, 2, 3 | 1255 / 695 ps | started from synthesis; not routed when these notes were written |
 
 ### Met
 
@@ -423,19 +426,18 @@ Each entry gives the reason in short. The detail is in the record named, or
 in `runs/00-history.md`.
 
 - The present core (after the refill-buffer enable change of commit
-  33b17bf) has no routed brotula layout yet. Its release runs were started
-  on this machine and only the replay had ended when these notes were
-  written; the bars, signoff and `brotula check` of release 1.0 are of the
-  earlier netlist (`runs/35-release-refill-enable.md`).
-- The present core's replay puts dbg_clk's endpoints at -27.3 ps, 3.8% of
-  716 ps, below the calibration window, where release 1.0's netlist put
-  them at 8.3%. The TNS bar on dbg_clk's endpoints is therefore judged
-  against a baseline that is not calibrated until dbg_clk's period is set
-  again in the manifest, which reruns every layout; clk's endpoints, at
-  8.1%, are inside the window. The replay also fails signoff's slew items
-  (28 pins at SS, 52 at FF, worst 0.337 ns at SS against 0.32, in the data
-  cache), as release 1.0's committed seed did
-  (`runs/35-release-refill-enable.md`).
+  33b17bf) has no routed brotula layout and no calibrated baseline yet.
+  Its replay at 1255 and 716 ps put dbg_clk's endpoints at -27.3 ps, 3.8%
+  of the period, below the calibration window (clk's at 8.1%, inside it),
+  so dbg_clk was set to 695 ps and the replay and the three brotula runs
+  were started again; they take longer than a session here, and were not
+  routed when these notes were written (`runs/36-calibration-1255-695.md`).
+  The bars, signoff and `brotula check` of release 1.0 are of the earlier
+  netlist. If the replay at 695 ps lands outside the window too, the TNS
+  bars stay unjudged and are listed here as such.
+- The present core's replay at 716 ps fails signoff's slew items (28 pins
+  at SS, 52 at FF, worst 0.337 ns at SS against 0.32, in the data cache),
+  as release 1.0's committed seed did (`runs/35-release-refill-enable.md`).
 - `brotula plan` on the full core takes 525 to 668 s on this machine
   beside four flow runs with the faster dataflow step of commit 0623ce9,
   under 15 minutes but not well under. With the earlier engine it ran out

@@ -172,9 +172,11 @@ Figures (`tools/figures.py run`, setup at SS on signoff's parasitics):
 
 clk's endpoints sit inside the calibration window (5 to 10% of the
 period). dbg_clk's endpoints sit at 3.8% of 716 ps, below it: on release
-1.0's netlist the same period put them at 8.3%. The TNS bar against this
-replay is therefore judged on clk in both modes with a calibrated
-baseline, and on dbg_clk's endpoints with one that is not.
+1.0's netlist the same period put them at 8.3%. No TNS bar is judged
+against this replay, since the bar holds only against a baseline inside
+the window on both clocks; `tools/figures.py compare` now fails every TNS
+row against it. dbg_clk was set to 695 ps, and the replay and the brotula
+runs were started again there (`runs/36-calibration-1255-695.md`).
 
 `brotula check`, run on the replay for the record and not held to it,
 fails `stranded` on one channel (between `u_dcache/g_way[2].u_tag` and
@@ -248,3 +250,9 @@ these notes were written. Seeds 2 and 3, planned with the faster dataflow,
 ended placement at 00:17 and 00:28 UTC and were in their tree steps. None
 of the three brotula runs has a routed layout yet, so no bar of the
 present core is judged, and `make release-bars` has not run.
+
+In the session after that, the brotula runs at 716 ps were not resumed:
+with the replay's dbg_clk endpoints below the window, their bars could not
+be judged, and dbg_clk was set to 695 ps for every layout. Their plans,
+tree-step databases and the replay's routed database stay in the build
+cache.
