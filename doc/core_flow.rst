@@ -513,8 +513,12 @@ Checks
   open item in ``signoff/pending`` until calibration, since the calibration
   makes it negative on purpose.
 
-Status
-------
+Early runs
+----------
+
+These are the reduced core's runs and the full core's runs up to the tap
+rounds, at the periods of their time. The later runs, and where the core
+stands, are in the README's Status and in ``runs/00-history.md``.
 
 - The reduced core has gone through the whole flow at clk 1400 ps and
   dbg_clk 620 ps, with the stock placer at 1 um. Global route had no overflow
@@ -615,11 +619,10 @@ Status
   calibration.
 - At 1300 and 630 ps the replay's functional WNS was 7.2% of the period and
   its dbg_clk endpoints' 12.1% (``runs/21-calibration-1300-630.md``). The
-  dbg_clk period is set to 635 ps, between the 640 ps that gave 5.7% and the
-  630 ps that gave 12.1%; clk stays at 1300 ps. No run has been made at these
-  periods yet.
-- Three flow changes answer the misses of that run, for every variant, and
-  have not yet been through a full run. The slew margin is 25% instead of
+  dbg_clk period was then set to 635 ps, between the 640 ps that gave 5.7%
+  and the 630 ps that gave 12.1%, with clk at 1300 ps.
+- Three flow changes answered the misses of that run, for every variant. The
+  slew margin is 25% instead of
   20%, since signoff's extraction read 1.19 to 1.26 times the global route
   step's own slew estimate on the same nets. The global route step runs its
   slew and capacitance repair once more after its timing repair

@@ -438,6 +438,12 @@ in `runs/00-history.md`.
 - The present core's replay at 716 ps fails signoff's slew items (28 pins
   at SS, 52 at FF, worst 0.337 ns at SS against 0.32, in the data cache),
   as release 1.0's committed seed did (`runs/35-release-refill-enable.md`).
+  Every failing pin, at both corners, is a load of one 100-load net driven
+  by a placement buffer (BUFx10). OpenROAD on the replay's databases gave
+  its worst load 156 ps with placement parasitics and 337 ps with the
+  routed SPEF, 2.2 times, where the 25% slew margin allows for 1.33
+  (`runs/36-calibration-1255-695.md`). The flow has no fanout limit and
+  no margin that covers such a net; not mended.
 - `brotula plan` on the full core takes 525 to 668 s on this machine
   beside four flow runs with the faster dataflow step of commit 0623ce9,
   under 15 minutes but not well under. With the earlier engine it ran out

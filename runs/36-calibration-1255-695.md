@@ -36,3 +36,20 @@ The replay is the calibration run. The brotula runs go side by side with it
 rather than after it, since a full run takes longer than a session here; if
 the replay lands outside the window, their bars are not judged and the
 period is set again.
+
+## Slew on the replay at 716 ps
+
+signoff failed the slew items of the replay at 1255 and 716 ps on 28 pins
+at SS and 52 at FF. Read with OpenROAD (one thread) on that run's databases
+in the build cache:
+
+- every failing pin at SS and at FF is a load of `u_dcache/net16347`, which
+  a placement buffer, `u_dcache/place16348` (BUFx10), drives to 100 pins;
+- at the slow corner, with the global-route step's database and placement
+  parasitics (`estimate_parasitics -placement`), its worst load read
+  156.5 ps; with the flow's final SPEF, 337.3 ps, as signoff read.
+
+The ratio, 2.2, is far above the 1.19 to 1.26 that set the flow's 25% slew
+margin, which covers up to 1.33. The global-route estimate that the repair
+used was not read here. No change was made to the flow: it would rerun
+every layout.
