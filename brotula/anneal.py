@@ -1,5 +1,6 @@
 import math
 import multiprocessing
+import operator
 import random
 
 import numpy as np
@@ -402,7 +403,8 @@ def _arrays(problem):
     for index in range(problem.group_count):
         nodes = np.concatenate((problem.link_b[problem.link_a == index], problem.link_a[problem.link_b == index]))
         values = np.concatenate((problem.link_w[problem.link_a == index], problem.link_w[problem.link_b == index]))
-        problem.group_links.append((nodes, values) if len(nodes) and np.sum(values) > 0 else None)
+        total = np.sum(values)
+        problem.group_links.append((nodes, values, total) if len(nodes) and total > 0 else None)
     problem.lower_x = [problem.outline[0]] * problem.movable_count + [b["rect"][0] for b in problem.blocks[problem.movable_count:]]
     problem.lower_y = [problem.outline[1]] * problem.movable_count + [b["rect"][1] for b in problem.blocks[problem.movable_count:]]
     problem.upper_x = np.array([problem.outline[2]] * problem.movable_count
@@ -441,23 +443,20 @@ def pack(first, second, widths, heights, lower_x, lower_y):
 
 
 def _sweep(order, position, lower, sizes, count):
-    # Longest path through a Fenwick tree of prefix maxima, so each packing costs n log n.
+    # Longest path: each block starts at the largest far end among the blocks placed before it in
+    # the second sequence. A slice maximum runs in C, which beats a Fenwick tree in Python at the
+    # block counts of a core.
     coordinates = [0] * count
-    tree = [FAR] * (count + 1)
+    ends = [FAR] * count
     for block in order:
         index = position[block] - 1
         best = lower[block]
-        while index > 0:
-            if tree[index] > best:
-                best = tree[index]
-            index -= index & -index
+        if index > 0:
+            before = max(ends[:index])
+            if before > best:
+                best = before
         coordinates[block] = best
-        value = best + sizes[block]
-        index = position[block]
-        while index <= count:
-            if tree[index] < value:
-                tree[index] = value
-            index += index & -index
+        ends[index] = best + sizes[block]
     return coordinates
 
 
@@ -466,7 +465,7 @@ def stretch(positions, sizes, low, high, count):
     # every separation, is kept.
     if count == 0:
         return positions
-    reach = max(positions[index] + sizes[index] for index in range(count))
+    reach = max(map(operator.add, positions[:count], sizes[:count]))
     if reach >= high:
         return positions
     slack = high - reach
@@ -506,23 +505,33 @@ def _two_sided(order, before, sizes, reach, lower, upper, fixed, low, high):
     # Obstacles that overlap each other, such as a keep-out over a fixed macro's halo, do not count as
     # such a chain.
     count = len(order)
-    low_side = np.zeros(count)
-    high_side = np.zeros(count)
+    preds = [[] for _ in range(count)]
+    succs = [[] for _ in range(count)]
+    for first, second in zip(*(side.tolist() for side in np.nonzero(before))):
+        preds[second].append(first)
+        succs[first].append(second)
+    rows = reach.tolist()
+    ends = (upper - sizes).tolist()
+
+    # The chains are walked on plain floats, which gives the same sums and extremes as whole arrays
+    # at a fraction of the cost per move.
+    low_list = [0.0] * count
     for block in order:
-        preds = before[:, block]
         value = lower[block]
-        if preds.any():
-            value = max(value, float(np.max(low_side[preds] + reach[preds, block])))
-        low_side[block] = value
+        if preds[block]:
+            value = max(value, max([low_list[other] + rows[other][block] for other in preds[block]]))
+        low_list[block] = float(value)
+    high_list = [0.0] * count
     for block in reversed(order):
-        succs = before[block, :]
-        value = upper[block] - sizes[block]
-        if succs.any():
-            value = min(value, float(np.min(high_side[succs] - reach[block, succs])))
-        high_side[block] = value
+        value = ends[block]
+        if succs[block]:
+            value = min(value, min([high_list[other] - rows[block][other] for other in succs[block]]))
+        high_list[block] = float(value)
+    low_side = np.array(low_list)
+    high_side = np.array(high_list)
     pinned = ~np.isnan(fixed)
     if np.any((low_side > high_side) & ~pinned):
-        return [int(value) for value in low_side]
+        return [int(value) for value in low_list]
     upward = (low_side - low) > (high - high_side - sizes)
     upward[pinned] = (low_side[pinned] != fixed[pinned]) & (high_side[pinned] == fixed[pinned])
 
@@ -581,7 +590,7 @@ def _pair_overlap(x0, y0, x1, y1, rects):
         return np.zeros((len(x0), 0))
     ox = np.minimum(x1[:, None], rects[None, :, 2]) - np.maximum(x0[:, None], rects[None, :, 0])
     oy = np.minimum(y1[:, None], rects[None, :, 3]) - np.maximum(y0[:, None], rects[None, :, 1])
-    return np.clip(ox, 0, None) * np.clip(oy, 0, None)
+    return np.maximum(ox, 0) * np.maximum(oy, 0)
 
 
 def terms(problem, state):
@@ -605,15 +614,15 @@ def terms(problem, state):
         values["wirelength"] = 0.0
 
     # outline
-    inside_x = np.clip(np.minimum(x1, outline[2]) - np.maximum(x0, outline[0]), 0, None)
-    inside_y = np.clip(np.minimum(y1, outline[3]) - np.maximum(y0, outline[1]), 0, None)
+    inside_x = np.maximum(np.minimum(x1, outline[2]) - np.maximum(x0, outline[0]), 0)
+    inside_y = np.maximum(np.minimum(y1, outline[3]) - np.maximum(y0, outline[1]), 0)
     values["outline"] = float(np.sum((x1 - x0) * (y1 - y0) - inside_x * inside_y))
 
     gx0, gy0, gx1, gy1 = x0[:groups], y0[:groups], x1[:groups], y1[:groups]
 
     # periphery
     distance = np.minimum(np.minimum(gx0 - outline[0], outline[2] - gx1), np.minimum(gy0 - outline[1], outline[3] - gy1))
-    values["periphery"] = float(np.dot(np.clip(distance, 0, None), problem.counts))
+    values["periphery"] = float(np.dot(np.maximum(distance, 0), problem.counts))
 
     # overlap
     values["overlap"] = float(np.sum(_pair_overlap(gx0, gy0, gx1, gy1, problem.hard))
@@ -666,9 +675,22 @@ def _logic_along(problem, centres, index, axis):
     weights = problem.group_links[index]
     if weights is None:
         return None
-    nodes, values = weights
+    nodes, values, total = weights
     coordinate = centres[1] if axis == "V" else centres[0]
-    return float(np.dot(values, coordinate[nodes]) / np.sum(values))
+    return float(np.dot(values, coordinate[nodes]) / total)
+
+
+def _nearest_beyond(band, limits, edges, low):
+    """Index of the nearest row of others beyond one edge of every group, or -1: on the low side the
+    highest limit at or below the edge, on the high side the lowest at or above it, among the rows
+    that share the band. Ties go to the lower index."""
+    if low:
+        mask = (band > 0) & (limits[None, :] <= edges[:, None])
+        chosen = np.argmax(np.where(mask, limits[None, :], -np.inf), axis=1)
+    else:
+        mask = (band > 0) & (limits[None, :] >= edges[:, None])
+        chosen = np.argmin(np.where(mask, limits[None, :], np.inf), axis=1)
+    return np.where(mask.any(axis=1), chosen, -1).tolist()
 
 
 def _channel_shortfall(problem, state, others, ox, oy, centres):
@@ -681,40 +703,52 @@ def _channel_shortfall(problem, state, others, ox, oy, centres):
     """
     groups = problem.group_count
     core = problem.core
+    tilings = [problem.blocks[index]["entry"]["tilings"][state.shape[index]] for index in range(groups)]
+
+    # nearest neighbour beyond each pin side in use, for every group at once
+    used = {side for tiling in tilings for side, _, _ in tiling["outer"]}
+    near = {}
+    if "L" in used:
+        near["L"] = _nearest_beyond(oy, others[:, 2], others[:groups, 0], True)
+    if "R" in used:
+        near["R"] = _nearest_beyond(oy, others[:, 0], others[:groups, 2], False)
+    if "B" in used:
+        near["B"] = _nearest_beyond(ox, others[:, 3], others[:groups, 1], True)
+    if "T" in used:
+        near["T"] = _nearest_beyond(ox, others[:, 1], others[:groups, 3], False)
+    rows = others.tolist()
+    logic_cache = {}
+
+    def logic_along(index, axis):
+        key = (index, axis)
+        if key not in logic_cache:
+            logic_cache[key] = _logic_along(problem, centres, index, axis)
+        return logic_cache[key]
+
     shortfall = 0.0
     for index in range(groups):
-        tiling = problem.blocks[index]["entry"]["tilings"][state.shape[index]]
-        rect = others[index]
+        tiling = tilings[index]
+        rect = rows[index]
         for side, pins, length in tiling["outer"]:
             axis = "V" if side in ("L", "R") else "H"
-            band = oy[index] if axis == "V" else ox[index]
+            nearest = near[side][index]
+            if nearest < 0:
+                nearest = None
             if side == "L":
-                mask = (band > 0) & (others[:, 2] <= rect[0])
-                limits = others[:, 2]
-                nearest = int(np.argmax(np.where(mask, limits, -np.inf))) if mask.any() else None
-                gap = rect[0] - (limits[nearest] if nearest is not None else core[0])
+                gap = rect[0] - (rows[nearest][2] if nearest is not None else core[0])
             elif side == "R":
-                mask = (band > 0) & (others[:, 0] >= rect[2])
-                limits = others[:, 0]
-                nearest = int(np.argmin(np.where(mask, limits, np.inf))) if mask.any() else None
-                gap = (limits[nearest] if nearest is not None else core[2]) - rect[2]
+                gap = (rows[nearest][0] if nearest is not None else core[2]) - rect[2]
             elif side == "B":
-                mask = (band > 0) & (others[:, 3] <= rect[1])
-                limits = others[:, 3]
-                nearest = int(np.argmax(np.where(mask, limits, -np.inf))) if mask.any() else None
-                gap = rect[1] - (limits[nearest] if nearest is not None else core[1])
+                gap = rect[1] - (rows[nearest][3] if nearest is not None else core[1])
             else:
-                mask = (band > 0) & (others[:, 1] >= rect[3])
-                limits = others[:, 1]
-                nearest = int(np.argmin(np.where(mask, limits, np.inf))) if mask.any() else None
-                gap = (limits[nearest] if nearest is not None else core[3]) - rect[3]
+                gap = (rows[nearest][1] if nearest is not None else core[3]) - rect[3]
 
             capacity = problem.capacity[axis]
             facing = 0
             over_self = tiling.get("over", 0.0)
             over_other = 0.0
             if nearest is not None and nearest < groups:
-                other_tiling = problem.blocks[nearest]["entry"]["tilings"][state.shape[nearest]]
+                other_tiling = tilings[nearest]
                 facing = sum(count for other_side, count, _ in other_tiling["outer"] if other_side == OPPOSITE[side])
                 over_other = other_tiling.get("over", 0.0)
             elif nearest is not None:
@@ -726,10 +760,10 @@ def _channel_shortfall(problem, state, others, ox, oy, centres):
                     need = max(need, problem.interior[axis])
             else:
                 low_index, high_index = (1, 3) if axis == "V" else (0, 2)
-                other = others[nearest]
+                other = rows[nearest]
                 low, high = max(rect[low_index], other[low_index]), min(rect[high_index], other[high_index])
-                to_low, to_high = end_split(pins, _logic_along(problem, centres, index, axis), low, high)
-                logic = _logic_along(problem, centres, nearest, axis) if nearest < groups else None
+                to_low, to_high = end_split(pins, logic_along(index, axis), low, high)
+                logic = logic_along(nearest, axis) if nearest < groups else None
                 split = end_split(facing, logic, low, high)
                 need = routing_width(max(0.0, max(to_low + split[0], to_high + split[1]) - over_self - over_other),
                                      capacity, problem.grid)

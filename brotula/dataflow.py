@@ -84,6 +84,7 @@ class _Graph:
         self.backward = [[n for n, _ in pins if walkable[n]] for pins in self.inputs]
         self.drivers = [() if driver is None else (driver,) for driver in self.driver]
         self.cones = ({}, {})
+        self.first_stages = {}
         self._launch = None
 
     def _clock_nets(self):
@@ -221,11 +222,13 @@ class _Reach:
     __slots__ = ("leaves", "stages", "slack", "ends", "ports", "macros")
 
 
-def _walk(graph, start_net, forward, stages, endpoint_slack, modes):
-    """Cells reached from one pin bit, with their stage and, per mode, the slack
-    of the worst first register on the way (the walk's endpoint)."""
+def _first_stage(graph, start_net, forward):
+    # Stage 0 follows the pin's own net whatever its fanout. It does not depend on timing, so the
+    # graph keeps it for the refinement round's walks.
+    found = graph.first_stages.get((start_net, forward))
+    if found is not None:
+        return found
     kind = graph.kind
-
     position = {}  # leaf: its index in order
     order = []
     parents = []  # positions of the cells that lead to each cell of the first stage
@@ -236,7 +239,6 @@ def _walk(graph, start_net, forward, stages, endpoint_slack, modes):
     following = graph.forward if forward else graph.backward
     targets = graph.sinks if forward else graph.drivers
 
-    # Stage 0 follows the pin's own net whatever its fanout.
     nets = [start_net]
     owners = [None]
     while nets:
@@ -266,6 +268,17 @@ def _walk(graph, start_net, forward, stages, endpoint_slack, modes):
             elif leaf_kind == MACRO:
                 macros[(leaf, pin)] = 0
             endpoints.append((leaf, pin, parent))
+    found = graph.first_stages[(start_net, forward)] = (position, order, parents, endpoints, ports, macros, registers)
+    return found
+
+
+def _walk(graph, start_net, forward, stages, endpoint_slack, modes):
+    """Cells reached from one pin bit, with their stage and, per mode, the slack
+    of the worst first register on the way (the walk's endpoint)."""
+    kind = graph.kind
+    position, order, parents, endpoints, ports, macros, registers = _first_stage(graph, start_net, forward)
+    ports = dict(ports)
+    macros = dict(macros)
     first = len(order)
 
     # Each mode gives every cell of the first stage the slack of the worst endpoint it leads to.
@@ -697,6 +710,22 @@ def _keep_nearest(nearest, key, stage, end, end_leaf):
 
 # ENTRY
 
+def _graph(netlist, library, macro_leaves, max_fanout):
+    # The planner builds the dataflow again on the trial's slacks. The graph, its register cones and
+    # the first stage of every walk do not depend on timing, so they are kept with the netlist, which
+    # does not change once it is read and bound.
+    kept = getattr(netlist, "dataflow_graphs", None)
+    if kept is None:
+        return _Graph(netlist, library, macro_leaves, max_fanout)
+    key = (frozenset(macro_leaves), max_fanout)
+    for kept_library, kept_key, graph in kept:
+        if kept_library is library and kept_key == key:
+            return graph
+    graph = _Graph(netlist, library, macro_leaves, max_fanout)
+    kept.append((library, key, graph))
+    return graph
+
+
 def build_dataflow(netlist, library, snapshot, settings, slacks):
     stages = int(_setting(settings, "walk_stages"))
     max_fanout = int(_setting(settings, "walk_max_fanout"))
@@ -708,7 +737,7 @@ def build_dataflow(netlist, library, snapshot, settings, slacks):
     twins, modules = match_leaves(netlist, snapshot, library)
     macro_names = {m["name"] for m in snapshot.get("macros", [])}
     macro_leaves = {twins[name] for name in macro_names if name in twins}
-    graph = _Graph(netlist, library, macro_leaves, max_fanout)
+    graph = _graph(netlist, library, macro_leaves, max_fanout)
     timing = _Timing(slacks, netlist, twins, graph)
     modes = timing.modes
 

@@ -1,6 +1,7 @@
 import json
 import random
 
+import numpy as np
 import pytest
 
 from brotula import anneal
@@ -158,6 +159,79 @@ def test_overlapping_obstacles_leave_the_packing_two_sided():
         xs, _, _, _ = anneal.layout(reduced, anneal.State(order, list(order), [0, 0, 0, 0]))
         assert xs[1] + width == reduced.outline[2]
         assert xs[2] == reduced.blocks[2]["rect"][0] and xs[3] == reduced.blocks[3]["rect"][0]
+
+
+def _plain_two_sided(order, before, sizes, reach, lower, upper, fixed, low, high):
+    # the chains block by block on whole arrays
+    count = len(order)
+    low_side = np.zeros(count)
+    high_side = np.zeros(count)
+    for block in order:
+        preds = before[:, block]
+        value = lower[block]
+        if preds.any():
+            value = max(value, float(np.max(low_side[preds] + reach[preds, block])))
+        low_side[block] = value
+    for block in reversed(order):
+        succs = before[block, :]
+        value = upper[block] - sizes[block]
+        if succs.any():
+            value = min(value, float(np.min(high_side[succs] - reach[block, succs])))
+        high_side[block] = value
+    pinned = ~np.isnan(fixed)
+    if np.any((low_side > high_side) & ~pinned):
+        return [int(value) for value in low_side]
+    upward = (low_side - low) > (high - high_side - sizes)
+    upward[pinned] = (low_side[pinned] != fixed[pinned]) & (high_side[pinned] == fixed[pinned])
+    while True:
+        clash = before & upward[:, None] & ~upward[None, :] & (high_side[:, None] + reach > low_side[None, :])
+        moved = clash.any(axis=0)
+        if not moved.any():
+            break
+        upward |= moved
+    return [int(value) for value in np.where(upward, high_side, low_side)]
+
+
+def test_two_sided_packing_matches_the_chains_taken_block_by_block(monkeypatch):
+    # The tight core mostly overflows its chains, and the small one mostly fits them.
+    tight = cases.tight_core_case()
+    small = _small_case()[:2]
+    rng = random.Random(5)
+    runs = []
+    for (snapshot, table), settings in ((tight, cases.settings(halo_um=1.0)), (small, cases.settings())):
+        problem = anneal.build_problem(snapshot, table, settings)
+        reduced, state = anneal.macro_problem(problem, anneal.random_state(problem, rng))
+        states = []
+        for _ in range(200):
+            states.append(state)
+            state = anneal.propose(reduced, state, rng)
+        runs.append((reduced, states, [anneal.layout(reduced, state) for state in states]))
+    monkeypatch.setattr(anneal, "_two_sided", _plain_two_sided)
+    for reduced, states, fast in runs:
+        assert fast == [anneal.layout(reduced, state) for state in states]
+
+
+def _plain_nearest(band, limits, edges, low):
+    found = []
+    for row, edge in zip(band.tolist(), edges.tolist()):
+        best = -1
+        for index, (share, limit) in enumerate(zip(row, limits.tolist())):
+            if share > 0 and (limit <= edge if low else limit >= edge):
+                if best < 0 or (limit > limits[best] if low else limit < limits[best]):
+                    best = index
+        found.append(best)
+    return found
+
+
+def test_nearest_neighbour_search_takes_the_first_of_equal_limits():
+    rng = random.Random(11)
+    for _ in range(300):
+        groups, count = rng.randrange(1, 8), rng.randrange(8, 14)
+        band = np.array([[rng.choice([-2.0, 0.0, 3.0]) for _ in range(count)] for _ in range(groups)])
+        limits = np.array([float(rng.randrange(0, 6) * 10) for _ in range(count)])
+        edges = np.array([float(rng.randrange(0, 6) * 10) for _ in range(groups)])
+        for low in (True, False):
+            assert anneal._nearest_beyond(band, limits, edges, low) == _plain_nearest(band, limits, edges, low)
 
 
 def test_channel_term_wants_open_area_before_a_back_and_one_channel_between_facing_pins():

@@ -201,6 +201,33 @@ def test_criticality_is_kept_per_connection(library):
     assert debug["pins"]["u_cache/way0_data0"]["rd_out[3]"] == pytest.approx(1.0)
 
 
+def test_second_dataflow_on_new_slacks_matches_one_from_a_fresh_netlist(library):
+    # The graph kept with the netlist must carry no timing from the first build.
+    width = 16
+    design = _read_fanout_design(width)
+    settings = Settings(min_cluster_cells=4, max_cluster_share=0.9)
+    first = {f"u_cache/way0_data0/rd_out[{i}]": -60.0 for i in range(width)}
+    first.update({f"u_lsu/r{i}/D": -60.0 for i in range(width)})
+    second = {f"u_cache/way0_data0/rd_out[{i}]": 20.0 * i - 200.0 for i in range(width)}
+    second.update({f"u_dbg/r{i}/D": -90.0 for i in range(width)})
+    tables = [{"modes": {"func": {"period_ps": {"clk": 800, "dbg_clk": 800}, "pins": pins}}}
+              for pins in (first, second)]
+
+    netlist = netlist_from_text(design.hierarchical(), design.top, library)
+    snapshot = snapshot_for(netlist)
+    kept = [build_dataflow(netlist, library, snapshot, settings, table) for table in tables]
+    assert len(netlist.dataflow_graphs) == 1
+    assert kept[0] != kept[1]
+    for table, dataflow in zip(tables, kept):
+        fresh = netlist_from_text(design.hierarchical(), design.top, library)
+        assert build_dataflow(fresh, library, snapshot_for(fresh), settings, table) == dataflow
+
+    # another fanout limit walks another graph
+    build_dataflow(netlist, library, snapshot, Settings(min_cluster_cells=4, max_cluster_share=0.9,
+                                                        walk_max_fanout=4), tables[0])
+    assert len(netlist.dataflow_graphs) == 2
+
+
 def test_criticality_takes_the_registers_slack_and_clock(library):
     width = 8
     pins = {f"u_cache/way0_data0/rd_out[{i}]": -80.0 for i in range(width)}
