@@ -499,11 +499,8 @@ def _channel_gaps(problem, demand, axis):
     return np.where(demand <= capacity * 2 * problem.halo, 0.0, routing)
 
 
-def _two_sided(order, before, sizes, reach, lower, upper, fixed, low, high):
-    # Each block is packed against whichever end of its chain is nearer, and obstacles keep their own
-    # place. A chain too long for the outline leaves every block packed low, so the overflow is seen.
-    # Obstacles that overlap each other, such as a keep-out over a fixed macro's halo, do not count as
-    # such a chain.
+def _chain_ends(order, before, sizes, reach, lower, upper):
+    """Lowest and highest start of each block along its chains of predecessors and successors."""
     count = len(order)
     preds = [[] for _ in range(count)]
     succs = [[] for _ in range(count)]
@@ -527,6 +524,15 @@ def _two_sided(order, before, sizes, reach, lower, upper, fixed, low, high):
         if succs[block]:
             value = min(value, min([high_list[other] - rows[block][other] for other in succs[block]]))
         high_list[block] = float(value)
+    return low_list, high_list
+
+
+def _two_sided(order, before, sizes, reach, lower, upper, fixed, low, high):
+    # Each block is packed against whichever end of its chain is nearer, and obstacles keep their own
+    # place. A chain too long for the outline leaves every block packed low, so the overflow is seen.
+    # Obstacles that overlap each other, such as a keep-out over a fixed macro's halo, do not count as
+    # such a chain.
+    low_list, high_list = _chain_ends(order, before, sizes, reach, lower, upper)
     low_side = np.array(low_list)
     high_side = np.array(high_list)
     pinned = ~np.isnan(fixed)

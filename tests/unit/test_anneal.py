@@ -161,7 +161,7 @@ def test_overlapping_obstacles_leave_the_packing_two_sided():
         assert xs[2] == reduced.blocks[2]["rect"][0] and xs[3] == reduced.blocks[3]["rect"][0]
 
 
-def _plain_two_sided(order, before, sizes, reach, lower, upper, fixed, low, high):
+def _plain_chain_ends(order, before, sizes, reach, lower, upper):
     # the chains block by block on whole arrays
     count = len(order)
     low_side = np.zeros(count)
@@ -178,18 +178,7 @@ def _plain_two_sided(order, before, sizes, reach, lower, upper, fixed, low, high
         if succs.any():
             value = min(value, float(np.min(high_side[succs] - reach[block, succs])))
         high_side[block] = value
-    pinned = ~np.isnan(fixed)
-    if np.any((low_side > high_side) & ~pinned):
-        return [int(value) for value in low_side]
-    upward = (low_side - low) > (high - high_side - sizes)
-    upward[pinned] = (low_side[pinned] != fixed[pinned]) & (high_side[pinned] == fixed[pinned])
-    while True:
-        clash = before & upward[:, None] & ~upward[None, :] & (high_side[:, None] + reach > low_side[None, :])
-        moved = clash.any(axis=0)
-        if not moved.any():
-            break
-        upward |= moved
-    return [int(value) for value in np.where(upward, high_side, low_side)]
+    return low_side.tolist(), high_side.tolist()
 
 
 def test_two_sided_packing_matches_the_chains_taken_block_by_block(monkeypatch):
@@ -206,7 +195,7 @@ def test_two_sided_packing_matches_the_chains_taken_block_by_block(monkeypatch):
             states.append(state)
             state = anneal.propose(reduced, state, rng)
         runs.append((reduced, states, [anneal.layout(reduced, state) for state in states]))
-    monkeypatch.setattr(anneal, "_two_sided", _plain_two_sided)
+    monkeypatch.setattr(anneal, "_chain_ends", _plain_chain_ends)
     for reduced, states, fast in runs:
         assert fast == [anneal.layout(reduced, state) for state in states]
 
