@@ -253,9 +253,8 @@ replay, which is the calibration run, and the three brotula runs were
 started again at 1255 and 695 ps from a clean clone of that commit
 (`runs/36-calibration-1255-695.md`). None of them is routed yet, so no
 bar of the present core has been judged and `make release-bars` has not
-run on it. With the faster dataflow step of commit 0623ce9, which gives
-the same plans, all three plans end within the planner's 900 s limit
-(525 to 668 s beside four flow runs at 716 ps).
+run on it. All three plans at 695 ps ended within the planner's 900 s
+limit, by 12 to 39 s, three at a time beside four flows (Known issues).
 
 The manifest holds clk 1255 ps and dbg_clk 695 ps (commit 8ffc262, frozen
 again for the new dbg_clk period; first frozen with 40b970e, and again for
@@ -444,16 +443,15 @@ in `runs/00-history.md`.
   routed SPEF, 2.2 times, where the 25% slew margin allows for 1.33
   (`runs/36-calibration-1255-695.md`). The flow has no fanout limit and
   no margin that covers such a net; not mended.
-- `brotula plan` on the full core takes 525 to 668 s on this machine
-  beside four flow runs with the faster dataflow step of commit 0623ce9,
-  under 15 minutes but not well under. With the earlier engine it ran out
-  of its 900 s limit whenever plans ran side by side, and for seeds 2 and 3
-  also alone. The same step takes up to 1.8 times as long from one run to
-  the next here, and the dataflow steps took about three times as long as
-  in the fifth attempt's plan on an earlier machine (the mini block's plan
-  60 s against 20); the cause of the machine's slowness was not traced.
-  Each candidate's anneal and trial now take most of the plan (75 to 115 s
-  a candidate) (`runs/35-release-refill-enable.md`).
+- `brotula plan` on the full core is under 15 minutes but not well under
+  when plans run side by side. The release plans at 1255 and 695 ps, made
+  by the code of commit 8ffc262 three at a time beside four flows, took
+  861, 888 and 882 s against the 900 s limit. On three cores beside the
+  flows, the anneal took 73% of a plan's CPU time; with the faster anneal
+  and the kept dataflow graph of commit e74ff25, seed 1 took 507 s against
+  718 s there, with byte-identical plans for seeds 1, 2 and 3. The faster code
+  has not yet planned three seeds side by side
+  (`runs/36-calibration-1255-695.md`).
 - The IHP case's signoff drc group fails as an error run after the changes
   of commit 2398166: the kit's maximal rule set (`extra4.drc`) had not finished after
   signoff's 90 minutes and wrote nothing to its log, while the other five

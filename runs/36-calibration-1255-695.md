@@ -37,6 +37,51 @@ rather than after it, since a full run takes longer than a session here; if
 the replay lands outside the window, their bars are not judged and the
 period is set again.
 
+## Plans
+
+The three plans ran side by side, beside the replay's synthesis and
+placement, with the code of commit 8ffc262:
+
+| seed | candidates done at | refinement round done at | kept |
+|---|---|---|---|
+| 1 (committed) | 259, 401, 548 s | 861 s | |
+| 2 | 267, 403, 555 s | 888 s | |
+| 3 | 264, 418, 562 s | 882 s | |
+
+All three ended within the 900 s limit, by 12 to 39 s.
+
+### Where a plan's time goes
+
+Seed 1 was planned again outside the flow on three cores (taskset 12 to
+14, one BLAS thread), beside the four flows' tree steps and CI (load 18 to
+24), with wrappers that timed each step and a sampler of every process the
+planner started:
+
+| step | wall | the time is |
+|---|---|---|
+| snapshot | 10 s | one OpenROAD process |
+| netlist and Liberty | 11 s | Liberty 6.7 s, Verilog 3.3 s |
+| timing of the modes | 29 s | two sta processes side by side |
+| dataflow | 30 s | the walks; 20 s in the later stages |
+| candidates 0, 1, 2 | 125, 139, 144 s | the anneal: two pools of 8 restarts (cluster floorplan, 20,000 moves; macro packing, 5,000 moves) |
+| trials of the candidates | 79 s | a global placement (40 to 42 s) and two timing runs (33 to 37 s) a trial |
+| refined dataflow | 32 s | the walks again, with the graph built again |
+| refinement round | 116 s | a low-temperature anneal, a trial and a grid check |
+
+The whole run took 718 s and 1,740 s of CPU, 1,265 s of it in the anneal.
+Half of a cluster floorplan move went to the channel term's per-side numpy
+calls, and half of a macro packing move to the two-sided packing's
+per-block numpy calls. Every OpenROAD, sta and anneal process ran one
+thread, so the plan's time beside other work follows its CPU time.
+
+With the anneal and the kept dataflow graph of commit e74ff25 (split in 2a169da), seed 1 took
+507 s (1,162 s of CPU) run right after on the same cores: candidates 79 to
+80 s each, refined dataflow 18 s, refinement round 83 s. Seeds 2 and 3
+took 565 and 546 s there. plan.json, plan.tcl, report.json and report.md
+of all three seeds were byte-identical to the release plans above. Later reruns
+with main's tree, seed 2 at e74ff25 and seed 1 at 2a169da, took 440 and 557 s,
+again byte-identical.
+
 ## Slew on the replay at 716 ps
 
 signoff failed the slew items of the replay at 1255 and 716 ps on 28 pins
