@@ -377,10 +377,12 @@ These runs give the figures above and below. A new run adds its row.
 
 ### Open
 
-- The release runs of the present core (`runs/35-release-refill-enable.md`):
-  the replay is routed and signed off as far as it goes (above); the
-  committed seed was in global route and seeds 2 and 3 in their tree step
-  when these notes were written, and `make release-bars` has not run.
+- The release runs of the present core at 1255 and 695 ps
+  (`runs/36-calibration-1255-695.md`): the replay, which calibrates
+  dbg_clk, and the three brotula runs were in their tree step when these
+  notes were written, and `make release-bars` has not run. The replay at
+  716 ps is routed and signed off as far as it goes
+  (`runs/35-release-refill-enable.md`), below the window on dbg_clk.
 - The TNS bar on the other seeds, and its history. At 1255 and 729 ps the routed
   replay's dbg_clk endpoints sit at 4.7% of the period, below the window,
   with five failing endpoints (-0.110 ns). Against it the seventh attempt's
@@ -451,7 +453,9 @@ in `runs/00-history.md`.
   and the kept dataflow graph of commit e74ff25, seed 1 took 507 s against
   718 s there, with byte-identical plans for seeds 1, 2 and 3. The faster code
   has not yet planned three seeds side by side
-  (`runs/36-calibration-1255-695.md`).
+  (`runs/36-calibration-1255-695.md`). The same plan has taken up to 1.8
+  times as long from one run to the next here, and the mini block's plan
+  took 60 s against 20 on an earlier machine; neither was traced.
 - The IHP case's signoff drc group fails as an error run after the changes
   of commit 2398166: the kit's maximal rule set (`extra4.drc`) had not finished after
   signoff's 90 minutes and wrote nothing to its log, while the other five
