@@ -1,5 +1,6 @@
 import math
 import re
+import weakref
 from collections import defaultdict
 
 import numpy
@@ -710,13 +711,14 @@ def _keep_nearest(nearest, key, stage, end, end_leaf):
 
 # ENTRY
 
+KEPT_GRAPHS = weakref.WeakKeyDictionary()  # netlist: [(library, key, graph)]
+
+
 def _graph(netlist, library, macro_leaves, max_fanout):
     # The planner builds the dataflow again on the trial's slacks. The graph, its register cones and
-    # the first stage of every walk do not depend on timing, so they are kept with the netlist, which
+    # the first stage of every walk do not depend on timing, so they are kept for the netlist, which
     # does not change once it is read and bound.
-    kept = getattr(netlist, "dataflow_graphs", None)
-    if kept is None:
-        return _Graph(netlist, library, macro_leaves, max_fanout)
+    kept = KEPT_GRAPHS.setdefault(netlist, [])
     key = (frozenset(macro_leaves), max_fanout)
     for kept_library, kept_key, graph in kept:
         if kept_library is library and kept_key == key:

@@ -443,7 +443,6 @@ class Netlist:
         self.net_driver = None
         self.net_sinks = None
         self.library = None
-        self.dataflow_graphs = []  # (library, key, graph) kept by the dataflow builder
 
     def __len__(self):
         return len(self.leaf_path)
