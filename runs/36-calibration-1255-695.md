@@ -79,8 +79,9 @@ With the anneal and the kept dataflow graph of commit e74ff25 (split in 2a169da)
 80 s each, refined dataflow 18 s, refinement round 83 s. Seeds 2 and 3
 took 565 and 546 s there. plan.json, plan.tcl, report.json and report.md
 of all three seeds were byte-identical to the release plans above. Later reruns
-with main's tree, seed 2 at e74ff25 and seed 1 at 2a169da, took 440 and 557 s,
-again byte-identical.
+with main's tree, seed 2 at e74ff25, seed 1 at 2a169da and seed 3 at
+d95ad98 (the kept graphs held by the dataflow module), took 440, 557 and
+679 s, again byte-identical.
 
 ## Slew on the replay at 716 ps
 
