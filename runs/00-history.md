@@ -391,6 +391,7 @@ side.
 | b48e2cf | beside three full-core flows (a global route, two tree steps), load 12 to 23 | passed, 1,440 unit tests, one expected failure, every fault caught | 28 min 39 s (unit suite 23 min 59 s, reduced core 26 min 7 s) |
 | 860400d | beside four full-core flows (synthesis, placements, the start of the tree steps) | passed, 1,473 unit tests, one expected failure, every fault caught | about 31 min 30 s (unit suite 27 min 19 s) |
 | 1b7387a | beside four full-core tree steps and a plan | failed: planted faults 1 and 3 name lines of `brotula/netlist.py` that a new line in `Netlist.__init__` had moved; 1,476 unit tests passed, one expected failure, fault 2 and the constraints fault caught | unit suite 20 min 12 s |
+| d95ad98 | beside four full-core flows (three tree steps, a global route) | passed, 1,476 unit tests, one expected failure, every fault caught | about 25 min (unit suite 22 min 34 s) |
 
 On the earlier machine the reduced core's flow with the checks that follow it
 set CI's time. The three candidate plans add two trial placements to the
