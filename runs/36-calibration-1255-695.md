@@ -37,6 +37,27 @@ rather than after it, since a full run takes longer than a session here; if
 the replay lands outside the window, their bars are not judged and the
 period is set again.
 
+## Flows
+
+Tree step (`4_1_cts`), in the flow's own view at the slow corner with
+placement parasitics, both modes' clocks together (its log's `tns max` and
+`wns max`), before and after the step's timing repair:
+
+| run | start of repair | end of the step | step time |
+|---|---|---|---|
+| replay | -54.242 ns, -255.7 ps | -3.502 ns, -63.6 ps | 4:24:15 (repair 13,583 s) |
+| committed seed | -45.808 ns, -183.0 ps | -2.365 ns, -45.7 ps | 3:18:39 (repair 9,538 s) |
+| seed 2 | -74.359 ns, -216.8 ps | not ended at 10:15 UTC | |
+| seed 3 | -47.084 ns, -170.5 ps | not ended at 10:15 UTC | |
+
+The committed seed and the replay were in global route at 10:15 UTC, and
+seeds 2 and 3 in their tree step. None of the four is routed, so the
+calibration of dbg_clk at 695 ps is not yet known and no bar is judged.
+The stages' databases stay in the build cache, and a stage is run again
+only when its inputs' content changes; the plans are byte-identical under
+the faster planner of commits e74ff25 to d95ad98, so a new plan step keeps
+the later stages.
+
 ## Plans
 
 The three plans ran side by side, beside the replay's synthesis and
@@ -44,11 +65,21 @@ placement, with the code of commit 8ffc262:
 
 | seed | candidates done at | refinement round done at | kept |
 |---|---|---|---|
-| 1 (committed) | 259, 401, 548 s | 861 s | |
-| 2 | 267, 403, 555 s | 888 s | |
-| 3 | 264, 418, 562 s | 882 s | |
+| 1 (committed) | 259, 401, 548 s | 861 s | round 0, candidate 1 (seed 9); candidate 0 fails the legality check (an ITLB tag array off the VSS stripes) |
+| 2 | 267, 403, 555 s | 888 s | round 0, candidate 2 (seed 18) |
+| 3 | 264, 418, 562 s | 882 s | round 0, candidate 2 (seed 19) |
 
-All three ended within the 900 s limit, by 12 to 39 s.
+All three ended within the 900 s limit, by 12 to 39 s. Every refined plan
+had more trial TNS than the candidate it came from and was not kept. Each
+plan differs from the plan of the same seed at 716 ps. The kept plans,
+drawn by `tools/draw_plan.py` over a snapshot of the floorplan database
+(`brotula extract`):
+
+![committed seed's plan](36-release-plan.png)
+
+![seed 2's plan](36-release-seed2-plan.png)
+
+![seed 3's plan](36-release-seed3-plan.png)
 
 ### Where a plan's time goes
 
