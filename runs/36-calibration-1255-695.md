@@ -65,7 +65,7 @@ placement, with the code of commit 8ffc262:
 
 | seed | candidates done at | refinement round done at | kept |
 |---|---|---|---|
-| 1 (committed) | 259, 401, 548 s | 861 s | round 0, candidate 1 (seed 9); candidate 0 fails the legality check (an ITLB tag array off the VSS stripes) |
+| 1 (committed) | 259, 401, 548 s | 861 s | round 0, candidate 1 (seed 9); candidate 0 fails the legality check (an instruction-cache tag array that no VSS stripe reaches) |
 | 2 | 267, 403, 555 s | 888 s | round 0, candidate 2 (seed 18) |
 | 3 | 264, 418, 562 s | 882 s | round 0, candidate 2 (seed 19) |
 
