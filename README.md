@@ -296,7 +296,7 @@ These runs give the figures above and below. A new run adds its row.
 | release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
 | release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; replay routed inside the window; committed seed routed: TNS bar met (39%, 67%, 92% less), 2.3% more wire, slew and port skew fail at signoff; seed 2 behind in every mode; seed 3 27% less func TNS but debug 2.2 times, hold at FF missed |
 | release runs of the present core | `runs/35-release-refill-enable.md` | 33b17bf, 0c8b7ea, 0623ce9 | engines of commits 0c8b7ea and 0623ce9 (same plans), seeds 1, 2, 3 | 1255 / 716 ps | plans side by side stopped at the 900 s limit twice, seeds 2 and 3 also alone; with the faster dataflow of 0623ce9 seeds 2, 3 and 1 planned in 525, 608 and 668 s, the committed seed's `plan.tcl` byte-identical; replay routed (clk endpoints 8.1%, dbg_clk endpoints 3.8%, slew fails at signoff); the brotula runs left in global route for the runs at 695 ps |
-| calibration and release runs at 695 ps | `runs/36-calibration-1255-695.md` | 8ffc262 | engine of commit 8ffc262 (dataflow of 0623ce9), seeds 1, 2, 3 | 1255 / 695 ps | end of the tree step: committed seed -2.365 ns against the replay's -3.502 ns (flow's view, 32% less); seeds 2 and 3 in the tree step, none routed when these notes were written |
+| calibration and release runs at 695 ps | `runs/36-calibration-1255-695.md` | 8ffc262 | engine of commit 8ffc262 (dataflow of 0623ce9), seeds 1, 2, 3 | 1255 / 695 ps | end of the tree step (flow's view): committed seed -2.365 ns and seed 2 -18.081 ns against the replay's -3.502 ns; seed 3 in the tree step, none routed when these notes were written |
 
 ### Met
 
@@ -379,8 +379,8 @@ These runs give the figures above and below. A new run adds its row.
 
 - The release runs of the present core at 1255 and 695 ps
   (`runs/36-calibration-1255-695.md`): the replay, which calibrates
-  dbg_clk, and the committed seed were in global route and seeds 2 and 3
-  in their tree step when these notes were written, and `make
+  dbg_clk, the committed seed and seed 2 were in global route and seed 3
+  in its tree step when these notes were written, and `make
   release-bars` has not run. The replay at
   716 ps is routed and signed off as far as it goes
   (`runs/35-release-refill-enable.md`), below the window on dbg_clk.

@@ -47,11 +47,12 @@ placement parasitics, both modes' clocks together (its log's `tns max` and
 |---|---|---|---|
 | replay | -54.242 ns, -255.7 ps | -3.502 ns, -63.6 ps | 4:24:15 (repair 13,583 s) |
 | committed seed | -45.808 ns, -183.0 ps | -2.365 ns, -45.7 ps | 3:18:39 (repair 9,538 s) |
-| seed 2 | -74.359 ns, -216.8 ps | not ended at 10:12 UTC | |
-| seed 3 | -47.084 ns, -170.5 ps | not ended at 10:12 UTC | |
+| seed 2 | -74.359 ns, -216.8 ps | -18.081 ns, -113.6 ps | 4:36:46 |
+| seed 3 | -47.084 ns, -170.5 ps | not ended at 10:44 UTC | |
 
-The committed seed and the replay were in global route at 10:12 UTC, and
-seeds 2 and 3 in their tree step. None of the four is routed, so the
+At 10:44 UTC the replay, the committed seed and seed 2 were in global
+route, and seed 3 in its tree step. In this view seed 2 ends the tree step
+with 5.2 times the replay's TNS. None of the four is routed, so the
 calibration of dbg_clk at 695 ps is not yet known and no bar is judged.
 The stages' databases stay in the build cache, and a stage is run again
 only when its inputs' content changes; the plans are byte-identical under
