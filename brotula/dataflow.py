@@ -1,6 +1,5 @@
 import math
 import re
-import weakref
 from collections import defaultdict
 
 import numpy
@@ -711,14 +710,12 @@ def _keep_nearest(nearest, key, stage, end, end_leaf):
 
 # ENTRY
 
-KEPT_GRAPHS = weakref.WeakKeyDictionary()  # netlist: [(library, key, graph)]
-
-
 def _graph(netlist, library, macro_leaves, max_fanout):
     # The planner builds the dataflow again on the trial's slacks. The graph, its register cones and
-    # the first stage of every walk do not depend on timing, so they are kept for the netlist, which
-    # does not change once it is read and bound.
-    kept = KEPT_GRAPHS.setdefault(netlist, [])
+    # the first stage of every walk do not depend on timing, so they are kept on the netlist, which
+    # does not change once it is read and bound. Each graph refers to its netlist, so a map keyed by
+    # netlist, even a weak one, would keep every netlist alive.
+    kept = vars(netlist).setdefault("dataflow_graphs", [])  # [(library, key, graph)]
     key = (frozenset(macro_leaves), max_fanout)
     for kept_library, kept_key, graph in kept:
         if kept_library is library and kept_key == key:

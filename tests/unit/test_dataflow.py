@@ -2,7 +2,7 @@ import re
 
 import pytest
 
-from brotula.dataflow import KEPT_GRAPHS, build_dataflow, group_logic
+from brotula.dataflow import build_dataflow, group_logic
 from brotula.errors import PlanError
 from brotula.liberty import read_liberty
 from brotula.netlist import database_path, netlist_from_text
@@ -216,7 +216,7 @@ def test_second_dataflow_on_new_slacks_matches_one_from_a_fresh_netlist(library)
     netlist = netlist_from_text(design.hierarchical(), design.top, library)
     snapshot = snapshot_for(netlist)
     kept = [build_dataflow(netlist, library, snapshot, settings, table) for table in tables]
-    assert len(KEPT_GRAPHS[netlist]) == 1
+    assert len(netlist.dataflow_graphs) == 1
     assert kept[0] != kept[1]
     for table, dataflow in zip(tables, kept):
         fresh = netlist_from_text(design.hierarchical(), design.top, library)
@@ -225,7 +225,7 @@ def test_second_dataflow_on_new_slacks_matches_one_from_a_fresh_netlist(library)
     # another fanout limit walks another graph
     build_dataflow(netlist, library, snapshot, Settings(min_cluster_cells=4, max_cluster_share=0.9,
                                                         walk_max_fanout=4), tables[0])
-    assert len(KEPT_GRAPHS[netlist]) == 2
+    assert len(netlist.dataflow_graphs) == 2
 
 
 def test_criticality_takes_the_registers_slack_and_clock(library):
