@@ -12,12 +12,13 @@ import time
 from pathlib import Path
 
 from brotula import incremental
-from brotula.errors import FolderClash, IllegalPlan, PlanError, keep_log, move_log
+from brotula.errors import FolderClash, IllegalPlan, PlanError, keep_log
 from brotula.files import read_versioned, sha256_file
 from brotula.refine import choose_candidate, keep_refined
 from brotula.settings import load_settings
 from brotula.writers import (
-    SCRATCH, cluster_centres, json_text, plan_document, publish, remove_outputs, report_content, report_markdown,
+    SCRATCH, cluster_centres, json_text, plan_document, publish, remove_grid_logs, remove_outputs, report_content,
+    report_markdown,
     write_text,
 )
 
@@ -303,22 +304,31 @@ def trial_round(options, script, netlist_top, density, folder, limit):
                      timeout=limit.left(), runtime_limit_s=limit.seconds)
 
 
-def grid_round(options, script, settings, folder, limit):
+def grid_log_name(round_number, candidate):
+    """The name of a failed grid check's log in the plan's output folder."""
+    return f"grid-round{round_number}-candidate{candidate}.log"
+
+
+def grid_round(options, script, settings, folder, limit, keep_as):
     from brotula.grid import run_grid
 
     # The log stays in the round's folder, so that a check cut short by another job's error leaves
-    # nothing behind. Only a verdict of fail moves its log out, since the run may go on without it.
+    # nothing behind. Only a verdict of fail moves its log out, to keep_as in the output folder under
+    # a fixed name, since the run may go on without it (or end on it).
     limit.check()
     grid = run_grid(odb=options.odb, plan_tcl=script, pdn=options.pdn, row_halo_um=settings.row_halo_um,
                     workdir=folder, timeout=limit.left(), runtime_limit_s=limit.seconds)
     if grid["status"] != "fail":
         return grid
-    log = move_log(grid["log"])
-    return {"status": "fail", "message": f"{plan_json_error(grid)} (log {log})", "log": log}
+    try:
+        os.replace(grid["log"], keep_as)
+    except OSError as problem:
+        raise PlanError(f"the grid check's log {grid['log']} could not be kept as {keep_as}: {problem}") from None
+    return {"status": "fail", "message": f"{plan_json_error(grid)} (log {keep_as})", "log": Path(keep_as)}
 
 
 def plan_json_error(grid):
-    # plan.json leaves out the log, whose folder name is random.
+    # plan.json leaves out the log, whose path depends on the output folder.
     return grid["message"].removesuffix(f" (log {grid['log']})")
 
 
@@ -337,13 +347,14 @@ def side_by_side(jobs):
         pool.shutdown(wait=False, cancel_futures=True)
 
 
-def checked_rounds(options, settings, documents, snapshot, inputs, netlist_top, folders, limit):
-    """The trial and the grid check of each plan, all side by side: [(trial, grid)]."""
+def checked_rounds(options, settings, documents, snapshot, inputs, netlist_top, folders, logs, limit):
+    """The trial and the grid check of each plan, all side by side: [(trial, grid)]. logs are where
+    each plan's grid check keeps its log when the plan fails it."""
     scripts = [round_script(document, snapshot, inputs, folder) for document, folder in zip(documents, folders)]
     jobs = [functools.partial(trial_round, options, script, netlist_top, settings.placement_density, folder, limit)
             for script, folder in zip(scripts, folders)]
-    jobs += [functools.partial(grid_round, options, script, settings, folder, limit)
-             for script, folder in zip(scripts, folders)]
+    jobs += [functools.partial(grid_round, options, script, settings, folder, limit, log)
+             for script, folder, log in zip(scripts, folders, logs)]
     with limit.held():
         results = side_by_side(jobs)
     return list(zip(results[:len(scripts)], results[len(scripts):]))
@@ -387,6 +398,7 @@ def run_plan(options, started=None):
         raise PlanError(f"--out {out} is not a folder")
     out.mkdir(parents=True, exist_ok=True)
     remove_outputs(out)
+    remove_grid_logs(out)
     before = child_processes()
     try:
         document = _plan(options, settings, slacks, refine, previous, inputs, out, started)
@@ -455,15 +467,19 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
 
         def failed(round_number, index, grid, action):
             print(f"brotula: plan: {action}: {grid['message']}", flush=True)
-            grid_failures.append({"round": round_number, "candidate": index, "message": grid["message"],
-                                  "log": str(grid["log"])})
+            # The report names the log by its name in the output folder, so that the same inputs and
+            # seed give the same report wherever the plan is written.
+            name = grid_log_name(round_number, index)
+            grid_failures.append({"round": round_number, "candidate": index,
+                                  "message": f"{plan_json_error(grid)} (log {name})", "log": name})
 
         rounds = [{"round": 0, "candidate": legal[0], "seed": seeds[legal[0]], "tns": {}, "kept": True}]
         if refine:
             documents = [plan_document(plans[index], snapshot, dataflow, settings, inputs, rounds)
                          for index in legal]
             checked = checked_rounds(options, settings, documents, snapshot, inputs, top,
-                                     [scratch / f"round0-{index}" for index in legal], limit)
+                                     [scratch / f"round0-{index}" for index in legal],
+                                     [out / grid_log_name(0, index) for index in legal], limit)
             trials = {index: trial for index, (trial, _) in zip(legal, checked)}
             grids = {index: grid for index, (_, grid) in zip(legal, checked)}
             limit.step("trials of the candidates")
@@ -488,7 +504,8 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
             if refused is None:
                 document = plan_document(refined, snapshot, refined_dataflow, settings, inputs, rounds)
                 [(second, second_grid)] = checked_rounds(options, settings, [document], snapshot, inputs, top,
-                                                         [scratch / "round1"], limit)
+                                                         [scratch / "round1"], [out / grid_log_name(1, chosen)],
+                                                         limit)
                 if second_grid["status"] == "fail":
                     failed(1, chosen, second_grid, "the refined plan is not kept")
                     refused = plan_json_error(second_grid)
@@ -531,7 +548,7 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
             folder = scratch / "round0-0"
             script = round_script(document, snapshot, inputs, folder)
             with limit.held():
-                grids[0] = grid_round(options, script, settings, folder, limit)
+                grids[0] = grid_round(options, script, settings, folder, limit, out / grid_log_name(0, 0))
             limit.step("grid check")
             if grids[0]["status"] == "fail":
                 raise IllegalPlan(grids[0]["message"])

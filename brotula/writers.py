@@ -44,6 +44,16 @@ def remove_outputs(folder, names=PLAN_OUTPUTS):
         shutil.rmtree(scratch)
 
 
+def remove_grid_logs(folder):
+    # The logs of the grid checks that an earlier plan kept in this folder (grid-roundR-candidateC.log)
+    # would be taken for this run's. A plan that ends in an error keeps its own, which its message names.
+    for path in sorted(Path(folder).glob("grid-round*-candidate*.log")):
+        if path.is_symlink() or path.is_file():
+            path.unlink()
+        else:
+            raise PlanError(f"{path} is not a file, so it cannot be replaced")
+
+
 def publish(scratch, folder, names=PLAN_OUTPUTS):
     # Every file is complete in the scratch folder before the first one is moved in.
     for name in names:

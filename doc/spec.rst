@@ -98,7 +98,7 @@ Exit codes
 0   every output written
 1   ``brotula check`` only: the check ran and found a violation
 2   an error: one line ``brotula: error: <message>`` on stderr, no output left in the
-    output folder, the database untouched
+    output folder (the logs of failed grid checks apart), the database untouched
 ==  ===================================================================================
 
 An option that the parser refuses (a missing ``--netlist``, for example) and
@@ -115,9 +115,9 @@ the cause can be read. A run that ends without an error but leaves its
 output missing or unreadable counts as such an error. A log in a folder
 that is kept, such as the output folder given to the ``extract`` function
 called from Python, stays where it is, and the message names it there.
-Every other error leaves no file behind. The log of a plan that fails the
-grid check is kept the same way, whether or not the run goes on (see `Grid
-check`_).
+Every other error leaves no file behind, apart from the logs of plans that
+failed the grid check, which stay in the output folder whether or not the
+run goes on (see `Grid check`_).
 
 An unexpected exception is an error too (exit 2, with the exception's text).
 A missing tool, a tool that crashes or times out, and a tool log with an
@@ -660,7 +660,7 @@ key             contents
 ``row_halo``    the ``row_halo_um`` of the row cut, micrometres
 ``failed``      ``{"round", "candidate", "message", "log"}`` for each entry whose plan
                 failed the grid check, in the order of ``rounds``: the full message with
-                the log, and the log's path
+                the log, and the log's name in the output folder
 ==============  ==========================================================================
 
 Method
@@ -1287,11 +1287,20 @@ line that starts with ``[ERROR``, ``Error:`` or ``Error N:``. The message is
 
 where MESSAGE is the first such line printed after step 1, stripped
 (``[ERROR PDN-0179] Unable to repair all channels.``), or the Tcl error's
-text when no such line was printed. PATH is the check's log, moved into a new
-``brotula-log-`` folder under the system's temporary folder as the log of a
-failed tool run is (see `Exit codes`_), so that it outlives the run. plan.json's
-``error`` holds the message without `` (log PATH)``, because the folder's
-name is random and the same inputs and seed must give the same bytes.
+text when no such line was printed. The check's log is kept in the output
+folder as ``grid-roundR-candidateC.log``, where R is the round and C the
+candidate of the plan's entry in ``rounds`` (``grid-round0-candidate0.log``
+for the one plan of a run with ``refine = false``), so that it outlives the
+run whether the run goes on or ends on it. On stdout and in the run's error,
+PATH is ``--out`` as given joined with that name; in report.json and
+report.md it is the name alone. plan.json's ``error`` holds the message
+without `` (log PATH)``. The same inputs and seed therefore give the same
+bytes in all four outputs wherever they are written. A run removes the
+``grid-round*-candidate*.log`` files of an earlier run from its output
+folder when it starts. A run that ends in an error, whatever the error, keeps
+the logs of its own plans that failed the check; where that failure is the
+run's error, the message names the log. A command line refused before any
+file is touched leaves an earlier run's logs as they were.
 
 A check that gives no verdict fails the run like any other tool run: a
 missing tool, a crash, an error before step 2 (plan.tcl's self-check, for

@@ -282,6 +282,10 @@ these lines show what it refused:
     brotula: plan: candidate C drops out: the plan fails the grid check: MESSAGE (log PATH)
     brotula: plan: the refined plan is not kept: the plan fails the grid check: MESSAGE (log PATH)
 
+PATH is the check's log, kept in ``--out`` as ``grid-roundR-candidateC.log``
+for round R and candidate C, also when the run ends on it; the report names
+it by that name. A new run into the same folder removes the earlier run's.
+
 A plan made from ``--snapshot`` has no database to check. It prints
 ``brotula: plan: the grid check was not run, because --snapshot gives no
 database``, and its report and ``plan.json`` say the same. Take such a plan

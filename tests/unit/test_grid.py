@@ -9,7 +9,7 @@ from brotula.errors import ToolError
 from brotula.grid import GRID_FAILED, GRID_PASSED, GRID_START, grid_verdict, run_grid
 from spec.conftest import platform, plan_mini
 from spec.test_candidates import CHOICES, CandidateEngine, by_mode, run, seed_of, worse
-from test_cli import UM, inputs, listing  # noqa: F401
+from test_cli import UM, inputs, listing, one_error_line  # noqa: F401
 from test_tool_logs import system_tmp  # noqa: F401
 
 KEPT = re.compile(r"\(log (\S*brotula-log-[^/\s]+/grid\.log)\)$")
@@ -146,6 +146,15 @@ def test_mini_plan_with_a_failing_grid_script_fails(tmp_path, system_tmp):
 
 # PLANNER
 
+REPAIR = "the plan fails the grid check: [ERROR PDN-0179] Unable to repair all channels."
+LOG_TEXT = "[ERROR PDN-0179] Unable to repair all channels.\n"
+OUTPUTS = ["plan.json", "plan.tcl", "report.json", "report.md"]
+
+
+def grid_log(round_number, candidate):
+    return f"grid-round{round_number}-candidate{candidate}.log"
+
+
 class GridEngine(CandidateEngine):
     """The stand-in grid check fails the plans whose seed is in failing, and a refined plan
     when refined_fails is set."""
@@ -160,10 +169,8 @@ class GridEngine(CandidateEngine):
         seed, refined = int(y) // UM - 20, int(x) != 20 * UM
         if (self.refined_fails if refined else seed in self.failing):
             log = Path(options["workdir"]) / "grid.log"
-            log.write_text("[ERROR PDN-0179] Unable to repair all channels.\n")
-            return {"status": "fail", "log": log,
-                    "message": f"the plan fails the grid check: [ERROR PDN-0179] Unable to repair all channels. "
-                               f"(log {log})"}
+            log.write_text(LOG_TEXT)
+            return {"status": "fail", "log": log, "message": f"{REPAIR} (log {log})"}
         return {"status": "pass", "message": None, "log": None}
 
 
@@ -175,16 +182,30 @@ def test_candidate_failing_the_grid_check_drops_out(monkeypatch, inputs, tmp_pat
     assert run(inputs, out, candidates=3) == 0
     plan = json.loads((out / "plan.json").read_text())
     entries = sorted(plan["rounds"], key=lambda entry: (entry["round"], entry["candidate"]))
-    message = "the plan fails the grid check: [ERROR PDN-0179] Unable to repair all channels."
     assert [(entry["candidate"], entry["grid"], entry["kept"], entry.get("error")) for entry in entries] == [
-        (0, "pass", True, None), (1, "fail", False, message), (2, "pass", False, None), (0, "pass", False, None)]
+        (0, "pass", True, None), (1, "fail", False, REPAIR), (2, "pass", False, None), (0, "pass", False, None)]
     assert entries[1]["tns"] == tns[1]
 
+    # the report names the log alone, stdout names it in the output folder
+    name = grid_log(0, 1)
     failed = json.loads((out / "report.json").read_text())["grid"]["failed"]
-    assert len(failed) == 1 and failed[0]["candidate"] == 1 and Path(failed[0]["log"]).is_file()
-    assert failed[0]["message"] == f"{message} (log {failed[0]['log']})"
-    assert f"Round 0, candidate 1: {failed[0]['message']}" in (out / "report.md").read_text()
-    assert f"brotula: plan: candidate 1 drops out: {failed[0]['message']}" in capsys.readouterr().out
+    assert failed == [{"round": 0, "candidate": 1, "message": f"{REPAIR} (log {name})", "log": name}]
+    assert f"Round 0, candidate 1: {REPAIR} (log {name})" in (out / "report.md").read_text()
+    assert f"brotula: plan: candidate 1 drops out: {REPAIR} (log {out / name})" in capsys.readouterr().out
+
+
+def test_dropped_candidate_keeps_its_log_in_the_output_folder(monkeypatch, inputs, tmp_path, system_tmp, capsys):
+    values, chosen = CHOICES["worked-example"]
+    tns = [by_mode(entry) for entry in values]
+    GridEngine(tns, worse(tns[chosen]), failing=[seed_of(1)]).install(monkeypatch)
+    out = tmp_path / "out"
+    assert run(inputs, out, candidates=3) == 0
+    assert listing(out) == [grid_log(0, 1), *OUTPUTS]
+    assert (out / grid_log(0, 1)).read_text() == LOG_TEXT
+    assert list(system_tmp.iterdir()) == []
+
+    lines = [line for line in capsys.readouterr().out.splitlines() if "drops out" in line]
+    assert lines == [f"brotula: plan: candidate 1 drops out: {REPAIR} (log {out / grid_log(0, 1)})"]
 
 
 def test_refined_plan_failing_the_grid_check_is_not_kept(monkeypatch, inputs, tmp_path, system_tmp, capsys):
@@ -196,7 +217,73 @@ def test_refined_plan_failing_the_grid_check_is_not_kept(monkeypatch, inputs, tm
     entries = json.loads((out / "plan.json").read_text())["rounds"]
     assert [(entry["round"], entry["grid"], entry["kept"]) for entry in entries] == [(0, "pass", True),
                                                                                      (1, "fail", False)]
-    assert "brotula: plan: the refined plan is not kept: the plan fails the grid check" in capsys.readouterr().out
+    assert (f"brotula: plan: the refined plan is not kept: {REPAIR} (log {out / grid_log(1, 0)})"
+            in capsys.readouterr().out)
+
+
+def test_refined_plan_failure_keeps_its_log_under_round_1(monkeypatch, inputs, tmp_path, system_tmp, capsys):
+    values, chosen = CHOICES["worked-example"]
+    tns = [by_mode(entry) for entry in values]
+    better = {mode: value + 1000.0 for mode, value in tns[chosen].items()}
+    GridEngine(tns, better, refined_fails=True).install(monkeypatch)
+    out = tmp_path / "out"
+    assert run(inputs, out, candidates=3) == 0
+    name = grid_log(1, chosen)
+    assert listing(out) == [name, *OUTPUTS]
+    assert (out / name).read_text() == LOG_TEXT
+
+    entries = json.loads((out / "plan.json").read_text())["rounds"]
+    assert [entry for entry in entries if entry["kept"]][0]["round"] == 0
+    assert [(entry["candidate"], entry["grid"], entry["error"]) for entry in entries if entry["round"] == 1] == [
+        (chosen, "fail", REPAIR)]
+    report = json.loads((out / "report.json").read_text())
+    assert report["grid"]["failed"] == [{"round": 1, "candidate": chosen, "message": f"{REPAIR} (log {name})",
+                                         "log": name}]
+    assert f"Round 1, candidate {chosen}: {REPAIR} (log {name})" in (out / "report.md").read_text()
+    assert f"brotula: plan: the refined plan is not kept: {REPAIR} (log {out / name})" in capsys.readouterr().out
+
+
+def test_failed_check_gives_the_same_bytes_in_any_output_folder(monkeypatch, inputs, tmp_path, system_tmp):
+    values, chosen = CHOICES["worked-example"]
+    tns = [by_mode(entry) for entry in values]
+    GridEngine(tns, worse(tns[chosen]), failing=[seed_of(2)]).install(monkeypatch)
+    folders = [tmp_path / "one", tmp_path / "elsewhere" / "two"]
+    for out in folders:
+        assert run(inputs, out, candidates=3) == 0
+
+    for name in OUTPUTS:
+        assert (folders[0] / name).read_bytes() == (folders[1] / name).read_bytes(), name
+    assert [listing(out) for out in folders] == [[grid_log(0, 2), *OUTPUTS]] * 2
+
+
+def test_passing_run_removes_an_earlier_runs_grid_logs(monkeypatch, inputs, tmp_path, system_tmp):
+    tns = [by_mode((-300000.0, -600000.0))] * 3
+    GridEngine(tns, tns[0]).install(monkeypatch)
+    out = tmp_path / "out"
+    out.mkdir()
+    for name in (grid_log(7, 3), grid_log(0, 1)):
+        (out / name).write_text("stale\n")
+    (out / "notes.txt").write_text("mine\n")
+    assert run(inputs, out, candidates=3) == 0
+    assert listing(out) == ["notes.txt", *OUTPUTS]
+
+
+def test_run_ending_in_an_error_keeps_only_its_own_grid_logs(monkeypatch, inputs, tmp_path, system_tmp, capsys):
+    tns = [by_mode((-300000.0, -600000.0))] * 3
+    GridEngine(tns, tns[0], failing=[seed_of(candidate) for candidate in range(3)]).install(monkeypatch)
+    out = tmp_path / "out"
+    out.mkdir()
+    for name in (grid_log(7, 3), *OUTPUTS):
+        (out / name).write_text("stale\n")
+    (out / "notes.txt").write_text("mine\n")
+    assert run(inputs, out, candidates=3) == 2
+
+    # candidate 0's message ends the run
+    line = one_error_line(capsys, REPAIR)
+    assert line == f"brotula: error: {REPAIR} (log {out / grid_log(0, 0)})"
+    own = [grid_log(0, candidate) for candidate in range(3)]
+    assert listing(out) == [*own, "notes.txt"]
+    assert [(out / name).read_text() for name in own] == [LOG_TEXT] * 3
 
 
 @pytest.mark.parametrize("settings", [{"candidates": 3}, {"refine": False}], ids=["every-candidate", "refine-off"])
@@ -207,8 +294,19 @@ def test_no_plan_left_is_an_error(monkeypatch, inputs, tmp_path, system_tmp, cap
     assert run(inputs, out, **settings) == 2
     line = capsys.readouterr().err.strip()
     assert line.startswith("brotula: error: the plan fails the grid check: [ERROR PDN-0179]"), line
-    assert "(log " in line and "grid.log)" in line, line
-    assert listing(out) == []
+    assert line.endswith(f"(log {out / grid_log(0, 0)})"), line
+    assert listing(out) == [grid_log(0, candidate) for candidate in range(settings.get("candidates", 1))]
+
+
+def test_refine_off_failure_names_the_one_plans_log(monkeypatch, inputs, tmp_path, system_tmp, capsys):
+    GridEngine([by_mode((-300000.0, -600000.0))], None, failing=[seed_of(0)]).install(monkeypatch)
+    out = tmp_path / "out"
+    assert run(inputs, out, refine=False) == 2
+    log = out / "grid-round0-candidate0.log"
+    assert one_error_line(capsys, REPAIR) == f"brotula: error: {REPAIR} (log {log})"
+    assert log.read_text() == LOG_TEXT
+    assert listing(out) == [log.name]
+    assert list(system_tmp.iterdir()) == []
 
 
 def test_snapshot_run_says_the_check_was_not_run(monkeypatch, inputs, tmp_path, capsys):

@@ -700,10 +700,11 @@ def named(name, text):
     return re.search(r"(?<![\w/.\[])" + re.escape(name) + r"(?![\w\[])", text) is not None
 
 
-def assert_plan_error(run, *names, reported=True):
+def assert_plan_error(run, *names, reported=True, logs=()):
     """Exit 2, one error line naming every name, no output left, inputs unchanged. A
     reported error is one that brotula detects itself, so its message is not the text of
-    an unexpected Python exception."""
+    an unexpected Python exception. logs names the grid check logs that must stay in the
+    output folder, which otherwise must be empty."""
     assert run.code == 2, f"exit {run.code}, expected 2\nstderr:\n{run.stderr}"
     assert "Traceback" not in run.stderr, run.stderr
     error_lines = [line for line in run.stderr.splitlines() if line.startswith("brotula: error: ")]
@@ -715,15 +716,16 @@ def assert_plan_error(run, *names, reported=True):
     for name in names:
         assert named(name, error_lines[0]), f"{name!r} not named in: {error_lines[0]}"
     left = sorted(str(path.relative_to(run.out)) for path in run.out.rglob("*"))
-    assert not left, f"left in the output folder after an error: {left}"
+    assert left == sorted(logs), f"left in the output folder after an error: {left}, expected {sorted(logs)}"
     assert run.inputs_unchanged(), "an input file was changed"
     return error_lines[0]
 
 
-def assert_plan_ok(run):
+def assert_plan_ok(run, *, logs=()):
+    """Exit 0 with the four fresh outputs, and beside them only the grid check logs named in logs."""
     assert run.code == 0, f"exit {run.code}\nstderr:\n{run.stderr}"
     written = sorted(path.name for path in run.out.iterdir())
-    assert written == sorted(OUTPUTS), f"the output folder holds {written}"
+    assert written == sorted((*OUTPUTS, *logs)), f"the output folder holds {written}"
     for name in OUTPUTS:
         assert (run.out / name).is_file(), f"{name} missing"
         assert "stale output" not in (run.out / name).read_text(), f"{name} is the stale copy"

@@ -1,4 +1,5 @@
 import json
+import os
 import re
 import shutil
 import tempfile
@@ -7,14 +8,16 @@ from pathlib import Path
 
 import pytest
 
-from .conftest import (PlanRun, assert_plan_error, assert_plan_ok, brotula, measured_limit, mini_file,
-                       platform, run_plan, settings_text, sha256, small_inputs, small_snapshot, stale_out)
+from .conftest import (OUTPUTS, PlanRun, assert_plan_error, assert_plan_ok, brotula, measured_limit,
+                       mini_file, platform, run_plan, settings_text, sha256, small_inputs, small_snapshot,
+                       stale_out)
 from .test_tree_trial import MINI_SDC, liberty, rc_script
 
 pytestmark = pytest.mark.openroad
 
 ROW_HALO_UM = 2.0
 LOG_FOLDER = "brotula-log-"
+EARLIER_LOG = "grid-round1-candidate3.log"  # no run below writes this name
 FAILS = "the plan fails the grid check: "
 NOT_RUN_LINE = "brotula: plan: the grid check was not run, because --snapshot gives no database"
 PASS_SENTENCE = ("The kept plan passes the grid check: pdngen ran on it after the rows were cut "
@@ -87,11 +90,14 @@ def openroad_present():
         pytest.fail("openroad is not on the path, so the grid check cannot run")
 
 
-def plan_mini(folder, pdn, out=None, extra=(), **settings):
+def plan_mini(folder, pdn, out=None, extra=(), earlier_log=False, **settings):
     """brotula plan on the mini floorplan with the given PDN script. Stale outputs are planted
-    first, so that an error can be seen to clear them."""
+    first, so that an error can be seen to clear them, and with earlier_log a grid check log of
+    an earlier run too."""
     openroad_present()
     folder, out = stale_out(folder, out)
+    if earlier_log:
+        (out / EARLIER_LOG).write_text("grid check log of an earlier run\n")
     settings_file = folder / "settings.toml"
     settings_file.write_text(settings_text(**{"row_halo_um": ROW_HALO_UM, **settings}))
     database = mini_file("2_1_floorplan.odb")
@@ -107,11 +113,30 @@ def plan_mini(folder, pdn, out=None, extra=(), **settings):
     return PlanRun(result.returncode, result.stdout, result.stderr, out, inputs, hashes)
 
 
-def failure_parts(text):
-    """MESSAGE and PATH of the first grid check failure in text."""
+def failure_text(text):
+    """MESSAGE and PATH, as printed, of the first grid check failure in text."""
     match = re.search(re.escape(FAILS) + r"(.*) \(log (\S+)\)$", text, re.M)
     assert match, f"no grid check failure in:\n{text}"
-    return match.group(1), Path(match.group(2))
+    return match.group(1), match.group(2)
+
+
+def failure_parts(text):
+    message, log = failure_text(text)
+    return message, Path(log)
+
+
+def log_name(round_number, candidate):
+    return f"grid-round{round_number}-candidate{candidate}.log"
+
+
+def assert_plan_log(run, text, name, message):
+    """The grid check failure in text gives message and names the log as --out joined with name,
+    and that log, kept in the output folder, holds the message."""
+    found, log = failure_text(text)
+    assert found == message, text
+    assert log == os.path.join(str(run.out), name), f"the log is named {log}, not --out joined with {name}"
+    assert (run.out / name).is_file(), f"the grid check's log {name} was not kept in {run.out}"
+    assert message in (run.out / name).read_text(), f"the log {name} does not hold {message!r}"
 
 
 def assert_kept_log(log, message):
@@ -190,12 +215,11 @@ def test_row_halo_defaults_to_zero(work):
                          ids=["tcl-error", "error-line"])
 def test_failed_check_is_the_run_error(work, script, message):
     pdn = write_script(work, "pdn.tcl", script())
-    run = plan_mini(work, pdn, refine=False)
-    line = assert_plan_error(run)
+    run = plan_mini(work, pdn, earlier_log=True, refine=False)
+    name = log_name(0, 0)
+    line = assert_plan_error(run, logs=[name])
     assert line.startswith("brotula: error: " + FAILS), line
-    found, log = failure_parts(line)
-    assert found == message
-    assert_kept_log(log, message)
+    assert_plan_log(run, line, name, message)
     assert not drop_lines(run.stdout), run.stdout
 
 
@@ -203,15 +227,15 @@ def test_failed_check_is_the_run_error(work, script, message):
 
 def test_failing_candidate_drops_out(tmp_path, candidate_plans):
     pdn = write_script(tmp_path, "pdn.tcl", printing(candidate_plans[0]))
-    runs = [plan_mini(tmp_path / f"run{index}", pdn, refine=True, candidates=2) for index in range(2)]
+    runs = [plan_mini(tmp_path / f"run{index}", pdn, earlier_log=True, refine=True, candidates=2)
+            for index in range(2)]
     run = runs[0]
-    assert_plan_ok(run)
+    name = log_name(0, 0)
+    assert_plan_ok(run, logs=[name])
 
     drops = drop_lines(run.stdout)
     assert len(drops) == 1 and drops[0].startswith("brotula: plan: candidate 0 drops out: " + FAILS), drops
-    message, log = failure_parts(drops[0])
-    assert message == ERROR_LINE
-    assert_kept_log(log, message)
+    assert_plan_log(run, drops[0], name, ERROR_LINE)
 
     plan = run.load("plan.json")
     first = [entry for entry in plan["rounds"] if entry["round"] == 0]
@@ -224,10 +248,10 @@ def test_failing_candidate_drops_out(tmp_path, candidate_plans):
     assert len(kept) == 1 and kept[0]["grid"] == "pass" and kept[0]["candidate"] == 1
     assert all(entry["grid"] == "pass" for entry in plan["rounds"] if entry["round"] == 1)
 
-    full = f"{FAILS}{ERROR_LINE} (log {log})"
+    full = f"{FAILS}{ERROR_LINE} (log {name})"
     report = run.load("report.json")
     assert report["grid"]["status"] == "pass"
-    assert report["grid"]["failed"] == [{"round": 0, "candidate": 0, "message": full, "log": str(log)}]
+    assert report["grid"]["failed"] == [{"round": 0, "candidate": 0, "message": full, "log": name}]
     markdown = (run.out / "report.md").read_text()
     assert f"Round 0, candidate 0: {full}" in markdown
     assert PASS_SENTENCE in markdown
@@ -235,23 +259,24 @@ def test_failing_candidate_drops_out(tmp_path, candidate_plans):
     assert header.rstrip().endswith("| kept | grid |"), header
     assert re.search(r"^\| 0 \| 0 \| .*\| no \| fail \|$", markdown, re.M), markdown
 
-    assert_plan_ok(runs[1])
-    assert failure_parts(drop_lines(runs[1].stdout)[0])[1] != log, "both runs share one log folder"
-    for name in ("plan.json", "plan.tcl"):
-        assert (run.out / name).read_bytes() == (runs[1].out / name).read_bytes(), name
+    assert_plan_ok(runs[1], logs=[name])
+    assert_plan_log(runs[1], drop_lines(runs[1].stdout)[0], name, ERROR_LINE)
+    for output in OUTPUTS:
+        assert (run.out / output).read_bytes() == (runs[1].out / output).read_bytes(), output
 
 
 def test_no_candidate_left_is_candidate_zero_error(work):
     pdn = write_script(work, "pdn.tcl", raising())
-    run = plan_mini(work, pdn, refine=True, candidates=2)
-    line = assert_plan_error(run)
+    run = plan_mini(work, pdn, earlier_log=True, refine=True, candidates=2)
+    names = [log_name(0, 0), log_name(0, 1)]
+    line = assert_plan_error(run, logs=names)
     drops = drop_lines(run.stdout)
     assert [drop.split(":")[2].strip() for drop in drops] == ["candidate 0 drops out",
                                                                "candidate 1 drops out"], drops
-    for drop in drops:
-        assert failure_parts(drop)[0] == TCL_ERROR_TEXT
+    for drop, name in zip(drops, names):
+        assert_plan_log(run, drop, name, TCL_ERROR_TEXT)
     assert line == "brotula: error: " + drops[0].split(" drops out: ", 1)[1]
-    assert_kept_log(failure_parts(line)[1], TCL_ERROR_TEXT)
+    assert_plan_log(run, line, names[0], TCL_ERROR_TEXT)
 
 
 def test_failing_refined_plan_is_not_kept(tmp_path, candidate_plans):
@@ -265,22 +290,23 @@ def test_failing_refined_plan_is_not_kept(tmp_path, candidate_plans):
     assert [macro["bbox"] for macro in refined] != [macro["bbox"] for macro in candidate_plans[0]]
 
     pdn = write_script(tmp_path, "fail.tcl", raising(refined))
-    run = plan_mini(tmp_path / "second", pdn, refine=True, candidates=1)
-    assert_plan_ok(run)
+    run = plan_mini(tmp_path / "second", pdn, earlier_log=True, refine=True, candidates=1)
+    name = log_name(1, 0)
+    assert_plan_ok(run, logs=[name])
     drops = drop_lines(run.stdout)
     assert len(drops) == 1 and drops[0].startswith(
         "brotula: plan: the refined plan is not kept: " + FAILS), drops
-    message, log = failure_parts(drops[0])
-    assert message == TCL_ERROR_TEXT
-    assert_kept_log(log, message)
+    assert_plan_log(run, drops[0], name, TCL_ERROR_TEXT)
 
     rounds = run.load("plan.json")["rounds"]
     assert [(entry["round"], entry["kept"], entry["grid"]) for entry in rounds] == [
         (0, True, "pass"), (1, False, "fail")]
     assert rounds[1]["error"] == FAILS + TCL_ERROR_TEXT
     assert run.load("plan.json")["macros"] == candidate_plans[0]
+    full = f"{FAILS}{TCL_ERROR_TEXT} (log {name})"
     assert run.load("report.json")["grid"]["failed"] == [
-        {"round": 1, "candidate": 0, "message": f"{FAILS}{TCL_ERROR_TEXT} (log {log})", "log": str(log)}]
+        {"round": 1, "candidate": 0, "message": full, "log": name}]
+    assert f"Round 1, candidate 0: {full}" in (run.out / "report.md").read_text()
 
 
 def test_incremental_run_is_checked(tmp_path, passing):
@@ -294,9 +320,13 @@ def test_incremental_run_is_checked(tmp_path, passing):
 
     pdn = write_script(tmp_path, "fail.tcl", printing())
     run = plan_mini(tmp_path / "fail", pdn, extra=["--previous", previous], refine=True, candidates=2)
-    line = assert_plan_error(run)
-    assert failure_parts(line)[0] == ERROR_LINE
-    assert len(drop_lines(run.stdout)) == 2, run.stdout
+    names = [log_name(0, 0), log_name(0, 1)]
+    line = assert_plan_error(run, logs=names)
+    assert_plan_log(run, line, names[0], ERROR_LINE)
+    drops = drop_lines(run.stdout)
+    assert len(drops) == 2, run.stdout
+    for drop, name in zip(drops, names):
+        assert_plan_log(run, drop, name, ERROR_LINE)
 
 
 def test_check_past_runtime_limit_is_an_error(work):

@@ -66,8 +66,10 @@ OpenROAD and without refinement.
 line starting with `brotula: error:`, exits 2 and leaves none of its outputs
 in the output folder. When OpenROAD or OpenSTA failed, the message names the
 log of that run, which is kept in a new `brotula-log-` folder under the
-system's temporary folder. The database is only read. The same inputs and seed
-give a byte-identical `plan.json` and `plan.tcl`.
+system's temporary folder. A plan that fails the grid check keeps its log in
+the output folder as `grid-roundR-candidateC.log`. The database is only read.
+The same inputs and seed give a byte-identical `plan.json`, `plan.tcl`,
+`report.json` and `report.md`.
 
 ### Full-size runs
 
@@ -462,11 +464,6 @@ in `runs/00-history.md`.
   signoff's 90 minutes and wrote nothing to its log, while the other five
   decks ended within 41 minutes. Whether it needs longer on this machine or
   hangs on this layout was not traced, so that layout's DRC is unjudged
-  (`runs/35-release-refill-enable.md`).
-- Two plans of the same inputs give byte-identical `plan.json` and
-  `plan.tcl`, but their `report.json` and `report.md` differ when a
-  candidate fails the grid check, since the report names the grid check's
-  log in a temporary folder with a random name
   (`runs/35-release-refill-enable.md`).
 - `tools/reset_paths.py` treats a latch as a register that ends a path,
   although a transparent latch passes its data; neither test block has a
