@@ -448,17 +448,16 @@ in `runs/00-history.md`.
   routed SPEF, 2.2 times, where the 25% slew margin allows for 1.33
   (`runs/36-calibration-1255-695.md`). The flow has no fanout limit and
   no margin that covers such a net; not mended.
-- `brotula plan` on the full core is under 15 minutes but not well under
-  when plans run side by side. The release plans at 1255 and 695 ps, made
-  by the code of commit 8ffc262 three at a time beside four flows, took
-  861, 888 and 882 s against the 900 s limit. On three cores beside the
-  flows, the anneal took 73% of a plan's CPU time; with the faster anneal
-  and the kept dataflow graph of commit e74ff25, seed 1 took 507 s against
-  718 s there, with byte-identical plans for seeds 1, 2 and 3. The faster code
-  has not yet planned three seeds side by side
-  (`runs/36-calibration-1255-695.md`). The same plan has taken up to 1.8
-  times as long from one run to the next here, and the mini block's plan
-  took 60 s against 20 on an earlier machine; neither was traced.
+- `brotula plan`'s time on the full core varies with the load more than
+  its CPU time explains. The release plans at 1255 and 695 ps took 861,
+  888 and 882 s, three at a time beside four flows, with the code of
+  commit 8ffc262, within 12 to 39 s of the 900 s limit. With the faster
+  anneal and kept dataflow graph of commits e74ff25 to c70d758 the same
+  three plans, byte-identical, took 465, 464 and 463 s three at a time
+  beside the replay's global route (`runs/36-calibration-1255-695.md`). The same plan
+  has taken up to 1.8 times as long from one run to the next here, and the
+  mini block's plan took 60 s against 20 on an earlier machine; neither
+  was traced.
 - The IHP case's signoff drc group fails as an error run after the changes
   of commit 2398166: the kit's maximal rule set (`extra4.drc`) had not finished after
   signoff's 90 minutes and wrote nothing to its log, while the other five

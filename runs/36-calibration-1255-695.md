@@ -82,6 +82,13 @@ drawn by `tools/draw_plan.py` over a snapshot of the floorplan database
 
 ![seed 3's plan](36-release-seed3-plan.png)
 
+The plan step ran again when the runs were started again in the next
+session (the code of commit c70d758, from a clone of main at that commit,
+three plans side by side beside the replay's global route): 465, 464 and 463 s for seeds 1, 2 and 3, with candidates done at
+124 to 126, 189 to 190 and 248 to 262 s. They kept the same candidates, and
+their `plan.tcl` was byte-identical, so the flow kept each run's macro
+placement and every later stage that had ended.
+
 ### Where a plan's time goes
 
 Seed 1 was planned again outside the flow on three cores (taskset 12 to
