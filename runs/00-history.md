@@ -392,6 +392,7 @@ side.
 | 860400d | beside four full-core flows (synthesis, placements, the start of the tree steps) | passed, 1,473 unit tests, one expected failure, every fault caught | about 31 min 30 s (unit suite 27 min 19 s) |
 | 1b7387a | beside four full-core tree steps and a plan | failed: planted faults 1 and 3 name lines of `brotula/netlist.py` that a new line in `Netlist.__init__` had moved; 1,476 unit tests passed, one expected failure, fault 2 and the constraints fault caught | unit suite 20 min 12 s |
 | d95ad98 | beside four full-core flows (three tree steps, a global route) | passed, 1,476 unit tests, one expected failure, every fault caught | about 25 min (unit suite 22 min 34 s) |
+| c70d758 | the run at the end of that session | passed | 717 s |
 | 652af95 | beside four full-core flows (a detailed route, two global routes, a tree step) | passed, 1,482 unit tests, one expected failure, every fault caught | about 24 min (unit suite 22 min 18 s, reduced core 23 min 34 s) |
 
 On the earlier machine the reduced core's flow with the checks that follow it
