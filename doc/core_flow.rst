@@ -450,7 +450,8 @@ netlist, whose refill-buffer enable no longer sees the reset, at 3.8% of
 716 ps. 695 ps lies between the 691 ps that D / 1.075 gives from that run
 and the 699 ps that the slope of D against the period on the earlier netlist
 gives, and is inside the window under either. The routed replay at 1255 and
-695 ps is the calibration run of these periods
+695 ps, the calibration run of these periods, puts clk's endpoints at 6.7%
+and dbg_clk's at 5.7% of their periods, both inside the window
 (``runs/36-calibration-1255-695.md``). ``tools/figures.py compare`` fails
 every TNS bar against a baseline outside the window.
 

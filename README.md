@@ -216,6 +216,15 @@ the runs are listed under Status with their records and commits.
 | seeds 2 and 3, TNS func / debug / dbg_clk endpoints | release 1.0, 1255 / 716 ps | -10.395 / -2.995 / -0.603 ns | -13.355 / -3.532 / -1.169 ns (seed 2), -7.630 / -6.722 / -1.481 ns (seed 3) | 20% less | missed by both; seed 3 also misses hold at FF (-7.3 ps) |
 | replay's routed WNS at SS: func clk endpoints / debug dbg_clk endpoints (share of the period) | present core, 1255 / 716 ps | -101.5 ps (8.1%) / -27.3 ps (3.8%) | | 5 to 10% | clk inside the window, dbg_clk below it |
 | replay's setup TNS at SS, func / debug / dbg_clk endpoints; wire; cell area; hold at FF | present core, 1255 / 716 ps | -14.153 / -6.100 / -0.296 ns; 438,551 um; 6,237.9 um2; +15.4 / +17.4 ps | not routed (runs at 716 ps left in global route; see the runs at 695 ps) | | none judged: dbg_clk endpoints below the window |
+| replay's routed WNS at SS: func clk endpoints / debug dbg_clk endpoints (share of the period) | present core, 1255 / 695 ps | -84.1 ps (6.7%) / -39.8 ps (5.7%) | | 5 to 10% | both inside the window |
+| setup TNS at SS, func / debug / dbg_clk endpoints | present core, 1255 / 695 ps | -8.380 / -1.636 / -0.450 ns | -6.675 / -4.697 / -1.092 ns (committed seed) | 20% less | func met (20.3% less); debug missed (2.9 times the replay's), dbg_clk endpoints missed (2.4 times) |
+| detailed-route wirelength | present core, 1255 / 695 ps | 437,017 um | 458,127 um (committed seed) | 2% more at most | missed (4.8% more) |
+| standard-cell area | present core, 1255 / 695 ps | 6,240.5 um2 | 6,307.3 um2 (committed seed) | 2% more at most | met (1.1% more) |
+| hold WNS at FF, func / debug | present core, 1255 / 695 ps | -0.7 / -2.2 ps | +11.0 / +16.4 ps (committed seed) | 0 or more | met |
+| routed DRC violations, global-route overflow of every kept route, `brotula check` | present core, 1255 / 695 ps | 0, 0, fails `stranded` (not held) | 0, 0, every rule (committed seed) | 0, every rule | met |
+| signoff apart from setup | present core, 1255 / 695 ps | fails hold at FF (-0.7 / -2.2 ps) | fails slew at SS (12 pins, 0.416 ns against 0.32) and dbg_clk port skew (36.6 ps against 34.75) (committed seed) | every group | missed |
+| `brotula plan` run time | present core, 1255 / 695 ps | | 465 s beside two other plans and the replay's global route (committed seed) | under 15 min | met |
+| seeds 2 and 3 | present core, 1255 / 695 ps | | not routed when these notes were written (seed 2 in detailed route, seed 3 in its tree step) | | not judged |
 
 The tap rounds' rows compare against a baseline that is not calibrated
 (clk endpoints at 4.0%, dbg_clk endpoints at 17.0% of their periods,
@@ -226,10 +235,13 @@ the replay of commit b435780 and the seventh attempt's plan under the flow
 of commit 5b5afba (`runs/32-routed-1255-729.md`). The rows at 1255 and
 716 ps come from the release runs of commit 8e77ab1
 (`runs/34-release-8e77ab1.md`); they are the bars of release 1.0. The
-rows of the present core come from its replay, routed with the flow of
-commit 33b17bf (`runs/35-release-refill-enable.md`). The
-rows of the earlier
-flows are in `runs/00-history.md`.
+rows of the present core at 716 ps come from its replay, routed with the
+flow of commit 33b17bf (`runs/35-release-refill-enable.md`). The rows of
+the present core at 695 ps come from the release runs of commit 8ffc262,
+whose flow is unchanged at c70d758, with the plans made again by the code
+of c70d758 (the same `plan.tcl`), judged by `make release-bars`
+(`runs/36-calibration-1255-695.md`); they are the present core's bars. The
+rows of the earlier flows are in `runs/00-history.md`.
 
 ## Status
 
@@ -245,18 +257,20 @@ runs unless a row names another.
 
 Those figures are of the core before commit 33b17bf, whose refill-buffer
 enable change alters the netlist. The present core's replay at 1255 and
-716 ps, routed and judged by the mended release judge, puts clk's
-endpoints at 8.1% of the period, inside the calibration window, and
-dbg_clk's at 3.8%, below it (`runs/35-release-refill-enable.md`), so no
-bar is judged against it: `tools/figures.py compare` fails every TNS row
-against a baseline outside the window. The brotula runs at 716 ps were
-left in global route. dbg_clk is now 695 ps (commit 8ffc262), and the
-replay, which is the calibration run, and the three brotula runs were
-started again at 1255 and 695 ps from a clean clone of that commit
-(`runs/36-calibration-1255-695.md`). None of them is routed yet, so no
-bar of the present core has been judged and `make release-bars` has not
-run on it. All three plans at 695 ps ended within the planner's 900 s
-limit, by 12 to 39 s, three at a time beside four flows (Known issues).
+716 ps put dbg_clk's endpoints at 3.8% of the period, below the
+calibration window (`runs/35-release-refill-enable.md`), so dbg_clk was
+set to 695 ps (commit 8ffc262). At 1255 and 695 ps the routed replay puts
+clk's endpoints at -84.1 ps (6.7%) and dbg_clk's at -39.8 ps (5.7%), both
+inside the window, and `make release-bars` judged the committed seed
+against it (`runs/36-calibration-1255-695.md`): it meets the func TNS bar
+(20.3% less), cell area, hold at FF, DRC, the overflow of every kept route,
+every `brotula check` rule and the plan's time (465 s), and misses the TNS
+bar in debug (2.9 times the replay's) and on dbg_clk's endpoints (2.4
+times), the wirelength bar (4.8% more) and signoff's slew and dbg_clk
+port-skew items. The replay fails signoff's hold at FF by 0.7 and 2.2 ps.
+Seed 2 was in detailed route and seed 3 in its tree step when these notes
+were written, so `make release-bars` fails on their missing folders, and
+the present core has no release.
 
 The manifest holds clk 1255 ps and dbg_clk 695 ps (commit 8ffc262, frozen
 again for the new dbg_clk period; first frozen with 40b970e, and again for
@@ -298,10 +312,19 @@ These runs give the figures above and below. A new run adds its row.
 | release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
 | release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; replay routed inside the window; committed seed routed: TNS bar met (39%, 67%, 92% less), 2.3% more wire, slew and port skew fail at signoff; seed 2 behind in every mode; seed 3 27% less func TNS but debug 2.2 times, hold at FF missed |
 | release runs of the present core | `runs/35-release-refill-enable.md` | 33b17bf, 0c8b7ea, 0623ce9 | engines of commits 0c8b7ea and 0623ce9 (same plans), seeds 1, 2, 3 | 1255 / 716 ps | plans side by side stopped at the 900 s limit twice, seeds 2 and 3 also alone; with the faster dataflow of 0623ce9 seeds 2, 3 and 1 planned in 525, 608 and 668 s, the committed seed's `plan.tcl` byte-identical; replay routed (clk endpoints 8.1%, dbg_clk endpoints 3.8%, slew fails at signoff); the brotula runs left in global route for the runs at 695 ps |
-| calibration and release runs at 695 ps | `runs/36-calibration-1255-695.md` | 8ffc262 | engine of commit 8ffc262 (dataflow of 0623ce9), seeds 1, 2, 3 | 1255 / 695 ps | end of the tree step (flow's view): committed seed -2.365 ns and seed 2 -18.081 ns against the replay's -3.502 ns; seed 3 in the tree step, none routed when these notes were written |
+| calibration and release runs at 695 ps | `runs/36-calibration-1255-695.md` | 8ffc262 | engines of commits 8ffc262 and c70d758 (same plans), seeds 1, 2, 3 | 1255 / 695 ps | replay routed inside the window (clk 6.7%, dbg_clk 5.7%); committed seed routed: func TNS 20.3% less, debug 2.9 times and dbg_clk endpoints 2.4 times the replay's, 4.8% more wire, slew and port skew fail at signoff; seed 2 in detailed route and seed 3 in its tree step when these notes were written |
 
 ### Met
 
+- The present core's baseline is calibrated: at 1255 and 695 ps the
+  routed replay's clk endpoints sit at 6.7% and its dbg_clk endpoints at
+  5.7% of their periods (`runs/36-calibration-1255-695.md`). Against it
+  the committed seed's routed layout has 20.3% less setup TNS at SS in
+  func, 1.1% more cell area, hold at FF of +11.0 / +16.4 ps, no DRC
+  violation, no overflow in any kept global route, and passes every
+  `brotula check` rule and signoff's DRC, LVS, equiv, routing, placement,
+  macros and grid groups; its plan took 465 s beside two other plans and
+  a flow. Its misses are under Open and in the known issues.
 - Release 1.0 (commit 8e77ab1, `runs/34-release-8e77ab1.md`): against the
   replay at 1255 and 716 ps, whose clk and dbg_clk endpoints sit at 6.7%
   and 8.3% of their periods inside the calibration window, the committed
@@ -379,13 +402,12 @@ These runs give the figures above and below. A new run adds its row.
 
 ### Open
 
-- The release runs of the present core at 1255 and 695 ps
-  (`runs/36-calibration-1255-695.md`): the replay, which calibrates
-  dbg_clk, the committed seed and seed 2 were in global route and seed 3
-  in its tree step when these notes were written, and `make
-  release-bars` has not run. The replay at
-  716 ps is routed and signed off as far as it goes
-  (`runs/35-release-refill-enable.md`), below the window on dbg_clk.
+- The present core's release at 1255 and 695 ps
+  (`runs/36-calibration-1255-695.md`): the committed seed misses the TNS
+  bar in debug and on dbg_clk's endpoints, the wirelength bar, and
+  signoff's slew and dbg_clk port-skew items (Known issues). Seed 2 was in
+  detailed route and seed 3 in its tree step when these notes were
+  written; `make release-bars` fails on their missing folders.
 - The TNS bar on the other seeds, and its history. At 1255 and 729 ps the routed
   replay's dbg_clk endpoints sit at 4.7% of the period, below the window,
   with five failing endpoints (-0.110 ns). Against it the seventh attempt's
@@ -429,19 +451,37 @@ These runs give the figures above and below. A new run adds its row.
 Each entry gives the reason in short. The detail is in the record named, or
 in `runs/00-history.md`.
 
-- The present core (after the refill-buffer enable change of commit
-  33b17bf) has no routed brotula layout and no calibrated baseline yet.
-  Its replay at 1255 and 716 ps put dbg_clk's endpoints at -27.3 ps, 3.8%
-  of the period, below the calibration window (clk's at 8.1%, inside it),
-  so dbg_clk was set to 695 ps and the replay and the three brotula runs
-  were started again; they take longer than a session here, and were not
-  routed when these notes were written (`runs/36-calibration-1255-695.md`).
-  The bars, signoff and `brotula check` of release 1.0 are of the earlier
-  netlist. If the replay at 695 ps lands outside the window too, the TNS
-  bars stay unjudged and are listed here as such.
-- The present core's replay at 716 ps fails signoff's slew items (28 pins
+- The present core's committed seed misses the TNS bar in debug and on
+  dbg_clk's endpoints at 1255 and 695 ps: -4.697 ns against the replay's
+  -1.636 ns (the bar asks for -1.309 ns or better), and -1.092 ns against
+  -0.450 ns on the dbg_clk endpoints, while it meets the bar in func
+  (-6.675 against -8.380 ns, 20.3% less). Its gains lie on the arrays'
+  inputs and on clk paths through the arrays, which the debug mode does not
+  time on clk; its losses lie on register-to-register paths in the
+  pipeline (the DTLB compare register, the multiplier, the write-back
+  result) and on the debug unit's array enables from the port
+  `dbg_req_addr`, the same in both modes. Why the placement around the
+  kept plan lengthens those paths was not traced; no planner change for it
+  has been made (`runs/36-calibration-1255-695.md`).
+- The present core's committed seed misses the wirelength bar: 458,127 um
+  of detailed-route wire against the replay's 437,017 um, 4.8% more where
+  2% is allowed, with 2,077 hold buffers against the replay's 1,210. Not
+  traced. Its signoff fails slew at SS on 12 pins (worst 0.416 ns against
+  0.32: two nets that a one-size inverter of the debug unit, INVx1, drives
+  to an output port's buffer and a gate, and a decode net in the pipeline
+  driven by `u_pipeline/_09301_`) and dbg_clk's
+  port skew (36.6 ps against 34.75 ps, 4 of 179 port registers). The
+  replay fails signoff's hold at FF by 0.7 ps (func) and 2.2 ps (debug) on
+  data-cache array inputs. None of these was traced.
+- Seeds 2 and 3 of the present core at 1255 and 695 ps are not routed:
+  a full layout takes longer than a session here, and seed 3's tree step
+  has been restarted at each stop. The release target fails on their
+  missing signoff folders (`runs/36-calibration-1255-695.md`).
+- The present core's replay at 716 ps failed signoff's slew items (28 pins
   at SS, 52 at FF, worst 0.337 ns at SS against 0.32, in the data cache),
-  as release 1.0's committed seed did (`runs/35-release-refill-enable.md`).
+  as release 1.0's committed seed did (`runs/35-release-refill-enable.md`);
+  at 695 ps the replay passes them and the committed seed fails them on
+  other nets (above).
   Every failing pin, at both corners, is a load of one 100-load net driven
   by a placement buffer (BUFx10). OpenROAD on the replay's databases gave
   its worst load 156 ps with placement parasitics and 337 ps with the

@@ -50,14 +50,110 @@ placement parasitics, both modes' clocks together (its log's `tns max` and
 | seed 2 | -74.359 ns, -216.8 ps | -18.081 ns, -113.6 ps | 4:36:46 |
 | seed 3 | -47.084 ns, -170.5 ps | not ended at 10:44 UTC | |
 
-At 10:44 UTC the replay, the committed seed and seed 2 were in global
-route, and seed 3 in its tree step. In this view seed 2 ends the tree step
-with 5.2 times the replay's TNS. None of the four is routed, so the
-calibration of dbg_clk at 695 ps is not yet known and no bar is judged.
-The stages' databases stay in the build cache, and a stage is run again
-only when its inputs' content changes; the plans are byte-identical under
-the faster planner of commits e74ff25 to d95ad98, so a new plan step keeps
-the later stages.
+Global route step (`5_1_grt`), in the same view with global-route
+parasitics, before and after the step's timing repair:
+
+| run | start of repair | end of the step | step time |
+|---|---|---|---|
+| replay | -13.866 ns, -110.0 ps | -4.724 ns, -83.3 ps | 2:19:32 (repair 7,778 s) |
+| committed seed | -20.587 ns, -114.7 ps | -2.062 ns, -32.6 ps | 3:05:37 (repair 10,153 s) |
+| seed 2 | -40.589 ns, -158.1 ps | -17.053 ns, -135.6 ps | 2:06:51 (repair 7,015 s) |
+
+The committed seed's and seed 2's hold repair stopped short of the 20 ps
+margin in this step (RSZ-0064); the replay's did not. The committed seed's
+global route ended in the first session of these runs; the replay's and
+seed 2's were lost at its stop and ran again from the tree step's database
+in the next session (started 12:49 UTC; the replay's detailed route was
+then started again at 15:08 UTC with ten threads in place of five, since
+the number of cores is no input of a stage's hash).
+
+The committed seed's detailed route ended with 0 violations and 458,127 um
+of wire in 1:51:40 on five threads.
+
+The replay's detailed route ended with 0 violations and 437,017 um of
+wire. Seed 2 was in detailed route and seed 3 in its tree step when these
+notes were written.
+
+## Signoff and bars
+
+Each run was judged by its make target (signoff's groups routing, drc,
+lvs, placement, macros, grid, timing and equiv, `brotula check` and
+`tools/figures.py run`), then `make release-bars` ran in the same clone
+at 16:34 UTC with the replay and the committed seed judged and seeds 2
+and 3 not yet.
+
+Routed, signoff's setup at SS (ns; WNS in ps):
+
+| mode, endpoints | replay | committed seed |
+|---|---|---|
+| func, all | -8.380 (WNS -84.1, 339 failing) | -6.675 (WNS -105.3, 320 failing) |
+| func, on clk | -7.953 (WNS -84.1, 6.7% of 1255 ps) | -6.193 |
+| debug, all | -1.636 (WNS -43.7, 108 failing) | -4.697 (WNS -105.3, 202 failing) |
+| debug, on dbg_clk | -0.450 (WNS -39.8, 5.7% of 695 ps) | -1.092 (WNS -37.0) |
+
+The replay is inside the calibration window on both clocks, so dbg_clk at
+695 ps is calibrated and every TNS row is judged. `make release-bars`
+(excerpt of the committed seed's `bars.txt`):
+
+    | setup TNS at SS, func (ns) | -6.704 or better | -8.380 | -6.675 | pass |
+    | setup TNS at SS, debug (ns) | -1.309 or better | -1.636 | -4.697 | FAIL |
+    | setup TNS at SS, debug, dbg_clk endpoints (ns) | -0.360 or better | -0.450 | -1.092 | FAIL |
+    | global-route overflow in macro channels, kept routes (gcells) | 0 | 0 | 0 (pass) | pass |
+    | wirelength, detailed route (um) | at most 445,757.3 | 437,017 | 458,127 | FAIL |
+    | standard-cell area (um2) | at most 6,365.3 | 6,240.52 | 6,307.28 | pass |
+    | hold WNS at FF, func (ps) | 0 or more | -0.7 | 11.0 | pass |
+    | hold WNS at FF, debug (ps) | 0 or more | -2.2 | 16.4 | pass |
+    | brotula plan (s) | under 900 |  | 465 | pass |
+    3 of 12 bars fail: setup TNS at SS, debug (ns); setup TNS at SS, debug, dbg_clk endpoints (ns); wirelength, detailed route (um)
+
+The committed seed has 20.3% less func TNS than the replay (the bar asks
+for 20%), 2.9 times its debug TNS, 2.4 times its TNS on the dbg_clk
+endpoints, and 4.8% more wire. Routed DRC, the overflow of every kept
+route, cell area (1.1% more), hold at FF and the plan's time pass.
+
+Signoff: the replay fails only hold at FF (-0.7 ps in func and -2.2 ps in
+debug, on data-cache array inputs from the store buffer and the debug
+unit's row register); its slew and clock items pass at 695 ps. The
+committed seed fails slew at SS (12 pins, worst 0.416 ns against 0.32 at
+the output buffer `output711`; read with OpenROAD on its final database,
+`net710` and `net704` are each driven by an INVx1 of the debug unit,
+`u_debug/_4632_` and `_4626_`, to an output port's buffer and one gate,
+and the rest lie on a decode net driven by `u_pipeline/_09301_`) and
+dbg_clk's port skew (36.6 ps against 34.75 ps, 4 of
+179 port registers); every other group passes, DRC, LVS and equiv
+included. `brotula check` passes every rule on the committed seed and
+fails `stranded` on the replay (not held to it).
+
+### Where the debug TNS goes
+
+Signoff's endpoint slacks at SS (`timing/MODE/SS/sta.tsv` of each run),
+summed over the failing endpoints (ns). Array inputs: func -3.356 (100
+endpoints) on the replay against -1.740 (99) on the committed seed; in
+debug the arrays are clocked by dbg_clk and 0 or 1 endpoint fails. The
+other endpoints, by register group:
+
+| endpoints | replay, func | replay, debug | committed seed, func | committed seed, debug |
+|---|---|---|---|---|
+| `u_pipeline/dtlb_compare_va` | -0.501 | -0.501 | -1.986 | -1.986 |
+| `u_fetch/pc` | -1.470 | 0 | -0.797 | -0.014 |
+| `u_pipeline/u_multiplier/partial` | -0.609 | -0.609 | -0.997 | -0.997 |
+| `u_pipeline/e_rs1_value`, `e_rs2_value` | -1.592 | 0 | -0.023 | 0 |
+| `u_debug/array_ce` | 0 | -0.014 | -0.023 | -0.634 |
+| `u_pipeline/w_result` | -0.093 | -0.076 | -0.532 | -0.532 |
+| `u_debug/resp_data` | -0.403 | -0.403 | -0.450 | -0.450 |
+| `u_predictor/history_index` | -0.233 | 0 | -0.042 | 0 |
+| every endpoint but the arrays' inputs, in all | -5.024 | -1.627 | -4.934 | -4.697 |
+
+The committed seed gains, in func, on the arrays' inputs and on the paths
+that go through the arrays (fetch PC, operand values, predictor history),
+which the debug mode does not time on clk. It loses on register-to-register
+paths inside the pipeline (the DTLB compare register fed from the decode
+registers `m_dec` and `e_dec`, the multiplier's partial products, the
+write-back result) and on the debug unit's array enables from the port
+`dbg_req_addr`, the same in both modes. In func the gains outweigh the
+losses (20.3% less TNS); in debug only the losses are left. Why the
+placement around the kept plan lengthens these pipeline paths was not
+traced.
 
 ## Plans
 
