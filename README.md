@@ -224,7 +224,8 @@ the runs are listed under Status with their records and commits.
 | routed DRC violations, global-route overflow of every kept route, `brotula check` | present core, 1255 / 695 ps | 0, 0, fails `stranded` (not held) | 0, 0, every rule (committed seed) | 0, every rule | met |
 | signoff apart from setup | present core, 1255 / 695 ps | fails hold at FF (-0.7 / -2.2 ps) | fails slew at SS (12 pins, 0.416 ns against 0.32) and dbg_clk port skew (36.6 ps against 34.75) (committed seed) | every group | missed |
 | `brotula plan` run time | present core, 1255 / 695 ps | | 465 s beside two other plans and the replay's global route (committed seed) | under 15 min | met |
-| seeds 2 and 3 | present core, 1255 / 695 ps | | not routed when these notes were written (seed 2 in detailed route, seed 3 in its tree step) | | not judged |
+| seed 2: TNS func / debug / dbg_clk endpoints; wire; cell area; hold at FF | present core, 1255 / 695 ps | -8.380 / -1.636 / -0.450 ns; 437,017 um; 6,240.5 um2; -0.7 / -2.2 ps | -20.420 / -9.460 / -2.545 ns; 461,791 um; 6,277.4 um2; +5.1 / +20.3 ps | 20% less TNS, 2% more wire and area at most, hold 0 or more | TNS missed in every mode, wire missed (5.7% more); area, hold, DRC, overflow, `brotula check`, signoff apart from setup and plan time (464 s) met |
+| seed 3 | present core, 1255 / 695 ps | | not routed (in its tree step when these notes were written) | | not judged; `make release-bars` fails on its missing folder |
 
 The tap rounds' rows compare against a baseline that is not calibrated
 (clk endpoints at 4.0%, dbg_clk endpoints at 17.0% of their periods,
@@ -268,9 +269,11 @@ every `brotula check` rule and the plan's time (465 s), and misses the TNS
 bar in debug (2.9 times the replay's) and on dbg_clk's endpoints (2.4
 times), the wirelength bar (4.8% more) and signoff's slew and dbg_clk
 port-skew items. The replay fails signoff's hold at FF by 0.7 and 2.2 ps.
-Seed 2 was in detailed route and seed 3 in its tree step when these notes
-were written, so `make release-bars` fails on their missing folders, and
-the present core has no release.
+Seed 2, routed and judged too, misses the TNS bar in every mode (2.4 times
+the replay's func TNS) and the wirelength bar (5.7% more), and passes the
+rest. Seed 3 was in its tree step when these notes were written, so `make
+release-bars` also fails on its missing folder, and the present core has
+no release.
 
 The manifest holds clk 1255 ps and dbg_clk 695 ps (commit 8ffc262, frozen
 again for the new dbg_clk period; first frozen with 40b970e, and again for
@@ -312,7 +315,7 @@ These runs give the figures above and below. A new run adds its row.
 | release runs | `runs/33-release-76351d9.md` | 76351d9 | engine of commit 76351d9, seeds 1, 2, 3 | 1255 / 729 ps | tree step: seeds 2 and 3 87% and 29% ahead of the replay, seed 1 19% behind; replay byte-identical to b435780's; lost in global route with the machine |
 | release runs | `runs/34-release-8e77ab1.md` | 8e77ab1 | engine of commit 8e77ab1, seeds 1, 2, 3 | 1255 / 716 ps | tree step: committed seed 76% and seed 3 98% ahead of the replay, seed 2 level, seed 3's hold repair stopped short of its margin; the ideal trial orders the three plans in reverse; replay routed inside the window; committed seed routed: TNS bar met (39%, 67%, 92% less), 2.3% more wire, slew and port skew fail at signoff; seed 2 behind in every mode; seed 3 27% less func TNS but debug 2.2 times, hold at FF missed |
 | release runs of the present core | `runs/35-release-refill-enable.md` | 33b17bf, 0c8b7ea, 0623ce9 | engines of commits 0c8b7ea and 0623ce9 (same plans), seeds 1, 2, 3 | 1255 / 716 ps | plans side by side stopped at the 900 s limit twice, seeds 2 and 3 also alone; with the faster dataflow of 0623ce9 seeds 2, 3 and 1 planned in 525, 608 and 668 s, the committed seed's `plan.tcl` byte-identical; replay routed (clk endpoints 8.1%, dbg_clk endpoints 3.8%, slew fails at signoff); the brotula runs left in global route for the runs at 695 ps |
-| calibration and release runs at 695 ps | `runs/36-calibration-1255-695.md` | 8ffc262 | engines of commits 8ffc262 and c70d758 (same plans), seeds 1, 2, 3 | 1255 / 695 ps | replay routed inside the window (clk 6.7%, dbg_clk 5.7%); committed seed routed: func TNS 20.3% less, debug 2.9 times and dbg_clk endpoints 2.4 times the replay's, 4.8% more wire, slew and port skew fail at signoff; seed 2 in detailed route and seed 3 in its tree step when these notes were written |
+| calibration and release runs at 695 ps | `runs/36-calibration-1255-695.md` | 8ffc262 | engines of commits 8ffc262 and c70d758 (same plans), seeds 1, 2, 3 | 1255 / 695 ps | replay routed inside the window (clk 6.7%, dbg_clk 5.7%); committed seed routed: func TNS 20.3% less, debug 2.9 times and dbg_clk endpoints 2.4 times the replay's, 4.8% more wire, slew and port skew fail at signoff; seed 2 routed: 2.4 times the replay's func TNS, 5.7% more wire, signoff passes apart from setup; seed 3 in its tree step when these notes were written |
 
 ### Met
 
@@ -405,9 +408,10 @@ These runs give the figures above and below. A new run adds its row.
 - The present core's release at 1255 and 695 ps
   (`runs/36-calibration-1255-695.md`): the committed seed misses the TNS
   bar in debug and on dbg_clk's endpoints, the wirelength bar, and
-  signoff's slew and dbg_clk port-skew items (Known issues). Seed 2 was in
-  detailed route and seed 3 in its tree step when these notes were
-  written; `make release-bars` fails on their missing folders.
+  signoff's slew and dbg_clk port-skew items, and seed 2 misses the TNS
+  bar in every mode and the wirelength bar (Known issues). Seed 3 was in
+  its tree step when these notes were written; `make release-bars` fails
+  on its missing folder.
 - The TNS bar on the other seeds, and its history. At 1255 and 729 ps the routed
   replay's dbg_clk endpoints sit at 4.7% of the period, below the window,
   with five failing endpoints (-0.110 ns). Against it the seventh attempt's
@@ -473,10 +477,14 @@ in `runs/00-history.md`.
   port skew (36.6 ps against 34.75 ps, 4 of 179 port registers). The
   replay fails signoff's hold at FF by 0.7 ps (func) and 2.2 ps (debug) on
   data-cache array inputs. None of these was traced.
-- Seeds 2 and 3 of the present core at 1255 and 695 ps are not routed:
-  a full layout takes longer than a session here, and seed 3's tree step
-  has been restarted at each stop. The release target fails on their
-  missing signoff folders (`runs/36-calibration-1255-695.md`).
+- Seed 2 of the present core at 1255 and 695 ps misses the TNS bar in
+  every mode (func -20.420, debug -9.460, dbg_clk endpoints -2.545 ns
+  against the replay's -8.380, -1.636 and -0.450 ns) and the wirelength
+  bar (461,791 um, 5.7% more); it was 5.2 times behind the replay already
+  at the end of its tree step, in the flow's view. Not traced. Seed 3 is
+  not routed: a full layout takes longer than a session here, and its tree
+  step has been restarted at each stop. The release target fails on its
+  missing signoff folder (`runs/36-calibration-1255-695.md`).
 - The present core's replay at 716 ps failed signoff's slew items (28 pins
   at SS, 52 at FF, worst 0.337 ns at SS against 0.32, in the data cache),
   as release 1.0's committed seed did (`runs/35-release-refill-enable.md`);

@@ -71,25 +71,26 @@ The committed seed's detailed route ended with 0 violations and 458,127 um
 of wire in 1:51:40 on five threads.
 
 The replay's detailed route ended with 0 violations and 437,017 um of
-wire. Seed 2 was in detailed route and seed 3 in its tree step when these
-notes were written.
+wire, seed 2's with 0 violations and 461,791 um in 2:05:17 on four threads.
+Seed 3 was in its tree step when these notes were written.
 
 ## Signoff and bars
 
 Each run was judged by its make target (signoff's groups routing, drc,
 lvs, placement, macros, grid, timing and equiv, `brotula check` and
 `tools/figures.py run`), then `make release-bars` ran in the same clone
-at 16:34 UTC with the replay and the committed seed judged and seeds 2
-and 3 not yet.
+at 16:34 UTC with the replay and the committed seed judged, and again at
+17:37 UTC with seed 2 judged too; seed 3's folder is missing, so the
+target fails on it as well.
 
 Routed, signoff's setup at SS (ns; WNS in ps):
 
-| mode, endpoints | replay | committed seed |
-|---|---|---|
-| func, all | -8.380 (WNS -84.1, 339 failing) | -6.675 (WNS -105.3, 320 failing) |
-| func, on clk | -7.953 (WNS -84.1, 6.7% of 1255 ps) | -6.193 |
-| debug, all | -1.636 (WNS -43.7, 108 failing) | -4.697 (WNS -105.3, 202 failing) |
-| debug, on dbg_clk | -0.450 (WNS -39.8, 5.7% of 695 ps) | -1.092 (WNS -37.0) |
+| mode, endpoints | replay | committed seed | seed 2 |
+|---|---|---|---|
+| func, all | -8.380 (WNS -84.1, 339 failing) | -6.675 (WNS -105.3, 320 failing) | -20.420 (WNS -126.7, 464 failing) |
+| func, on clk | -7.953 (WNS -84.1, 6.7% of 1255 ps) | -6.193 | -18.522 |
+| debug, all | -1.636 (WNS -43.7, 108 failing) | -4.697 (WNS -105.3, 202 failing) | -9.460 (WNS -117.9, 240 failing) |
+| debug, on dbg_clk | -0.450 (WNS -39.8, 5.7% of 695 ps) | -1.092 (WNS -37.0) | -2.545 (WNS -79.1) |
 
 The replay is inside the calibration window on both clocks, so dbg_clk at
 695 ps is calibrated and every TNS row is judged. `make release-bars`
@@ -111,6 +112,13 @@ for 20%), 2.9 times its debug TNS, 2.4 times its TNS on the dbg_clk
 endpoints, and 4.8% more wire. Routed DRC, the overflow of every kept
 route, cell area (1.1% more), hold at FF and the plan's time pass.
 
+Seed 2 fails four bars: 2.4 times the replay's func TNS (-20.420 ns), 5.8
+times its debug TNS (-9.460 ns), 5.7 times its dbg_clk endpoints' TNS
+(-2.545 ns), and 5.7% more wire (461,791 um). Cell area (0.6% more), hold
+at FF (+5.1 / +20.3 ps), DRC, overflow and the plan's time (464 s) pass.
+At the end of its tree step it already had 5.2 times the replay's TNS in
+the flow's view (above).
+
 Signoff: the replay fails only hold at FF (-0.7 ps in func and -2.2 ps in
 debug, on data-cache array inputs from the store buffer and the debug
 unit's row register); its slew and clock items pass at 695 ps. The
@@ -121,8 +129,10 @@ the output buffer `output711`; read with OpenROAD on its final database,
 and the rest lie on a decode net driven by `u_pipeline/_09301_`) and
 dbg_clk's port skew (36.6 ps against 34.75 ps, 4 of
 179 port registers); every other group passes, DRC, LVS and equiv
-included. `brotula check` passes every rule on the committed seed and
-fails `stranded` on the replay (not held to it).
+included. Seed 2 passes every group but setup, which signoff leaves open
+by the calibration waiver, so its signoff status is pass. `brotula check`
+passes every rule on the committed seed and on seed 2 and fails `stranded`
+on the replay (not held to it).
 
 ### Where the debug TNS goes
 
