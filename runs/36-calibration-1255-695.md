@@ -163,7 +163,14 @@ write-back result) and on the debug unit's array enables from the port
 `dbg_req_addr`, the same in both modes. In func the gains outweigh the
 losses (20.3% less TNS); in debug only the losses are left. Why the
 placement around the kept plan lengthens these pipeline paths was not
-traced.
+traced. The committed seed's worst path (func, SS, in signoff's
+`setup.rpt`), from `u_pipeline/m_dec[29]` through the ALU to
+`u_pipeline/dtlb_compare_va[54]`, misses by 105.3 ps with 1.301 ns from
+the launching clock pin to the D pin, and its capture clock arrives 51 ps
+before its launch clock. The replay's worst path to the same register
+group (debug, SS: `e_dec[21]` to `dtlb_compare_va[42]`, -43.7 ps) has
+1.239 ns of data path and its capture clock 63 ps before its launch, so
+the seed loses on the data path (62 ps longer), not on the clock tree.
 
 ## Plans
 
