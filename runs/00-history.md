@@ -394,6 +394,7 @@ side.
 | d95ad98 | beside four full-core flows (three tree steps, a global route) | passed, 1,476 unit tests, one expected failure, every fault caught | about 25 min (unit suite 22 min 34 s) |
 | c70d758 | the run at the end of that session | passed | 717 s |
 | 652af95 | beside four full-core flows (a detailed route, two global routes, a tree step) | passed, 1,482 unit tests, one expected failure, every fault caught | about 24 min (unit suite 22 min 18 s, reduced core 23 min 34 s) |
+| b326820 | beside one full-core tree step (seed 3) | passed, 1,482 unit tests, one expected failure, every fault caught, exit 0 | about 14 min (unit suite 12 min 38 s, reduced core 13 min 14 s) |
 
 On the earlier machine the reduced core's flow with the checks that follow it
 set CI's time. The three candidate plans add two trial placements to the
