@@ -487,15 +487,15 @@ in `runs/00-history.md`.
   missing signoff folder (`runs/36-calibration-1255-695.md`).
 - The present core's replay at 716 ps failed signoff's slew items (28 pins
   at SS, 52 at FF, worst 0.337 ns at SS against 0.32, in the data cache),
-  as release 1.0's committed seed did (`runs/35-release-refill-enable.md`);
-  at 695 ps the replay passes them and the committed seed fails them on
-  other nets (above).
+  as release 1.0's committed seed did (`runs/35-release-refill-enable.md`).
   Every failing pin, at both corners, is a load of one 100-load net driven
   by a placement buffer (BUFx10). OpenROAD on the replay's databases gave
   its worst load 156 ps with placement parasitics and 337 ps with the
   routed SPEF, 2.2 times, where the 25% slew margin allows for 1.33
   (`runs/36-calibration-1255-695.md`). The flow has no fanout limit and
-  no margin that covers such a net; not mended.
+  no margin that covers such a net; not mended. At 695 ps the replay
+  passes the slew items and the committed seed fails them on other nets
+  (above).
 - `brotula plan`'s time on the full core varies with the load more than
   its CPU time explains. The release plans at 1255 and 695 ps took 861,
   888 and 882 s, three at a time beside four flows, with the code of
