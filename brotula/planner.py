@@ -469,7 +469,7 @@ def _plan(options, settings, slacks, refine, previous, inputs, out, started):
             print(f"brotula: plan: {action}: {grid['message']}", flush=True)
             # The report names the log by its name in the output folder, so that the same inputs and
             # seed give the same report wherever the plan is written.
-            name = grid_log_name(round_number, index)
+            name = grid["log"].name
             grid_failures.append({"round": round_number, "candidate": index,
                                   "message": f"{plan_json_error(grid)} (log {name})", "log": name})
 

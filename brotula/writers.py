@@ -27,16 +27,20 @@ LOGIC_SOURCES = {
 
 # OUTPUT FOLDER
 
-def remove_outputs(folder, names=PLAN_OUTPUTS):
-    folder = Path(folder)
-    if not folder.is_dir():
-        return
+def remove_files(folder, names):
     for name in names:
-        path = folder / name
+        path = Path(folder) / name
         if path.is_symlink() or path.is_file():
             path.unlink()
         elif path.exists():
             raise PlanError(f"{path} is not a file, so it cannot be replaced")
+
+
+def remove_outputs(folder, names=PLAN_OUTPUTS):
+    folder = Path(folder)
+    if not folder.is_dir():
+        return
+    remove_files(folder, names)
     scratch = folder / SCRATCH
     if scratch.is_symlink() or scratch.is_file():
         scratch.unlink()
@@ -46,12 +50,9 @@ def remove_outputs(folder, names=PLAN_OUTPUTS):
 
 def remove_grid_logs(folder):
     # The logs of the grid checks that an earlier plan kept in this folder (grid-roundR-candidateC.log)
-    # would be taken for this run's. A plan that ends in an error keeps its own, which its message names.
-    for path in sorted(Path(folder).glob("grid-round*-candidate*.log")):
-        if path.is_symlink() or path.is_file():
-            path.unlink()
-        else:
-            raise PlanError(f"{path} is not a file, so it cannot be replaced")
+    # would be taken for this run's. Only a run's start calls this: a run that ends in an error keeps
+    # its own.
+    remove_files(folder, sorted(path.name for path in Path(folder).glob("grid-round*-candidate*.log")))
 
 
 def publish(scratch, folder, names=PLAN_OUTPUTS):
